@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each finding below came
+with a failing case that was worked through by hand, and the plan now carries
+its fix. A second round of cases, also found by reading the plan, follows in
+the second table. The last column names the testbench run (``+case=NAME``) or
+flow run that covers the finding; "open" marks one that is not covered yet.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Processing waited for the whole window. At N = 512 and S = 1,000 a
+       sweep took 88,288 cycles against 85,714 between pulses at 1.4 kHz,
+       and the backlog grew every pulse.
+     - serious
+     - Stage A starts on a cell as soon as it is written, and the next sweep
+       is taken during processing; its write to cell c waits for stage C of
+       the previous sweep. A sweep needs (N + 2) L + 40 cycles at any offset.
+     - ``large_offset`` (no overrun), ``overrun`` (overrun held and counted)
+   * - 2
+     - A sweep start inside the window (S = 21,000, N = 512 at 1.4 kHz) left
+       the window incomplete, processing never started, and the block
+       stopped.
+     - serious
+     - A sweep start closes the open window, writes zero to the unreached
+       cells and counts a short sweep.
+     - ``short_sweep``
+   * - 3
+     - A 20 dB spike flattened every window that held it, so seven clean
+       pulses were excised and refilled with spike energy.
+     - serious
+     - The test compares the full window with the window whose test pulse is
+       replaced, excises only when the first fails and the second passes,
+       and tests position 11.
+     - ``spikes``
+   * - 4
+     - Choosing the lane count by cell count could give five lanes (a
+       192-cycle slot, 100,736 cycles a sweep) or four (latency 547 cycles).
+     - serious
+     - The slot is 960 / lanes cycles, so every lane shortens it; the
+       specification's schedule table gives the latency per lane count and
+       rules four lanes out.
+     - ``workload`` (figures cycles_per_cell and latency_cycles)
+   * - 5
+     - The re-filter's clock gate closed with ``out_valid`` high, so the same
+       word was sent again until the next sweep; coefficient writes before
+       the first sweep found the memory unclocked.
+     - serious
+     - The east port and output FIFO run on the free clock; the coefficient
+       path is enabled while a write is pending.
+     - ``backpressure``, ``ring_access``
+   * - 6
+     - Statistics and history are unknown at power-up; after ``rst_n`` alone
+       a window mixed pulses 15 apart.
+     - serious
+     - A fill count gates test, write-back, statistics and output until 16
+       pulses are written; the first full window writes the statistics; the
+       ingress waits for a sweep start after ``rst_n``.
+     - ``clk_reset``, ``ring_reset``, ``window_change``
+   * - 7
+     - The SRAM read budget left out skew and clock OCV: an SRAM clocked
+       0.5 ns after its capture registers gave -0.06 ns.
+     - serious
+     - Each SRAM clock comes from its capture registers' branch and arrives
+       no later than the earliest of them.
+     - open: placed and routed slow aged timing of the SRAM capture paths
+   * - 8
+     - Hold at the slow corner into the SRAM data and mask (about 1.0 ns)
+       was not planned; a fast-corner repair misses it by about 0.11 ns.
+     - serious
+     - Every mode is timed and repaired for hold at both corners.
+     - open: sign-off hold at slow and fast in every mode, hold-buffer area
+   * - 9
+     - A ring node of about 190 flip-flops did not fit the 76 x 191 um gap in
+       the south row.
+     - moderate
+     - Only the ring port registers and buffers stand in the gap; the node is
+       placed just north of it.
+     - floorplan check in CI and the layout picture
+   * - 10
+     - Ring resynchronization, torn status reads, torn window changes, a
+       handshake slower than back-to-back frames, and copies that disagree
+       after a reset of one domain.
+     - moderate
+     - Resynchronization on six idle bytes, the status latched on the
+       address byte, staging registers with an apply, a two-phase handshake
+       behind a FIFO, and handshakes held in reset by the other domain's
+       synchronized reset.
+     - ``ring_reset``, ``ring_access``, ``window_change``, ``clk_reset``
+
+Cases from the second reading
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 11
+     - Statistics updated only from passing or excised windows froze when the
+       clutter widened for good, and a first window of zero power set every
+       limit to zero.
+     - serious
+     - Failing windows without an excision update the statistics with a
+       smaller step (shift 6 against 3), and the stored spread has a floor of
+       128. Power is kept as a log code, so its limit is an offset and never
+       collapses to zero.
+     - ``statistics_follow``
+   * - 12
+     - Two spikes one to four pulses apart: the reduced spectrum of each
+       still holds the other, so neither is excised.
+     - serious
+     - Still open. Deciding at position 15 would leave no backward
+       prediction, and the plan's refill needs positions 12 to 15. The
+       behaviour is recorded by the model and the bench.
+     - ``spikes`` (records the current behaviour)
+   * - 13
+     - Removing the test pulse outright leaves a hole whose own spectrum fails
+       the width test, so a spike on steady clutter is kept.
+     - serious
+     - The reduced spectrum replaces the test pulse with the mean of its
+       neighbours instead of zero, and it feeds the statistics when the pulse
+       is excised.
+     - ``spikes``
+   * - 14
+     - A ring reset in mid-frame turned the rest of a frame into a false frame
+       downstream, or made the addressed node write idle bytes as data.
+     - serious
+     - After reset the node sends idle bytes until it has received six in a
+       row, and a frame ends with a trailer byte that is never idle; a write
+       is performed only on the trailer.
+     - ``ring_reset``

@@ -1,0 +1,402 @@
+Sea-spike blanker and excision filter: specification
+=====================================================
+
+The block removes sea spikes from the slow-time history of up to 512 range
+cells and passes the cleaned history through a bank of Doppler filters. It is
+one flat level, ``sea_spike``, on IHP SG13G2. The processing clock ``clk`` runs
+at 120 MHz, four times the 30 MHz complex sample rate, and the register ring
+runs on its own 20 MHz clock ``ring_clk``. This document is the plan of the
+block: it fixes the function bit for bit, the pipeline and its schedule, the
+memories, the clocking and the floorplan. What is seen at the ports and in the
+registers is given in the interface document (*Sea-spike blanker: interface*),
+which you need beside this one to drive the block.
+
+Function
+--------
+
+The host places a window of N range cells (1 to 512) at range offset S on each
+pulse. Window sample c of pulse p is written to cell c, pulse slot p mod 16, so
+each cell holds its 16 newest pulses. For every cell of every pulse the block:
+
+1. forms the 16-point Doppler spectrum of the cell's window;
+2. tests the spectral spread and the above-threshold bandwidth against limits
+   scaled by the cell's running clutter statistics, once for the window as
+   it stands and once with the test pulse replaced by the mean of its two
+   neighbours;
+3. excises the test pulse when the window fails and the repaired window
+   passes;
+4. refills an excised pulse from an order-4 Burg autoregressive fit, by
+   forward and backward prediction, and writes it back into the history;
+5. filters the repaired window through eight 16-tap complex filters and sends
+   the eight results east.
+
+The window is indexed by position n = 0 (oldest pulse) to 15 (newest). The
+test pulse is position 11, so every pulse is tested exactly once, four pulses
+after it arrives, and it is predicted forward from positions 7 to 10 and
+backward from positions 12 to 15.
+
+Numbers are two's complement. A complex sample is 32 bits with I in bits 31:16
+and Q in bits 15:0. ``>>>`` is an arithmetic shift right (rounding towards
+minus infinity), ``trunc`` rounds towards zero, and ``sat16`` clips to -32768
+and 32767. Every sum below is exact. Rounding happens only where a shift,
+``trunc`` or ``sat16`` is written, so any order of accumulation gives the same
+bits.
+
+Spectrum
+~~~~~~~~
+
+The twiddle table holds C[m] = round(16384 cos(2 pi m / 16)) and
+S[m] = round(16384 sin(2 pi m / 16)) for m = 0 to 15:
+
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+m      0      1      2      3      4      5      6      7
+C[m]   16384  15137  11585  6270   0      -6270  -11585 -15137
+S[m]   0      6270   11585  15137  16384  15137  11585  6270
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+
+C[m + 8] = -C[m] and S[m + 8] = -S[m]. For window y[n] = (yi[n], yq[n]) and bin
+k = 0 to 15, with m = (n k) mod 16:
+
+| Xr[k] = sum over n of ( yi[n] C[m] + yq[n] S[m] )
+| Xi[k] = sum over n of ( yq[n] C[m] - yi[n] S[m] )
+
+The reduced spectrum X' is the same transform with y[11] replaced by
+e = (y[10] + y[12]) >>> 1, taken per component. It equals
+X[k] - (y[11] - e) W^(11 k) and is formed that way in hardware.
+
+For each of the two spectra, bin amplitude and power are
+
+| A[k] = X[k] >>> 16 per component (19 bits signed)
+| P[k] = Ar[k]^2 + Ai[k]^2 (37 bits unsigned)
+
+Spectral figures
+~~~~~~~~~~~~~~~~
+
+For each spectrum:
+
+* Ptot is the sum of P[k] over the 16 bins.
+* kpeak is the bin of largest P[k], the lowest index on a tie.
+* d(k) = ((k - kpeak + 8) mod 16) - 8, the circular distance from the peak,
+  from -8 to 7. Sea clutter centred on any Doppler therefore reads narrow.
+* M2 is the sum of P[k] d(k)^2.
+* The spread is floor(1024 M2 / Ptot), clipped to 65535, and 0 when Ptot is 0.
+  It is the second moment about the peak in bins squared, with 10 fraction
+  bits.
+* The log code of a value v is 0 for v = 0 and otherwise 1024 e + f, where e
+  is the position of the leading one of v and f is the 10 bits of v that follow
+  it, truncated (padded with zeros when e < 10). It is a 16-bit piecewise
+  linear log2 with 10 fraction bits.
+* The window power is Lwin = max(0, log(Ptot) - 4096), the log code of the
+  mean bin power.
+* The bandwidth count is the number of bins with log(P[k]) > Lmean +
+  BAND_OFFSET, compared without overflow.
+* The window fails when spread > (Smean x WIDTH_SCALE) >> 4 or when the count is
+  greater than BAND_LIMIT.
+
+Lmean and Smean are the cell's statistics. WIDTH_SCALE (unsigned, 4 fraction
+bits), BAND_OFFSET (log code units) and BAND_LIMIT come from the sweep's
+configuration.
+
+Warm-up, decision and statistics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each sweep carries a fill count F, the number of sweeps since the count was
+last cleared, this one included, held at 17. ``rst_n`` clears it, and so does
+a sweep whose S or N differs from the previous sweep's. The history and the
+statistics memory hold unknown data at power-up and after a window change, and
+F decides what a sweep may use:
+
+======  =====================================================================
+F       What the sweep does for each cell
+======  =====================================================================
+1-15    writes the history only: no test, write-back, statistics or output
+16      first full window: writes the statistics from the full spectrum
+        (Lmean = Lwin, Smean = max(128, spread)) and sends the outputs; no test
+17      full operation, below
+======  =====================================================================
+
+In full operation the block tests both spectra against the stored Lmean and
+Smean and decides
+
+    excise = EXCISE_ENABLE and (full window fails) and not (reduced window fails)
+
+The statistics are then updated from the reduced spectrum when the pulse is
+excised and from the full spectrum otherwise, with a step shift of 3 when the
+pulse is excised or the full window passes and 6 when the full window fails
+without an excision:
+
+| Lmean = Lmean + ((Lsrc - Lmean) >>> shift)
+| Smean = max(128, Smean + ((Ssrc - Smean) >>> shift))
+
+The differences are 17-bit signed. The slow update of failing windows lets the
+statistics follow clutter that has widened for good, and the floor of 128 (an
+eighth of a bin squared) keeps the width limit above zero after a window of no
+power. The statistics word is Lmean in bits 31:16 and Smean in bits 15:0. The
+update happens whether or not EXCISE_ENABLE is set.
+
+Zero power gives a spread of 0 and a count of 0, so the window passes and
+nothing is excised.
+
+Autoregressive refill
+~~~~~~~~~~~~~~~~~~~~~
+
+The refill is computed for every cell and written back only when the cell is
+excised. The fit leaves position 11 out of every error sum, so its timing and
+its coefficients never depend on the decision. Errors are complex, 21 bits per
+component, and start as f0[n] = b0[n] = y[n]. For stage m = 1 to 4, the sums
+run over the set Sm of n with m <= n <= 15 whose span n - m to n does not
+contain 11:
+
+| num = sum over Sm of f(m-1)[n] conj(b(m-1)[n-1])
+| den = sum over Sm of |f(m-1)[n]|^2 + |b(m-1)[n-1]|^2
+| kr = -trunc(32768 num_r / den), ki = -trunc(32768 num_i / den)
+
+each clipped to -16384 to 16384, and both 0 when den is 0. The reflection
+coefficient k(m) = (kr, ki) has 14 fraction bits. Since |2 num| <= den, the
+clip never acts on a correct divider. For n = m to 15:
+
+| f(m)[n] = f(m-1)[n] + ((k(m) b(m-1)[n-1]) >>> 14)
+| b(m)[n] = b(m-1)[n-1] + ((conj(k(m)) f(m-1)[n]) >>> 14)
+
+with the complex product formed exactly and each component shifted. Only the
+errors that a later sum uses need to be formed. The predictor follows the
+Levinson update, with 14 fraction bits in 20-bit components:
+
+| a(m)[i] = a(m-1)[i] + ((k(m) conj(a(m-1)[m-i])) >>> 14) for i = 1 to m - 1
+| a(m)[m] = k(m)
+
+S1 = {1..10, 13..15}, S2 = {2..10, 14, 15}, S3 = {3..10, 15} and S4 = {4..10}.
+The refill of position 11 is the mean of the forward and backward predictions:
+
+| Pf = sum for i = 1 to 4 of a(4)[i] y[11 - i]
+| Pb = sum for i = 1 to 4 of conj(a(4)[i]) y[11 + i]
+| refill = sat16( (-(Pf + Pb)) >>> 15 ) per component
+
+The bounds hold the widths: |y| < 2^15.5, so each error stage at most doubles
+and four stages stay under 2^20; the order-4 coefficients stay under 6 in
+magnitude, so 20 bits with 14 fraction bits hold them.
+
+Re-filter
+~~~~~~~~~
+
+Filter f (0 to 7) has 16 complex taps h(f)[n], 16-bit I and Q. After any
+write-back, for every cell of a warm sweep:
+
+| out(f) = sat16( (sum for n = 0 to 15 of h(f)[n] y[n]) >>> 15 ) per component
+
+Tap n multiplies position n. The eight results leave in filter order, with the
+cell index, and cells leave in order.
+
+Pipeline
+--------
+
+Slots
+~~~~~
+
+Processing runs in slots of L = floor(960 / AR_LANES) cycles, 160 at the
+planned six lanes. Three stages work on three cells in each slot, and every
+stage reads its cell's whole history from the banks itself:
+
+=====  =====================  ============  =========================================
+Stage  Unit                   Cell          Work in the slot
+=====  =====================  ============  =========================================
+A      spectrum, spike test   c             both spectra, tests, decision, statistics
+B      AR interpolator        c - 1         Burg fit, refill, write-back if excised
+C      re-filter              c - 2         eight filters, results to the output FIFO
+=====  =====================  ============  =========================================
+
+In cycle t of a slot (t = 0 to L - 1) the banks are read in cycle 0 for stage
+A, cycle 1 for B and cycle 2 for C, and each read lands in the capture
+registers two cycles later (cycles 2, 3 and 4). Stage B's write-back takes a
+cycle of its choice between 5 and L - 2. Ingress writes take every other cycle.
+Stage A reads and writes the statistics memory, and stage C reads the
+coefficient memory, on their own ports.
+
+A cell is ready for stage A once its sample for the sweep being processed has
+been written. A slot starts as soon as the previous one ends (or at once when
+the pipeline is idle) if stage A has a ready cell, or stage B or C has a cell
+to take over, and, when stage C will have a cell, the output FIFO has room for
+eight results. A stage with no cell idles for the slot, so a cell moves from A
+to C in exactly two slots whatever the ingress does, and a sweep's last cells
+drain without waiting for the next sweep. Cells of different sweeps can share
+a slot. The cell and its sweep's context (pulse slot, fill count and test
+configuration) travel with the cell from stage to stage.
+
+Schedule and latency
+~~~~~~~~~~~~~~~~~~~~
+
+Stage A and stage C finish within 110 cycles of their slot start at every lane
+count, so they fit the shortest slot (120 cycles at eight lanes). Stage B
+scales with the lanes:
+
+=======  ====  =============  =================  ===================
+Lanes    L     Stage B work   Latency A to out   Pulse rate at N=512
+=======  ====  =============  =================  ===================
+4        240   ruled out      more than 520      ruled out
+5        192   fits           at most 486        1.21 kHz
+6        160   fits           at most 422        1.46 kHz
+7        137   fits           at most 376        1.70 kHz
+8        120   fits           at most 342        1.94 kHz
+=======  ====  =============  =================  ===================
+
+The latency from a cell's stage A read to its last filter output is 2 L plus
+stage C's time to its eighth result plus the output register, at most
+2 L + 102 cycles without back-pressure. Four lanes give 582 cycles and are not
+allowed. A sweep of N cells needs N slots from its first window sample,
+plus two slots to drain, and the ingress is always ahead because it writes a
+cell every four cycles: (N + 2) L + 40 cycles at any window offset, 82,280
+cycles at N = 512 and six lanes against 85,714 cycles between pulses at
+1.4 kHz. The 40 cycles cover the ingress path and the output register.
+
+Sweeps and the ingress
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ingress counts range samples from the sweep start (range sample 0 is the
+sample marked with ``in_sweep``) and writes range samples S to S + N - 1 as
+cells 0 to N - 1 of the sweep's pulse slot. It takes its own copy of the
+configuration at the sweep start. The next sweep is accepted while the
+previous one is processed. Its write to cell c waits, with ``in_ready`` falling
+once the ingress FIFO is full, until stage C of the previous sweep has read
+cell c, and the overrun counter counts each window sample that had to wait.
+
+A sweep start closes an open window: the ingress writes zero to every cell
+that the window did not reach, counts a short sweep, and only then takes the
+new sweep. After ``rst_n`` the ingress ignores samples until the next sweep
+start, and the pulse slot restarts so that the first sweep writes slot 0.
+
+Memories
+--------
+
+===================  ================================  ===========================  =============================
+Instance             Macro                             Word                         Address
+===================  ================================  ===========================  =============================
+history bank b, 0-7  RM_IHPSG13_1P_512x64_c2_bm_bist   31:0 slot 2b, 63:32 slot 2b+1 cell
+statistics           RM_IHPSG13_1P_512x32_c2_bm_bist   31:16 Lmean, 15:0 Smean      cell
+coefficients         RM_IHPSG13_1P_64x64_c2_bm_bist    31:0 tap 2j, 63:32 tap 2j+1  filter x 8 + j
+===================  ================================  ===========================  =============================
+
+A single pulse or tap is written with the bit mask. The eight banks are read
+together, so one read gives the 512-bit history of a cell, and that vector is
+the one bus that feeds all three stages. Position n of a sweep whose newest
+pulse is in slot s lies in slot (s + 1 + n) mod 16. The BIST inputs are tied
+off and ``A_DLY`` is tied to 1.
+
+The banks' read access at the slow corner is about 6.5 ns, 7.13 ns with the
+aged derate, and the capture register's setup is about 0.28 ns, of an 8.08 ns
+budget. That leaves 0.67 ns for wire, skew and clock OCV, so every read output
+goes straight into a capture register placed at the macro's pins, with no
+logic in between, and each SRAM's clock pin is fed from the branch of its
+capture registers, arriving no later than the earliest of them. The early
+clock also helps hold on the SRAM inputs, whose hold time at the slow corner is
+about 1.0 ns on data and mask.
+
+The coefficient memory is clocked whenever stage C runs or a coefficient write
+is pending. A write takes the next cycle in which stage C does not read, so
+it takes effect at the next word that stage C reads, and a set changed during a
+sweep filters some cells with old and new taps. Stop the sweeps to change a
+whole set.
+
+Units
+-----
+
+=======================  ======================  =====================================================
+Unit                     Modules                 Contents
+=======================  ======================  =====================================================
+Ingress and history      ``ingress``,            west port registers and FIFO, window counting,
+                         ``slot_sequencer``,     zero fill, sweep contexts, slot sequencing, the eight
+                         ``history``             banks and their capture registers
+Spectrum                 ``spectrum``            16-point transform, reduced spectrum, bin powers
+Spike test               ``spike_test``          statistics memory, spectral figures with their
+                                                 serial dividers, tests, decision, statistics update
+AR interpolator          ``ar_interpolator``     ``AR_LANES`` complex multiplier lanes, Burg
+                                                 recursion with its divider, Levinson update,
+                                                 prediction, write-back request
+Re-filter                ``refilter``            coefficient memory, complex multiply-accumulate,
+                                                 output FIFO (16 results), east port
+Register ring            ``register_ring``       ring node on ``ring_clk``, configuration, status
+                                                 snapshot, handshakes to ``clk``
+=======================  ======================  =====================================================
+
+SRAMs, clock gates and synchronizers stand behind wrappers (``sram_*``,
+``clock_gate``, ``synchronizer``, ``reset_synchronizer``). ``AR_LANES`` is a
+parameter of the top, from 5 to 8. A lane is one complex multiplier, four real
+products, with its accumulator, so every lane shortens the slot.
+
+Each stage has its own clock gate, enabled for the slots in which the stage has
+a cell. The re-filter's east port and output FIFO run on the free clock, and its
+coefficient path is enabled while a write is pending. Every clock gate is
+``sg13g2_slgcp_1`` with ``scan_en`` on its test input.
+
+Clocks, resets and modes
+------------------------
+
+=============  ==========  ==========
+Clock          Functional  Scan shift
+=============  ==========  ==========
+``clk``        8.333 ns    40 ns
+``ring_clk``   50 ns       40 ns
+=============  ==========  ==========
+
+The two clocks are asynchronous. Every crossing is a two-flop synchronizer or a
+handshake whose data is held while it crosses: the configuration copy and the
+status snapshot use two-phase (toggle) handshakes that repeat continuously,
+and coefficient writes cross through a four-entry FIFO and a two-phase
+handshake. ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring
+domain. Each is asserted asynchronously and released through a two-flop
+reset synchronizer in its own domain, which ``test_mode`` bypasses. Each side of
+a handshake also takes the other domain's reset through a synchronizer of its
+own and holds its handshake state in reset with it, so the two sides never
+disagree about a transfer. The interface document gives what a reset of one
+domain alone does.
+
+========================  ================  ==========================================
+Mode                      Clocks            Late cell derate
+========================  ================  ==========================================
+``func``                  functional        1.05 x 1.04 = 1.092, aged
+``func_fresh``            functional        1.05
+``shift``                 scan shift        1.092, aged
+``shift_fresh``           scan shift        1.05
+========================  ================  ==========================================
+
+Early derates are 0.95 on cells and nets, and the late net derate is 1.05, in
+every mode. Uncertainty is 250 ps for setup and 50 ps for hold. Every mode is
+timed for setup and hold at the slow and the fast corner, and hold is repaired
+at both.
+
+Scan is full. Every flip-flop becomes a scan flip-flop after the floorplan, and
+chains are stitched by placement: chains 0 to 6 hold the ``clk`` domain and
+chain 7 the ring domain, so no chain crosses a clock, and no chain ends on a
+synchronizer's first stage.
+
+Timing budgets
+--------------
+
+==========================================  ======================================
+Path                                        Budget at slow, aged
+==========================================  ======================================
+register to register                        8.333 - 0.25 = 8.08 ns
+SRAM read to capture register               7.13 ns access, 0.28 ns setup, 0.67 ns
+                                            for wire, skew and OCV
+west input to register, register to         8.333 - 5.4 - 0.25 = 2.68 ns, hold
+``in_ready``                                against a minimum input delay of 0
+east output, ``out_ready`` to register      8.333 - 3.75 - 0.25 = 4.33 ns
+ring ports                                  50 - 20 - 0.25 = 29.75 ns
+==========================================  ======================================
+
+The west inputs go straight into registers and ``in_ready`` and every east
+output comes straight from a register. Clock insertion delay is at most 3.0 ns
+and skew at most 0.6 ns over every sink, SRAM clock pins included. Transitions
+are at most 0.8 ns on data and 0.4 ns on clock nets, and hold buffers take
+under 8% of the cell area.
+
+Verification
+------------
+
+The reference model (``model/``) computes this document's function bit for bit
+from an input stream and produces the expected east-port stream and status
+counters. The self-checking testbench (``tb/``) drives the ports with the
+stimulus files that the model's generator writes to ``tests/cases/`` and
+compares. The workload run measures the figures ``cycles_per_cell`` (slot
+cycles per cell over the sustained part, at most 160) and ``latency_cycles``
+(the worst time from a cell's stage A read to its last filter output, at most
+520), which it takes at the ports as the interface document describes.
