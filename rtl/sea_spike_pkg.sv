@@ -1,4 +1,4 @@
-// Sea-spike shared types
+// Sea-spike common types
 
 package sea_spike_pkg;
 
