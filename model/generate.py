@@ -1,0 +1,673 @@
+# Case generator for the sea-spike testbench
+
+import argparse
+import math
+import os
+import random
+import sys
+
+from sea_spike_model import (
+    ADDRESS_APPLY,
+    ADDRESS_BAND_TEST,
+    ADDRESS_COEFFICIENT,
+    ADDRESS_COEFFICIENT_STATUS,
+    ADDRESS_CONTROL,
+    ADDRESS_EVENT_STATUS,
+    ADDRESS_EXCISED,
+    ADDRESS_ID,
+    ADDRESS_SWEEP_STATUS,
+    ADDRESS_WIDTH_TEST,
+    ADDRESS_WINDOW,
+    OPCODE_ACCESS_AFTER_RESET,
+    OPCODE_DRAIN,
+    OPCODE_EAST,
+    OPCODE_END,
+    OPCODE_FIGURES,
+    OPCODE_MARK,
+    OPCODE_RESET_CLK,
+    OPCODE_RESET_RING,
+    OPCODE_RING_PASS,
+    OPCODE_RING_READ,
+    OPCODE_RING_READ_ANY,
+    OPCODE_RING_WRITE,
+    OPCODE_SAMPLE,
+    OPCODE_WAIT,
+    SeaSpike,
+    pack_sample,
+    sat16,
+)
+
+SLOT_CYCLES = 160
+SAMPLE_IDLE = 3
+APPLY_WAIT = 300
+INTERVAL_MARGIN = 60
+LOW_WIDTH_SCALE = 0x0C
+MAXIMUM_STIMULUS_LINES = 65536
+RESET_BOUNDARY = 0xF00000000000
+END_OF_RESULTS = 0xFFFFFFFFFFFF
+
+CASE_ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+
+def minimum_interval(length, margin=INTERVAL_MARGIN):
+    return (length + 2) * SLOT_CYCLES + 40 + margin
+
+
+def window_word(start, length):
+    return ((length - 1) << 16) | start
+
+
+def band_word(offset, limit):
+    assert offset < 0x8000
+    return (limit << 16) | offset
+
+
+def doppler_filter_bank():
+    # Centre filter f on bin 2f under a Hann window
+    gain = 32000
+    taps = []
+    for f in range(8):
+        row = []
+        for n in range(16):
+            weight = math.sin(math.pi * (n + 0.5) / 16) ** 2
+            angle = -2 * math.pi * (2 * f) * n / 16
+            row.append((round(gain * weight * math.cos(angle)), round(gain * weight * math.sin(angle))))
+        taps.append(row)
+    return taps
+
+
+def gaussian_pair(rng):
+    # Use Box-Muller on random(), whose sequence for a seed is the same in every Python 3
+    radius = math.sqrt(-2 * math.log(1.0 - rng.random()))
+    angle = 2 * math.pi * rng.random()
+    return radius * math.cos(angle), radius * math.sin(angle)
+
+
+class Clutter:
+    """Pulse-by-cell sea clutter: complex Gaussian AR(1) with a cell-dependent Doppler."""
+
+    def __init__(self, seed, cells, pulses, correlation=0.97, amplitude=(300, 3000)):
+        self.rng = random.Random(seed)
+        self.cells = cells
+        self.pulses = pulses
+        self.sigma = []
+        self.values = []
+        low, high = amplitude
+        for cell in range(cells):
+            sigma = low * (high / low) ** self.rng.random()
+            doppler = (2.3 + 5.7 * cell + 1.5 * self.rng.random()) % 16
+            self.sigma.append(sigma)
+            self.values.append(self.process(pulses, correlation, doppler, sigma))
+
+    def process(self, pulses, correlation, doppler, sigma):
+        rotation = complex(math.cos(2 * math.pi * doppler / 16), math.sin(2 * math.pi * doppler / 16))
+        drive = sigma * math.sqrt((1 - correlation * correlation) / 2)
+        real, imaginary = gaussian_pair(self.rng)
+        value = complex(real, imaginary) * sigma / math.sqrt(2)
+        sequence = []
+        for _ in range(pulses):
+            real, imaginary = gaussian_pair(self.rng)
+            value = correlation * rotation * value + drive * complex(real, imaginary)
+            sequence.append(value)
+        return sequence
+
+    def replace(self, cell, first_pulse, correlation, doppler, sigma):
+        tail = self.process(self.pulses - first_pulse, correlation, doppler, sigma)
+        self.values[cell][first_pulse:] = tail
+        self.sigma[cell] = sigma
+
+    def spike(self, pulse, cell, decibels):
+        phase = 2 * math.pi * self.rng.random()
+        size = self.sigma[cell] * 10 ** (decibels / 20)
+        self.values[cell][pulse] += complex(size * math.cos(phase), size * math.sin(phase))
+
+    def set(self, pulse, cell, sample):
+        self.values[cell][pulse] = complex(*sample)
+
+    def sample(self, pulse, cell):
+        value = self.values[cell][pulse]
+        return (sat16(round(value.real)), sat16(round(value.imag)))
+
+
+class Script:
+    """Stimulus words, driven through the model as they are written."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.model = SeaSpike(SLOT_CYCLES)
+        self.words = []
+        self.rng = random.Random(seed)
+        self.last_sweep_start = None
+        self.sweep_pulses = []
+        self.loose_reads = []
+        self.notes = []
+
+    def emit(self, opcode, argument=0, data=0):
+        assert 0 <= argument < (1 << 24) and 0 <= data < (1 << 32)
+        self.words.append((opcode << 56) | (argument << 32) | data)
+
+    def sample(self, sample, in_sweep=False, idle=0):
+        while idle > 0xFFFF:
+            self.wait(0xFFFF)
+            idle -= 0xFFFF
+        self.emit(OPCODE_SAMPLE, (idle << 8) | int(in_sweep), pack_sample(sample))
+        self.model.sample(sample, in_sweep, idle)
+
+    def junk(self):
+        return (self.rng.randint(-32768, 32767), self.rng.randint(-32768, 32767))
+
+    def write(self, address, value):
+        self.emit(OPCODE_RING_WRITE, address, value)
+        self.model.ring_write(address, value)
+
+    def read(self, address, exact=True):
+        value, known = self.model.ring_read(address)
+        if known:
+            self.emit(OPCODE_RING_READ, address, value)
+            return value
+        if exact:
+            raise RuntimeError("%s: read of 0x%02X depends on timing" % (self.name, address))
+        self.emit(OPCODE_RING_READ_ANY, address)
+        self.loose_reads.append(address)
+        return None
+
+    def read_any(self, address):
+        self.emit(OPCODE_RING_READ_ANY, address)
+        self.model.ring_read(address)
+        self.loose_reads.append(address)
+
+    def ring_pass(self, hops, address, value=0, write=False):
+        assert 0 < hops < 32
+        self.emit(OPCODE_RING_PASS, (int(write) << 16) | (hops << 8) | address, value)
+        self.model.ring_pass()
+
+    def wait(self, cycles):
+        self.emit(OPCODE_WAIT, cycles)
+        self.model.wait(cycles)
+
+    def drain(self):
+        self.emit(OPCODE_DRAIN)
+        self.model.drain()
+
+    def reset_clk(self, cycles):
+        self.emit(OPCODE_RESET_CLK, cycles)
+        self.model.reset_clk(cycles)
+        self.last_sweep_start = None
+
+    def reset_ring(self, cycles, mid_frame):
+        self.emit(OPCODE_RESET_RING, (int(mid_frame) << 16) | cycles)
+        self.model.reset_ring(cycles, mid_frame)
+
+    def east(self, mode, cycles=0):
+        self.emit(OPCODE_EAST, mode, cycles)
+        self.model.east(mode, cycles)
+
+    def mark(self, label):
+        self.emit(OPCODE_MARK, label)
+
+    def figures(self, start):
+        self.emit(OPCODE_FIGURES, int(start))
+
+    def access_after_reset(self, ring):
+        self.emit(OPCODE_ACCESS_AFTER_RESET, int(ring))
+        self.model.access_after_reset(ring)
+
+    def end(self):
+        self.emit(OPCODE_END)
+        self.model.drain()
+
+    # Load the filter bank and the configuration
+    def setup(self, window, control=1, width_scale=0x30, band_offset=0x0D4A, band_limit=4):
+        for f, row in enumerate(doppler_filter_bank()):
+            for n, tap in enumerate(row):
+                self.write(ADDRESS_COEFFICIENT + 16 * f + n, pack_sample(tap))
+        self.configure(window, control, width_scale, band_offset, band_limit)
+
+    def configure(self, window, control=1, width_scale=0x30, band_offset=0x0D4A, band_limit=4):
+        self.write(ADDRESS_CONTROL, control)
+        self.write(ADDRESS_WINDOW, window_word(*window))
+        self.write(ADDRESS_WIDTH_TEST, width_scale)
+        self.write(ADDRESS_BAND_TEST, band_word(band_offset, band_limit))
+        self.write(ADDRESS_APPLY, 1)
+        self.wait(APPLY_WAIT)
+
+    # Send one pulse: the sweep start, the range samples and the window
+    def sweep(self, clutter, pulse, start, length, interval, stop=None, after=0, lead_idle=SAMPLE_IDLE):
+        idle = SAMPLE_IDLE
+        if self.last_sweep_start is not None:
+            idle = max(SAMPLE_IDLE, self.last_sweep_start + interval - self.model.time)
+        self.mark(len(self.sweep_pulses) + 1)
+        self.sweep_pulses.append(pulse)
+        total = start + length + after if stop is None else stop
+        for r in range(total):
+            if start <= r < start + length and r - start < clutter.cells:
+                value = clutter.sample(pulse, r - start)
+            else:
+                value = self.junk()
+            if r == 0:
+                self.sample(value, True, idle)
+                self.last_sweep_start = self.model.time - 1
+            elif r < start:
+                self.sample(value, False, lead_idle)
+            else:
+                self.sample(value, False, SAMPLE_IDLE)
+
+    def status(self, overruns_exact=True):
+        self.read(ADDRESS_SWEEP_STATUS)
+        self.read(ADDRESS_EVENT_STATUS, overruns_exact)
+        self.read(ADDRESS_EXCISED)
+        self.read(ADDRESS_COEFFICIENT_STATUS)
+
+    def excised_pulses(self):
+        # Map the model's sweep numbers to the pulses of this script
+        excised = []
+        for sweep_number, cell in self.model.excision_log:
+            excised.append((self.sweep_pulses[sweep_number - 1] - 4, cell))
+        return excised
+
+    def expected_lines(self):
+        lines = []
+        for index, segment in enumerate(self.model.segments):
+            if index > 0:
+                lines.append(RESET_BOUNDARY)
+            for f, cell, data in segment:
+                assert cell < 256
+                lines.append((f << 45) | (cell << 36) | data)
+        lines.append(END_OF_RESULTS)
+        return lines
+
+
+def run_pulses(script, clutter, pulses, start, length, interval, **options):
+    for pulse in pulses:
+        script.sweep(clutter, pulse, start, length, interval, **options)
+
+
+def case_workload():
+    script = Script("workload", 101)
+    start, length, sweeps = 8, 24, 24
+    clutter = Clutter(1101, length, sweeps)
+    for cell in range(0, length, 2):
+        clutter.spike(16 + (cell * 3) % 4, cell, 10 + (cell * 7) % 11)
+    script.setup((start, length))
+    interval = minimum_interval(length)
+    run_pulses(script, clutter, range(16), start, length, interval)
+    script.figures(True)
+    run_pulses(script, clutter, range(16, sweeps), start, length, interval)
+    script.drain()
+    script.figures(False)
+    script.status()
+    return script
+
+
+def case_spikes():
+    script = Script("spikes", 102)
+    start, length, sweeps = 5, 8, 26
+    clutter = Clutter(1102, length, sweeps, correlation=0.98)
+    first = 16
+    plan = {0: [first], 1: [first, first + 1], 2: [first, first + 2], 3: [first, first + 3],
+            4: [first, first + 4], 5: [first + 3], 7: [first + 1]}
+    for cell, pulses in plan.items():
+        for pulse in pulses:
+            clutter.spike(pulse, cell, 20 if cell == 5 else (10 if cell == 7 else 15))
+    script.setup((start, length))
+    run_pulses(script, clutter, range(sweeps), start, length, minimum_interval(length))
+    script.drain()
+    script.status()
+    excised = script.excised_pulses()
+    for cell in range(length):
+        spiked = plan.get(cell, [])
+        hits = sorted(pulse for pulse, excised_cell in excised if excised_cell == cell)
+        script.notes.append("cell %d: spikes on pulses %s, excised pulses %s" % (cell, spiked, hits))
+    return script
+
+
+def case_short_sweep():
+    script = Script("short_sweep", 103)
+    start, length, sweeps = 6, 4, 25
+    clutter = Clutter(1103, length, sweeps)
+    clutter.spike(13, 0, 15)
+    clutter.spike(14, 1, 15)
+    script.setup((start, length), width_scale=LOW_WIDTH_SCALE)
+    for pulse in range(sweeps):
+        # Let the pipeline catch up after the overrun that a zero fill causes
+        interval = minimum_interval(length)
+        if pulse in (7, 20, 22):
+            interval += 1000
+
+        # Cut pulse 5 and 18 inside the window and pulse 20 before it
+        if pulse == 5:
+            script.sweep(clutter, pulse, start, length, interval, stop=start + 2)
+        elif pulse == 18:
+            script.sweep(clutter, pulse, start, length, interval, stop=start + 3)
+        elif pulse == 20:
+            script.sweep(clutter, pulse, start, length, interval, stop=start - 2)
+        else:
+            script.sweep(clutter, pulse, start, length, interval, after=3)
+    script.drain()
+    script.status()
+    return script
+
+
+def case_overrun():
+    script = Script("overrun", 104)
+    start, length, sweeps = 2, 4, 22
+    clutter = Clutter(1104, length, sweeps)
+    for cell in range(length):
+        clutter.spike(12 + cell, cell, 16)
+    script.setup((start, length), width_scale=LOW_WIDTH_SCALE)
+    run_pulses(script, clutter, range(sweeps), start, length, 400)
+    script.drain()
+    script.status(overruns_exact=False)
+    if script.model.overruns == 0:
+        raise RuntimeError("overrun: the model counts no overrun")
+    return script
+
+
+def case_large_offset():
+    script = Script("large_offset", 105)
+    start, length, sweeps = 2000, 10, 17
+    clutter = Clutter(1105, length, sweeps)
+    clutter.spike(12, 3, 18)
+    clutter.spike(12, 7, 15)
+    script.setup((start, length), width_scale=LOW_WIDTH_SCALE)
+    interval = minimum_interval(length, margin=300)
+
+    # Send the samples ahead of the window at the full port rate to keep the run short
+    assert start + 4 * length < interval
+    run_pulses(script, clutter, range(sweeps), start, length, interval, lead_idle=0)
+    script.drain()
+    script.status()
+    return script
+
+
+def case_clk_reset():
+    script = Script("clk_reset", 106)
+    start, length = 3, 4
+    clutter = Clutter(1106, length, 36)
+    clutter.spike(12, 0, 15)
+    clutter.spike(30, 1, 15)
+    clutter.spike(31, 2, 15)
+    script.setup((start, length), width_scale=LOW_WIDTH_SCALE)
+    interval = minimum_interval(length)
+    run_pulses(script, clutter, range(17), start, length, interval)
+
+    # Reset the clk domain while the window and the outputs are busy
+    script.sweep(clutter, 17, start, length, interval, stop=start + 2)
+    script.reset_clk(20)
+    script.access_after_reset(False)
+    script.wait(APPLY_WAIT)
+    script.status()
+
+    run_pulses(script, clutter, range(18, 36), start, length, interval)
+    script.drain()
+    script.status()
+    return script
+
+
+def case_ring_reset():
+    script = Script("ring_reset", 107)
+    start, length = 4, 4
+    settings = {"width_scale": LOW_WIDTH_SCALE, "band_offset": 0x0C00, "band_limit": 5}
+    clutter = Clutter(1107, length, 20)
+    clutter.spike(13, 1, 15)
+    clutter.spike(14, 2, 17)
+    script.setup((start, length), **settings)
+    interval = minimum_interval(length)
+    run_pulses(script, clutter, range(18), start, length, interval)
+
+    # Reset the ring in mid-frame while a sweep runs
+    script.sweep(clutter, 18, start, length, interval, stop=start + 2)
+    script.reset_ring(4, True)
+    script.access_after_reset(True)
+    script.wait(APPLY_WAIT)
+    for address in (ADDRESS_CONTROL, ADDRESS_WINDOW, ADDRESS_WIDTH_TEST, ADDRESS_BAND_TEST,
+                    ADDRESS_COEFFICIENT_STATUS):
+        script.read(address)
+    for r in range(start + 2, start + length + 2):
+        value = clutter.sample(18, r - start) if r < start + length else script.junk()
+        script.sample(value, False, SAMPLE_IDLE)
+    script.drain()
+    script.status()
+
+    # Take the reset values at the next sweep start, which clears the fill
+    script.sweep(clutter, 19, 0, 512, interval, stop=6)
+    script.wait(APPLY_WAIT)
+    script.read(ADDRESS_SWEEP_STATUS)
+
+    # Apply the configuration again, which clears the fill once more
+    script.configure((start, length), **settings)
+    script.sweep(clutter, 19, start, length, interval)
+    script.wait(APPLY_WAIT)
+    script.read(ADDRESS_SWEEP_STATUS)
+    script.read(ADDRESS_EVENT_STATUS, exact=False)
+    script.read(ADDRESS_EXCISED)
+    return script
+
+
+def case_window_change():
+    script = Script("window_change", 108)
+    start, length = 4, 4
+    clutter = Clutter(1108, length + 2, 38)
+    clutter.spike(12, 0, 16)
+    clutter.spike(13, 1, 16)
+    clutter.spike(15, 2, 16)
+    clutter.spike(32, 4, 16)
+    clutter.spike(33, 5, 16)
+    script.setup((start, length), width_scale=LOW_WIDTH_SCALE)
+    interval = minimum_interval(length)
+    run_pulses(script, clutter, range(18), start, length, interval)
+
+    # Change only the test fields, which keeps the fill
+    script.configure((start, length), width_scale=0x10, band_offset=0x0C00, band_limit=3)
+    run_pulses(script, clutter, range(18, 20), start, length, interval)
+    script.drain()
+    script.status()
+
+    # Move and widen the window in mid-traffic
+    script.configure((start - 2, length + 2), width_scale=LOW_WIDTH_SCALE)
+    wider = minimum_interval(length + 2)
+    run_pulses(script, clutter, range(20, 24), start - 2, length + 2, wider)
+    script.drain()
+    script.status()
+    run_pulses(script, clutter, range(24, 38), start - 2, length + 2, wider)
+    script.drain()
+    script.status()
+    return script
+
+
+def case_backpressure():
+    script = Script("backpressure", 109)
+    start, length, sweeps = 3, 6, 22
+    clutter = Clutter(1109, length, sweeps)
+    for cell in range(0, length, 2):
+        clutter.spike(12 + cell, cell, 17)
+    clutter.spike(17, 5, 15)
+    script.setup((start, length), width_scale=LOW_WIDTH_SCALE)
+    interval = minimum_interval(length)
+    run_pulses(script, clutter, range(16), start, length, interval)
+    script.east(1)
+    run_pulses(script, clutter, range(16, 18), start, length, interval)
+
+    # Hold the east port across the end of a sweep
+    script.sweep(clutter, 18, start, length, interval)
+    script.wait(600)
+    script.east(2, 1500)
+    run_pulses(script, clutter, range(19, 21), start, length, interval)
+    script.east(1)
+    script.sweep(clutter, 21, start, length, interval)
+    script.east(0)
+    script.drain()
+    script.status(overruns_exact=False)
+    return script
+
+
+def case_ring_access():
+    script = Script("ring_access", 110)
+    start, length, sweeps = 2, 4, 20
+    clutter = Clutter(1110, length, sweeps)
+    clutter.spike(13, 0, 16)
+    clutter.spike(15, 2, 16)
+    script.read(ADDRESS_ID)
+    script.read(ADDRESS_COEFFICIENT_STATUS)
+    script.setup((start, length), width_scale=LOW_WIDTH_SCALE)
+
+    # Pass frames to nodes further on
+    script.ring_pass(1, ADDRESS_WINDOW, 0x00030001, write=True)
+    script.ring_pass(2, ADDRESS_APPLY, 1, write=True)
+    script.ring_pass(31, ADDRESS_ID)
+    script.ring_pass(5, ADDRESS_CONTROL, 0, write=True)
+    script.read(ADDRESS_WINDOW)
+    script.read(ADDRESS_CONTROL)
+
+    # Check read-only, write-only and unused addresses
+    script.write(ADDRESS_ID, 0x12345678)
+    script.write(ADDRESS_SWEEP_STATUS, 0xFFFFFFFF)
+    script.write(0x07, 0xFFFFFFFF)
+    for address in (ADDRESS_ID, ADDRESS_APPLY, ADDRESS_COEFFICIENT, 0xFF, 0x07, 0x20, ADDRESS_SWEEP_STATUS):
+        script.read(address)
+
+    # Check that unused configuration bits read 0
+    script.write(ADDRESS_CONTROL, 0xFFFFFFFF)
+    script.write(ADDRESS_WIDTH_TEST, 0xABCDEF00 | LOW_WIDTH_SCALE)
+    script.write(ADDRESS_BAND_TEST, 0xFFE40D4A)
+    script.write(ADDRESS_WINDOW, 0xFE000000 | window_word(start, length))
+    script.write(ADDRESS_APPLY, 0)
+    script.wait(APPLY_WAIT)
+    for address in (ADDRESS_CONTROL, ADDRESS_WINDOW, ADDRESS_WIDTH_TEST, ADDRESS_BAND_TEST):
+        script.read(address)
+
+    interval = minimum_interval(length)
+    run_pulses(script, clutter, range(12), start, length, interval)
+    script.read_any(ADDRESS_SWEEP_STATUS)
+    run_pulses(script, clutter, range(12, 17), start, length, interval)
+
+    # Read the status while the counters move
+    script.sweep(clutter, 17, start, length, interval)
+    script.read_any(ADDRESS_EXCISED)
+    script.read_any(ADDRESS_SWEEP_STATUS)
+    script.drain()
+    script.status()
+
+    # Load filter 5 again, back to back, with the sweeps stopped
+    for n in range(16):
+        script.write(ADDRESS_COEFFICIENT + 16 * 5 + n, pack_sample((-8192 + 1024 * n, 4096 - 512 * n)))
+    script.read(ADDRESS_COEFFICIENT_STATUS)
+    run_pulses(script, clutter, range(18, sweeps), start, length, interval)
+    script.drain()
+    script.status()
+    return script
+
+
+def case_zero_and_full_scale():
+    script = Script("zero_and_full_scale", 111)
+    start, length, sweeps = 3, 4, 21
+    clutter = Clutter(1111, length, sweeps)
+
+    # Zero cell, steady full-scale cell, rotating full-scale cells
+    for pulse in range(sweeps):
+        clutter.set(pulse, 0, (0, 0))
+        clutter.set(pulse, 1, (32767, -32768))
+        for cell, sign in ((2, 1), (3, -1)):
+            angle = 0.05 * pulse + 5.0
+            clutter.set(pulse, cell, (sign * 60000 * math.cos(angle), sign * 60000 * math.sin(angle)))
+
+    # Drop pulse 16, whose refill saturates in cells 2 and 3
+    for cell in (1, 2, 3):
+        clutter.set(16, cell, (0, 0))
+    script.setup((start, length))
+    run_pulses(script, clutter, range(sweeps), start, length, minimum_interval(length))
+    script.drain()
+    script.status()
+    return script
+
+
+def case_statistics_follow():
+    script = Script("statistics_follow", 112)
+    start, length, sweeps = 2, 4, 34
+    clutter = Clutter(1112, length, sweeps)
+
+    # Widen the clutter for good from pulse 18 in cells 0 and 1
+    for cell, spikes in ((0, (16, 29)), (1, (22,))):
+        widening = Clutter(2 + cell, 1, sweeps)
+        widening.replace(0, 0, 0.95, 3.0, 1000)
+        widening.replace(0, 18, 0.85, 3.0, 1000)
+        for pulse in spikes:
+            widening.spike(pulse, 0, 16)
+        clutter.values[cell] = widening.values[0]
+
+    # Start cells 2 and 3 from a window of zeros
+    for cell in (2, 3):
+        for pulse in range(16):
+            clutter.set(pulse, cell, (0, 0))
+    clutter.spike(29, 2, 16)
+    script.setup((start, length))
+    run_pulses(script, clutter, range(sweeps), start, length, minimum_interval(length))
+    script.drain()
+    script.status()
+    excised = script.excised_pulses()
+    for cell in range(length):
+        hits = sorted(pulse for pulse, excised_cell in excised if excised_cell == cell)
+        script.notes.append("cell %d: excised pulses %s" % (cell, hits))
+    return script
+
+
+CASES = [
+    ("workload", case_workload),
+    ("spikes", case_spikes),
+    ("short_sweep", case_short_sweep),
+    ("overrun", case_overrun),
+    ("large_offset", case_large_offset),
+    ("clk_reset", case_clk_reset),
+    ("ring_reset", case_ring_reset),
+    ("window_change", case_window_change),
+    ("backpressure", case_backpressure),
+    ("ring_access", case_ring_access),
+    ("zero_and_full_scale", case_zero_and_full_scale),
+    ("statistics_follow", case_statistics_follow),
+]
+
+
+def write_case(root, script):
+    folder = os.path.join(root, script.name)
+    os.makedirs(folder, exist_ok=True)
+    assert len(script.words) <= MAXIMUM_STIMULUS_LINES
+    with open(os.path.join(folder, "stimulus.hex"), "w") as stimulus:
+        for word in script.words:
+            stimulus.write("%016X\n" % word)
+    with open(os.path.join(folder, "expected.hex"), "w") as expected:
+        for line in script.expected_lines():
+            expected.write("%012X\n" % line)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
+    parser.add_argument("--output", default=CASE_ROOT, help="folder of the case folders")
+    parser.add_argument("cases", nargs="*", help="cases to write (all when none is named)")
+    arguments = parser.parse_args()
+
+    names = [name for name, _ in CASES]
+    for name in arguments.cases:
+        if name not in names:
+            parser.error("unknown case %s" % name)
+
+    # Build, check and write each case
+    total_cycles = 0
+    print("%-20s %7s %7s %8s %9s  %s" % ("case", "sweeps", "results", "excised", "cycles", "reads without compare"))
+    for name, build in CASES:
+        if arguments.cases and name not in arguments.cases:
+            continue
+        script = build()
+        script.end()
+        write_case(arguments.output, script)
+        total_cycles += script.model.time
+        loose = ", ".join("0x%02X" % address for address in script.loose_reads) or "none"
+        print("%-20s %7d %7d %8d %9d  %s" % (name, len(script.sweep_pulses), len(script.model.results()),
+                                           len(script.model.excision_log), script.model.time, loose))
+        for note in script.notes:
+            print("    " + note)
+        sys.stdout.flush()
+    print("total estimated cycles %d" % total_cycles)
+
+
+if __name__ == "__main__":
+    main()
