@@ -1,0 +1,77 @@
+# Flow settings of sea_spike
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# Design
+export DESIGN_NAME = sea_spike
+export DESIGN_NICKNAME = sea_spike
+export PLATFORM = ihp-sg13g2
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/sea_spike.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# Run settings
+export NUM_CORES = 4
+export OR_SEED = 1
+
+# Memories
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+# Corners
+# Repair at both corners, since hold into the SRAMs binds at slow as well as at fast.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export LIB_FILES = $(TYP_LIB_FILES)
+
+# Floorplan
+# FLOORPLAN_CELL_AREA is the placed standard-cell area in um2. Renew it from the placed design at each RTL freeze.
+export FLOORPLAN_CELL_AREA ?= 1800000
+export FLOORPLAN_UTILIZATION = 0.52
+export FLOORPLAN_ASPECT = 1.5
+export FLOORPLAN_MARGIN = 10
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# Macro placement
+export MACRO_HALO = 10
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export MACRO_SPACING = 4.8
+export INGRESS_CHANNEL = 60
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pin_place.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+export SCAN_CHAINS = 8
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY_LB_ADDON = 0.20
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# Repair hold with 0.1 ns to spare for the SRAM data and mask inputs.
+export HOLD_SLACK_MARGIN = 0.1
+
+# Finishing
+# Leave the decap cells out of the fill, since they break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

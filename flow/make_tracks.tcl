@@ -1,0 +1,10 @@
+# Routing tracks of sea_spike
+
+# Put the signal tracks on the cells' pin grid
+# The platform's own pitches miss the pins of the standard cells.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+
+# Supply strap layer
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28

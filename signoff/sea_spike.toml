@@ -1,0 +1,60 @@
+include = "signoff/sea_spike.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/sea_spike.v"
+def = "build/flow/results/final.def"
+gds = "build/flow/results/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sea_spike.sdc"]
+
+[[mode]]
+name = "func_fresh"
+sdc = ["constraints/sea_spike.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sea_spike.sdc"]
+
+[[mode]]
+name = "shift_fresh"
+sdc = ["constraints/sea_spike.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the floorplan; the RTL has the ports only"
+
+# The functional modes time the scan ports at the shift budget's share of the period (10 of 40 ns).
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "func_fresh"]
+input_ns = [0.0, 2.083]
+driver = "sg13g2_buf_1"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "func_fresh"]
+output_ns = [0.0, 2.083]
+driver = "sg13g2_buf_1"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func", "func_fresh"]
+driver = "sg13g2_buf_1"
+load_ff = 20
