@@ -47,7 +47,7 @@ keeps room for the sample that is already on its way.
 
 ``in_ready`` is low while ``rst_n`` is low and stays low after it rises until
 the ``clk`` domain has taken its first copy of the configuration (about
-10 ``ring_clk`` cycles while the ring domain runs). After that, samples are
+5 ``ring_clk`` cycles while the ring domain runs). After that, samples are
 accepted and dropped until the first ``in_sweep``.
 
 A sweep starts with the sample marked by ``in_sweep``, which is range sample 0.
@@ -181,7 +181,11 @@ A coefficient write crosses to ``clk`` through a four-entry FIFO and is written
 into the coefficient memory at the next cycle in which the re-filter does not
 read it. Frames of coefficient writes may come back to back. A write that the
 FIFO cannot take, or that meets a ``clk`` domain in reset, is dropped and
-counted in COEFFICIENTS_DROPPED. The coefficient memory holds unknown data at
+counted in COEFFICIENTS_DROPPED. Writes still queued in the FIFO when ``rst_n``
+falls are lost without being counted, because the FIFO's ring side is held in
+reset with the ``clk`` side, so reload the taps after a ``clk`` reset. After a
+ring reset alone, a write that the ``clk`` side has already taken completes.
+The coefficient memory holds unknown data at
 power-up; load all 128 taps before the first warm sweep. A write during a sweep
 takes effect at the next word that the re-filter reads, so cells of that sweep
 may be filtered with a mix of old and new taps. Stop the sweeps to change a
