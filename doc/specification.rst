@@ -62,7 +62,11 @@ k = 0 to 15, with m = (n k) mod 16:
 
 The reduced spectrum X' is the same transform with y[11] replaced by
 e = (y[10] + y[12]) >>> 1, taken per component. It equals
-X[k] - (y[11] - e) W^(11 k) and is formed that way in hardware.
+X[k] - (y[11] - e) W^(11 k) and is formed that way in hardware. The
+transform may be split into four-point groups without changing a bit, because
+the rounded table keeps C[m + 4] = -S[m] and S[m + 4] = C[m], so
+W^(m + 4) = -j W^m exactly; a split that needs other twiddle identities would
+not be exact.
 
 For each of the two spectra, bin amplitude and power are
 
@@ -86,10 +90,11 @@ For each spectrum:
   is the position of the leading one of v and f is the 10 bits of v that follow
   it, truncated (padded with zeros when e < 10). It is a 16-bit piecewise
   linear log2 with 10 fraction bits.
-* The window power is Lwin = max(0, log(Ptot) - 4096), the log code of the
-  mean bin power.
+* The window power is Lwin = max(0, log(Ptot) - 4096), which stands for the
+  log code of the mean bin power (it differs from log(Ptot >> 4) in the
+  fraction bits when Ptot is small).
 * The bandwidth count is the number of bins with log(P[k]) > Lmean +
-  BAND_OFFSET, compared without overflow.
+  BAND_OFFSET, both unsigned, compared as a 17-bit sum.
 * The window fails when spread > (Smean x WIDTH_SCALE) >> 4 or when the count is
   greater than BAND_LIMIT.
 
@@ -208,7 +213,8 @@ C      re-filter              c - 2         eight filters, results to the output
 In cycle t of a slot (t = 0 to L - 1) the banks are read in cycle 0 for stage
 A, cycle 1 for B and cycle 2 for C, and each read lands in the capture
 registers two cycles later (cycles 2, 3 and 4). Stage B's write-back takes a
-cycle of its choice between 5 and L - 2. Ingress writes take every other cycle.
+cycle of its choice between 5 and L - 2. Ingress writes take every cycle that
+no read and no write-back uses.
 Stage A reads and writes the statistics memory, and stage C reads the
 coefficient memory, on their own ports.
 
@@ -258,6 +264,10 @@ configuration at the sweep start. The next sweep is accepted while the
 previous one is processed. Its write to cell c waits, with ``in_ready`` falling
 once the ingress FIFO is full, until stage C of the previous sweep has read
 cell c, and the overrun counter counts each window sample that had to wait.
+Zero-fill writes follow the same rule and are not counted. After a window
+that shrinks, the cells beyond the new length still hold the sweep before it,
+so the ingress takes a sweep start only once stage C has read every cell of
+the sweep two before; this wait is not counted as an overrun.
 
 A sweep start closes an open window: the ingress writes zero to every cell
 that the window did not reach, counts a short sweep, and only then takes the
@@ -312,7 +322,7 @@ AR interpolator          ``ar_interpolator``     ``AR_LANES`` complex multiplier
                                                  recursion with its divider, Levinson update,
                                                  prediction, write-back request
 Re-filter                ``refilter``            coefficient memory, complex multiply-accumulate,
-                                                 output FIFO (16 results), east port
+                                                 output FIFO (16 results) and the east port register
 Register ring            ``register_ring``       ring node on ``ring_clk``, configuration, status
                                                  snapshot, handshakes to ``clk``
 =======================  ======================  =====================================================
