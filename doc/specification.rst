@@ -147,7 +147,7 @@ Autoregressive refill
 
 The refill is computed for every cell and written back only when the cell is
 excised. The fit leaves position 11 out of every error sum, so its timing and
-its coefficients never depend on the decision. Errors are complex, 21 bits per
+its coefficients never depend on the decision. Errors are complex, 20 bits per
 component, and start as f0[n] = b0[n] = y[n]. For stage m = 1 to 4, the sums
 run over the set Sm of n with m <= n <= 15 whose span n - m to n does not
 contain 11:
@@ -177,9 +177,12 @@ The refill of position 11 is the mean of the forward and backward predictions:
 | Pb = sum for i = 1 to 4 of conj(a(4)[i]) y[11 + i]
 | refill = sat16( (-(Pf + Pb)) >>> 15 ) per component
 
-The bounds hold the widths: |y| < 2^15.5, so each error stage at most doubles
-and four stages stay under 2^20; the order-4 coefficients stay under 6 in
-magnitude, so 20 bits with 14 fraction bits hold them.
+The bounds hold the widths. |y| is below 46,341, and each stage at most doubles
+an error (|k| <= 1) and adds less than 1.5 for the shift, so the errors of
+stages 1 to 3, the last that a sum uses, stay below 8 x 46,341 + 11 = 370,739,
+inside 20 bits. The errors of stage 4 are never needed. The order-4
+coefficients stay under 6 in magnitude, so 20 bits with 14 fraction bits hold
+them.
 
 Re-filter
 ~~~~~~~~~

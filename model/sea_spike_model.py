@@ -52,6 +52,8 @@ OPCODE_EAST = 0x0A
 OPCODE_MARK = 0x0B
 OPCODE_FIGURES = 0x0C
 OPCODE_ACCESS_AFTER_RESET = 0x0D
+OPCODE_RING_READ_MASKED = 0x0E
+OPCODE_RESET_CLK_WRITE = 0x0F
 OPCODE_END = 0xFF
 
 
@@ -256,8 +258,10 @@ def burg_refill(window, unsaturated=False):
             br, bi = backward[n - 1]
             new_forward[n] = (fr + ((kr * br - ki * bi) >> 14), fi + ((kr * bi + ki * br) >> 14))
             new_backward[n] = (br + ((kr * fr + ki * fi) >> 14), bi + ((kr * fi - ki * fr) >> 14))
-            for value in new_forward[n] + new_backward[n]:
-                assert fits_signed(value, 21), "error component exceeds 21 bits"
+            # Stage 4 errors feed no later sum and are never formed in hardware
+            if m < 4:
+                for value in new_forward[n] + new_backward[n]:
+                    assert fits_signed(value, 20), "error component exceeds 20 bits"
         forward = new_forward
         backward = new_backward
 
@@ -506,10 +510,12 @@ class SeaSpike:
             self.write_cell(offset, sample, self.time)
         self.time += 1
 
-    def ring_write(self, address, value):
+    def ring_write(self, address, value, good_trailer=True):
         self.time += self.FRAME_CYCLES
         address &= 0xFF
         value &= 0xFFFFFFFF
+        if not good_trailer:
+            return
         if address in CONFIGURATION_MASK:
             self.staging[address] = value & CONFIGURATION_MASK[address]
         elif address == ADDRESS_APPLY:
@@ -517,32 +523,38 @@ class SeaSpike:
         elif address >= ADDRESS_COEFFICIENT and self.clk_reset_held:
             self.coefficients_dropped = (self.coefficients_dropped + 1) & 0xFF
         elif address >= ADDRESS_COEFFICIENT:
-            # Load a tap while no cell is being filtered
-            assert self.time >= self.busy_until, "coefficient write during filtering"
+            # Load a tap while no cell is being filtered, unless it keeps its value
             tap = address - ADDRESS_COEFFICIENT
+            changed = self.coefficients[tap // 16][tap % 16] != unpack_sample(value)
+            assert self.time >= self.busy_until or not changed, "coefficient write during filtering"
             self.coefficients[tap // 16][tap % 16] = unpack_sample(value)
 
     def ring_read(self, address):
         """Return (value, exact); exact is False where the value depends on timing."""
+        value, upper_exact, lower_exact = self.ring_read_halves(address)
+        return (value, upper_exact and lower_exact)
+
+    def ring_read_halves(self, address):
+        """Return (value, upper_exact, lower_exact) for bits 31:16 and 15:0."""
         self.time += self.FRAME_CYCLES
         address &= 0xFF
         sweep_settled = self.time >= self.sweep_changed + self.SETTLE_CYCLES
         event_settled = self.time >= self.event_changed + self.SETTLE_CYCLES
         processing_settled = self.time >= self.busy_until + self.SETTLE_CYCLES
         if address == ADDRESS_ID:
-            return (BLOCK_ID, True)
+            return (BLOCK_ID, True, True)
         if address in CONFIGURATION_MASK:
-            return (self.staging[address], True)
+            return (self.staging[address], True, True)
         if address == ADDRESS_SWEEP_STATUS:
-            return (((self.sweeps & 0xFFFF) << 16) | self.fill, sweep_settled)
+            return (((self.sweeps & 0xFFFF) << 16) | self.fill, sweep_settled, sweep_settled)
         if address == ADDRESS_EVENT_STATUS:
             value = ((self.short_sweeps & 0xFFFF) << 16) | (self.overruns & 0xFFFF)
-            return (value, event_settled and not self.overrun_uncertain)
+            return (value, event_settled, event_settled and not self.overrun_uncertain)
         if address == ADDRESS_EXCISED:
-            return (self.excised, processing_settled)
+            return (self.excised, processing_settled, processing_settled)
         if address == ADDRESS_COEFFICIENT_STATUS:
-            return (self.coefficients_dropped & 0xFF, True)
-        return (0, True)
+            return (self.coefficients_dropped & 0xFF, True, True)
+        return (0, True, True)
 
     def ring_pass(self):
         self.time += self.FRAME_CYCLES
@@ -564,6 +576,12 @@ class SeaSpike:
 
     def reset_clk(self, cycles):
         self.hold_clk_reset()
+        self.time += cycles
+        self.release_clk_reset()
+
+    def reset_clk_write(self, address, value, cycles):
+        self.hold_clk_reset()
+        self.ring_write(address, value)
         self.time += cycles
         self.release_clk_reset()
 
@@ -598,12 +616,15 @@ class SeaSpike:
         if opcode == OPCODE_SAMPLE:
             self.sample(unpack_sample(data), argument & 1, argument >> 8)
         elif opcode == OPCODE_RING_WRITE:
-            self.ring_write(argument & 0xFF, data)
-        elif opcode in (OPCODE_RING_READ, OPCODE_RING_READ_ANY):
+            self.ring_write(argument & 0xFF, data, good_trailer=not (argument >> 8 & 1))
+        elif opcode in (OPCODE_RING_READ, OPCODE_RING_READ_ANY, OPCODE_RING_READ_MASKED):
             value, _ = self.ring_read(argument & 0xFF)
-            if opcode == OPCODE_RING_READ:
-                assert value == data, "read of 0x%02X gives 0x%08X, script expects 0x%08X" % (
-                    argument & 0xFF, value, data)
+            mask = 0xFFFFFFFF
+            if opcode == OPCODE_RING_READ_MASKED:
+                mask = (0xFFFF0000 if argument >> 8 & 1 else 0) | (0x0000FFFF if argument >> 9 & 1 else 0)
+            if opcode != OPCODE_RING_READ_ANY:
+                assert value & mask == data & mask, "read of 0x%02X gives 0x%08X, script expects 0x%08X under 0x%08X" % (
+                    argument & 0xFF, value, data, mask)
         elif opcode == OPCODE_RING_PASS:
             self.ring_pass()
         elif opcode == OPCODE_WAIT:
@@ -612,6 +633,8 @@ class SeaSpike:
             self.drain()
         elif opcode == OPCODE_RESET_CLK:
             self.reset_clk(argument & 0xFFFF)
+        elif opcode == OPCODE_RESET_CLK_WRITE:
+            self.reset_clk_write(argument & 0xFF, data, argument >> 8)
         elif opcode == OPCODE_RESET_RING:
             self.reset_ring(argument & 0xFFFF, bool(argument >> 16 & 1))
         elif opcode == OPCODE_EAST:

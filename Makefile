@@ -1,0 +1,45 @@
+# Sea-spike blanker build
+
+SIGNOFF_CONFIG := signoff/sea_spike.toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: all model-test cases cases-check bench bench-four-state signoff-ci early ci help
+
+all: place
+
+help:
+	@echo "model-test       reference model self-test"
+	@echo "cases            regenerate tests/cases from the model"
+	@echo "cases-check      regenerate and fail if the committed cases differ"
+	@echo "bench            every testbench run in the simulator"
+	@echo "synth, floorplan, place, placed-def, check-floorplan, equivalence"
+	@echo "signoff-ci       sign-off checks that need only the sources"
+	@echo "early            sign-off constraint checks on the placed design"
+	@echo "ci               what continuous integration runs"
+
+# Reference model and cases
+model-test:
+	python3 model/test_model.py
+
+cases:
+	python3 model/generate.py
+
+cases-check: cases
+	git diff --exit-code --stat -- tests/cases
+
+# Testbench
+bench:
+	tb/run.sh
+
+# Sign-off on the sources
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
+
+# Sign-off constraint checks on the placed design
+early: placed-def
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS)
+
+ci:
+	.ci/run
+
+include tools/flow.mk
