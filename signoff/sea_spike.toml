@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/sea_spike.v"
-def = "build/flow/results/final.def"
+def = "build/flow/sea_spike.placed.def"
 gds = "build/flow/results/final.gds"
 
 [[macro]]
@@ -58,3 +58,33 @@ name = "*"
 modes = ["func", "func_fresh"]
 driver = "sg13g2_buf_1"
 load_ff = 20
+
+# Crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_ring.u_coefficient_crossing.acknowledge", "u_register_ring.u_coefficient_crossing.request", "u_register_ring.u_config_crossing.acknowledge", "u_register_ring.u_config_crossing.request", "u_register_ring.u_status_crossing.acknowledge", "u_register_ring.u_status_crossing.request"]
+reason = "toggles of the two-phase handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "func_fresh"]
+from = ["ring_rst_n", "rst_n"]
+reason = "asynchronous reset pins, released through a reset synchronizer in each domain that uses them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_ring.u_status_crossing.held"]
+to = ["u_register_ring.u_status_crossing.destination_data"]
+reason = "status snapshot held by the source until the synchronized request toggle loads it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_ring.u_config_crossing.held"]
+to = ["u_register_ring.u_config_crossing.destination_data"]
+reason = "configuration copy held by the source until the synchronized request toggle loads it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_ring.u_coefficient_crossing.entries"]
+to = ["u_register_ring.u_coefficient_crossing.coefficient_data", "u_register_ring.u_coefficient_crossing.coefficient_tap"]
+reason = "coefficient FIFO word held until the synchronized request toggle takes it"
