@@ -76,7 +76,7 @@
       "+case=spikes",
       "+case=statistics_follow",
       "+case=window_change",
-      "+case=zero_and_full_scale"
+      "+case=power_range"
     ]
   },
   "spec": "doc/specification.rst",

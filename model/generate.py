@@ -25,10 +25,12 @@ from sea_spike_model import (
     OPCODE_FIGURES,
     OPCODE_MARK,
     OPCODE_RESET_CLK,
+    OPCODE_RESET_CLK_WRITE,
     OPCODE_RESET_RING,
     OPCODE_RING_PASS,
     OPCODE_RING_READ,
     OPCODE_RING_READ_ANY,
+    OPCODE_RING_READ_MASKED,
     OPCODE_RING_WRITE,
     OPCODE_SAMPLE,
     OPCODE_WAIT,
@@ -156,9 +158,9 @@ class Script:
     def junk(self):
         return (self.rng.randint(-32768, 32767), self.rng.randint(-32768, 32767))
 
-    def write(self, address, value):
-        self.emit(OPCODE_RING_WRITE, address, value)
-        self.model.ring_write(address, value)
+    def write(self, address, value, bad_trailer=False):
+        self.emit(OPCODE_RING_WRITE, (int(bad_trailer) << 8) | address, value)
+        self.model.ring_write(address, value, good_trailer=not bad_trailer)
 
     def read(self, address, exact=True):
         value, known = self.model.ring_read(address)
@@ -170,6 +172,20 @@ class Script:
         self.emit(OPCODE_RING_READ_ANY, address)
         self.loose_reads.append(address)
         return None
+
+    def read_masked(self, address, upper=True, lower=True):
+        # Compare only the halves that do not depend on timing
+        value, upper_exact, lower_exact = self.model.ring_read_halves(address)
+        upper = upper and upper_exact
+        lower = lower and lower_exact
+        if not (upper or lower):
+            raise RuntimeError("%s: masked read of 0x%02X compares nothing" % (self.name, address))
+        if upper and lower:
+            self.emit(OPCODE_RING_READ, address, value)
+        else:
+            self.emit(OPCODE_RING_READ_MASKED, (int(lower) << 9) | (int(upper) << 8) | address, value)
+            self.loose_reads.append(address)
+        return value
 
     def read_any(self, address):
         self.emit(OPCODE_RING_READ_ANY, address)
@@ -192,6 +208,11 @@ class Script:
     def reset_clk(self, cycles):
         self.emit(OPCODE_RESET_CLK, cycles)
         self.model.reset_clk(cycles)
+        self.last_sweep_start = None
+
+    def reset_clk_write(self, address, value, cycles):
+        self.emit(OPCODE_RESET_CLK_WRITE, (cycles << 8) | address, value)
+        self.model.reset_clk_write(address, value, cycles)
         self.last_sweep_start = None
 
     def reset_ring(self, cycles, mid_frame):
@@ -232,10 +253,13 @@ class Script:
         self.wait(APPLY_WAIT)
 
     # Send one pulse: the sweep start, the range samples and the window
-    def sweep(self, clutter, pulse, start, length, interval, stop=None, after=0, lead_idle=SAMPLE_IDLE):
+    def sweep(self, clutter, pulse, start, length, interval, stop=None, after=0, lead_idle=SAMPLE_IDLE,
+              window_idle=SAMPLE_IDLE, first_idle=None):
         idle = SAMPLE_IDLE
         if self.last_sweep_start is not None:
             idle = max(SAMPLE_IDLE, self.last_sweep_start + interval - self.model.time)
+        if first_idle is not None:
+            idle = first_idle
         self.mark(len(self.sweep_pulses) + 1)
         self.sweep_pulses.append(pulse)
         total = start + length + after if stop is None else stop
@@ -250,13 +274,21 @@ class Script:
             elif r < start:
                 self.sample(value, False, lead_idle)
             else:
-                self.sample(value, False, SAMPLE_IDLE)
+                self.sample(value, False, window_idle)
 
     def status(self, overruns_exact=True):
         self.read(ADDRESS_SWEEP_STATUS)
-        self.read(ADDRESS_EVENT_STATUS, overruns_exact)
+        if overruns_exact:
+            self.read(ADDRESS_EVENT_STATUS)
+        else:
+            self.read_masked(ADDRESS_EVENT_STATUS)
         self.read(ADDRESS_EXCISED)
         self.read(ADDRESS_COEFFICIENT_STATUS)
+
+    def rewrite_tap(self, tap):
+        # Write a tap again with the value it holds, which no filtering can tell apart
+        value = self.model.coefficients[tap // 16][tap % 16]
+        self.write(ADDRESS_COEFFICIENT + tap, pack_sample(value))
 
     def excised_pulses(self):
         # Map the model's sweep numbers to the pulses of this script
@@ -271,8 +303,11 @@ class Script:
             if index > 0:
                 lines.append(RESET_BOUNDARY)
             for f, cell, data in segment:
-                assert cell < 256
-                lines.append((f << 45) | (cell << 36) | data)
+                # Keep cells below 256 around reset marks, and no result equal to a mark anywhere
+                assert cell < 256 or len(self.model.segments) == 1, "cell %d beside a reset mark" % cell
+                line = (f << 45) | (cell << 36) | data
+                assert line not in (RESET_BOUNDARY, END_OF_RESULTS), "a result reads as a mark"
+                lines.append(line)
         lines.append(END_OF_RESULTS)
         return lines
 
@@ -355,7 +390,10 @@ def case_overrun():
     for cell in range(length):
         clutter.spike(12 + cell, cell, 16)
     script.setup((start, length), width_scale=LOW_WIDTH_SCALE)
-    run_pulses(script, clutter, range(sweeps), start, length, 400)
+    run_pulses(script, clutter, range(16), start, length, 400)
+
+    # Offer every sample back to back, so that held writes fill the west FIFO
+    run_pulses(script, clutter, range(16, sweeps), start, length, 400, after=6, lead_idle=0, window_idle=0)
     script.drain()
     script.status(overruns_exact=False)
     if script.model.overruns == 0:
@@ -383,7 +421,7 @@ def case_large_offset():
 def case_clk_reset():
     script = Script("clk_reset", 106)
     start, length = 3, 4
-    clutter = Clutter(1106, length, 36)
+    clutter = Clutter(1106, length, 37)
     clutter.spike(12, 0, 15)
     clutter.spike(30, 1, 15)
     clutter.spike(31, 2, 15)
@@ -391,15 +429,27 @@ def case_clk_reset():
     interval = minimum_interval(length)
     run_pulses(script, clutter, range(17), start, length, interval)
 
-    # Reset the clk domain while the window and the outputs are busy
+    # Reset the clk domain while the window, the outputs and a tap write are in flight,
+    # and send a changed tap that the reset must drop and count
     script.sweep(clutter, 17, start, length, interval, stop=start + 2)
-    script.reset_clk(20)
+    script.rewrite_tap(37)
+    script.reset_clk_write(ADDRESS_COEFFICIENT + 90, 0x12345678, 20)
     script.access_after_reset(False)
+
+    # Offer the next sweep start at once, which must wait for the configuration copy
+    script.sweep(clutter, 18, start, length, interval, first_idle=0)
     script.wait(APPLY_WAIT)
     script.status()
 
-    run_pulses(script, clutter, range(18, 36), start, length, interval)
+    run_pulses(script, clutter, range(19, 36), start, length, interval)
     script.drain()
+    script.status()
+
+    # Reset again in mid-window and read the cleared counters
+    script.sweep(clutter, 36, start, length, interval, stop=start + 3)
+    script.reset_clk(12)
+    script.access_after_reset(False)
+    script.wait(APPLY_WAIT)
     script.status()
     return script
 
@@ -408,12 +458,17 @@ def case_ring_reset():
     script = Script("ring_reset", 107)
     start, length = 4, 4
     settings = {"width_scale": LOW_WIDTH_SCALE, "band_offset": 0x0C00, "band_limit": 5}
-    clutter = Clutter(1107, length, 20)
+    clutter = Clutter(1107, length, 23)
     clutter.spike(13, 1, 15)
     clutter.spike(14, 2, 17)
+    clutter.spike(19, 3, 16)
     script.setup((start, length), **settings)
     interval = minimum_interval(length)
-    run_pulses(script, clutter, range(18), start, length, interval)
+    run_pulses(script, clutter, range(17), start, length, interval)
+
+    # Leave an odd number of tap writes taken, so that the tap handshake is out of its reset state
+    script.sweep(clutter, 17, start, length, interval)
+    script.rewrite_tap(21)
 
     # Reset the ring in mid-frame while a sweep runs
     script.sweep(clutter, 18, start, length, interval, stop=start + 2)
@@ -421,25 +476,32 @@ def case_ring_reset():
     script.access_after_reset(True)
     script.wait(APPLY_WAIT)
     for address in (ADDRESS_CONTROL, ADDRESS_WINDOW, ADDRESS_WIDTH_TEST, ADDRESS_BAND_TEST,
-                    ADDRESS_COEFFICIENT_STATUS):
+                    ADDRESS_COEFFICIENT_STATUS, ADDRESS_SWEEP_STATUS):
         script.read(address)
+
+    # Apply the configuration again before the next sweep start, which keeps the fill
+    script.configure((start, length), **settings)
     for r in range(start + 2, start + length + 2):
         value = clutter.sample(18, r - start) if r < start + length else script.junk()
         script.sample(value, False, SAMPLE_IDLE)
+    script.wait(interval)
+    run_pulses(script, clutter, range(19, 22), start, length, interval)
     script.drain()
     script.status()
 
-    # Take the reset values at the next sweep start, which clears the fill
-    script.sweep(clutter, 19, 0, 512, interval, stop=6)
+    # Reset the ring between sweeps and take the reset values at the next sweep start, which clears the fill
+    script.reset_ring(3, False)
+    script.wait(APPLY_WAIT)
+    script.sweep(clutter, 22, 0, 512, interval, stop=6)
     script.wait(APPLY_WAIT)
     script.read(ADDRESS_SWEEP_STATUS)
 
     # Apply the configuration again, which clears the fill once more
     script.configure((start, length), **settings)
-    script.sweep(clutter, 19, start, length, interval)
+    script.sweep(clutter, 22, start, length, interval)
     script.wait(APPLY_WAIT)
     script.read(ADDRESS_SWEEP_STATUS)
-    script.read(ADDRESS_EVENT_STATUS, exact=False)
+    script.read_masked(ADDRESS_EVENT_STATUS)
     script.read(ADDRESS_EXCISED)
     return script
 
@@ -453,7 +515,18 @@ def case_window_change():
     clutter.spike(15, 2, 16)
     clutter.spike(32, 4, 16)
     clutter.spike(33, 5, 16)
-    script.setup((start, length), width_scale=LOW_WIDTH_SCALE)
+
+    # Run cold sweeps of a window longer than 128 cells, then shrink it
+    wide_start, wide_length = 2, 130
+    script.setup((wide_start, wide_length), width_scale=LOW_WIDTH_SCALE)
+    wide = minimum_interval(wide_length, margin=300)
+    run_pulses(script, clutter, range(2), wide_start, wide_length, wide)
+
+    # Wait for the processing of the last cold sweep, which a drain does not wait for
+    script.wait(wide_length * SLOT_CYCLES)
+    script.drain()
+    script.status()
+    script.configure((start, length), width_scale=LOW_WIDTH_SCALE)
     interval = minimum_interval(length)
     run_pulses(script, clutter, range(18), start, length, interval)
 
@@ -535,6 +608,20 @@ def case_ring_access():
     script.wait(APPLY_WAIT)
     for address in (ADDRESS_CONTROL, ADDRESS_WINDOW, ADDRESS_WIDTH_TEST, ADDRESS_BAND_TEST):
         script.read(address)
+    script.read_masked(ADDRESS_BAND_TEST, upper=True, lower=False)
+    script.read_masked(ADDRESS_WINDOW, upper=False, lower=True)
+
+    # Spoil the trailer of writes, which must change nothing, not even through APPLY
+    script.write(ADDRESS_WINDOW, window_word(start + 1, length + 3), bad_trailer=True)
+    script.write(ADDRESS_CONTROL, 0, bad_trailer=True)
+    script.write(ADDRESS_COEFFICIENT + 16 * 3 + 4, 0x7FFF7FFF, bad_trailer=True)
+    script.read(ADDRESS_WINDOW)
+    script.read(ADDRESS_CONTROL)
+    script.write(ADDRESS_WINDOW, window_word(start + 1, length + 3))
+    script.write(ADDRESS_APPLY, 1, bad_trailer=True)
+    script.write(ADDRESS_WINDOW, window_word(start, length))
+    script.read(ADDRESS_COEFFICIENT_STATUS)
+    script.wait(APPLY_WAIT)
 
     interval = minimum_interval(length)
     run_pulses(script, clutter, range(12), start, length, interval)
@@ -545,6 +632,10 @@ def case_ring_access():
     script.sweep(clutter, 17, start, length, interval)
     script.read_any(ADDRESS_EXCISED)
     script.read_any(ADDRESS_SWEEP_STATUS)
+
+    # Write filter 2 again with the taps it holds while the cells are filtered
+    for n in range(16):
+        script.rewrite_tap(16 * 2 + n)
     script.drain()
     script.status()
 
@@ -558,9 +649,9 @@ def case_ring_access():
     return script
 
 
-def case_zero_and_full_scale():
-    script = Script("zero_and_full_scale", 111)
-    start, length, sweeps = 3, 4, 21
+def case_power_range():
+    script = Script("power_range", 111)
+    start, length, sweeps = 3, 12, 28
     clutter = Clutter(1111, length, sweeps)
 
     # Zero cell, steady full-scale cell, rotating full-scale cells
@@ -574,10 +665,39 @@ def case_zero_and_full_scale():
     # Drop pulse 16, whose refill saturates in cells 2 and 3
     for cell in (1, 2, 3):
         clutter.set(16, cell, (0, 0))
+
+    # Hold cells 4 and 5 at a constant, which puts all power in bin 0 and leaves the reduced
+    # window unchanged. Bin 0 of cell 4 has its leading one at bit 12 and the window total of
+    # cell 5 at bit 21, so the decisions on their spikes depend on those log code bits.
+    for pulse in range(sweeps):
+        clutter.set(pulse, 4, (20, 0))
+        clutter.set(pulse, 5, (400, 0))
+    clutter.set(17, 4, (2020, 0))
+    clutter.set(19, 5, (8400, 0))
+
+    # Spread the other cells from a few LSB to near full scale
+    for cell, sigma in zip(range(6, 12), (1.5, 12, 90, 700, 5000, 20000)):
+        clutter.replace(cell, 0, 0.97, (1.7 + 3.1 * cell) % 16, sigma)
+        clutter.spike(17 + cell % 3, cell, 12 + cell)
+
+    # Set the band test for the sweeps in which the spikes of cells 4 and 5 reach the test position
     script.setup((start, length))
-    run_pulses(script, clutter, range(sweeps), start, length, minimum_interval(length))
+    interval = minimum_interval(length)
+    run_pulses(script, clutter, range(21), start, length, interval)
+    script.configure((start, length), band_offset=2000, band_limit=0)
+    run_pulses(script, clutter, range(21, 23), start, length, interval)
+    script.configure((start, length), band_offset=5000, band_limit=0)
+    run_pulses(script, clutter, range(23, 25), start, length, interval)
+    script.configure((start, length), band_offset=0, band_limit=16)
+    run_pulses(script, clutter, range(25, 26), start, length, interval)
+    script.configure((start, length), band_offset=0x0600, band_limit=2)
+    run_pulses(script, clutter, range(26, sweeps), start, length, interval)
     script.drain()
     script.status()
+    excised = script.excised_pulses()
+    for cell in range(length):
+        hits = sorted(pulse for pulse, excised_cell in excised if excised_cell == cell)
+        script.notes.append("cell %d: excised pulses %s" % (cell, hits))
     return script
 
 
@@ -622,7 +742,7 @@ CASES = [
     ("window_change", case_window_change),
     ("backpressure", case_backpressure),
     ("ring_access", case_ring_access),
-    ("zero_and_full_scale", case_zero_and_full_scale),
+    ("power_range", case_power_range),
     ("statistics_follow", case_statistics_follow),
 ]
 

@@ -623,8 +623,8 @@ class SeaSpike:
             if opcode == OPCODE_RING_READ_MASKED:
                 mask = (0xFFFF0000 if argument >> 8 & 1 else 0) | (0x0000FFFF if argument >> 9 & 1 else 0)
             if opcode != OPCODE_RING_READ_ANY:
-                assert value & mask == data & mask, "read of 0x%02X gives 0x%08X, script expects 0x%08X under 0x%08X" % (
-                    argument & 0xFF, value, data, mask)
+                assert value & mask == data & mask, "read of 0x%02X gives 0x%08X, script expects 0x%08X" % (
+                    argument & 0xFF, value & mask, data & mask)
         elif opcode == OPCODE_RING_PASS:
             self.ring_pass()
         elif opcode == OPCODE_WAIT:

@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from sea_spike_model import (  # noqa: E402
     OPCODE_RING_READ,
+    OPCODE_RING_READ_MASKED,
     SeaSpike,
     burg_refill,
     decide,
@@ -248,6 +249,15 @@ def test_stream_warm_up():
     model.ring_write(0x85, 0x12345678)
     model.release_clk_reset()
     assert model.ring_read(0x13)[0] == 1
+    model.reset_clk_write(0x86, 0x12345678, 5)
+    assert model.ring_read(0x13)[0] == 2
+    assert model.coefficients[0][6] == (0, 0)
+
+    # Ignore writes whose trailer is spoiled
+    model.ring_write(0x02, 0x00050006, good_trailer=False)
+    model.ring_write(0x87, 0x12345678, good_trailer=False)
+    assert model.ring_read(0x02)[0] == (1 << 16) | 4
+    assert model.coefficients[0][7] == (0, 0) and model.ring_read(0x13)[0] == 2
     model.reset_ring(4)
     assert model.ring_read(0x13)[0] == 0
     assert model.ring_read(0x02)[0] == 0x01FF0000
@@ -271,7 +281,7 @@ def test_case_files():
         reads = 0
         for word in stimulus:
             model.apply(word)
-            reads += (word >> 56) == OPCODE_RING_READ
+            reads += (word >> 56) in (OPCODE_RING_READ, OPCODE_RING_READ_MASKED)
         lines = []
         for index, segment in enumerate(model.segments):
             if index > 0:

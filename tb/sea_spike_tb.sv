@@ -18,6 +18,8 @@ module sea_spike_tb;
   localparam logic [7:0] OP_MARK               = 8'h0B;
   localparam logic [7:0] OP_FIGURES            = 8'h0C;
   localparam logic [7:0] OP_ACCESS_AFTER_RESET = 8'h0D;
+  localparam logic [7:0] OP_RING_READ_MASKED   = 8'h0E;
+  localparam logic [7:0] OP_RESET_CLK_WRITE    = 8'h0F;
   localparam logic [7:0] OP_END                = 8'hFF;
 
   // Expected stream marks
@@ -39,6 +41,7 @@ module sea_spike_tb;
   localparam logic [7:0] HEADER_DONE  = 8'h20;
   localparam logic [7:0] CUT_HEADER   = 8'hC3;
   localparam logic [7:0] TRAILER      = 8'h5A;
+  localparam logic [7:0] BAD_TRAILER  = 8'h00;
 
   // Register map
   localparam logic [7:0]  ADDRESS_CONTROL    = 8'h01;
@@ -55,6 +58,7 @@ module sea_spike_tb;
 
   typedef enum logic [2:0] {
     FRAME_WRITE,
+    FRAME_BAD_WRITE,
     FRAME_READ,
     FRAME_READ_ANY,
     FRAME_PASS,
@@ -64,6 +68,7 @@ module sea_spike_tb;
   typedef struct packed {
     frame_kind_t kind;
     logic [55:0] bytes;
+    logic [31:0] compare;
     logic [31:0] line;
     logic [63:0] due;
   } frame_t;
@@ -123,6 +128,7 @@ module sea_spike_tb;
   int     results_checked = 0;
   int     results_forgiven = 0;
   int     frames_checked = 0;
+  longint samples_refused = 0;
 
   // Clocks
   real clk_period_ns;
@@ -387,16 +393,14 @@ module sea_spike_tb;
   task automatic check_frame(input frame_t due, input logic [55:0] bytes, input int length);
     logic [55:0] mask;
     mask = '1;
-    if (due.kind == FRAME_READ_ANY) begin
-      mask[39:8] = '0;
-    end
+    mask[39:8] = due.compare;
     mask = (length == 0) ? '0 : mask & ~((56'h1 << (8 * (7 - length))) - 56'h1);
     if ((bytes & mask) !== (due.bytes & mask)) begin
       $display("ring frame %0d (stimulus line %0d): expected %s, got %s", frames_checked, due.line + 1,
                frame_text(due.bytes & mask), frame_text(bytes & mask));
       if (due.kind == FRAME_READ) begin
-        $display("read of address %02h: expected %08h, got %08h", due.bytes[47:40], due.bytes[39:8],
-                 bytes[39:8]);
+        $display("read of address %02h: expected %08h under mask %08h, got %08h", due.bytes[47:40],
+                 due.bytes[39:8], due.compare, bytes[39:8]);
       end
       fail("ring frame mismatch");
     end
@@ -404,7 +408,7 @@ module sea_spike_tb;
 
   // Follow the configuration that the node has taken
   task automatic note_frame(input frame_t due, input logic [55:0] bytes);
-    if (due.kind == FRAME_READ_ANY) begin
+    if (due.kind == FRAME_READ_ANY || (due.kind == FRAME_READ && due.compare != '1)) begin
       $display("read of address %02h: %08h", bytes[47:40], bytes[39:8]);
     end
     if (due.kind == FRAME_WRITE && bytes[47:40] == ADDRESS_WINDOW) begin
@@ -468,11 +472,12 @@ module sea_spike_tb;
 
   // Drive a frame and note what must come back
   task automatic send_frame(input frame_kind_t kind, input logic [55:0] bytes, input logic [55:0] returned,
-                            input int line);
+                            input logic [31:0] compare, input int line);
     frame_t due;
     @(negedge ring_clk);
     due.kind = kind;
     due.bytes = returned;
+    due.compare = compare;
     due.line = line;
     due.due = ring_cycle + 1;
     frames_due.push_back(due);
@@ -502,30 +507,43 @@ module sea_spike_tb;
     logic [23:0] argument;
     logic [31:0] data;
     logic [7:0]  header;
+    logic [7:0]  trailer;
     logic [55:0] bytes;
     logic [55:0] returned;
+    logic [31:0] compare;
     frame_kind_t kind;
     opcode = stimulus[line][63:56];
     argument = stimulus[line][55:32];
     data = stimulus[line][31:0];
+    compare = '1;
     case (opcode)
-      OP_RING_WRITE: begin
+      OP_RING_WRITE, OP_RESET_CLK_WRITE: begin
+        // Spoil the trailer of a write marked so, which must then write nothing
         kind = FRAME_WRITE;
+        trailer = TRAILER;
+        if (opcode == OP_RING_WRITE && argument[8]) begin
+          kind = FRAME_BAD_WRITE;
+          trailer = BAD_TRAILER;
+        end
         header = HEADER_START | HEADER_WRITE;
-        bytes = {header, argument[7:0], data, TRAILER};
-        returned = {header | HEADER_DONE, argument[7:0], data, TRAILER};
+        bytes = {header, argument[7:0], data, trailer};
+        returned = {header | HEADER_DONE, argument[7:0], data, trailer};
       end
-      OP_RING_READ: begin
+      OP_RING_READ, OP_RING_READ_MASKED: begin
         kind = FRAME_READ;
         header = HEADER_START;
         bytes = {header, argument[7:0], ~data, TRAILER};
         returned = {header | HEADER_DONE, argument[7:0], data, TRAILER};
+        if (opcode == OP_RING_READ_MASKED) begin
+          compare = {{16{argument[8]}}, {16{argument[9]}}};
+        end
       end
       OP_RING_READ_ANY: begin
         kind = FRAME_READ_ANY;
         header = HEADER_START;
         bytes = {header, argument[7:0], 32'h0, TRAILER};
         returned = bytes | {HEADER_DONE, 48'h0};
+        compare = '0;
       end
       default: begin
         kind = FRAME_PASS;
@@ -537,12 +555,12 @@ module sea_spike_tb;
         returned = {header - 8'h01, argument[7:0], data, TRAILER};
       end
     endcase
-    send_frame(kind, bytes, returned, line);
+    send_frame(kind, bytes, returned, compare, line);
   endtask
 
   function automatic bit is_ring_command(input logic [7:0] opcode);
     return opcode == OP_RING_WRITE || opcode == OP_RING_READ || opcode == OP_RING_READ_ANY
-        || opcode == OP_RING_PASS;
+        || opcode == OP_RING_PASS || opcode == OP_RING_READ_MASKED;
   endfunction
 
   // Follow sweeps, window samples and the fill count of a taken sample
@@ -612,6 +630,7 @@ module sea_spike_tb;
         fail($sformatf("sample of stimulus line %0d not taken in %0d cycles", line + 1, WAIT_LIMIT));
       end
     end
+    samples_refused = samples_refused + longint'(waited);
     note_sample(argument[0]);
     @(negedge clk);
     in_valid = 1'b0;
@@ -690,6 +709,7 @@ module sea_spike_tb;
     end
     $display("%0d results checked, %0d forgiven at clk resets, %0d ring frames checked, %0d sweeps",
              results_checked, results_forgiven, frames_checked, sweeps_started);
+    $display("west samples refused for %0d cycles in all", samples_refused);
     $display("BENCH PASS");
     stop();
   endtask
@@ -702,7 +722,7 @@ module sea_spike_tb;
     resets = 0;
     last = -1;
     for (int i = 0; i < STIMULUS_DEPTH && last < 0; i++) begin
-      if (stimulus[i][63:56] === OP_RESET_CLK) begin
+      if (stimulus[i][63:56] === OP_RESET_CLK || stimulus[i][63:56] === OP_RESET_CLK_WRITE) begin
         resets = resets + 1;
       end
       if (stimulus[i][63:56] === OP_END) begin
@@ -747,8 +767,8 @@ module sea_spike_tb;
   endtask
 
   // Pull rst_n low in mid-traffic, offering a sweep start throughout
-  task automatic reset_clk(input int line, input int cycles);
-    if (cycles == 0) begin
+  task automatic reset_clk(input int line, input int cycles, input bit ring_write);
+    if (cycles == 0 && !ring_write) begin
       fail($sformatf("RESET_CLK on stimulus line %0d lasts no cycle", line + 1));
     end
     $display("clk reset for %0d cycles at clk cycle %0d", cycles, cycle);
@@ -759,6 +779,13 @@ module sea_spike_tb;
     skip_segment(line);
     latency_pending = 1'b0;
     first_seen = 1'b0;
+
+    // Send a write that meets the clk domain in reset
+    if (ring_write) begin
+      ring_command(line);
+      wait_frames();
+      $display("ring write to address %02h sent while rst_n is low", stimulus[line][39:32]);
+    end
     repeat (cycles) @(negedge clk);
     rst_n = 1'b1;
     in_valid = 1'b0;
@@ -785,6 +812,7 @@ module sea_spike_tb;
       @(negedge ring_clk);
       cut.kind = FRAME_CUT;
       cut.bytes = {CUT_HEADER - 8'h01, cut_bytes[47:0]};
+      cut.compare = '1;
       cut.line = line;
       cut.due = ring_cycle + 1;
       frames_due.push_back(cut);
@@ -823,11 +851,11 @@ module sea_spike_tb;
     end
   endtask
 
-  // Offer a sweep start in the first cycle after rst_n rises
-  task automatic early_sample(input int line);
+  // Offer a plain zero sample in the first cycle after rst_n rises
+  task automatic early_sample();
     in_valid = 1'b1;
-    in_sweep = 1'b1;
-    in_data = stimulus[line][31:0];
+    in_sweep = 1'b0;
+    in_data = '0;
     @(posedge clk);
     if (in_ready !== 1'b0) begin
       fail("in_ready is high in the first cycle after rst_n rises");
@@ -915,7 +943,7 @@ module sea_spike_tb;
           send_sample(line);
         end
 
-        OP_RING_WRITE, OP_RING_READ, OP_RING_READ_ANY, OP_RING_PASS: begin
+        OP_RING_WRITE, OP_RING_READ, OP_RING_READ_ANY, OP_RING_PASS, OP_RING_READ_MASKED: begin
           // Send consecutive ring commands back to back
           while (line < STIMULUS_DEPTH && is_ring_command(stimulus[line][63:56])) begin
             ring_command(line);
@@ -936,7 +964,11 @@ module sea_spike_tb;
         end
 
         OP_RESET_CLK: begin
-          reset_clk(line, int'(argument[15:0]));
+          reset_clk(line, int'(argument[15:0]), 1'b0);
+        end
+
+        OP_RESET_CLK_WRITE: begin
+          reset_clk(line, int'(argument[23:8]), 1'b1);
         end
 
         OP_RESET_RING: begin
@@ -983,7 +1015,7 @@ module sea_spike_tb;
         end
 
         OP_ACCESS_AFTER_RESET: begin
-          if (!argument[0] && previous_opcode != OP_RESET_CLK) begin
+          if (!argument[0] && previous_opcode != OP_RESET_CLK && previous_opcode != OP_RESET_CLK_WRITE) begin
             fail($sformatf("ACCESS_AFTER_RESET 0 on stimulus line %0d does not follow RESET_CLK", line + 1));
           end
           if (argument[0] && previous_opcode != OP_RESET_RING) begin
@@ -992,7 +1024,7 @@ module sea_spike_tb;
           if (argument[0]) begin
             early_frame();
           end else begin
-            early_sample(line);
+            early_sample();
           end
         end
 
