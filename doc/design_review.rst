@@ -145,4 +145,4 @@ Cases from the second reading
      - After reset the node sends idle bytes until it has received six in a
        row, and a frame ends with a trailer byte that is never idle; a write
        is performed only on the trailer.
-     - ``ring_reset``
+     - ``ring_reset``, ``ring_access``
