@@ -40,10 +40,13 @@ module refilter
   logic [5:0]  read_step;
   logic        capture_valid;
   logic [2:0]  capture_pair;
+  logic        operand_valid;
+  logic [2:0]  operand_pair;
   logic        multiply_valid;
   logic [2:0]  multiply_pair;
   logic        accumulate_valid;
-  logic        accumulate_first;
+  logic        accumulate_first_i;
+  logic        accumulate_first_q;
   logic        accumulate_last;
   logic        push_valid;
   logic [3:0]  reserved;
@@ -67,6 +70,12 @@ module refilter
   logic [63:0] taps;
 
   logic [31:0] samples [2];
+  logic [63:0] tap_operands;
+  logic [15:0] sample_highs [2];
+  logic signed [23:0] partial_ii [2];
+  logic signed [23:0] partial_qq [2];
+  logic signed [23:0] partial_iq [2];
+  logic signed [23:0] partial_qi [2];
   logic signed [31:0] product_ii [2];
   logic signed [31:0] product_qq [2];
   logic signed [31:0] product_iq [2];
@@ -94,7 +103,7 @@ module refilter
   assign warm = stage_context.fill >= 5'(FILL_WARM);
   assign start = window_valid && stage_valid && warm;
   assign read_valid_next = start || (read_valid && (read_step != LAST_STEP));
-  assign busy = read_valid || capture_valid || multiply_valid || accumulate_valid;
+  assign busy = read_valid || capture_valid || operand_valid || multiply_valid || accumulate_valid;
 
   // Gate the compute path
   clock_gate u_compute_gate (
@@ -119,10 +128,13 @@ module refilter
       read_step <= '0;
       capture_valid <= 1'b0;
       capture_pair <= '0;
+      operand_valid <= 1'b0;
+      operand_pair <= '0;
       multiply_valid <= 1'b0;
       multiply_pair <= '0;
       accumulate_valid <= 1'b0;
-      accumulate_first <= 1'b0;
+      accumulate_first_i <= 1'b0;
+      accumulate_first_q <= 1'b0;
       accumulate_last <= 1'b0;
       push_valid <= 1'b0;
       coefficient_ready <= 1'b0;
@@ -135,10 +147,13 @@ module refilter
       end
       capture_valid <= read_valid;
       capture_pair <= read_step[2:0];
-      multiply_valid <= capture_valid;
-      multiply_pair <= capture_pair;
+      operand_valid <= capture_valid;
+      operand_pair <= capture_pair;
+      multiply_valid <= operand_valid;
+      multiply_pair <= operand_pair;
       accumulate_valid <= multiply_valid;
-      accumulate_first <= multiply_pair == 3'd0;
+      accumulate_first_i <= multiply_pair == 3'd0;
+      accumulate_first_q <= multiply_pair == 3'd0;
       accumulate_last <= multiply_pair == 3'd7;
       push_valid <= accumulate_valid && accumulate_last;
       coefficient_ready <= !read_valid_next;
@@ -220,34 +235,61 @@ module refilter
     taps <= memory_read_data;
   end
 
-  // Multiply both taps
+  // Multiply both taps over two cycles
+  // A whole 16 x 16 product with its wires does not fit one cycle. The first
+  // cycle takes the taps times the unsigned low bytes of the samples, the
+  // second adds the taps times the signed high bytes.
+  always_ff @(posedge compute_clk) begin
+    tap_operands <= taps;
+    for (int h = 0; h < 2; h++) begin
+      sample_highs[h] <= {samples[h][31:24], samples[h][15:8]};
+    end
+  end
+
   for (genvar half = 0; half < 2; half++) begin : g_half
     logic signed [15:0] tap_i;
     logic signed [15:0] tap_q;
-    logic signed [15:0] sample_i;
-    logic signed [15:0] sample_q;
+    logic signed [8:0]  low_i;
+    logic signed [8:0]  low_q;
+    logic signed [15:0] operand_tap_i;
+    logic signed [15:0] operand_tap_q;
+    logic signed [7:0]  high_i;
+    logic signed [7:0]  high_q;
 
     assign tap_i = taps[32*half+16 +: 16];
     assign tap_q = taps[32*half +: 16];
-    assign sample_i = samples[half][31:16];
-    assign sample_q = samples[half][15:0];
+    assign low_i = {1'b0, samples[half][23:16]};
+    assign low_q = {1'b0, samples[half][7:0]};
 
     always_ff @(posedge compute_clk) begin
-      product_ii[half] <= tap_i * sample_i;
-      product_qq[half] <= tap_q * sample_q;
-      product_iq[half] <= tap_i * sample_q;
-      product_qi[half] <= tap_q * sample_i;
+      partial_ii[half] <= tap_i * low_i;
+      partial_qq[half] <= tap_q * low_q;
+      partial_iq[half] <= tap_i * low_q;
+      partial_qi[half] <= tap_q * low_i;
+    end
+
+    assign operand_tap_i = tap_operands[32*half+16 +: 16];
+    assign operand_tap_q = tap_operands[32*half +: 16];
+    assign high_i = sample_highs[half][15:8];
+    assign high_q = sample_highs[half][7:0];
+
+    always_ff @(posedge compute_clk) begin
+      product_ii[half] <= (32'(operand_tap_i * high_i) <<< 8) + 32'(partial_ii[half]);
+      product_qq[half] <= (32'(operand_tap_q * high_q) <<< 8) + 32'(partial_qq[half]);
+      product_iq[half] <= (32'(operand_tap_i * high_q) <<< 8) + 32'(partial_iq[half]);
+      product_qi[half] <= (32'(operand_tap_q * high_i) <<< 8) + 32'(partial_qi[half]);
     end
   end
 
   // Accumulate each filter exactly
+  // Each accumulator clears on its own copy of the first flag, which reaches all 37 bits.
   assign step_i = 37'(product_ii[0]) - 37'(product_qq[0]) + 37'(product_ii[1]) - 37'(product_qq[1]);
   assign step_q = 37'(product_iq[0]) + 37'(product_qi[0]) + 37'(product_iq[1]) + 37'(product_qi[1]);
 
   always_ff @(posedge compute_clk) begin
     if (accumulate_valid) begin
-      accumulator_i <= (accumulate_first ? 37'sd0 : accumulator_i) + step_i;
-      accumulator_q <= (accumulate_first ? 37'sd0 : accumulator_q) + step_q;
+      accumulator_i <= (accumulate_first_i ? 37'sd0 : accumulator_i) + step_i;
+      accumulator_q <= (accumulate_first_q ? 37'sd0 : accumulator_q) + step_q;
     end
   end
 

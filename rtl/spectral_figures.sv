@@ -27,13 +27,26 @@ module spectral_figures (
   logic [4:0]  band_count [2];
   logic [56:0] division [2];
 
+  logic        take_valid;
+  logic        take_second;
+  logic        take_reduced;
+  logic        take_first;
+  logic        take_last;
+  logic [3:0]  take_index;
+  logic [36:0] take_power;
+
   logic        side;
   logic        first_pass_bin;
   logic        second_pass_bin;
   logic        peak_update;
   logic [15:0] power_log;
 
-  logic [3:0]  distance;
+  logic        weight_valid;
+  logic        weight_reduced;
+  logic        weight_first;
+  logic        weight_last;
+  logic [3:0]  weight_distance;
+  logic [36:0] weight_power;
   logic [42:0] moment_rows [3];
   logic        term_valid;
   logic        term_reduced;
@@ -43,75 +56,124 @@ module spectral_figures (
 
   logic [4:0]  divide_steps;
 
-  assign side = bin_reduced;
-  assign first_pass_bin = bin_valid & ~second_pass;
-  assign second_pass_bin = bin_valid & second_pass;
+  // Register the bins beside the figures
+  // The pass flag goes with each bin, since it turns between the passes.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      take_valid <= 1'b0;
+      take_second <= 1'b0;
+      take_reduced <= 1'b0;
+      take_first <= 1'b0;
+      take_last <= 1'b0;
+    end else begin
+      take_valid <= bin_valid;
+      if (bin_valid) begin
+        take_second <= second_pass;
+        take_reduced <= bin_reduced;
+        take_first <= bin_first;
+        take_last <= bin_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bin_valid) begin
+      take_index <= bin_index;
+      take_power <= power;
+    end
+  end
+
+  assign side = take_reduced;
+  assign first_pass_bin = take_valid & ~take_second;
+  assign second_pass_bin = take_valid & take_second;
 
   // Take the first pass figures
   // The peak is the first bin of largest power, the lowest index on a tie,
   // and the band count takes bins whose log code is above the threshold.
-  assign peak_update = bin_first | (power > peak_power[side])
-                     | ((power == peak_power[side]) & (bin_index < peak_index[side]));
+  assign peak_update = take_first | (take_power > peak_power[side])
+                     | ((take_power == peak_power[side]) & (take_index < peak_index[side]));
 
   log_code #(
     .WIDTH (37)
   ) u_bin_log (
-    .value (power),
+    .value (take_power),
     .code  (power_log)
   );
 
   always_ff @(posedge clk) begin
     if (first_pass_bin) begin
-      power_total[side] <= (bin_first ? 41'd0 : power_total[side]) + 41'(power);
-      band_count[side] <= (bin_first ? 5'd0 : band_count[side]) + 5'({1'b0, power_log} > threshold);
+      power_total[side] <= (take_first ? 41'd0 : power_total[side]) + 41'(take_power);
+      band_count[side] <= (take_first ? 5'd0 : band_count[side]) + 5'({1'b0, power_log} > threshold);
       if (peak_update) begin
-        peak_power[side] <= power;
-        peak_index[side] <= bin_index;
+        peak_power[side] <= take_power;
+        peak_index[side] <= take_index;
       end
+    end
+  end
+
+  // Find each second pass bin's distance from the peak
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      weight_valid <= 1'b0;
+      weight_reduced <= 1'b0;
+      weight_first <= 1'b0;
+      weight_last <= 1'b0;
+    end else begin
+      weight_valid <= second_pass_bin;
+      if (second_pass_bin) begin
+        weight_reduced <= take_reduced;
+        weight_first <= take_first;
+        weight_last <= take_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (second_pass_bin) begin
+      weight_distance <= take_index - peak_index[side];
+      weight_power <= take_power;
     end
   end
 
   // Weight the second pass bins
   // The weight is the squared circular distance from the peak, one of 0, 1, 4,
   // 9, 16, 25, 36, 49 and 64, so P d^2 takes at most three shifted copies of P.
-  assign distance = bin_index - peak_index[side];
-
   always_comb begin
     moment_rows[0] = '0;
     moment_rows[1] = '0;
     moment_rows[2] = '0;
-    case (distance)
+    case (weight_distance)
       4'd0: begin
       end
       4'd1, 4'd15: begin
-        moment_rows[0] = 43'(power);
+        moment_rows[0] = 43'(weight_power);
       end
       4'd2, 4'd14: begin
-        moment_rows[0] = 43'(power) << 2;
+        moment_rows[0] = 43'(weight_power) << 2;
       end
       4'd3, 4'd13: begin
-        moment_rows[0] = 43'(power) << 3;
-        moment_rows[1] = 43'(power);
+        moment_rows[0] = 43'(weight_power) << 3;
+        moment_rows[1] = 43'(weight_power);
       end
       4'd4, 4'd12: begin
-        moment_rows[0] = 43'(power) << 4;
+        moment_rows[0] = 43'(weight_power) << 4;
       end
       4'd5, 4'd11: begin
-        moment_rows[0] = 43'(power) << 4;
-        moment_rows[1] = 43'(power) << 3;
-        moment_rows[2] = 43'(power);
+        moment_rows[0] = 43'(weight_power) << 4;
+        moment_rows[1] = 43'(weight_power) << 3;
+        moment_rows[2] = 43'(weight_power);
       end
       4'd6, 4'd10: begin
-        moment_rows[0] = 43'(power) << 5;
-        moment_rows[1] = 43'(power) << 2;
+        moment_rows[0] = 43'(weight_power) << 5;
+        moment_rows[1] = 43'(weight_power) << 2;
       end
       4'd7, 4'd9: begin
-        moment_rows[0] = 43'(power) << 5;
-        moment_rows[1] = 43'(power) << 4;
-        moment_rows[2] = 43'(power);
+        moment_rows[0] = 43'(weight_power) << 5;
+        moment_rows[1] = 43'(weight_power) << 4;
+        moment_rows[2] = 43'(weight_power);
       end
       default: begin
-        moment_rows[0] = 43'(power) << 6;
+        moment_rows[0] = 43'(weight_power) << 6;
       end
     endcase
   end
@@ -123,15 +185,15 @@ module spectral_figures (
       term_first <= 1'b0;
       term_last <= 1'b0;
     end else begin
-      term_valid <= second_pass_bin;
-      term_reduced <= bin_reduced;
-      term_first <= bin_first;
-      term_last <= bin_last;
+      term_valid <= weight_valid;
+      term_reduced <= weight_reduced;
+      term_first <= weight_first;
+      term_last <= weight_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (second_pass_bin) begin
+    if (weight_valid) begin
       moment_term <= moment_rows[0] + moment_rows[1] + moment_rows[2];
     end
   end

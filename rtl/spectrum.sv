@@ -29,18 +29,36 @@ module spectrum (
   logic [1:0] group;
   logic [2:0] step;
 
-  logic               issue;
-  logic               is_removed;
-  logic [1:0]         n2;
-  logic [3:0]         position_slot;
-  logic [1:0]         rotation;
-  logic signed [17:0] term_i [4];
-  logic signed [17:0] term_q [4];
+  logic       issue;
+  logic       is_removed;
+  logic [1:0] n2;
+  logic [3:0] position_slot;
+  logic [1:0] rotation;
+  logic [3:0] twiddle;
+  logic [1:0] turns;
+
+  logic       select_valid;
+  logic       select_removed;
+  logic       select_first;
+  logic       select_mean;
+  logic       select_test;
+  logic [1:0] select_n2;
+  logic [1:0] select_group;
+  logic [1:0] select_twiddle;
+  logic [1:0] select_turns;
+  logic [1:0] select_row;
+  logic       select_swap [4];
+  logic       select_negate_i [4];
+  logic       select_negate_q [4];
+
+  logic [31:0]        gathered [4];
+  logic [17:0]        term_i [4];
+  logic [17:0]        term_q [4];
+  logic [2:0]         term_ones_i;
+  logic [2:0]         term_ones_q;
   logic signed [17:0] sum_i;
   logic signed [17:0] sum_q;
   logic [31:0]        picked;
-  logic [3:0]         twiddle;
-  logic [1:0]         turns;
 
   logic [31:0]        neighbours;
   logic signed [17:0] removed_pulse_i;
@@ -57,21 +75,38 @@ module spectrum (
   logic signed [15:0] cosine;
   logic signed [15:0] sine;
 
-  logic               bank_write;
-  logic signed [32:0] sum_re [2][4];
-  logic signed [32:0] sum_im [2][4];
-  logic [1:0]         sum_turns [2][4];
-  logic signed [32:0] removed_re [2];
-  logic signed [32:0] removed_im [2];
-  logic [1:0]         removed_turns [2];
-  logic [1:0]         bank_group [2];
+  logic               product_valid;
+  logic               product_removed;
+  logic [1:0]         product_n2;
+  logic [1:0]         product_group;
+  logic [1:0]         product_turns;
+  logic signed [31:0] product_ic;
+  logic signed [31:0] product_qs;
+  logic signed [31:0] product_qc;
+  logic signed [31:0] product_is;
+  logic signed [32:0] term_re;
+  logic signed [32:0] term_im;
 
+  logic signed [32:0] sum_re [4];
+  logic signed [32:0] sum_im [4];
+  logic [1:0]         sum_turns [4];
+
+  logic signed [32:0] drain_re [5];
+  logic signed [32:0] drain_im [5];
+  logic [1:0]         drain_turns [5];
+  logic [1:0]         next_turns [5];
+  logic               next_reduced;
+  logic               pick_re_i [5];
+  logic               pick_im_i [5];
+  logic               pick_re_q [5];
+  logic               pick_im_q [5];
+  logic               negate_i [5];
+  logic               negate_q [5];
+  logic [1:0]         drain_group;
   logic               draining;
-  logic               drain_bank;
   logic [2:0]         drain_step;
   logic [1:0]         drain_k2;
   logic               drain_reduced;
-  logic [1:0]         drain_turns;
   logic [34:0]        row_i [5];
   logic [34:0]        row_q [5];
   logic [2:0]         negated_i;
@@ -124,54 +159,6 @@ module spectrum (
   assign position_slot = newest_slot + 4'd1 + 4'(n2);
   assign rotation = position_slot[3:2];
 
-  // Sum the four slots, turned by (-j)^(j k1)
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      logic signed [17:0] yi;
-      logic signed [17:0] yq;
-      yi = 18'(signed'(pulse[{2'(j), position_slot[1:0]}][31:16]));
-      yq = 18'(signed'(pulse[{2'(j), position_slot[1:0]}][15:0]));
-      case (2'(2'(j) * group))
-        2'd0: begin
-          term_i[j] = yi;
-          term_q[j] = yq;
-        end
-        2'd1: begin
-          term_i[j] = yq;
-          term_q[j] = -yi;
-        end
-        2'd2: begin
-          term_i[j] = -yi;
-          term_q[j] = -yq;
-        end
-        default: begin
-          term_i[j] = -yq;
-          term_q[j] = yi;
-        end
-      endcase
-    end
-    sum_i = term_i[0] + term_i[1] + term_i[2] + term_i[3];
-    sum_q = term_q[0] + term_q[1] + term_q[2] + term_q[3];
-  end
-
-  // Pick position 12 in step 0, 10 in step 2 and 11 in step 3
-  assign picked = pulse[{2'(rotation + (step == 3'd0 ? 2'd3 : 2'd2)), position_slot[1:0]}];
-
-  // Form the removed pulse: position 11 less the mean of its neighbours
-  always_ff @(posedge clk) begin
-    if (running & (step == 3'd0)) begin
-      neighbours <= picked;
-    end
-    if (running & (step == 3'd2)) begin
-      neighbours[31:16] <= 16'((17'(signed'(neighbours[31:16])) + 17'(signed'(picked[31:16]))) >>> 1);
-      neighbours[15:0] <= 16'((17'(signed'(neighbours[15:0])) + 17'(signed'(picked[15:0]))) >>> 1);
-    end
-    if (running & (step == 3'd3)) begin
-      removed_pulse_i <= 18'(signed'(picked[31:16])) - 18'(signed'(neighbours[31:16]));
-      removed_pulse_q <= 18'(signed'(picked[15:0])) - 18'(signed'(neighbours[15:0]));
-    end
-  end
-
   // Pick the twiddle m: n2 k1 for a sum, 11 k1 for the removed pulse
   always_comb begin
     if (is_removed) begin
@@ -188,24 +175,95 @@ module spectrum (
     end
   end
 
-  // Register the operand
+  // Register the selects of the step and gather its slots
+  // Slots c, c + 4, c + 8 and c + 12 of the column c = position_slot mod 4 are
+  // the four rows of the sum.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      operand_valid <= 1'b0;
+      select_valid <= 1'b0;
     end else begin
-      operand_valid <= issue;
+      select_valid <= issue;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      operand_removed <= is_removed;
-      operand_n2 <= n2;
-      operand_group <= group;
-      operand_twiddle <= twiddle[1:0];
-      operand_turns <= turns;
-      operand_i <= is_removed ? removed_pulse_i : sum_i;
-      operand_q <= is_removed ? removed_pulse_q : sum_q;
+      select_removed <= is_removed;
+      select_first <= (step == 3'd0);
+      select_mean <= (step == 3'd2);
+      select_test <= (step == 3'd3);
+      select_n2 <= n2;
+      select_group <= group;
+      select_twiddle <= twiddle[1:0];
+      select_turns <= turns;
+      select_row <= rotation + ((step == 3'd0) ? 2'd3 : 2'd2);
+      for (int j = 0; j < 4; j++) begin
+        logic [1:0] row_turn;
+        row_turn = 2'(2'(j) * group);
+        gathered[j] <= pulse[{2'(j), position_slot[1:0]}];
+        select_swap[j] <= row_turn[0];
+        select_negate_i[j] <= row_turn[1];
+        select_negate_q[j] <= row_turn[1] ^ row_turn[0];
+      end
+    end
+  end
+
+  // Sum the four slots, turned by (-j)^(j k1)
+  // A negated term is its complement plus one, and the ones are added with the terms.
+  always_comb begin
+    term_ones_i = '0;
+    term_ones_q = '0;
+    for (int j = 0; j < 4; j++) begin
+      logic [15:0] yi;
+      logic [15:0] yq;
+      yi = gathered[j][31:16];
+      yq = gathered[j][15:0];
+      term_i[j] = 18'(signed'(select_swap[j] ? yq : yi)) ^ {18{select_negate_i[j]}};
+      term_q[j] = 18'(signed'(select_swap[j] ? yi : yq)) ^ {18{select_negate_q[j]}};
+      term_ones_i = term_ones_i + 3'(select_negate_i[j]);
+      term_ones_q = term_ones_q + 3'(select_negate_q[j]);
+    end
+    sum_i = term_i[0] + term_i[1] + term_i[2] + term_i[3] + 18'(term_ones_i);
+    sum_q = term_q[0] + term_q[1] + term_q[2] + term_q[3] + 18'(term_ones_q);
+  end
+
+  // Pick position 12 in step 0, 10 in step 2 and 11 in step 3
+  // Each lies in the column of its step, in row q + 3 or q + 2.
+  assign picked = gathered[select_row];
+
+  // Form the removed pulse: position 11 less the mean of its neighbours
+  always_ff @(posedge clk) begin
+    if (select_valid & select_first) begin
+      neighbours <= picked;
+    end
+    if (select_valid & select_mean) begin
+      neighbours[31:16] <= 16'((17'(signed'(neighbours[31:16])) + 17'(signed'(picked[31:16]))) >>> 1);
+      neighbours[15:0] <= 16'((17'(signed'(neighbours[15:0])) + 17'(signed'(picked[15:0]))) >>> 1);
+    end
+    if (select_valid & select_test) begin
+      removed_pulse_i <= 18'(signed'(picked[31:16])) - 18'(signed'(neighbours[31:16]));
+      removed_pulse_q <= 18'(signed'(picked[15:0])) - 18'(signed'(neighbours[15:0]));
+    end
+  end
+
+  // Register the operand
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= select_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select_valid) begin
+      operand_removed <= select_removed;
+      operand_n2 <= select_n2;
+      operand_group <= select_group;
+      operand_twiddle <= select_twiddle;
+      operand_turns <= select_turns;
+      operand_i <= select_removed ? removed_pulse_i : sum_i;
+      operand_q <= select_removed ? removed_pulse_q : sum_q;
     end
   end
 
@@ -231,35 +289,61 @@ module spectrum (
     endcase
   end
 
-  // Multiply by the twiddle into the group's bank
-  // Groups alternate between two banks, so that one is read out while the
-  // next one is formed.
-  assign bank_write = operand_group[0];
+  // Multiply by the twiddle
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= operand_valid;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (operand_valid) begin
-      if (operand_removed) begin
-        removed_re[bank_write] <= 33'(operand_i * cosine) + 33'(operand_q * sine);
-        removed_im[bank_write] <= 33'(operand_q * cosine) - 33'(operand_i * sine);
-        removed_turns[bank_write] <= operand_turns;
-        bank_group[bank_write] <= operand_group;
+      product_removed <= operand_removed;
+      product_n2 <= operand_n2;
+      product_group <= operand_group;
+      product_turns <= operand_turns;
+      product_ic <= 32'(operand_i * cosine);
+      product_qs <= 32'(operand_q * sine);
+      product_qc <= 32'(operand_q * cosine);
+      product_is <= 32'(operand_i * sine);
+    end
+  end
+
+  // Add the products into the group's sums
+  // The removed pulse closes a group: it goes with the four sums into the
+  // drain registers, which are read out while the next group is formed.
+  assign term_re = 33'(product_ic) + 33'(product_qs);
+  assign term_im = 33'(product_qc) - 33'(product_is);
+
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      if (product_removed) begin
+        for (int n = 0; n < 4; n++) begin
+          drain_re[n] <= sum_re[n];
+          drain_im[n] <= sum_im[n];
+        end
+        drain_re[4] <= term_re;
+        drain_im[4] <= term_im;
+        drain_group <= product_group;
       end else begin
-        sum_re[bank_write][operand_n2] <= 33'(operand_i * cosine) + 33'(operand_q * sine);
-        sum_im[bank_write][operand_n2] <= 33'(operand_q * cosine) - 33'(operand_i * sine);
-        sum_turns[bank_write][operand_n2] <= operand_turns;
+        sum_re[product_n2] <= term_re;
+        sum_im[product_n2] <= term_im;
+        sum_turns[product_n2] <= product_turns;
       end
     end
   end
 
   // Read out a finished group, full and reduced bin for k2 = 0 to 3
+  // Sum n2 turns by (-j)^(turns + n2 k2) and the removed pulse by
+  // (-j)^(turns + 3 k2). Each row keeps its turn and steps it when k2 moves on.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       draining <= 1'b0;
-      drain_bank <= 1'b0;
       drain_step <= '0;
-    end else if (operand_valid & operand_removed) begin
+    end else if (product_valid & product_removed) begin
       draining <= 1'b1;
-      drain_bank <= bank_write;
       drain_step <= '0;
     end else if (draining) begin
       draining <= (drain_step != 3'd7);
@@ -270,34 +354,52 @@ module spectrum (
   assign drain_k2 = drain_step[2:1];
   assign drain_reduced = drain_step[0];
 
-  // Add the turned sums of the bin, less the removed pulse for a reduced bin
-  // Sum n2 turns by (-j)^(turns + n2 k2) and the removed pulse by
-  // (-j)^(turns + 3 k2). A negated row is its complement plus one, and the
-  // ones are added as a last row.
+  // Decode each row's turn a cycle ahead
+  // Every decoded bit steers a whole row of 35 bits, so the bin adder starts
+  // from registers. The removed pulse is subtracted, and only in a reduced bin.
+  always_comb begin
+    next_reduced = ~(product_valid & product_removed) & ~drain_step[0];
+    for (int n = 0; n < 5; n++) begin
+      if (product_valid & product_removed) begin
+        next_turns[n] = (n == 4) ? product_turns : sum_turns[n];
+      end else if (drain_step[0]) begin
+        next_turns[n] = drain_turns[n] + 2'((n == 4) ? 3 : n);
+      end else begin
+        next_turns[n] = drain_turns[n];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((product_valid & product_removed) | draining) begin
+      for (int n = 0; n < 5; n++) begin
+        logic used;
+        logic subtract;
+        used = (n < 4) | next_reduced;
+        subtract = (n == 4);
+        drain_turns[n] <= next_turns[n];
+        pick_re_i[n] <= used & ~next_turns[n][0];
+        pick_im_i[n] <= used & next_turns[n][0];
+        pick_re_q[n] <= used & next_turns[n][0];
+        pick_im_q[n] <= used & ~next_turns[n][0];
+        negate_i[n] <= used & (next_turns[n][1] ^ subtract);
+        negate_q[n] <= used & (next_turns[n][1] ^ next_turns[n][0] ^ subtract);
+      end
+    end
+  end
+
+  // Add the turned rows of the bin
+  // A negated row is its complement plus one, and the ones are added with the rows.
   always_comb begin
     negated_i = '0;
     negated_q = '0;
-    for (int n = 0; n < 4; n++) begin
-      logic [1:0] bin_turns;
-      logic       negate_i;
-      logic       negate_q;
-      bin_turns = sum_turns[drain_bank][n] + 2'(2'(n) * drain_k2);
-      negate_i = bin_turns[1];
-      negate_q = bin_turns[1] ^ bin_turns[0];
-      row_i[n] = 35'(bin_turns[0] ? sum_im[drain_bank][n] : sum_re[drain_bank][n]) ^ {35{negate_i}};
-      row_q[n] = 35'(bin_turns[0] ? sum_re[drain_bank][n] : sum_im[drain_bank][n]) ^ {35{negate_q}};
-      negated_i = negated_i + 3'(negate_i);
-      negated_q = negated_q + 3'(negate_q);
-    end
-    drain_turns = removed_turns[drain_bank] + 2'(2'd3 * drain_k2);
-    row_i[4] = '0;
-    row_q[4] = '0;
-    if (drain_reduced) begin
-      row_i[4] = 35'(drain_turns[0] ? removed_im[drain_bank] : removed_re[drain_bank]) ^ {35{~drain_turns[1]}};
-      row_q[4] = 35'(drain_turns[0] ? removed_re[drain_bank] : removed_im[drain_bank])
-               ^ {35{drain_turns[1] == drain_turns[0]}};
-      negated_i = negated_i + 3'(!drain_turns[1]);
-      negated_q = negated_q + 3'(drain_turns[1] == drain_turns[0]);
+    for (int n = 0; n < 5; n++) begin
+      row_i[n] = ((35'(drain_re[n]) & {35{pick_re_i[n]}}) | (35'(drain_im[n]) & {35{pick_im_i[n]}}))
+               ^ {35{negate_i[n]}};
+      row_q[n] = ((35'(drain_re[n]) & {35{pick_re_q[n]}}) | (35'(drain_im[n]) & {35{pick_im_q[n]}}))
+               ^ {35{negate_q[n]}};
+      negated_i = negated_i + 3'(negate_i[n]);
+      negated_q = negated_q + 3'(negate_q[n]);
     end
     bin_i = row_i[0] + row_i[1] + row_i[2] + row_i[3] + row_i[4] + 35'(negated_i);
     bin_q = row_q[0] + row_q[1] + row_q[2] + row_q[3] + row_q[4] + 35'(negated_q);
@@ -315,7 +417,7 @@ module spectrum (
   always_ff @(posedge clk) begin
     if (draining) begin
       amplitude_reduced <= drain_reduced;
-      amplitude_index <= {drain_k2, bank_group[drain_bank]};
+      amplitude_index <= {drain_k2, drain_group};
       amplitude_i <= bin_i[34:16];
       amplitude_q <= bin_q[34:16];
     end

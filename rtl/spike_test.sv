@@ -25,6 +25,7 @@ module spike_test
   logic [31:0] statistics_word;
   logic [31:0] statistics_data;
   logic [31:0] statistics_read;
+  logic [31:0] statistics_stored;
   logic [15:0] stored_level;
   logic [15:0] stored_spread;
   logic [16:0] threshold;
@@ -108,8 +109,14 @@ module spike_test
     statistics_read <= statistics_data;
   end
 
-  assign stored_level = statistics_read[31:16];
-  assign stored_spread = statistics_read[15:0];
+  // Copy the word for the logic
+  // The capture register drives this copy alone, which lets it stay at the macro pins.
+  always_ff @(posedge unit_clk) begin
+    statistics_stored <= statistics_read;
+  end
+
+  assign stored_level = statistics_stored[31:16];
+  assign stored_spread = statistics_stored[15:0];
 
   // Scale the stored statistics into the two limits
   always_ff @(posedge unit_clk) begin
