@@ -45,30 +45,39 @@ module ar_interpolator
   localparam logic [15:0] STORED = sum_set(1);
 
   // Cycle of the write-back request, counted from the slot start
-  // The sums start in cycle 4. A stage sums, drains for three cycles while
-  // the divider loads, divides for nine, updates its errors and spends two
-  // cycles on the Levinson step; the last stage then drains, predicts,
-  // drains and finishes in eight cycles.
+  // Operands are read one cycle after the phase that issues them, the first
+  // in cycle 5. A sum is accumulated two cycles after its read and resolved
+  // in the next, the divider loads it in the cycle after and takes nine more,
+  // so the coefficient is read 14 cycles after the last sum. An update or a
+  // Levinson result is read four cycles after its own read, and the
+  // write-back request rises five cycles after the last prediction read.
+  localparam int unsigned FIRST_READ = 5;
+  localparam int unsigned SUM_LATENCY = 4;
+  localparam int unsigned COEFFICIENT_LATENCY = SUM_LATENCY + 10;
+  localparam int unsigned UPDATE_LATENCY = 4;
+  localparam int unsigned LEVINSON_LATENCY = UPDATE_LATENCY;
   localparam int unsigned SUM_CYCLES_LONG = 3 * (LAST_GROUP_LONG + 1);
   localparam int unsigned SUM_CYCLES_SHORT = 3 * (LAST_GROUP_SHORT + 1);
   localparam int unsigned UPDATE_CYCLES_LONG = 2 * (LAST_GROUP_LONG + 1);
   localparam int unsigned UPDATE_CYCLES_SHORT = 2 * (LAST_GROUP_SHORT + 1);
-  localparam int unsigned DIVIDE_CYCLES = 12;
-  localparam int unsigned EARLY_STAGE_CYCLES = SUM_CYCLES_LONG + DIVIDE_CYCLES + UPDATE_CYCLES_LONG + 2;
-  localparam int unsigned THIRD_STAGE_CYCLES = SUM_CYCLES_LONG + DIVIDE_CYCLES + UPDATE_CYCLES_SHORT + 2;
-  localparam int unsigned LAST_STAGE_CYCLES = SUM_CYCLES_SHORT + DIVIDE_CYCLES + 8;
-  localparam int unsigned REQUEST_CYCLE = 4 + 2 * EARLY_STAGE_CYCLES + THIRD_STAGE_CYCLES + LAST_STAGE_CYCLES;
+  localparam int unsigned FIRST_STAGE_GAP = (UPDATE_CYCLES_LONG > UPDATE_LATENCY) ? 0 : 1;
+  localparam int unsigned FIRST_STAGE_CYCLES = SUM_CYCLES_LONG - 1 + COEFFICIENT_LATENCY + UPDATE_CYCLES_LONG
+                                             + FIRST_STAGE_GAP;
+  localparam int unsigned SECOND_STAGE_CYCLES = SUM_CYCLES_LONG - 1 + COEFFICIENT_LATENCY + UPDATE_CYCLES_LONG + 1;
+  localparam int unsigned THIRD_STAGE_CYCLES = SUM_CYCLES_LONG - 1 + COEFFICIENT_LATENCY + UPDATE_CYCLES_SHORT + 1;
+  localparam int unsigned LAST_STAGE_CYCLES = SUM_CYCLES_SHORT - 1 + COEFFICIENT_LATENCY + LEVINSON_LATENCY + 1
+                                            + SUM_LATENCY + 1;
+  localparam int unsigned REQUEST_CYCLE = FIRST_READ + FIRST_STAGE_CYCLES + SECOND_STAGE_CYCLES
+                                        + THIRD_STAGE_CYCLES + LAST_STAGE_CYCLES;
 
   typedef enum logic [3:0] {
     IDLE,
     SUM,
-    SUM_DRAIN,
     DIVIDE,
     UPDATE,
     LEVINSON,
     LEVINSON_DRAIN,
     PREDICT,
-    PREDICT_DRAIN,
     FINISH,
     REQUEST
   } phase_t;
@@ -81,8 +90,8 @@ module ar_interpolator
   //   FORWARD            z + (x y >>> 14)        x = k, y = b[n-1], z = f[n]
   //   BACKWARD           z + (conj(x) y >>> 14)  x = k, y = f[n], z = b[n-1]
   //   LEVINSON           z + (x conj(y) >>> 14)  x = k, y = a[m-i], z = a[i]
-  //   PREDICT_FORWARD    x conj(y)               x = a[i], y = conj(s[11-i])
-  //   PREDICT_BACKWARD   x conj(y)               x = s[11+i], y = a[i]
+  //   PREDICT_FORWARD    -(x y)                  x = a[i], y = s[11-i]
+  //   PREDICT_BACKWARD   -(conj(x) y)            x = a[i], y = s[11+i]
   typedef enum logic [3:0] {
     OP_NONE,
     OP_NUMERATOR,
@@ -111,22 +120,36 @@ module ar_interpolator
 
   operation_t          issue_op;
   logic [AR_LANES-1:0] issue_active;
+  logic                issue_last;
+  operation_t          read_op;
+  logic [1:0]          read_group;
+  logic [2:0]          read_stage;
+  logic [AR_LANES-1:0] read_active;
+  logic                read_last;
   operation_t          multiply_op;
   logic [1:0]          multiply_group;
   logic [AR_LANES-1:0] multiply_active;
-  operation_t          combine_op;
-  logic [1:0]          combine_group;
-  logic [AR_LANES-1:0] combine_active;
+  logic                multiply_last;
+  operation_t          accumulate_op;
+  logic [1:0]          accumulate_group;
+  logic [AR_LANES-1:0] accumulate_active;
+  logic                accumulate_last;
+  operation_t          write_op;
+  logic [1:0]          write_group;
+  logic [AR_LANES-1:0] write_active;
+  logic                write_last;
+  logic                divider_start;
+  logic                prediction_ready;
 
   logic [3:0]          rotation;
   logic [511:0]        rotated [5];
   logic signed [15:0]  sample_real [16];
   logic signed [15:0]  sample_imag [16];
 
-  logic signed [20:0]  forward_real [16];
-  logic signed [20:0]  forward_imag [16];
-  logic signed [20:0]  backward_real [16];
-  logic signed [20:0]  backward_imag [16];
+  logic signed [19:0]  forward_real [16];
+  logic signed [19:0]  forward_imag [16];
+  logic signed [19:0]  backward_real [16];
+  logic signed [19:0]  backward_imag [16];
   logic signed [15:0]  past_real [4];
   logic signed [15:0]  past_imag [4];
   logic signed [15:0]  future_real [2:3];
@@ -136,37 +159,57 @@ module ar_interpolator
   logic signed [15:0]  reflection_real;
   logic signed [15:0]  reflection_imag;
 
-  logic signed [20:0]  lane_x_real [AR_LANES];
-  logic signed [20:0]  lane_x_imag [AR_LANES];
-  logic signed [20:0]  lane_y_real [AR_LANES];
-  logic signed [20:0]  lane_y_imag [AR_LANES];
-  logic signed [20:0]  lane_addend_real [AR_LANES];
-  logic signed [20:0]  lane_addend_imag [AR_LANES];
-  logic signed [42:0]  lane_sum_real [AR_LANES];
-  logic signed [42:0]  lane_sum_imag [AR_LANES];
-  logic signed [20:0]  lane_result_real [AR_LANES];
-  logic signed [20:0]  lane_result_imag [AR_LANES];
+  logic signed [19:0]  lane_x_real [AR_LANES];
+  logic signed [19:0]  lane_x_imag [AR_LANES];
+  logic signed [19:0]  lane_y_real [AR_LANES];
+  logic signed [19:0]  lane_y_imag [AR_LANES];
+  logic signed [19:0]  lane_addend_real [AR_LANES];
+  logic signed [19:0]  lane_addend_imag [AR_LANES];
+  logic [3:0]          lane_negate;
+  logic [41:0]         lane_sum_real [AR_LANES];
+  logic [41:0]         lane_sum_imag [AR_LANES];
+  logic [41:1]         lane_carry_real [AR_LANES];
+  logic [41:1]         lane_carry_imag [AR_LANES];
+  logic signed [19:0]  lane_result_real [AR_LANES];
+  logic signed [19:0]  lane_result_imag [AR_LANES];
 
-  logic [45:0]         tree_real;
-  logic [45:0]         tree_imag;
-  logic [45:0]         total_real;
-  logic signed [45:0]  numerator_real;
-  logic signed [45:0]  numerator_imag;
-  logic [45:0]         denominator;
+  logic [17:0][41:0]   accumulate_real;
+  logic [17:0][41:0]   accumulate_imag;
+  logic                accumulate_denominator;
+  logic [41:0]         next_sum_real;
+  logic [41:0]         next_sum_imag;
+  logic [41:0]         next_carry_real;
+  logic [41:0]         next_carry_imag;
+  logic [41:0]         numerator_real_sum;
+  logic [41:1]         numerator_real_carry;
+  logic [41:0]         numerator_imag_sum;
+  logic [41:1]         numerator_imag_carry;
+  logic [41:0]         denominator_sum;
+  logic [41:1]         denominator_carry;
+  logic signed [41:0]  numerator_real;
+  logic signed [41:0]  numerator_imag;
+  logic [41:0]         denominator;
 
-  logic                divider_start;
+  logic                divider_finishing;
   logic                divider_last;
   logic signed [15:0]  divider_real;
   logic signed [15:0]  divider_imag;
 
-  logic signed [46:0]  negated_real;
-  logic signed [46:0]  negated_imag;
   logic [15:0]         refill_real;
   logic [15:0]         refill_imag;
 
   // Fit the schedule into the slot
   if (REQUEST_CYCLE > SLOT_CYCLES - 3) begin : g_schedule_check
     $error("write-back request at cycle %0d misses the slot of %0d cycles", REQUEST_CYCLE, SLOT_CYCLES);
+  end
+
+  // Keep the updates ahead of the next sums
+  // The next sums follow the updates and the Levinson cycle without a gap,
+  // which holds while the updates of a stage take at least UPDATE_LATENCY
+  // cycles. The first stage has no Levinson step and spends its cycle as a
+  // gap only where its updates are that short.
+  if (UPDATE_CYCLES_SHORT < UPDATE_LATENCY) begin : g_update_check
+    $error("AR_LANES %0d leaves the updates shorter than their latency", AR_LANES);
   end
 
   // Stop the unit when it has no cell
@@ -203,9 +246,10 @@ module ar_interpolator
   end
 
   // Sequence the phases of the fit
+  // The phase runs one cycle ahead of the operand reads, so it leaves the
+  // divide when the divider is in its last iteration.
   assign sum_last_group = (stage == 3'd4) ? 2'(LAST_GROUP_SHORT) : 2'(LAST_GROUP_LONG);
   assign update_last_group = (stage == 3'd3) ? 2'(LAST_GROUP_SHORT) : 2'(LAST_GROUP_LONG);
-  assign divider_start = (phase == SUM_DRAIN) && (count == 2'd2);
 
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -232,20 +276,13 @@ module ar_interpolator
             part <= '0;
             group <= group + 2'd1;
           end else begin
-            phase <= SUM_DRAIN;
+            phase <= DIVIDE;
             part <= '0;
             group <= '0;
-            count <= '0;
           end
-        end
-        SUM_DRAIN: begin
-          if (count == 2'd2) begin
-            phase <= DIVIDE;
-          end
-          count <= count + 2'd1;
         end
         DIVIDE: begin
-          if (divider_last) begin
+          if (divider_finishing) begin
             phase <= (stage == 3'd4) ? LEVINSON : UPDATE;
           end
         end
@@ -255,6 +292,12 @@ module ar_interpolator
           end else if (group != update_last_group) begin
             part <= '0;
             group <= group + 2'd1;
+          end else if (stage == 3'd1 && FIRST_STAGE_GAP == 0) begin
+            // Skip the empty Levinson step of the first stage
+            phase <= SUM;
+            part <= '0;
+            group <= '0;
+            stage <= stage + 3'd1;
           end else begin
             phase <= LEVINSON;
             part <= '0;
@@ -262,36 +305,33 @@ module ar_interpolator
           end
         end
         LEVINSON: begin
-          phase <= LEVINSON_DRAIN;
-          count <= '0;
-        end
-        LEVINSON_DRAIN: begin
           if (stage != 3'd4) begin
             phase <= SUM;
             stage <= stage + 3'd1;
-          end else if (count == 2'd1) begin
+          end else begin
+            phase <= LEVINSON_DRAIN;
+            count <= '0;
+          end
+        end
+        LEVINSON_DRAIN: begin
+          if (count == 2'(LEVINSON_LATENCY - 2)) begin
             phase <= PREDICT;
           end
           count <= count + 2'd1;
         end
         PREDICT: begin
           if (part == 2'd1) begin
-            phase <= PREDICT_DRAIN;
+            phase <= FINISH;
             part <= '0;
-            count <= '0;
           end else begin
             part <= part + 2'd1;
           end
         end
-        PREDICT_DRAIN: begin
-          if (count == 2'd1) begin
-            phase <= FINISH;
-          end
-          count <= count + 2'd1;
-        end
         FINISH: begin
-          phase <= stage_excise ? REQUEST : IDLE;
-          writeback_request <= stage_excise;
+          if (prediction_ready) begin
+            phase <= stage_excise ? REQUEST : IDLE;
+            writeback_request <= stage_excise;
+          end
         end
         REQUEST: begin
           if (writeback_grant) begin
@@ -308,17 +348,24 @@ module ar_interpolator
 
   // Decode the operation and the lanes that take part
   always_comb begin
+    issue_last = 1'b0;
     case (phase)
       SUM: begin
         case (part)
           2'd0: issue_op = OP_NUMERATOR;
           2'd1: issue_op = OP_DENOMINATOR_REAL;
-          default: issue_op = OP_DENOMINATOR_IMAG;
+          default: begin
+            issue_op = OP_DENOMINATOR_IMAG;
+            issue_last = (group == sum_last_group);
+          end
         endcase
       end
       UPDATE: issue_op = part[0] ? OP_BACKWARD : OP_FORWARD;
       LEVINSON: issue_op = OP_LEVINSON;
-      PREDICT: issue_op = part[0] ? OP_PREDICT_BACKWARD : OP_PREDICT_FORWARD;
+      PREDICT: begin
+        issue_op = part[0] ? OP_PREDICT_BACKWARD : OP_PREDICT_FORWARD;
+        issue_last = part[0];
+      end
       default: issue_op = OP_NONE;
     endcase
   end
@@ -357,42 +404,82 @@ module ar_interpolator
   end
 
   // Carry the operation down the lane pipeline
+  // The read stage registers the decode, so the wide operand selects start
+  // from flops.
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
+      read_op <= OP_NONE;
+      read_group <= '0;
+      read_stage <= 3'd1;
+      read_active <= '0;
+      read_last <= 1'b0;
       multiply_op <= OP_NONE;
       multiply_group <= '0;
       multiply_active <= '0;
-      combine_op <= OP_NONE;
-      combine_group <= '0;
-      combine_active <= '0;
+      multiply_last <= 1'b0;
+      accumulate_op <= OP_NONE;
+      accumulate_group <= '0;
+      accumulate_active <= '0;
+      accumulate_last <= 1'b0;
+      write_op <= OP_NONE;
+      write_group <= '0;
+      write_active <= '0;
+      write_last <= 1'b0;
+      divider_start <= 1'b0;
+      prediction_ready <= 1'b0;
     end else begin
-      multiply_op <= issue_op;
-      multiply_group <= group;
-      multiply_active <= issue_active;
-      combine_op <= multiply_op;
-      combine_group <= multiply_group;
-      combine_active <= multiply_active;
+      read_op <= issue_op;
+      read_group <= group;
+      read_stage <= stage;
+      read_active <= issue_active;
+      read_last <= issue_last;
+      multiply_op <= read_op;
+      multiply_group <= read_group;
+      multiply_active <= read_active;
+      multiply_last <= read_last;
+      accumulate_op <= multiply_op;
+      accumulate_group <= multiply_group;
+      accumulate_active <= multiply_active;
+      accumulate_last <= multiply_last;
+      write_op <= accumulate_op;
+      write_group <= accumulate_group;
+      write_active <= accumulate_active;
+      write_last <= accumulate_last;
+      divider_start <= write_last && (write_op == OP_DENOMINATOR_IMAG);
+      prediction_ready <= write_last && (write_op == OP_PREDICT_BACKWARD);
     end
+  end
+
+  // Pick the signs of the four products
+  always_comb begin
+    case (read_op)
+      OP_NUMERATOR, OP_LEVINSON: lane_negate = 4'b0100;
+      OP_FORWARD: lane_negate = 4'b0010;
+      OP_BACKWARD: lane_negate = 4'b1000;
+      OP_PREDICT_FORWARD: lane_negate = 4'b1101;
+      OP_PREDICT_BACKWARD: lane_negate = 4'b0111;
+      default: lane_negate = 4'b0000;
+    endcase
   end
 
   // Select the lane operands
   for (genvar lane = 0; lane < AR_LANES; lane++) begin : g_operand
-    logic signed [20:0] stored_forward_real [4];
-    logic signed [20:0] stored_forward_imag [4];
-    logic signed [20:0] stored_backward_real [4];
-    logic signed [20:0] stored_backward_imag [4];
-    logic signed [20:0] pair_forward_real;
-    logic signed [20:0] pair_forward_imag;
-    logic signed [20:0] pair_backward_real;
-    logic signed [20:0] pair_backward_imag;
-    logic signed [20:0] special_x_real;
-    logic signed [20:0] special_x_imag;
-    logic signed [20:0] special_y_real;
-    logic signed [20:0] special_y_imag;
-    logic signed [20:0] special_addend_real;
-    logic signed [20:0] special_addend_imag;
+    logic signed [19:0] stored_forward_real [4];
+    logic signed [19:0] stored_forward_imag [4];
+    logic signed [19:0] stored_backward_real [4];
+    logic signed [19:0] stored_backward_imag [4];
+    logic signed [19:0] pair_forward_real;
+    logic signed [19:0] pair_forward_imag;
+    logic signed [19:0] pair_backward_real;
+    logic signed [19:0] pair_backward_imag;
+    logic signed [19:0] special_x_real;
+    logic signed [19:0] special_x_imag;
+    logic signed [19:0] special_y_real;
+    logic signed [19:0] special_y_imag;
+    logic signed [19:0] special_addend_real;
+    logic signed [19:0] special_addend_imag;
 
-    // Pick the pair of the issue group
+    // Pick the pair of the read group
     for (genvar g = 0; g < 4; g++) begin : g_group
       localparam int unsigned POSITION = g * AR_LANES + lane;
       if (POSITION < 16) begin : g_position
@@ -415,64 +502,60 @@ module ar_interpolator
       end
     end
 
-    assign pair_forward_real = stored_forward_real[group];
-    assign pair_forward_imag = stored_forward_imag[group];
-    assign pair_backward_real = stored_backward_real[group];
-    assign pair_backward_imag = stored_backward_imag[group];
+    assign pair_forward_real = stored_forward_real[read_group];
+    assign pair_forward_imag = stored_forward_imag[read_group];
+    assign pair_backward_real = stored_backward_real[read_group];
+    assign pair_backward_imag = stored_backward_imag[read_group];
 
     // Pick the coefficients and samples of the first four lanes
     // Lane i - 1 forms term i of the Levinson step and of both predictions.
     if (lane < 4) begin : g_special
-      logic signed [20:0] future_x_real;
-      logic signed [20:0] future_x_imag;
+      logic signed [19:0] future_y_real;
+      logic signed [19:0] future_y_imag;
 
       // Positions 12 and 13 stay in backward[13] and forward[13]
       if (lane == 0) begin : g_position_12
-        assign future_x_real = backward_real[13];
-        assign future_x_imag = backward_imag[13];
+        assign future_y_real = backward_real[13];
+        assign future_y_imag = backward_imag[13];
       end else if (lane == 1) begin : g_position_13
-        assign future_x_real = forward_real[13];
-        assign future_x_imag = forward_imag[13];
+        assign future_y_real = forward_real[13];
+        assign future_y_imag = forward_imag[13];
       end else begin : g_position_kept
-        assign future_x_real = 21'(future_real[lane]);
-        assign future_x_imag = 21'(future_imag[lane]);
+        assign future_y_real = 20'(future_real[lane]);
+        assign future_y_imag = 20'(future_imag[lane]);
       end
 
       always_comb begin
-        special_x_real = 21'(predictor_real[lane + 1]);
-        special_x_imag = 21'(predictor_imag[lane + 1]);
-        special_y_real = 21'(predictor_real[lane + 1]);
-        special_y_imag = 21'(predictor_imag[lane + 1]);
-        case (issue_op)
+        special_x_real = predictor_real[lane + 1];
+        special_x_imag = predictor_imag[lane + 1];
+        special_y_real = future_y_real;
+        special_y_imag = future_y_imag;
+        case (read_op)
           OP_LEVINSON: begin
-            special_x_real = 21'(reflection_real);
-            special_x_imag = 21'(reflection_imag);
-            if (int'(stage) - lane == 3) begin
-              special_y_real = 21'(predictor_real[2]);
-              special_y_imag = 21'(predictor_imag[2]);
-            end else if (int'(stage) - lane == 4) begin
-              special_y_real = 21'(predictor_real[3]);
-              special_y_imag = 21'(predictor_imag[3]);
+            special_x_real = 20'(reflection_real);
+            special_x_imag = 20'(reflection_imag);
+            if (int'(read_stage) - lane == 3) begin
+              special_y_real = predictor_real[2];
+              special_y_imag = predictor_imag[2];
+            end else if (int'(read_stage) - lane == 4) begin
+              special_y_real = predictor_real[3];
+              special_y_imag = predictor_imag[3];
             end else begin
-              special_y_real = 21'(predictor_real[1]);
-              special_y_imag = 21'(predictor_imag[1]);
+              special_y_real = predictor_real[1];
+              special_y_imag = predictor_imag[1];
             end
           end
           OP_PREDICT_FORWARD: begin
-            special_y_real = 21'(past_real[lane]);
-            special_y_imag = -21'(past_imag[lane]);
-          end
-          OP_PREDICT_BACKWARD: begin
-            special_x_real = future_x_real;
-            special_x_imag = future_x_imag;
+            special_y_real = 20'(past_real[lane]);
+            special_y_imag = 20'(past_imag[lane]);
           end
           default: begin
           end
         endcase
       end
 
-      assign special_addend_real = 21'(predictor_real[lane + 1]);
-      assign special_addend_imag = 21'(predictor_imag[lane + 1]);
+      assign special_addend_real = predictor_real[lane + 1];
+      assign special_addend_imag = predictor_imag[lane + 1];
     end else begin : g_plain
       assign special_x_real = '0;
       assign special_x_imag = '0;
@@ -485,7 +568,7 @@ module ar_interpolator
     always_comb begin
       lane_addend_real[lane] = '0;
       lane_addend_imag[lane] = '0;
-      case (issue_op)
+      case (read_op)
         OP_NUMERATOR: begin
           lane_x_real[lane] = pair_forward_real;
           lane_x_imag[lane] = pair_forward_imag;
@@ -505,16 +588,16 @@ module ar_interpolator
           lane_y_imag[lane] = pair_backward_imag;
         end
         OP_FORWARD: begin
-          lane_x_real[lane] = 21'(reflection_real);
-          lane_x_imag[lane] = 21'(reflection_imag);
+          lane_x_real[lane] = 20'(reflection_real);
+          lane_x_imag[lane] = 20'(reflection_imag);
           lane_y_real[lane] = pair_backward_real;
           lane_y_imag[lane] = pair_backward_imag;
           lane_addend_real[lane] = pair_forward_real;
           lane_addend_imag[lane] = pair_forward_imag;
         end
         OP_BACKWARD: begin
-          lane_x_real[lane] = 21'(reflection_real);
-          lane_x_imag[lane] = 21'(reflection_imag);
+          lane_x_real[lane] = 20'(reflection_real);
+          lane_x_imag[lane] = 20'(reflection_imag);
           lane_y_real[lane] = pair_forward_real;
           lane_y_imag[lane] = pair_forward_imag;
           lane_addend_real[lane] = pair_backward_real;
@@ -525,13 +608,13 @@ module ar_interpolator
           lane_x_imag[lane] = special_x_imag;
           lane_y_real[lane] = special_y_real;
           lane_y_imag[lane] = special_y_imag;
-          if (issue_op == OP_LEVINSON) begin
+          if (read_op == OP_LEVINSON) begin
             lane_addend_real[lane] = special_addend_real;
             lane_addend_imag[lane] = special_addend_imag;
           end
         end
       endcase
-      if (!issue_active[lane]) begin
+      if (!read_active[lane]) begin
         lane_x_real[lane] = '0;
         lane_x_imag[lane] = '0;
         lane_y_real[lane] = '0;
@@ -545,23 +628,20 @@ module ar_interpolator
   // Multiplier lanes
   for (genvar lane = 0; lane < AR_LANES; lane++) begin : g_lane
     complex_lane u_lane (
-      .clk             (gated_clk),
-      .x_real          (lane_x_real[lane]),
-      .x_imag          (lane_x_imag[lane]),
-      .y_real          (lane_y_real[lane]),
-      .y_imag          (lane_y_imag[lane]),
-      .addend_real     (lane_addend_real[lane]),
-      .addend_imag     (lane_addend_imag[lane]),
-      .subtract_second (issue_op == OP_FORWARD),
-      .negate_third    (issue_op == OP_NUMERATOR
-                        || issue_op == OP_LEVINSON
-                        || issue_op == OP_PREDICT_FORWARD
-                        || issue_op == OP_PREDICT_BACKWARD),
-      .negate_fourth   (issue_op == OP_BACKWARD),
-      .sum_real        (lane_sum_real[lane]),
-      .sum_imag        (lane_sum_imag[lane]),
-      .result_real     (lane_result_real[lane]),
-      .result_imag     (lane_result_imag[lane])
+      .clk         (gated_clk),
+      .x_real      (lane_x_real[lane]),
+      .x_imag      (lane_x_imag[lane]),
+      .y_real      (lane_y_real[lane]),
+      .y_imag      (lane_y_imag[lane]),
+      .addend_real (lane_addend_real[lane]),
+      .addend_imag (lane_addend_imag[lane]),
+      .negate      (lane_negate),
+      .sum_real    (lane_sum_real[lane]),
+      .sum_imag    (lane_sum_imag[lane]),
+      .carry_real  (lane_carry_real[lane]),
+      .carry_imag  (lane_carry_imag[lane]),
+      .result_real (lane_result_real[lane]),
+      .result_imag (lane_result_imag[lane])
     );
   end
 
@@ -574,25 +654,25 @@ module ar_interpolator
     if (load) begin
       for (int n = 1; n < 16; n++) begin
         if (STORED[n]) begin
-          forward_real[n] <= 21'(sample_real[n]);
-          forward_imag[n] <= 21'(sample_imag[n]);
-          backward_real[n] <= 21'(sample_real[n - 1]);
-          backward_imag[n] <= 21'(sample_imag[n - 1]);
+          forward_real[n] <= 20'(sample_real[n]);
+          forward_imag[n] <= 20'(sample_imag[n]);
+          backward_real[n] <= 20'(sample_real[n - 1]);
+          backward_imag[n] <= 20'(sample_imag[n - 1]);
         end
       end
     end else begin
       for (int n = 1; n < 16; n++) begin
         if (STORED[n]
-            && combine_op == OP_FORWARD
-            && int'(combine_group) == n / int'(AR_LANES)
-            && combine_active[n % AR_LANES]) begin
+            && write_op == OP_FORWARD
+            && int'(write_group) == n / int'(AR_LANES)
+            && write_active[n % AR_LANES]) begin
           forward_real[n] <= lane_result_real[n % AR_LANES];
           forward_imag[n] <= lane_result_imag[n % AR_LANES];
         end
         if (STORED[n]
-            && combine_op == OP_BACKWARD
-            && int'(combine_group) == (n - 1) / int'(AR_LANES)
-            && combine_active[(n - 1) % AR_LANES]) begin
+            && write_op == OP_BACKWARD
+            && int'(write_group) == (n - 1) / int'(AR_LANES)
+            && write_active[(n - 1) % AR_LANES]) begin
           backward_real[n] <= lane_result_real[(n - 1) % AR_LANES];
           backward_imag[n] <= lane_result_imag[(n - 1) % AR_LANES];
         end
@@ -616,41 +696,92 @@ module ar_interpolator
     end
   end
 
-  // Sum the lanes
-  always_comb begin
-    tree_real = '0;
-    tree_imag = '0;
-    for (int lane = 0; lane < int'(AR_LANES); lane++) begin
-      tree_real = tree_real + 46'(lane_sum_real[lane]);
-      tree_imag = tree_imag + 46'(lane_sum_imag[lane]);
+  // Add three rows into a sum and a carry row
+  function automatic logic [83:0] carry_save(input logic [41:0] a, input logic [41:0] b, input logic [41:0] c);
+    logic [41:0] sum;
+    logic [41:0] carry;
+    sum = a ^ b ^ c;
+    carry = {(a[40:0] & b[40:0]) | (a[40:0] & c[40:0]) | (b[40:0] & c[40:0]), 1'b0};
+    return {carry, sum};
+  endfunction
+
+  // Reduce the rows of eight lanes and an accumulator to two in six levels
+  function automatic logic [83:0] compress(input logic [17:0][41:0] terms);
+    logic [41:0] sum [16];
+    logic [41:0] carry [16];
+    for (int i = 0; i < 6; i++) begin
+      {carry[i], sum[i]} = carry_save(terms[3*i], terms[3*i+1], terms[3*i+2]);
     end
+    {carry[6], sum[6]} = carry_save(sum[0], carry[0], sum[1]);
+    {carry[7], sum[7]} = carry_save(carry[1], sum[2], carry[2]);
+    {carry[8], sum[8]} = carry_save(sum[3], carry[3], sum[4]);
+    {carry[9], sum[9]} = carry_save(carry[4], sum[5], carry[5]);
+    {carry[10], sum[10]} = carry_save(sum[6], carry[6], sum[7]);
+    {carry[11], sum[11]} = carry_save(carry[7], sum[8], carry[8]);
+    {carry[12], sum[12]} = carry_save(sum[10], carry[10], sum[11]);
+    {carry[13], sum[13]} = carry_save(carry[11], sum[9], carry[9]);
+    {carry[14], sum[14]} = carry_save(sum[12], carry[12], sum[13]);
+    {carry[15], sum[15]} = carry_save(sum[14], carry[14], carry[13]);
+    return {carry[15], sum[15]};
+  endfunction
+
+  // Accumulate the lanes in carry-save form
+  // No carry propagates across the lanes: the accumulators keep a sum and a
+  // carry row, and the next cycle resolves them. The sums fit 42 bits: the
+  // errors that they use stay below 370,739, so the denominator stays below
+  // 2^41 and the numerator below half of it.
+  assign accumulate_denominator = (accumulate_op == OP_DENOMINATOR_REAL)
+                               || (accumulate_op == OP_DENOMINATOR_IMAG);
+
+  always_comb begin
+    accumulate_real = '0;
+    accumulate_imag = '0;
+    for (int lane = 0; lane < int'(AR_LANES); lane++) begin
+      accumulate_real[2*lane] = lane_sum_real[lane];
+      accumulate_real[2*lane+1] = {lane_carry_real[lane], 1'b0};
+      accumulate_imag[2*lane] = lane_sum_imag[lane];
+      accumulate_imag[2*lane+1] = {lane_carry_imag[lane], 1'b0};
+    end
+    accumulate_real[16] = accumulate_denominator ? denominator_sum : numerator_real_sum;
+    accumulate_real[17] = {accumulate_denominator ? denominator_carry : numerator_real_carry, 1'b0};
+    accumulate_imag[16] = numerator_imag_sum;
+    accumulate_imag[17] = {numerator_imag_carry, 1'b0};
   end
 
-  // Accumulate the sums of a stage or the prediction
-  // One adder serves the real part of the numerator and the denominator.
-  assign total_real = ((combine_op == OP_DENOMINATOR_REAL || combine_op == OP_DENOMINATOR_IMAG)
-                       ? denominator
-                       : numerator_real)
-                    + tree_real;
+  assign {next_carry_real, next_sum_real} = compress(accumulate_real);
+  assign {next_carry_imag, next_sum_imag} = compress(accumulate_imag);
 
   always_ff @(posedge gated_clk) begin
     if (load || divider_start) begin
-      numerator_real <= '0;
-      numerator_imag <= '0;
-      denominator <= '0;
+      numerator_real_sum <= '0;
+      numerator_real_carry <= '0;
+      numerator_imag_sum <= '0;
+      numerator_imag_carry <= '0;
+      denominator_sum <= '0;
+      denominator_carry <= '0;
     end else begin
-      case (combine_op)
+      case (accumulate_op)
         OP_NUMERATOR, OP_PREDICT_FORWARD, OP_PREDICT_BACKWARD: begin
-          numerator_real <= total_real;
-          numerator_imag <= numerator_imag + tree_imag;
+          numerator_real_sum <= next_sum_real;
+          numerator_real_carry <= next_carry_real[41:1];
+          numerator_imag_sum <= next_sum_imag;
+          numerator_imag_carry <= next_carry_imag[41:1];
         end
         OP_DENOMINATOR_REAL, OP_DENOMINATOR_IMAG: begin
-          denominator <= total_real;
+          denominator_sum <= next_sum_real;
+          denominator_carry <= next_carry_real[41:1];
         end
         default: begin
         end
       endcase
     end
+  end
+
+  // Resolve the sums of a stage or the prediction
+  always_ff @(posedge gated_clk) begin
+    numerator_real <= numerator_real_sum + {numerator_real_carry, 1'b0};
+    numerator_imag <= numerator_imag_sum + {numerator_imag_carry, 1'b0};
+    denominator <= denominator_sum + {denominator_carry, 1'b0};
   end
 
   // Divide for the reflection coefficient
@@ -661,6 +792,7 @@ module ar_interpolator
     .numerator_real   (numerator_real),
     .numerator_imag   (numerator_imag),
     .denominator      (denominator),
+    .finishing        (divider_finishing),
     .last             (divider_last),
     .coefficient_real (divider_real),
     .coefficient_imag (divider_imag)
@@ -675,36 +807,29 @@ module ar_interpolator
       predictor_imag[stage] <= 20'(divider_imag);
     end
     for (int lane = 0; lane < 3; lane++) begin
-      if (combine_op == OP_LEVINSON && combine_active[lane]) begin
-        predictor_real[lane + 1] <= lane_result_real[lane][19:0];
-        predictor_imag[lane + 1] <= lane_result_imag[lane][19:0];
+      if (write_op == OP_LEVINSON && write_active[lane]) begin
+        predictor_real[lane + 1] <= lane_result_real[lane];
+        predictor_imag[lane + 1] <= lane_result_imag[lane];
       end
     end
   end
 
-  // Negate, shift by 15 and saturate the prediction
-  assign negated_real = -47'(numerator_real);
-  assign negated_imag = -47'(numerator_imag);
-
-  function automatic logic [15:0] saturate(input logic signed [46:0] value);
-    logic signed [46:0] shifted;
-    shifted = value >>> 15;
-    if (shifted > 47'sd32767) begin
+  // Shift by 15 and saturate the negated prediction
+  function automatic logic [15:0] saturate(input logic signed [41:0] value);
+    if (!value[41] && (|value[40:30])) begin
       return 16'h7fff;
     end
-    if (shifted < -47'sd32768) begin
+    if (value[41] && !(&value[40:30])) begin
       return 16'h8000;
     end
-    return shifted[15:0];
+    return value[30:15];
   endfunction
 
-  assign refill_real = saturate(negated_real);
-  assign refill_imag = saturate(negated_imag);
+  assign refill_real = saturate(numerator_real);
+  assign refill_imag = saturate(numerator_imag);
 
-  always_ff @(posedge gated_clk or negedge reset_n) begin
-    if (!reset_n) begin
-      writeback_data <= '0;
-    end else if (phase == FINISH) begin
+  always_ff @(posedge gated_clk) begin
+    if (phase == FINISH && prediction_ready) begin
       writeback_data <= {refill_real, refill_imag};
     end
   end

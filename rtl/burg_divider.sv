@@ -4,9 +4,10 @@ module burg_divider (
   input  logic               clk,
   input  logic               reset_n,
   input  logic               start,
-  input  logic signed [45:0] numerator_real,
-  input  logic signed [45:0] numerator_imag,
-  input  logic        [45:0] denominator,
+  input  logic signed [41:0] numerator_real,
+  input  logic signed [41:0] numerator_imag,
+  input  logic        [41:0] denominator,
+  output logic               finishing,
   output logic               last,
   output logic signed [15:0] coefficient_real,
   output logic signed [15:0] coefficient_imag
@@ -16,32 +17,46 @@ module burg_divider (
   localparam logic [14:0] UNITY = 15'd16384;
 
   logic [3:0]  step;
-  logic [45:0] divisor;
+  logic        iterate;
+  logic [41:0] divisor;
+  logic [43:0] divisor_triple;
   logic        divisor_zero;
   logic        negative_real;
   logic        negative_imag;
-  logic [45:0] remainder_real;
-  logic [45:0] remainder_imag;
+  logic [41:0] remainder_real;
+  logic [41:0] remainder_imag;
   logic [15:0] quotient_real;
   logic [15:0] quotient_imag;
-  logic [46:0] first_real;
-  logic [46:0] first_imag;
-  logic [46:0] second_real;
-  logic [46:0] second_imag;
+  logic [41:0] next_remainder_real;
+  logic [41:0] next_remainder_imag;
+  logic [1:0]  digit_real;
+  logic [1:0]  digit_imag;
 
-  // Shift in one quotient bit of a restoring division
-  // Returns the quotient bit above the new remainder. The remainder stays
-  // below the divisor, since |num| <= den / 2 at the start.
-  function automatic logic [46:0] divide_step(input logic [45:0] remainder,
-                                              input logic [45:0] divisor_value);
-    logic [46:0] doubled;
-    logic [47:0] difference;
-    doubled = {remainder, 1'b0};
-    difference = {1'b0, doubled} - {2'b0, divisor_value};
-    if (difference[47]) begin
-      return {1'b0, doubled[45:0]};
+  // Form one radix-4 quotient digit of a restoring division
+  // The three trial subtractions run side by side and the sign bits pick
+  // the digit, so no subtraction waits on another. The remainder stays below
+  // the divisor, since |num| <= den / 2 at the start.
+  function automatic logic [43:0] divide_step(input logic [41:0] remainder,
+                                              input logic [41:0] divisor_value,
+                                              input logic [43:0] triple_value);
+    logic [43:0] shifted;
+    logic [44:0] trial_one;
+    logic [44:0] trial_two;
+    logic [44:0] trial_three;
+    shifted = {remainder, 2'b00};
+    trial_one = {1'b0, shifted} - {3'b0, divisor_value};
+    trial_two = {1'b0, shifted} - {2'b0, divisor_value, 1'b0};
+    trial_three = {1'b0, shifted} - {1'b0, triple_value};
+    if (!trial_three[44]) begin
+      return {2'd3, trial_three[41:0]};
     end
-    return {1'b1, difference[45:0]};
+    if (!trial_two[44]) begin
+      return {2'd2, trial_two[41:0]};
+    end
+    if (!trial_one[44]) begin
+      return {2'd1, trial_one[41:0]};
+    end
+    return {2'd0, shifted[41:0]};
   endfunction
 
   // Negate a clipped quotient unless the numerator is negative
@@ -75,34 +90,33 @@ module burg_divider (
     end
   end
 
+  assign iterate = (step != '0) && !last;
+  assign finishing = (step == 4'(ITERATIONS));
   assign last = (step == 4'(ITERATIONS + 1));
 
   // Take two quotient bits a cycle per component
   // 16 bits of 65536 |num| / den are formed and the lowest is dropped,
   // which gives trunc(32768 |num| / den) with one step shape throughout.
-  always_comb begin
-    first_real = divide_step(remainder_real, divisor);
-    first_imag = divide_step(remainder_imag, divisor);
-    second_real = divide_step(first_real[45:0], divisor);
-    second_imag = divide_step(first_imag[45:0], divisor);
-  end
+  assign {digit_real, next_remainder_real} = divide_step(remainder_real, divisor, divisor_triple);
+  assign {digit_imag, next_remainder_imag} = divide_step(remainder_imag, divisor, divisor_triple);
 
   // Load the magnitudes, then iterate
   always_ff @(posedge clk) begin
     if (start) begin
       divisor <= denominator;
+      divisor_triple <= {1'b0, denominator, 1'b0} + {2'b0, denominator};
       divisor_zero <= (denominator == '0);
-      negative_real <= numerator_real[45];
-      negative_imag <= numerator_imag[45];
-      remainder_real <= numerator_real[45] ? 46'(-numerator_real) : 46'(numerator_real);
-      remainder_imag <= numerator_imag[45] ? 46'(-numerator_imag) : 46'(numerator_imag);
+      negative_real <= numerator_real[41];
+      negative_imag <= numerator_imag[41];
+      remainder_real <= numerator_real[41] ? 42'(-numerator_real) : 42'(numerator_real);
+      remainder_imag <= numerator_imag[41] ? 42'(-numerator_imag) : 42'(numerator_imag);
       quotient_real <= '0;
       quotient_imag <= '0;
-    end else if (step != '0 && !last) begin
-      remainder_real <= second_real[45:0];
-      remainder_imag <= second_imag[45:0];
-      quotient_real <= {quotient_real[13:0], first_real[46], second_real[46]};
-      quotient_imag <= {quotient_imag[13:0], first_imag[46], second_imag[46]};
+    end else if (iterate) begin
+      remainder_real <= next_remainder_real;
+      remainder_imag <= next_remainder_imag;
+      quotient_real <= {quotient_real[13:0], digit_real};
+      quotient_imag <= {quotient_imag[13:0], digit_imag};
     end
   end
 

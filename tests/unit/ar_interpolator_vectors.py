@@ -230,11 +230,12 @@ def main():
         output.write("\n".join(lines) + "\n")
 
     print(f"{len(lines)} slots, {excised} write-backs expected")
-    print(f"largest error component {widths['error']} (21-bit limit {2 ** 20 - 1})")
+    print(f"largest error component {widths['error']} (20-bit limit {2 ** 19 - 1})")
     print(f"largest numerator component {widths['numerator']}, denominator {widths['denominator']}"
-          f" (46-bit limits {2 ** 45 - 1}, {2 ** 46 - 1})")
+          f" (42-bit limits {2 ** 41 - 1}, {2 ** 42 - 1})")
     print(f"largest predictor component {widths['predictor']} (20-bit limit {2 ** 19 - 1})")
-    if widths["error"] >= 2 ** 20 or widths["predictor"] >= 2 ** 19:
+    if (widths["error"] >= 2 ** 19 or widths["predictor"] >= 2 ** 19
+            or widths["numerator"] >= 2 ** 41 or widths["denominator"] >= 2 ** 42):
         print("FAIL: a value exceeds its width")
         return 1
     if disagreements:
