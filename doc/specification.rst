@@ -235,8 +235,45 @@ Schedule and latency
 ~~~~~~~~~~~~~~~~~~~~
 
 Stage A and stage C finish within 110 cycles of their slot start at every lane
-count, so they fit the shortest slot (120 cycles at eight lanes). Stage B
-scales with the lanes:
+count, so they fit the shortest slot (120 cycles at eight lanes). Their
+schedules do not depend on the lane count:
+
+=====  =====================================================  ============
+Stage  Step                                                   Slot cycles
+=====  =====================================================  ============
+A      statistics read, window load                           1, 2
+A      transform, first pass over the bins (power, Ptot,      3 to 45
+       peak, counts)
+A      second pass over the bins (second moment)              46 to 77
+A      two serial dividers (spread), figures                  78 to 97
+A      decision held, statistics written                      99, 100
+C      64 coefficient reads, two complex products a cycle     5 to 68
+C      eighth result pushed, last result at the east port     73, 75
+=====  =====================================================  ============
+
+Stage B scales with the lanes. Its sums and error updates go through the lanes,
+so their cycles fall as the lanes grow, while its four divides, the Levinson
+steps and the predictions take a fixed 64 cycles or so. At six lanes the
+operands are read in these cycles:
+
+====================================  ===============
+Step                                  Slot cycles
+====================================  ===============
+window loaded                         3
+stage 1: sums, updates                5-13, 27-32
+stage 2: sums, updates, Levinson      33-41, 55-60, 61
+stage 3: sums, updates, Levinson      62-70, 84-87, 88
+stage 4: sums, Levinson               89-94, 108
+forward and backward predictions      112, 113
+write-back request                    118
+====================================  ===============
+
+Each reflection coefficient is ready 14 cycles after its last sum: two cycles
+to accumulate, one to resolve the carry-save sums, one to load the divider, 8
+radix-4 iterations and a last cycle. The request rises in cycle 136, 118, 118
+and 106 at five, six, seven and eight lanes, against limits of L - 3 = 189,
+157, 134 and 117.
+
 
 =======  ====  =============  =================  ===================
 Lanes    L     Stage B work   Latency A to out   Pulse rate at N=512
@@ -247,6 +284,31 @@ Lanes    L     Stage B work   Latency A to out   Pulse rate at N=512
 7        137   fits           at most 376        1.70 kHz
 8        120   fits           at most 342        1.94 kHz
 =======  ====  =============  =================  ===================
+
+Lane count
+~~~~~~~~~~
+
+The first synthesis of the whole block, at six lanes, counted 116,869 cells.
+After the stages were pipelined for placed timing, synthesis counts these
+cells at each lane setting:
+
+=======  ========  ==========  ==============
+Lanes    Cells     Registers   Area (um2)
+=======  ========  ==========  ==============
+5        105,262   10,098      2,747,159
+6        114,244   10,496      2,852,844
+7        122,961   10,894      2,958,718
+8        131,376   11,292      3,058,212
+=======  ========  ==========  ==============
+
+The area includes the 1,331,029 um2 of the ten macros. Five lanes come nearest
+the estimate of 32,000 instances, but their 192-cycle slot misses the
+requirement of one cell per 160 cycles, so ``AR_LANES`` is 6. No lane count
+comes near the estimate. Each lane is four 20 x 20 products, about 2,000 cells
+each in this library, which has no full-adder cell, so the six lanes alone take
+about 52,000 cells, and stage B is 66,000 of the 114,000. The count is also
+above the 96,000 that sign-off allows against its planned size of 64,000
+cells; that miss is listed as open.
 
 The latency from a cell's stage A read to its last filter output is 2 L plus
 stage C's time to its eighth result plus the output register, at most
