@@ -32,6 +32,9 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 export LIB_FILES = $(TYP_LIB_FILES)
 
+# Parasitics
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # Floorplan
 # FLOORPLAN_CELL_AREA is the placed standard-cell area in um2. Renew it from the placed design at each RTL freeze.
 export FLOORPLAN_CELL_AREA ?= 1800000
@@ -61,16 +64,35 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pin_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/capture_place.tcl
 export SCAN_CHAINS = 8
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.20
 
 # Clock tree
+# The kit's cells allow a fanout of 8, clock pins included. The tree places its own repeaters: buffer
+# distances of 150, 400 and 600 um made it deeper and later, 150 um 43 levels deep and 3.6 ns late.
+export CTS_CLUSTER_SIZE = 8
+export CTS_SKEW_LIMIT = 0.3
+export PRE_CTS_TCL = $(FLOW_DIR)/memory_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Repair hold with 0.1 ns to spare for the SRAM data and mask inputs.
 export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export CLOCK_TRUNK_LAYERS = Metal4-Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export CLOCK_TRUNK_ROUTING_TCL = $(PROJECT_DIR)/tools/clock_trunk_routing.tcl
+
+# Repair on routed wires
+# Sign-off reads the fast corner on wires about 11% lighter and the slow corner on wires about 11%
+# heavier than the flow's extraction. The first routed layout missed hold into a memory input by
+# 0.09 ns at sign-off where the flow saw 0.07 ns to spare, and 16 pins of slew by up to 0.6 ns.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
+export ROUTED_HOLD_MARGIN = 0.25
+export ROUTED_LIMIT_MARGIN = 15
 
 # Finishing
 # Leave the decap cells out of the fill, since they break rule M1.b.
