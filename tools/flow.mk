@@ -12,6 +12,7 @@ FLOW_LOGS := $(FLOW_BUILD)/orfs/logs/ihp-sg13g2/sea_spike/base
 SYNTH_RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SYNTH_SDC := constraints/sea_spike.sdc
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/sea_spike.v
+SYNTH_HINTS := $(FLOW_BUILD)/synth/hints
 AR_LANES ?= 6
 SYNTH_GATE_MIN_BITS := 16
 # Bar the platform's barred cells, but leave the scan clock gate free for the gates that synthesis infers.
@@ -22,15 +23,28 @@ ifeq ($(origin FLOORPLAN_CELL_AREA),undefined)
 FLOORPLAN_CELL_AREA := $(shell sed -n 's/^export FLOORPLAN_CELL_AREA ?= *//p' $(FLOW_CONFIG))
 endif
 PLACED_DEF := $(FLOW_BUILD)/sea_spike.placed.def
+FINAL_DEF := $(FLOW_BUILD)/results/sea_spike.def
+FINAL_GDS := $(FLOW_BUILD)/results/final.gds
+FINAL_NETLIST := $(FLOW_BUILD)/results/sea_spike.v
+FINAL_SPEF := $(FLOW_BUILD)/results/sea_spike.spef
+CTS_SCRIPTS := flow/memory_pins.tcl flow/memory_clocks.tcl flow/post_cts.tcl
+ROUTE_SCRIPTS := flow/global_route.tcl tools/clock_trunk_routing.tcl tools/routed_repair.tcl
+GDS_SCRIPTS := flow/gds_pins.py
+
+# Tree builder options, with the sizes from the flow settings
+# The tree builder spends skew on timing up to a tenth of the period unless -max_skew bounds it. The flow
+# gives the trunks layer rules of its own before global routing, so the builder adds none.
+CTS_TOOL_ARGS = -sink_clustering_size $$(CTS_CLUSTER_SIZE) -max_skew $$(CTS_SKEW_LIMIT) -apply_ndr none
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	WORK_HOME=$(abspath $(FLOW_BUILD)/orfs) \
 	OPENROAD_EXE=/usr/local/bin/laypnr \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
 	FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) \
+	CTS_ARGS='$(CTS_TOOL_ARGS)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place placed-def check-floorplan check-floorplan-fails flow-clean flow-stamps-force
+.PHONY: synth floorplan place cts route gds layout-picture check-layout placed-def check-floorplan check-floorplan-fails flow-clean flow-stamps-force
 
 # Rewrite a stamp only when the hash of its inputs changes
 # Make then reruns a stage on new content, never on a newer date alone.
@@ -49,9 +63,10 @@ $(FLOW_BUILD)/synth/synth.sha: flow-stamps-force
 $(SYNTH_NETLIST): $(FLOW_BUILD)/synth/synth.sha
 	@echo "flow: synthesis of $(words $(SYNTH_RTL)) files, AR_LANES $(AR_LANES)"
 	@test -n "$(SYNTH_RTL)" || { echo "flow: no RTL in rtl/"; exit 1; }
+	@rm -rf $(SYNTH_HINTS)
 	PLATFORM_DIR=$(FLOW_PLATFORM) SRAM_DIR=$(FLOW_SRAM_DIR) SRAM_MACROS="$(FLOW_SRAMS)" \
 	DONT_USE_CELLS="$(SYNTH_DONT_USE)" SYNTH_GATE_MIN_BITS=$(SYNTH_GATE_MIN_BITS) AR_LANES=$(AR_LANES) \
-	SYNTH_RTL="$(SYNTH_RTL)" SYNTH_SDC=$(SYNTH_SDC) SIGNOFF_SDC_DIR=/opt/signoff SYNTH_NETLIST=$@.new SYNTH_THREADS=4 \
+	SYNTH_RTL="$(SYNTH_RTL)" SYNTH_SDC=$(SYNTH_SDC) SIGNOFF_SDC_DIR=/opt/signoff SYNTH_NETLIST=$@.new SYNTH_HINTS=$(SYNTH_HINTS) SYNTH_THREADS=4 \
 	gatesyn tools/synth.tcl > $(FLOW_BUILD)/synth/synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/synth/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack) ' $(FLOW_BUILD)/synth/synth.log | sed 's/^/flow: /'
 	@mv $@.new $@
@@ -81,7 +96,7 @@ floorplan: $(FLOW_BUILD)/floorplan.done
 
 # Global placement, scan stitch, pins, repair and detailed placement
 $(FLOW_BUILD)/place.sha: $(FLOW_BUILD)/floorplan.done flow-stamps-force
-	$(call hash_stamp,$(FLOW_BUILD)/floorplan.sha $(FLOW_CONFIG) flow/pin_place.tcl flow/scan_stitch.tcl flow/place_checks.tcl,)
+	$(call hash_stamp,$(FLOW_BUILD)/floorplan.sha $(FLOW_CONFIG) flow/pin_place.tcl flow/scan_stitch.tcl flow/place_checks.tcl flow/capture_place.tcl,)
 
 $(FLOW_BUILD)/place.done: $(FLOW_BUILD)/place.sha
 	@echo "flow: placement"
@@ -91,6 +106,70 @@ $(FLOW_BUILD)/place.done: $(FLOW_BUILD)/place.sha
 	@touch $@
 
 place: $(FLOW_BUILD)/place.done
+
+# Clock tree and timing repair at both corners
+$(FLOW_BUILD)/cts.sha: $(FLOW_BUILD)/place.done flow-stamps-force
+	$(call hash_stamp,$(FLOW_BUILD)/place.sha $(FLOW_CONFIG) $(SYNTH_SDC) $(CTS_SCRIPTS),$(CTS_TOOL_ARGS))
+
+$(FLOW_BUILD)/cts.done: $(FLOW_BUILD)/cts.sha
+	@echo "flow: clock tree"
+	@rm -f $(FLOW_RESULTS)/[4-6]_* $(FLOW_LOGS)/[4-6]_* $@
+	$(LAYOUT_MAKE) cts
+	$(call unmatched_constraints,$(FLOW_LOGS)/4_*.log)
+	@grep -h '^Clock tree:\|^Memory clock:' $(FLOW_LOGS)/4_1_cts.log | sed 's/^/flow: /'
+	@touch $@
+
+cts: $(FLOW_BUILD)/cts.done
+
+# Global and detailed routing, antenna repair and fill cells
+$(FLOW_BUILD)/route.sha: $(FLOW_BUILD)/cts.done flow-stamps-force
+	$(call hash_stamp,$(FLOW_BUILD)/cts.sha $(FLOW_CONFIG) $(ROUTE_SCRIPTS),)
+
+$(FLOW_BUILD)/route.done: $(FLOW_BUILD)/route.sha
+	@echo "flow: routing"
+	@rm -f $(FLOW_RESULTS)/[5-6]_* $(FLOW_LOGS)/[5-6]_* $@
+	$(LAYOUT_MAKE) route
+	$(call unmatched_constraints,$(FLOW_LOGS)/5_*.log)
+	@grep -h '^Clock trunks:\|CTS-0904\|GRT-9016' $(FLOW_LOGS)/5_1_grt.log | sed 's/^/flow: /'
+	@grep -h 'Number of violations' $(FLOW_LOGS)/5_2_route.log | tail -1 | sed 's/^ */flow: detailed routing: /'
+	@touch $@
+
+route: $(FLOW_BUILD)/route.done
+
+# Final database, DEF, netlist and GDS
+$(FLOW_BUILD)/gds.sha: $(FLOW_BUILD)/route.done flow-stamps-force
+	$(call hash_stamp,$(FLOW_BUILD)/route.sha $(FLOW_CONFIG) $(GDS_SCRIPTS),)
+
+$(FLOW_BUILD)/gds.done: $(FLOW_BUILD)/gds.sha
+	@echo "flow: final database and GDS"
+	@rm -f $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/6_* $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $@
+	$(LAYOUT_MAKE) finish
+	@mkdir -p $(dir $(FINAL_GDS))
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(FLOW_RESULTS)/6_final.v $(FINAL_NETLIST)
+	cp $(FLOW_RESULTS)/6_final.spef $(FINAL_SPEF)
+	QT_QPA_PLATFORM=offscreen klayout -b -zz -rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$(abspath $(FINAL_GDS)) \
+		-rd layer_map=$(FLOW_PLATFORM)/sg13g2.map -r flow/gds_pins.py > $(FLOW_BUILD)/gds_pins.log 2>&1 || { tail -20 $(FLOW_BUILD)/gds_pins.log; exit 1; }
+	@sed 's/^/flow: /' $(FLOW_BUILD)/gds_pins.log
+	@touch $@
+
+gds: $(FLOW_BUILD)/gds.done
+
+# Layout picture from the final DEF
+layout-picture: $(FLOW_BUILD)/gds.done flow/layout_picture.tcl
+	@echo "flow: drawing doc/layout.png"
+	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(FLOW_PLATFORM) \
+	FLOW_SRAM_LEFS="$(foreach macro,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lef/$(macro).lef)" \
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PICTURE=doc/layout.png \
+	openroad -no_init -no_splash -exit flow/layout_picture.tcl > $(FLOW_BUILD)/layout_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/layout_picture.log; exit 1; }
+	@ls -l doc/layout.png | awk '{print "flow: doc/layout.png, " $$5 " bytes"}'
+
+# Layout targets that sign-off does not measure
+check-layout: $(FLOW_BUILD)/gds.done scripts/check_layout_targets.tcl
+	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(SYNTH_SDC) FLOW_PLATFORM=$(FLOW_PLATFORM) \
+	FLOW_SRAM_LEFS="$(foreach macro,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lef/$(macro).lef)" \
+	FLOW_SRAM_SLOW_LIBS="$(foreach macro,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
+	openroad -no_init -no_splash -threads 4 -exit scripts/check_layout_targets.tcl
 
 # Placed DEF for the checks
 $(PLACED_DEF): $(FLOW_BUILD)/place.done tools/export_def.tcl
@@ -128,3 +207,5 @@ check-floorplan-fails: $(PLACED_DEF)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+include tools/equivalence.mk

@@ -36,8 +36,10 @@ read_rtl -top sea_spike -parameter AR_LANES=$::env(AR_LANES) {*}$::env(SYNTH_RTL
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
 # Build and report
-synthesize
+# The stages and hints guide the equivalence check and leave the netlist as it is.
+synthesize -stages $::env(SYNTH_HINTS)
 report_results
 report_cell_usage > [file dirname $netlist]/sea_spike.cells.rpt
 report_design_area
 write_netlist $netlist
+write_hints $::env(SYNTH_HINTS)
