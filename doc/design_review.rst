@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and were given only the requirements and the plan. Each finding below came
-with a failing case that was worked through by hand, and the plan now carries
-its fix. A second round of cases, also found by reading the plan, follows in
+Each finding below comes from a review of the plan against the requirements,
+made before the design work, and came with a failing case worked through by
+hand. The plan now carries its fix. A second round of cases, also found by reading the plan, follows in
 the second table. The last column names the testbench run (``+case=NAME``) or
 flow run that covers the finding; "open" marks one that is not covered yet.
 
@@ -75,7 +74,9 @@ Findings on the plan
      - serious
      - Each SRAM clock comes from its capture registers' branch and arrives
        no later than the earliest of them.
-     - open: placed and routed slow aged timing of the SRAM capture paths
+     - Run 3 of the run records has every SRAM clock pin 0.12 to 0.38 ns
+       ahead of its earliest capture register. Open: sign-off timing of the
+       capture paths on a routed layout.
    * - 8
      - Hold at the slow corner into the SRAM data and mask (about 1.0 ns)
        was not planned; a fast-corner repair misses it by about 0.11 ns.

@@ -48,11 +48,11 @@ Spectrum
 The twiddle table holds C[m] = round(16384 cos(2 pi m / 16)) and
 S[m] = round(16384 sin(2 pi m / 16)) for m = 0 to 15:
 
-=====  =====  =====  =====  =====  =====  =====  =====  =====
-m      0      1      2      3      4      5      6      7
-C[m]   16384  15137  11585  6270   0      -6270  -11585 -15137
-S[m]   0      6270   11585  15137  16384  15137  11585  6270
-=====  =====  =====  =====  =====  =====  =====  =====  =====
+======  ======  ======  ======  ======  ======  ======  ======  ======
+m       0       1       2       3       4       5       6       7
+C[m]    16384   15137   11585   6270    0       -6270   -11585  -15137
+S[m]    0       6270    11585   15137   16384   15137   11585   6270
+======  ======  ======  ======  ======  ======  ======  ======  ======
 
 C[m + 8] = -C[m] and S[m + 8] = -S[m]. For window y[n] = (yi[n], yq[n]) and bin
 k = 0 to 15, with m = (n k) mod 16:
@@ -153,11 +153,11 @@ run over the set Sm of n with m <= n <= 15 whose span n - m to n does not
 contain 11:
 
 | num = sum over Sm of f(m-1)[n] conj(b(m-1)[n-1])
-| den = sum over Sm of |f(m-1)[n]|^2 + |b(m-1)[n-1]|^2
+| den = sum over Sm of \|f(m-1)[n]\|^2 + \|b(m-1)[n-1]\|^2
 | kr = -trunc(32768 num_r / den), ki = -trunc(32768 num_i / den)
 
 each clipped to -16384 to 16384, and both 0 when den is 0. The reflection
-coefficient k(m) = (kr, ki) has 14 fraction bits. Since |2 num| <= den, the
+coefficient k(m) = (kr, ki) has 14 fraction bits. Since \|2 num\| <= den, the
 clip never acts on a correct divider. For n = m to 15:
 
 | f(m)[n] = f(m-1)[n] + ((k(m) b(m-1)[n-1]) >>> 14)
@@ -177,8 +177,8 @@ The refill of position 11 is the mean of the forward and backward predictions:
 | Pb = sum for i = 1 to 4 of conj(a(4)[i]) y[11 + i]
 | refill = sat16( (-(Pf + Pb)) >>> 15 ) per component
 
-The bounds hold the widths. |y| is below 46,341, and each stage at most doubles
-an error (|k| <= 1) and adds less than 1.5 for the shift, so the errors of
+The bounds hold the widths. \|y\| is below 46,341, and each stage at most doubles
+an error (\|k\| <= 1) and adds less than 1.5 for the shift, so the errors of
 stages 1 to 3, the last that a sum uses, stay below 8 x 46,341 + 11 = 370,739,
 inside 20 bits. The errors of stage 4 are never needed. The order-4
 coefficients stay under 6 in magnitude, so 20 bits with 14 fraction bits hold
@@ -342,13 +342,13 @@ start, and the pulse slot restarts so that the first sweep writes slot 0.
 Memories
 --------
 
-===================  ================================  ===========================  =============================
-Instance             Macro                             Word                         Address
-===================  ================================  ===========================  =============================
-history bank b, 0-7  RM_IHPSG13_1P_512x64_c2_bm_bist   31:0 slot 2b, 63:32 slot 2b+1 cell
-statistics           RM_IHPSG13_1P_512x32_c2_bm_bist   31:16 Lmean, 15:0 Smean      cell
-coefficients         RM_IHPSG13_1P_64x64_c2_bm_bist    31:0 tap 2j, 63:32 tap 2j+1  filter x 8 + j
-===================  ================================  ===========================  =============================
+===================  ================================  =============================  ===============
+Instance             Macro                             Word                           Address
+===================  ================================  =============================  ===============
+history bank b, 0-7  RM_IHPSG13_1P_512x64_c2_bm_bist   31:0 slot 2b, 63:32 slot 2b+1  cell
+statistics           RM_IHPSG13_1P_512x32_c2_bm_bist   31:16 Lmean, 15:0 Smean        cell
+coefficients         RM_IHPSG13_1P_64x64_c2_bm_bist    31:0 tap 2j, 63:32 tap 2j+1    filter x 8 + j
+===================  ================================  =============================  ===============
 
 A single pulse or tap is written with the bit mask. The eight banks are read
 together, so one read gives the 512-bit history of a cell, and that vector is
@@ -463,6 +463,142 @@ output comes straight from a register. Clock insertion delay is at most 3.0 ns
 and skew at most 0.6 ns over every sink, SRAM clock pins included. Transitions
 are at most 0.8 ns on data and 0.4 ns on clock nets, and hold buffers take
 under 8% of the cell area.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is sized for 52% utilization, standard cells and macros together, at
+an aspect ratio of 3:2 with the long edges north and south. The flow setting
+``FLOORPLAN_CELL_AREA`` gives the placed standard-cell area. For the trial
+netlist it is 1,800,000 um2, the 1,521,816 um2 that synthesis reports at six
+lanes plus about 18% for scan flip-flops, buffers and tap cells (placement
+measured 1,814,190 um2). With the ten macros of 1,331,028 um2:
+
+=============================  ==================================================
+Quantity                       Value
+=============================  ==================================================
+core area                      (1,800,000 + 1,331,028) / 0.52 = 6,021,208 um2
+core width, height             sqrt(1.5 A) and sqrt(A / 1.5), rounded to the
+                               0.48 um site and the 3.78 um row: 3005.28 x 2003.40 um
+core origin                    (10.08, 11.34) um, the 10 um margin rounded up
+                               to the site and row
+die                            3025.44 x 2026.08 um, 6.13 mm2
+=============================  ==================================================
+
+The architecture's estimate of about 0.72 mm2 of standard cells would give a
+core near 2,430 x 1,620 um. The trial netlist is 2.5 times that, so the core
+is 3,005 um wide, and the north and south rows of three banks leave a
+647 um gap each instead of about 77 um. ``FLOORPLAN_CELL_AREA`` is renewed from
+the placed design at each RTL freeze, and every position below follows the
+outline.
+
+Macro rows
+~~~~~~~~~~
+
+A history bank is 784.48 x 191.34 um, the statistics memory 416.64 x 191.34 um
+and the coefficient memory 784.48 x 64.36 um. Every macro has its pins on one
+long edge: ``R0`` faces them south and ``MX`` north. Each macro has a 10 um
+halo, and no standard cell may sit in a gap between macros narrower than two
+halos plus 10 um.
+
+==================  ============================  =========  =========================================
+Macro               Lower left (um)               Pins face  Placement
+==================  ============================  =========  =========================================
+bank 0              10.08, 1823.40                south      north row, west end
+bank 1              1441.60, 1823.40              south      north row, 4.8 um west of bank 2
+bank 2              2230.88, 1823.40              south      north row, east end
+bank 3              10.08, 11.34                  north      south row, west end
+bank 4              799.36, 11.34                 north      south row, 4.8 um east of bank 3
+bank 5              2230.88, 11.34                north      south row, east end
+bank 6              10.08, 1043.04                south      west edge, above the ingress channel
+bank 7              10.08, 791.70                 north      west edge, below the ingress channel
+statistics          914.56, 1163.04               south      west field, 120 um clear of bank 6
+                                                             and of the channel
+coefficients        2110.88, 980.86               south      east field, centred at mid-height,
+                                                             120 um from the east edge
+==================  ============================  =========  =========================================
+
+The north row leaves a 647.04 um gap between banks 0 and 1 for the clock and
+test pins, and the south row the same gap between banks 4 and 5 for the ring
+pins. The 4.8 um slivers between banks 1 and 2 and between banks 3 and 4 are
+blocked. Banks 6 and 7 face each other across the 60 um ingress channel at
+mid-height (983.04 to 1043.04 um), which takes the west port. The 589 um
+between the west pair and each row, and the field east of them, hold the
+logic: spectrum and spike test in the west, the AR interpolator in the centre,
+the re-filter in the east.
+
+Pins
+~~~~
+
+Pins stay clear of the macro halos and are ordered by bus.
+
+======  ======================  =======================================================
+Edge    Stretch (um)            Pins
+======  ======================  =======================================================
+north   804.56 to 1431.60       ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
+                                ``scan_in``, ``scan_out``
+west    993.04 to 1033.04       ``in_data``, ``in_valid``, ``in_sweep``, ``in_ready``
+east    212.68 to 1813.40       ``out_data``, ``out_filter``, ``out_cell``,
+                                ``out_valid``, ``out_ready``
+south   1593.84 to 2220.88      ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``
+======  ======================  =======================================================
+
+Signals route on Metal2 to Metal5, with Metal1 for pin access. Pins are on
+Metal3 on the west and east edges and on Metal2 on the north and south edges.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+==============  ======================================================================
+Layer           Use
+==============  ======================================================================
+Metal1          rails on every row, 0.44 um
+Metal5          straps over each SRAM, 2.0 um at a 40 um pitch, crossing the SRAM's
+                Metal4 supply pins and connected up to TopMetal1
+TopMetal1       vertical VDD and VSS straps, 2.2 um wide, a pair every 75.6 um,
+                connected to the rails by via stacks; these are the block's supply pins
+TopMetal2       left to the chip
+==============  ======================================================================
+
+The SRAMs' periphery and array supplies join the core supply. The plan has
+Metal5 straps across the whole core. The grid generator could not connect a
+core-wide Metal5 layer between the rails and TopMetal1 (message PDN-0179), so
+Metal5 carries straps only over the SRAMs, and the rails connect straight to
+TopMetal1. Metal5 outside the macros stays free for signals and clock trunks.
+
+Static IR drop may be 2.5% of the supply on each rail, 27 mV at the slow
+corner's 1.08 V. The trial layout draws about 414 mW (the flow's estimate at
+its default activity), 0.38 A at 1.08 V, shared by 40 VDD straps, 9.6 mA each.
+A strap is 2003 um long at 0.021 ohm per square, 19.1 ohm in all. Fed only at
+its north and south ends under an even load, it drops I R / 8 = 23 mV at its
+middle. A rail between two straps drops well under 1 mV, and a via stack
+carries about 36 uA through some 42 ohm, 1.5 mV. The worst case is therefore
+about 25 mV with feeds only at the edges, and far less where the chip's
+TopMetal2 straps cross ours. The flow's analysis of the trial layout found
+11.9 mV on VDD and 12.9 mV on VSS.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the north edge and reaches about 10,000 sinks. With clusters
+of eight and a fanout of eight per buffer, the tree is five levels deep
+(8^4 < 10,012 < 8^5). The farthest sink, in the south-east corner, lies about
+3.9 mm of Manhattan wire from the pin, which costs about 1.4 ns repeated at
+the slow corner (about 0.35 ns a millimetre). Five buffer levels add about
+0.9 ns and a clock gate 0.3 ns, so insertion is about 2.6 ns against the
+limit of 3.0 ns. The tree builder keeps skew within 0.3 ns, and
+routing adds less than 0.1 ns, which leaves the rest of the 0.6 ns limit for
+the SRAM clock pins. Each SRAM clock pin hangs on the branch of its capture
+registers and arrives 0.1 to 0.4 ns before the earliest of them. The trial
+layout has ``clk`` at 1.93 to 2.35 ns insertion with 0.42 ns skew over its
+registers and SRAM pins at the slow corner, and ``ring_clk`` at 1.39 to
+1.42 ns.
+
+Clock nets above the leaf buffers run on Metal4 and Metal5 at double width and
+spacing, and clock transitions stay under 0.4 ns.
 
 Verification
 ------------
