@@ -45,6 +45,18 @@ sample on every cycle in which ``in_ready`` is high. ``in_ready`` comes straight
 from a register and falls the cycle after the ingress FIFO fills, so the FIFO
 keeps room for the sample that is already on its way.
 
+In this example the sweep starts in cycle 0, the neighbour sends a sample every
+four cycles, and the port holds off in cycles 8 and 9, so the sample offered in
+cycle 8 stays on the port until it transfers in cycle 10 (a star marks a
+transfer)::
+
+    cycle       0   1   2   3   4   5   6   7   8   9   10  11
+    in_valid    1   0   0   0   1   0   0   0   1   1   1   0
+    in_sweep    1   0   0   0   0   0   0   0   0   0   0   0
+    in_data     s0  .   .   .   s1  .   .   .   s2  s2  s2  .
+    in_ready    1   1   1   1   1   1   1   1   0   0   1   1
+    transfer    *               *                       *
+
 ``in_ready`` is low while ``rst_n`` is low and stays low after it rises until
 the ``clk`` domain has taken its first copy of the configuration (about
 5 ``ring_clk`` cycles while the ring domain runs). After that, samples are
@@ -75,6 +87,17 @@ and ``out_ready`` is low. Each cell of a warm sweep gives eight results, filters
 below 16 give no results. Back-pressure stops the whole slot sequence once the
 output FIFO has no room for another cell's eight results; no result is lost or
 repeated. ``out_valid`` is low while ``rst_n`` is low.
+
+Here the first two results of cell 5 leave, and the east neighbour holds the
+second for two cycles::
+
+    cycle        0   1   2   3   4   5
+    out_valid    1   1   1   1   1   1
+    out_ready    1   0   0   1   1   1
+    out_cell     5   5   5   5   5   5
+    out_filter   0   1   1   1   2   3
+    out_data     r0  r1  r1  r1  r2  r3
+    transfer     *           *   *   *
 
 Timing of the figures
 ~~~~~~~~~~~~~~~~~~~~~
@@ -117,6 +140,27 @@ A write takes effect when the trailer is received as 0x5A; a frame whose
 seventh byte is anything else writes nothing. A byte with bit 7 low between
 frames is passed on and otherwise ignored. Frames may follow each other with no
 idle byte between them.
+
+A write of 0x01FF0000 to WINDOW (address 0x02) at this node (hop count 0)
+passes with done set, one ``ring_clk`` cycle later, and takes effect in the
+staging register when the trailer arrives in cycle 7::
+
+    ring_clk cycle   0    1    2    3    4    5    6    7    8
+    ring_in          00   C0   02   01   FF   00   00   5A   00
+    ring_out         00   00   E0   02   01   FF   00   00   5A
+
+A read of ID (address 0x00) puts the register's bytes in place of the data
+bytes that arrive, which the sender fills with any value, here 0x00::
+
+    ring_clk cycle   0    1    2    3    4    5    6    7    8
+    ring_in          00   80   00   00   00   00   00   5A   00
+    ring_out         00   00   A0   00   53   53   4B   31   5A
+
+A frame for a node further on (hop count 2) passes with the count decremented
+and is otherwise unchanged::
+
+    ring_in          00   C2   02   01   FF   00   00   5A   00
+    ring_out         00   00   C1   02   01   FF   00   00   5A
 
 Inside a frame at most five bytes in a row can be 0x00 (an address and four
 data bytes of zero), because the header and the trailer are never 0x00. A node
