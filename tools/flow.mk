@@ -44,7 +44,7 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	CTS_ARGS='$(CTS_TOOL_ARGS)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route gds layout-picture check-layout placed-def check-floorplan check-floorplan-fails flow-clean flow-stamps-force
+.PHONY: synth floorplan place cts route gds layout-picture check-layout placed-def check-floorplan check-floorplan-fails place-checks-fails flow-clean flow-stamps-force
 
 # Rewrite a stamp only when the hash of its inputs changes
 # Make then reruns a stage on new content, never on a newer date alone.
@@ -74,8 +74,9 @@ $(SYNTH_NETLIST): $(FLOW_BUILD)/synth/synth.sha
 synth: $(SYNTH_NETLIST)
 
 # Stop on a constraint that matches nothing
+UNMATCHED_PATTERN := WARNING STA-[0-9]*\].* not found
 define unmatched_constraints
-	@if grep -H 'WARNING STA-[0-9]*\].* not found' $(1); then echo "flow: a constraint names an object that does not exist"; exit 1; fi
+	@if grep -H '$(UNMATCHED_PATTERN)' $(1); then echo "flow: a constraint names an object that does not exist"; exit 1; fi
 endef
 
 # Floorplan, macros, rows, scan swap and power grid
@@ -204,6 +205,29 @@ check-floorplan-fails: $(PLACED_DEF)
 		grep -q "^$$finding" $(FLOW_BUILD)/check_bad.log || { echo "flow: the check missed $$finding"; exit 1; }; \
 	done
 	@echo "flow: the check failed the damaged design on every planted fault"
+
+# Damage the placed design and see the placement checks stop
+# tests/faults/place_checks_bad.tcl drops the east output delays, pushes bank 0 out of the core, removes the
+# grid over bank 0, and names a missing port in the constraints, which the log check must find.
+PLACE_FAULTS := unconstrained macro supply unmatched
+PLACE_FAULT_LIBS = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+place-checks-fails: $(FLOW_BUILD)/place.done tests/faults/place_checks_bad.tcl flow/place_checks.tcl
+	@for fault in $(PLACE_FAULTS); do \
+		directory=$(abspath $(FLOW_BUILD))/place_faults/$$fault; \
+		rm -rf $$directory; mkdir -p $$directory; \
+		echo "flow: planting fault $$fault"; \
+		LAYOUT_ODB=$(FLOW_RESULTS)/3_place.odb FAULT=$$fault FAULT_SDC=$(SYNTH_SDC) FAULT_LIBS="$(PLACE_FAULT_LIBS)" \
+		REPORTS_DIR=$$directory PLACE_CHECKS=flow/place_checks.tcl \
+		laypnr -exit tests/faults/place_checks_bad.tcl > $$directory.log 2>&1 || { tail -5 $$directory.log; exit 1; }; \
+		if [ $$fault = unmatched ]; then \
+			grep -H '$(UNMATCHED_PATTERN)' $$directory.log || { echo "flow: the log check missed the unmatched constraint"; exit 1; }; \
+		else \
+			grep '^FOUND' $$directory.log || { echo "flow: the placement checks missed $$fault"; exit 1; }; \
+		fi; \
+	done
+	@echo "flow: the placement checks stopped on every planted fault"
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
