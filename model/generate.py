@@ -123,6 +123,11 @@ class Clutter:
         size = self.sigma[cell] * 10 ** (decibels / 20)
         self.values[cell][pulse] += complex(size * math.cos(phase), size * math.sin(phase))
 
+    def append(self, other):
+        self.cells += other.cells
+        self.sigma += other.sigma
+        self.values += other.values
+
     def set(self, pulse, cell, sample):
         self.values[cell][pulse] = complex(*sample)
 
@@ -651,8 +656,17 @@ def case_ring_access():
 
 def case_power_range():
     script = Script("power_range", 111)
-    start, length, sweeps = 3, 12, 28
-    clutter = Clutter(1111, length, sweeps)
+    start, length, sweeps = 3, 16, 28
+    clutter = Clutter(1111, 12, sweeps)
+
+    # Add four cells of wide complex clutter at full scale with spikes six pulses apart.
+    # Their Burg errors pass 16 bits, and the band tests of the last sweeps excise them.
+    wide = Clutter(4365, 4, sweeps, correlation=0.6, amplitude=(32000, 32000))
+    for cell in range(4):
+        for pulse in range(16, sweeps, 7):
+            wide.spike(pulse - 6, cell, 3)
+            wide.spike(pulse, cell, 3)
+    clutter.append(wide)
 
     # Zero cell, steady full-scale cell, rotating full-scale cells
     for pulse in range(sweeps):
@@ -665,6 +679,9 @@ def case_power_range():
     # Drop pulse 16, whose refill saturates in cells 2 and 3
     for cell in (1, 2, 3):
         clutter.set(16, cell, (0, 0))
+
+    # Excise a spike of a few LSB from the zero cell, where bin amplitudes of 0 and 1 decide
+    clutter.set(16, 0, (6, 6))
 
     # Hold cells 4 and 5 at a constant, which puts all power in bin 0 and leaves the reduced
     # window unchanged. Bin 0 of cell 4 has its leading one at bit 12 and the window total of
