@@ -217,7 +217,9 @@ The ``clk`` domain keeps a copy of the active set that it refreshes
 continuously, and each sweep takes its own copy at its sweep start. A sweep
 whose start transfers at least 20 ``ring_clk`` cycles after the trailer of an
 APPLY write uses the new set. A sweep whose start comes earlier may use either
-set, never a mix. A change of WINDOW_START or WINDOW_LENGTH_M1 clears the fill
+set, never a mix. A ``ring_rst_n`` that begins within those 20 cycles may leave
+the ``clk`` domain with either set, never a mix, so write APPLY again after a
+ring reset. A change of WINDOW_START or WINDOW_LENGTH_M1 clears the fill
 count, so results stop for 15 sweeps and the statistics are written afresh at
 the sixteenth. The other fields take effect without a warm-up.
 
