@@ -472,28 +472,29 @@ Outline
 
 The core is sized for 52% utilization, standard cells and macros together, at
 an aspect ratio of 3:2 with the long edges north and south. The flow setting
-``FLOORPLAN_CELL_AREA`` gives the placed standard-cell area. For the trial
-netlist it is 1,800,000 um2, the 1,521,816 um2 that synthesis reports at six
-lanes plus about 18% for scan flip-flops, buffers and tap cells (placement
-measured 1,814,190 um2). With the ten macros of 1,331,028 um2:
+``FLOORPLAN_CELL_AREA`` gives the placed standard-cell area. The RTL is frozen
+at this outline. Placement of the frozen RTL (run 4 of the run records)
+measured 1,816,619 um2 of standard cells, tap cells included, and the ten
+macros take 1,331,028 um2:
 
 =============================  ==================================================
 Quantity                       Value
 =============================  ==================================================
-core area                      (1,800,000 + 1,331,028) / 0.52 = 6,021,208 um2
+core area                      (1,816,619 + 1,331,028) / 0.52 = 6,053,167 um2
 core width, height             sqrt(1.5 A) and sqrt(A / 1.5), rounded to the
-                               0.48 um site and the 3.78 um row: 3005.28 x 2003.40 um
+                               0.48 um site and the 3.78 um row: 3013.44 x 2007.18 um
 core origin                    (10.08, 11.34) um, the 10 um margin rounded up
                                to the site and row
-die                            3025.44 x 2026.08 um, 6.13 mm2
+die                            3033.60 x 2029.86 um, 6.158 mm2
 =============================  ==================================================
 
-The architecture's estimate of about 0.72 mm2 of standard cells would give a
-core near 2,430 x 1,620 um. The trial netlist is 2.5 times that, so the core
-is 3,005 um wide, and the north and south rows of three banks leave a
-647 um gap each instead of about 77 um. ``FLOORPLAN_CELL_AREA`` is renewed from
-the placed design at each RTL freeze, and every position below follows the
-outline.
+Rounding leaves the core at 6,048,516 um2, so the measured area fills 52.04%
+of it. The architecture's estimate of about 0.72 mm2 of standard cells would
+give a core near 2,430 x 1,620 um. The frozen RTL is 2.5 times that, so the
+core is 3,013 um wide, and the north and south rows of three banks leave a
+gap of about 655 um each instead of about 77 um. Every position below follows
+the outline. A later RTL change needs a reason from a report, a review or a
+failing test, and renews ``FLOORPLAN_CELL_AREA`` from its placement.
 
 Macro rows
 ~~~~~~~~~~
@@ -507,28 +508,38 @@ halos plus 10 um.
 ==================  ============================  =========  =========================================
 Macro               Lower left (um)               Pins face  Placement
 ==================  ============================  =========  =========================================
-bank 0              10.08, 1823.40                south      north row, west end
-bank 1              1441.60, 1823.40              south      north row, 4.8 um west of bank 2
-bank 2              2230.88, 1823.40              south      north row, east end
+bank 0              10.08, 1827.18                south      north row, west end
+bank 1              1449.76, 1827.18              south      north row, 4.8 um west of bank 2
+bank 2              2239.04, 1827.18              south      north row, east end
 bank 3              10.08, 11.34                  north      south row, west end
 bank 4              799.36, 11.34                 north      south row, 4.8 um east of bank 3
-bank 5              2230.88, 11.34                north      south row, east end
-bank 6              10.08, 1043.04                south      west edge, above the ingress channel
-bank 7              10.08, 791.70                 north      west edge, below the ingress channel
-statistics          914.56, 1163.04               south      west field, 120 um clear of bank 6
-                                                             and of the channel
-coefficients        2110.88, 980.86               south      east field, centred at mid-height,
+bank 5              2239.04, 11.34                north      south row, east end
+bank 6              20.08, 1074.93                south      west edge, above the ingress channel
+bank 7              20.08, 763.59                 north      west edge, below the ingress channel
+statistics          1004.56, 1194.93              south      west field, 200 um east of bank 6
+                                                             and 120 um above the channel
+coefficients        2119.04, 982.75               south      east field, centred at mid-height,
                                                              120 um from the east edge
 ==================  ============================  =========  =========================================
 
-The north row leaves a 647.04 um gap between banks 0 and 1 for the clock and
+The north row leaves a 655.20 um gap between banks 0 and 1 for the clock and
 test pins, and the south row the same gap between banks 4 and 5 for the ring
 pins. The 4.8 um slivers between banks 1 and 2 and between banks 3 and 4 are
-blocked. Banks 6 and 7 face each other across the 60 um ingress channel at
-mid-height (983.04 to 1043.04 um), which takes the west port. The 589 um
+blocked. Banks 6 and 7 face each other across the 120 um ingress channel at
+mid-height (954.93 to 1074.93 um), which takes the west port. The 560.91 um
 between the west pair and each row, and the field east of them, hold the
 logic: spectrum and spike test in the west, the AR interpolator in the centre,
 the re-filter in the east.
+
+The channel carries every net of banks 6 and 7 and of the west port out of
+its east mouth. With the planned 60 um, global routing found about 32 tracks
+wanted against 21 in each 7.2 um cell across the mouth, so the channel needs
+about 60 x 32 / 21 = 92 um, and 120 um leaves room for the cells placed in
+it (run 3 of the run records). Nets between the channel and the fields above
+and below the pair also pass round its west ends, so the pair stands 10 um in
+from the west core edge, and the statistics memory stands 200 um east of
+bank 6 to leave a corridor for the nets that climb from the channel's mouth to
+the west field (runs 4 and 5).
 
 Pins
 ~~~~
@@ -538,12 +549,12 @@ Pins stay clear of the macro halos and are ordered by bus.
 ======  ======================  =======================================================
 Edge    Stretch (um)            Pins
 ======  ======================  =======================================================
-north   804.56 to 1431.60       ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
+north   804.56 to 1439.76       ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
                                 ``scan_in``, ``scan_out``
-west    993.04 to 1033.04       ``in_data``, ``in_valid``, ``in_sweep``, ``in_ready``
-east    212.68 to 1813.40       ``out_data``, ``out_filter``, ``out_cell``,
+west    964.93 to 1064.93       ``in_data``, ``in_valid``, ``in_sweep``, ``in_ready``
+east    212.68 to 1817.18       ``out_data``, ``out_filter``, ``out_cell``,
                                 ``out_valid``, ``out_ready``
-south   1593.84 to 2220.88      ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``
+south   1593.84 to 2229.04      ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``
 ======  ======================  =======================================================
 
 Signals route on Metal2 to Metal5, with Metal1 for pin access. Pins are on

@@ -37,7 +37,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # Floorplan
 # FLOORPLAN_CELL_AREA is the placed standard-cell area in um2. Renew it from the placed design at each RTL freeze.
-export FLOORPLAN_CELL_AREA ?= 1800000
+export FLOORPLAN_CELL_AREA ?= 1816619
 export FLOORPLAN_UTILIZATION = 0.52
 export FLOORPLAN_ASPECT = 1.5
 export FLOORPLAN_MARGIN = 10
@@ -53,7 +53,9 @@ export IO_PLACER_V = Metal2
 export MACRO_HALO = 10
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export MACRO_SPACING = 4.8
-export INGRESS_CHANNEL = 60
+export INGRESS_CHANNEL = 120
+export WEST_CORRIDOR = 10
+export STATISTICS_CLEARANCE = 200
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 
@@ -90,9 +92,10 @@ export CLOCK_TRUNK_ROUTING_TCL = $(PROJECT_DIR)/tools/clock_trunk_routing.tcl
 # Sign-off reads the fast corner on wires about 11% lighter and the slow corner on wires about 11%
 # heavier than the flow's extraction. The first routed layout missed hold into a memory input by
 # 0.09 ns at sign-off where the flow saw 0.07 ns to spare, and 16 pins of slew by up to 0.6 ns.
+# With a slew and load margin of 15% three pins on a west input net still read 0.811 ns at sign-off.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
 export ROUTED_HOLD_MARGIN = 0.25
-export ROUTED_LIMIT_MARGIN = 15
+export ROUTED_LIMIT_MARGIN = 25
 
 # Finishing
 # Leave the decap cells out of the fill, since they break rule M1.b.

@@ -54,14 +54,17 @@ place_memory [dict get $banks 4] [expr {$core_x0 + $bank_width + $spacing}] $cor
 place_memory [dict get $banks 5] [expr {$core_x1 - $bank_width}] $core_y0 MX
 
 # West pair facing each other across the ingress channel
-place_memory [dict get $banks 6] $core_x0 [expr {$core_middle + $channel / 2}] R0
-place_memory [dict get $banks 7] $core_x0 [expr {$core_middle - $channel / 2 - $bank_height}] MX
+# Stand them one corridor in from the west edge, since nets between the channel and the fields above
+# and below also pass round the pair's west ends.
+set west_x [expr {$core_x0 + $::env(WEST_CORRIDOR)}]
+place_memory [dict get $banks 6] $west_x [expr {$core_middle + $channel / 2}] R0
+place_memory [dict get $banks 7] $west_x [expr {$core_middle - $channel / 2 - $bank_height}] MX
 
 # Statistics memory in the west field, above the channel's mouth, pins facing south
-# Keep 120 um clear east of the west pair and above the channel, so the ingress nets can spread into the field.
+# Keep it clear of the west pair and of the channel, so the ingress nets can spread into the field.
 set field_clearance 120
 set inst [lindex $statistics 0]
-place_memory $inst [expr {$core_x0 + $bank_width + $field_clearance}] [expr {$core_middle + $channel / 2 + $field_clearance}] R0
+place_memory $inst [expr {$west_x + $bank_width + $::env(STATISTICS_CLEARANCE)}] [expr {$core_middle + $channel / 2 + $field_clearance}] R0
 
 # Coefficient memory in the east field, pins facing south
 # Keep the same clearance from the east edge for the output FIFO and the east port registers.

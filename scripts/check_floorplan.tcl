@@ -143,9 +143,10 @@ set upper [[bank 6] getBBox]
 set lower [[bank 7] getBBox]
 set channel [expr {[$upper yMin] - [$lower yMax]}]
 set middle [expr {([$upper yMin] + [$lower yMax]) / 2.0 - ([$core yMin] + [$core yMax]) / 2.0}]
-report [expr {[$upper xMin] == [$core xMin] && [$lower xMin] == [$core xMin] && [pin_side [bank 6]] eq "south" && [pin_side [bank 7]] eq "north" \
+set west_x [expr {[$core xMin] + round([setting WEST_CORRIDOR] * $dbu)}]
+report [expr {abs([$upper xMin] - $west_x) <= 1 && abs([$lower xMin] - $west_x) <= 1 && [pin_side [bank 6]] eq "south" && [pin_side [bank 7]] eq "north" \
         && abs($channel / double($dbu) - [setting INGRESS_CHANNEL]) <= 1.0 && abs($middle) <= 0.05 * [$core dy]}] "west pair" \
-    "banks 6 and 7 on the west edge, pins [pin_side [bank 6]] and [pin_side [bank 7]], channel [microns $channel] um at [microns $middle] um from mid-height"
+    "banks 6 and 7 at x [microns [$upper xMin]] um, pins [pin_side [bank 6]] and [pin_side [bank 7]], channel [microns $channel] um at [microns $middle] um from mid-height"
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
 set box [[lindex $statistics 0] getBBox]
 report [expr {[$box xMin] + [$box xMax] < 2 * $centre_x}] "statistics memory" "x [microns [$box xMin]] to [microns [$box xMax]] um, centred west of [microns $centre_x]"
