@@ -4,8 +4,12 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/sea_spike.v"
-def = "build/flow/sea_spike.placed.def"
+def = "build/flow/results/sea_spike.def"
 gds = "build/flow/results/final.gds"
+
+# The extra rules run on one core for over an hour on this die, and a release of this size leaves them out.
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
