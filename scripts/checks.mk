@@ -1,0 +1,140 @@
+# Checks of constraints, utilization and transitions
+
+CHECKS_BUILD ?= build/checks
+CHECK_NETLIST ?= $(SYNTH_NETLIST)
+CHECK_ROUTED_DEF ?= $(FINAL_DEF)
+CHECK_MODES := func func_fresh shift shift_fresh
+CHECK_TRANSITION_MODES := func shift
+CHECK_TIME_LIMIT ?= 1800
+CHECK_KIT = FLOW_PLATFORM=$(FLOW_PLATFORM) \
+	FLOW_SRAM_LEFS="$(foreach macro,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lef/$(macro).lef)" \
+	FLOW_SRAM_SLOW_LIBS="$(foreach macro,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)"
+CHECK_OPENROAD := timeout $(CHECK_TIME_LIMIT) openroad -no_init -no_splash -threads 4 -exit
+
+.PHONY: check-constraints check-utilization check-transitions check-constraints-fails check-utilization-fails check-transitions-fails
+
+# Stop on a missing input
+# The checks take the layout as it stands and never start a flow stage, so their inputs are no prerequisites.
+define check_inputs
+	@for file in $(1); do \
+		test -r $$file || { echo "checks: missing input $$file"; exit 1; }; \
+	done
+endef
+
+# Run one check into its log, print its findings and keep its exit status
+# A run that ends without its summary line crashed or timed out, which stops the target at once.
+define check_run
+	start=$$(date +%s); \
+	$(3) $(CHECK_OPENROAD) $(1) > $(2) 2>&1; \
+	status=$$?; \
+	grep -v '^\[' $(2); \
+	echo "checks: $(2), exit $$status after $$(($$(date +%s) - start)) s"; \
+	echo $$status > $(basename $(2)).status; \
+	grep -Eq '^check_[a-z]+( [a-z_]+)?: (all passed|[0-9]+ failed)$$' $(2) || { echo "checks: $(notdir $(1)) did not finish"; exit 1; }
+endef
+
+# Require a pass in every run of a folder
+define check_all_passed
+	@failed=""; \
+	for run in $(2); do \
+		test "$$(cat $(1)/$$run.status)" = 0 || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: $(3) FAIL in$$failed"; exit 1; fi; \
+	echo "checks: $(3) PASS"
+endef
+
+# Require a failure with the planted finding
+define check_failed_with
+	test "$$(cat $(1).status)" = 1 || { echo "checks: $(1).log did not fail"; exit 1; }; \
+	grep -q "^FAIL  $(2)" $(1).log || { echo "checks: $(1).log misses FAIL $(2)"; exit 1; }
+endef
+
+# Constraints of every mode as the timer holds them
+check-constraints:
+	$(call check_inputs,$(CHECK_NETLIST) $(SYNTH_SDC))
+	@mkdir -p $(CHECKS_BUILD)/constraints
+	@for mode in $(CHECK_MODES); do \
+		echo "checks: constraints in mode $$mode"; \
+		$(call check_run,scripts/check_constraints.tcl,$(CHECKS_BUILD)/constraints/$$mode.log,CHECK_MODE=$$mode \
+			CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SDC=$(SYNTH_SDC) CHECK_WRITTEN_SDC=$(CHECKS_BUILD)/constraints/$$mode.sdc $(CHECK_KIT)); \
+	done
+	$(call check_all_passed,$(CHECKS_BUILD)/constraints,$(CHECK_MODES),constraints)
+
+# Give the aged modes the fresh derate and see only those fail, on that item alone
+check-constraints-fails:
+	$(call check_inputs,$(CHECK_NETLIST) $(SYNTH_SDC))
+	@mkdir -p $(CHECKS_BUILD)/faults/constraints
+	python3 tests/faults/fresh_derate.py $(SYNTH_SDC) $(CHECKS_BUILD)/faults/fresh_derate.sdc
+	@for mode in $(CHECK_MODES); do \
+		echo "checks: damaged constraints in mode $$mode"; \
+		$(call check_run,scripts/check_constraints.tcl,$(CHECKS_BUILD)/faults/constraints/$$mode.log,CHECK_MODE=$$mode \
+			CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SDC=$(CHECKS_BUILD)/faults/fresh_derate.sdc \
+			CHECK_WRITTEN_SDC=$(CHECKS_BUILD)/faults/constraints/$$mode.sdc $(CHECK_KIT)); \
+	done
+	@for mode in func shift; do \
+		$(call check_failed_with,$(CHECKS_BUILD)/faults/constraints/$$mode,$$mode late cell derate); \
+		test $$(grep -c '^FAIL' $(CHECKS_BUILD)/faults/constraints/$$mode.log) = 1 || { echo "checks: mode $$mode failed on more than the derate"; exit 1; }; \
+	done
+	$(call check_all_passed,$(CHECKS_BUILD)/faults/constraints,func_fresh shift_fresh,fresh modes of the damaged constraints)
+	@echo "checks: the constraint check failed the aged modes on the fresh derate"
+
+# Utilization of the placed design, and its growth by the routed one
+check-utilization:
+	$(call check_inputs,$(PLACED_DEF) $(CHECK_ROUTED_DEF))
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call check_run,scripts/check_utilization.tcl,$(CHECKS_BUILD)/utilization.log,CHECK_DEF=$(PLACED_DEF) \
+		CHECK_ROUTED_DEF=$(CHECK_ROUTED_DEF) $(CHECK_KIT))
+	$(call check_all_passed,$(CHECKS_BUILD),utilization,utilization)
+
+# Add cells to one copy of the placed design and rows to another
+UTILIZATION_FAULTS := cells core
+
+check-utilization-fails:
+	$(call check_inputs,$(PLACED_DEF))
+	@mkdir -p $(CHECKS_BUILD)/faults/utilization
+	@for fault in $(UTILIZATION_FAULTS); do \
+		python3 tests/faults/utilization_bad.py --fault $$fault --lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+			$(PLACED_DEF) $(CHECKS_BUILD)/faults/utilization/$$fault.def || exit 1; \
+		echo "checks: utilization of the damaged copy ($$fault)"; \
+		$(call check_run,scripts/check_utilization.tcl,$(CHECKS_BUILD)/faults/utilization/$$fault.log, \
+			CHECK_DEF=$(CHECKS_BUILD)/faults/utilization/$$fault.def $(CHECK_KIT)); \
+		$(call check_failed_with,$(CHECKS_BUILD)/faults/utilization/$$fault,placed utilization); \
+	done
+	@echo "checks: the utilization check failed both damaged copies"
+
+# Slew of every pin on the routed design
+# Read the sign-off run's slow-corner wires, which are 12% heavier than the flow's own extraction, so
+# that the check sees the wires that sign-off judges.
+CHECK_TRANSITION_SPEF ?= build/signoff/sea_spike/parasitics/slow_1p08V_125C.spef
+
+check-transitions:
+	$(call check_inputs,$(FINAL_DEF) $(CHECK_TRANSITION_SPEF) $(SYNTH_SDC))
+	@mkdir -p $(CHECKS_BUILD)/transitions
+	@for mode in $(CHECK_TRANSITION_MODES); do \
+		echo "checks: transitions in mode $$mode"; \
+		$(call check_run,scripts/check_transitions.tcl,$(CHECKS_BUILD)/transitions/$$mode.log,CHECK_MODE=$$mode \
+			CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(CHECK_TRANSITION_SPEF) CHECK_SDC=$(SYNTH_SDC) $(CHECK_KIT)); \
+	done
+	$(call check_all_passed,$(CHECKS_BUILD)/transitions,$(CHECK_TRANSITION_MODES),transitions)
+
+# Load one clock leaf and one register output in a copy of the parasitics
+# Each limit must fail, and the findings must name a pin of the damaged net.
+check-transitions-fails:
+	$(call check_inputs,$(FINAL_DEF) $(FINAL_SPEF) $(SYNTH_SDC))
+	@mkdir -p $(CHECKS_BUILD)/faults/transitions
+	python3 tests/faults/heavy_nets.py --pins $(CHECKS_BUILD)/faults/heavy_nets.pins $(FINAL_SPEF) $(CHECKS_BUILD)/faults/heavy_nets.spef
+	@for kind in data clock; do \
+		sed -n "s/^$$kind //p" $(CHECKS_BUILD)/faults/heavy_nets.pins > $(CHECKS_BUILD)/faults/heavy_nets.$$kind; \
+	done
+	@for mode in $(CHECK_TRANSITION_MODES); do \
+		echo "checks: transitions on the damaged parasitics in mode $$mode"; \
+		log=$(CHECKS_BUILD)/faults/transitions/$$mode; \
+		$(call check_run,scripts/check_transitions.tcl,$$log.log,CHECK_MODE=$$mode \
+			CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(CHECKS_BUILD)/faults/heavy_nets.spef CHECK_SDC=$(SYNTH_SDC) $(CHECK_KIT)); \
+		for kind in data clock; do \
+			$(call check_failed_with,$$log,$$mode $$kind transitions); \
+			grep -qwF -f $(CHECKS_BUILD)/faults/heavy_nets.$$kind $$log.log || { echo "checks: no pin of the damaged $$kind net among the findings"; exit 1; }; \
+		done; \
+	done
+	@rm -f $(CHECKS_BUILD)/faults/heavy_nets.spef
+	@echo "checks: the transition check failed both limits on the damaged parasitics"
