@@ -166,8 +166,12 @@ layout-picture: $(FLOW_BUILD)/gds.done flow/layout_picture.tcl
 	@ls -l doc/layout.png | awk '{print "flow: doc/layout.png, " $$5 " bytes"}'
 
 # Layout targets that sign-off does not measure
+# Time the tree on the sign-off run's slow-corner wires, which are 12% heavier than the flow's own.
+LAYOUT_CHECK_SPEF ?= build/signoff/sea_spike/parasitics/slow_1p08V_125C.spef
+
 check-layout: $(FLOW_BUILD)/gds.done scripts/check_layout_targets.tcl
-	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(SYNTH_SDC) FLOW_PLATFORM=$(FLOW_PLATFORM) \
+	@test -r $(LAYOUT_CHECK_SPEF) || { echo "check-layout: missing $(LAYOUT_CHECK_SPEF), run the sign-off command first"; exit 1; }
+	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(LAYOUT_CHECK_SPEF) CHECK_SDC=$(SYNTH_SDC) FLOW_PLATFORM=$(FLOW_PLATFORM) \
 	FLOW_SRAM_LEFS="$(foreach macro,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lef/$(macro).lef)" \
 	FLOW_SRAM_SLOW_LIBS="$(foreach macro,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
 	openroad -no_init -no_splash -threads 4 -exit scripts/check_layout_targets.tcl
