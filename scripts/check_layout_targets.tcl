@@ -11,6 +11,18 @@ proc report {ok name detail} {
     puts [format "%-5s %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
 }
 
+# Check the inputs
+foreach name {CHECK_DEF CHECK_SPEF CHECK_SDC FLOW_PLATFORM FLOW_SRAM_LEFS FLOW_SRAM_SLOW_LIBS} {
+    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+        error "check_layout_targets: $name is not set"
+    }
+}
+foreach file [concat $::env(CHECK_DEF) $::env(CHECK_SPEF) $::env(CHECK_SDC) $::env(FLOW_SRAM_LEFS) $::env(FLOW_SRAM_SLOW_LIBS)] {
+    if {![file readable $file]} {
+        error "check_layout_targets: can't read $file"
+    }
+}
+
 # Read the routed layout and the slow corner
 puts "Reading $::env(CHECK_DEF)"
 read_lef $::env(FLOW_PLATFORM)/lef/sg13g2_tech.lef
@@ -33,11 +45,116 @@ read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 puts "Reading $::env(CHECK_SPEF)"
 read_spef $::env(CHECK_SPEF)
+
+# Find the nets with loads that the SPEF lacks
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found \d+ unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.} $annotation -> unannotated partial]} {
+    error "check_layout_targets: can't read the parasitic annotation report"
+}
+set estimated {}
+foreach line [split [string trim $unannotated \n] \n] {
+    if {![regexp {^ (\S+)$} $line -> name]} {
+        error "check_layout_targets: can't parse the annotation line '$line'"
+    }
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend estimated [$net getName]
+    }
+}
+
+# Estimate those nets from placement
+# A net that the SPEF lacks, such as a new net in a damaged copy, would be timed as bare pins. Every net is
+# estimated and the SPEF is read again over the estimates, so that only the missing nets keep them.
+if {[llength $estimated]} {
+    puts "Estimating [llength $estimated] nets that the SPEF lacks from placement: [join [lrange $estimated 0 4] {, }]"
+    source $::env(FLOW_PLATFORM)/setRC.tcl
+    estimate_parasitics -placement
+    read_spef $::env(CHECK_SPEF)
+}
+puts "Parasitics: [llength $estimated] nets with loads estimated, the rest from the SPEF, $partial of them without some of their pins"
 puts "Timing at the slow corner"
+
+puts "Clock tree"
+# List each memory's clock pins that carry a clock
+set memories {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend memories $inst
+    }
+}
+set memory_clock_pins {}
+foreach macro $memories {
+    foreach pin [get_pins -of_objects [get_cells [$macro getName]]] {
+        if {[get_property $pin is_clock] && [llength [get_property $pin clocks]]} {
+            lappend memory_clock_pins $pin
+        }
+    }
+}
+
+# Gather the sinks of each clock
+# The timer counts the SRAM clock pins among the registers, and a memory clock pin that it leaves out is
+# added. It does not count the clock gates, whose clock pins are nodes of the tree, not sinks.
+set sinks {}
+foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    set pins [all_registers -clock $clock -clock_pins]
+    set members {}
+    foreach pin $pins {
+        dict set members $pin 1
+    }
+    set memory_sinks 0
+    foreach pin $memory_clock_pins {
+        if {[lsearch -exact [lmap each [get_property $pin clocks] {get_full_name $each}] $name] < 0} {
+            continue
+        }
+        incr memory_sinks
+        if {![dict exists $members $pin]} {
+            puts "$name: adding memory clock pin [get_full_name $pin], which the timer does not list"
+            lappend pins $pin
+        }
+    }
+    dict set sinks $name $pins
+    puts "$name: [llength $pins] sinks, $memory_sinks of them memory clock pins"
+}
+
+# Every register and memory on a clock
+set counted {}
+dict for {name pins} $sinks {
+    foreach pin $pins {
+        dict set counted $pin 1
+    }
+}
+set registers [all_registers -clock_pins]
+set unclocked {}
+foreach pin $registers {
+    if {![dict exists $counted $pin]} {
+        lappend unclocked [get_full_name $pin]
+    }
+}
+set missing {}
+foreach macro $memories {
+    set found 0
+    foreach pin [get_pins -of_objects [get_cells [$macro getName]]] {
+        if {[dict exists $counted $pin]} {
+            set found 1
+        }
+    }
+    if {!$found} {
+        lappend missing [$macro getName]
+    }
+}
+set absent [concat $missing $unclocked]
+report [expr {[llength $memories] > 0 && [llength $absent] == 0}] "clock sinks" [format \
+    "%d of %d register clock pins on a clock, %d of %d memories with a clock pin among the sinks%s" \
+    [expr {[llength $registers] - [llength $unclocked]}] [llength $registers] \
+    [expr {[llength $memories] - [llength $missing]}] [llength $memories] \
+    [expr {[llength $absent] ? " (not counted: [join [lrange $absent 0 2] {, }])" : ""}]]
 
 # Map the register and memory clock pins to the timer's pins
 set timer_pin {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [concat $registers [dict keys $counted]] {
     dict set timer_pin [sta::sta_to_db_pin $pin] $pin
 }
 
@@ -47,22 +164,21 @@ proc arrival {iterm} {
     return [get_property [dict get $timer_pin $iterm] arrival_max_rise]
 }
 
-puts "Clock tree"
 # Insertion delay and skew over registers and memories
 set insertion_limit 3.0
 set skew_limit 0.6
-foreach clock [all_clocks] {
-    set arrivals [lmap pin [all_registers -clock $clock -clock_pins] {get_property $pin arrival_max_rise}]
-    if {[llength $arrivals] == 0} {
-        report 0 "tree of [get_full_name $clock]" "no sinks found"
+dict for {name pins} $sinks {
+    if {[llength $pins] == 0} {
+        report 0 "tree of $name" "no sinks found"
         continue
     }
-    set earliest [tcl::mathfunc::min {*}$arrivals]
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    report [expr {$latest <= $insertion_limit}] "insertion of [get_full_name $clock]" \
-        [format "%.3f to %.3f ns over %d sinks, limit %.1f ns" $earliest $latest [llength $arrivals] $insertion_limit]
-    report [expr {$latest - $earliest <= $skew_limit}] "skew of [get_full_name $clock]" \
-        [format "%.3f ns, limit %.1f ns" [expr {$latest - $earliest}] $skew_limit]
+    set arrivals [lsort -real -index 0 [lmap pin $pins {list [get_property $pin arrival_max_rise] [get_full_name $pin]}]]
+    lassign [lindex $arrivals 0] earliest earliest_pin
+    lassign [lindex $arrivals end] latest latest_pin
+    report [expr {$latest <= $insertion_limit}] "insertion of $name" \
+        [format "%.3f to %.3f ns over %d sinks, latest at %s, limit %.1f ns" $earliest $latest [llength $pins] $latest_pin $insertion_limit]
+    report [expr {$latest - $earliest <= $skew_limit}] "skew of $name" \
+        [format "%.3f ns from %s to %s, limit %.1f ns" [expr {$latest - $earliest}] $earliest_pin $latest_pin $skew_limit]
 }
 
 # Find the driver of a net
@@ -117,7 +233,7 @@ foreach macro [$block getInsts] {
         }
     }
     if {$clock_pin eq "" || [llength $captures] == 0} {
-        report 0 "memory [$macro getName]" "no clock pin or no capture registers"
+        report 0 "memory clock" "[$macro getName] has no clock pin or no capture registers"
         continue
     }
     # Count the tree levels of the memory clock that not all its registers share
@@ -221,12 +337,12 @@ foreach layer {Metal4 Metal5} {
 set good 0.0
 set other 0.0
 set worst {0.0 none}
-set bare 0
+set bare {}
 foreach net $trunks {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         if {[llength [$net getBTerms]] == 0} {
-            incr bare
+            lappend bare [$net getName]
         }
         continue
     }
@@ -254,15 +370,22 @@ foreach net $trunks {
         }
     }
 }
-report [expr {[llength $trunks] > 0 && $bare == 0}] "trunks routed" "[llength $trunks] nets above the leaf buffers, $bare without wire"
+report [expr {[llength $trunks] > 0 && [llength $bare] == 0}] "trunks routed" \
+    "[llength $trunks] nets above the leaf buffers, [llength $bare] without wire[expr {[llength $bare] ? " ([join [lrange $bare 0 2] {, }])" : ""}]"
 report [expr {[lindex $worst 0] <= $access_limit}] "trunk layers and width" [format \
     "%.0f um on Metal4 and Metal5 at double width, %.0f um elsewhere in pieces of at most %.1f um (%s), limit %.1f um" \
     $good $other {*}$worst $access_limit]
 
 puts "Hold buffers"
 # Share of the cell area in hold buffers
+# The repair names its buffers hold<N> after the clock tree and after global and detailed routing alike. It
+# also turns some buffers of other names into delay cells, which count in full.
+set hold_pattern {^hold\d+$}
 set cell_area 0.0
-set hold_area 0.0
+set named 0
+set named_area 0.0
+set delays 0
+set delay_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE" || [string match "sg13g2_fill*" [$master getName]]} {
@@ -270,13 +393,28 @@ foreach inst [$block getInsts] {
     }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp {^hold\d+$} [$inst getName]]} {
-        set hold_area [expr {$hold_area + $area}]
+    if {[regexp $hold_pattern [$inst getName]]} {
+        incr named
+        set named_area [expr {$named_area + $area}]
+    } elseif {[string match "sg13g2_dlygate*" [$master getName]]} {
+        incr delays
+        set delay_area [expr {$delay_area + $area}]
     }
 }
+puts [format "%d cells named like %s with %.0f um2, and %d delay cells of other names with %.0f um2" \
+    $named $hold_pattern $named_area $delays $delay_area]
+
+# Fail where no name matches
+# A repair that inserts nothing at two corners is unlikely here, and a count of zero more likely means that
+# the buffers are named differently.
 set hold_limit 8.0
+set hold_area [expr {$named_area + $delay_area}]
 set share [expr {100.0 * $hold_area / $cell_area}]
-report [expr {$share < $hold_limit}] "hold buffer area" [format "%.0f of %.0f um2, %.2f%%, limit %.0f%%" $hold_area $cell_area $share $hold_limit]
+if {$named == 0} {
+    report 0 "hold buffer area" [format "no cell is named like %s, so the hold buffers were not found, limit %.0f%%" $hold_pattern $hold_limit]
+} else {
+    report [expr {$share < $hold_limit}] "hold buffer area" [format "%.0f of %.0f um2, %.2f%%, limit %.0f%%" $hold_area $cell_area $share $hold_limit]
+}
 
 puts "check_layout_targets: [expr {$failures ? "$failures failed" : "all passed"}]"
 exit [expr {$failures ? 1 : 0}]
