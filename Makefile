@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/sea_spike.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all model-test cases cases-check bench bench-four-state signoff-ci early ci help
+.PHONY: all model-test cases cases-check bench bench-four-state signoff-ci early signoff ci help
 
 all: place
 
@@ -15,6 +15,7 @@ help:
 	@echo "synth, floorplan, place, placed-def, check-floorplan, equivalence"
 	@echo "signoff-ci       sign-off checks that need only the sources"
 	@echo "early            sign-off constraint checks on the placed design"
+	@echo "signoff          layout to GDS, the sign-off command, the own checks and the hand-off views"
 	@echo "ci               what continuous integration runs"
 
 # Reference model and cases
@@ -39,7 +40,16 @@ signoff-ci:
 early: placed-def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS)
 
+# Sign-off of the routed layout
+signoff:
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff.sh
+
 ci:
 	.ci/run
 
 include tools/flow.mk
+include scripts/checks.mk
+include scripts/layout_checks.mk
+include tools/scan.mk
+include tools/four_state.mk
+include tools/handoff.mk

@@ -1,0 +1,91 @@
+#!/usr/bin/env bash
+# Sign-off of sea_spike
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${SIGNOFF_JOBS:-8}
+log_dir=build/signoff_steps
+rm -rf "$log_dir"
+mkdir -p "$log_dir"
+passed=0
+open=0
+failed=()
+
+# Judge one finished step, and take a failure listed under its name in the open items as open
+judge() {
+  local name=$1 status=$2 seconds=$3
+  local log=$log_dir/$name.log
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "=== $name: PASS ($seconds s)"
+  elif grep -q "^$name[[:space:]]" signoff/pending; then
+    open=$((open + 1))
+    echo "=== $name: OPEN ($seconds s), listed in signoff/pending"
+  else
+    failed+=("$name")
+    echo "=== $name: FAIL ($seconds s)"
+  fi
+  grep -E '^(PASS|FAIL|OPEN|ERROR|N/A|SIGNOFF)|(PASS|FAIL)$|found$|as due$' "$log" | tail -n 60
+}
+
+# Run one step into its log
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name: $*"
+  "$@" > "$log_dir/$name.log" 2>&1
+  judge "$name" $? $((SECONDS - start))
+}
+
+# Build the layout to GDS
+# Nothing below runs on a half-built layout.
+echo "=== gds: make gds"
+if ! make --no-print-directory gds > "$log_dir/gds.log" 2>&1; then
+  tail -n 30 "$log_dir/gds.log"
+  echo "sign-off stopped: the layout did not reach GDS"
+  exit 1
+fi
+grep '^flow:' "$log_dir/gds.log"
+
+# Start the sign-off command on the routed layout
+# It takes about an hour, so the own checks that do not read its results run beside it.
+echo "=== signoff: signoff run signoff/sea_spike.toml -j $jobs --record"
+signoff_start=$SECONDS
+signoff run signoff/sea_spike.toml -j "$jobs" --record > "$log_dir/signoff.log" 2>&1 &
+signoff_pid=$!
+
+# Run the project's own checks of what the command does not measure
+step check-utilization make --no-print-directory check-utilization
+step check-constraints make --no-print-directory check-constraints
+step scan-shift make --no-print-directory scan-shift
+step reset-state make --no-print-directory reset-state
+step reset-state-netlist make --no-print-directory reset-state-netlist
+
+# See each own check fail on a damaged input
+step check-layout-fails make --no-print-directory check-layout-fails
+step check-utilization-fails make --no-print-directory check-utilization-fails
+step check-constraints-fails make --no-print-directory check-constraints-fails
+step scan-shift-fails make --no-print-directory scan-shift-fails
+step reset-state-fails make --no-print-directory reset-state-fails
+step reset-state-netlist-fails make --no-print-directory reset-state-netlist-fails
+
+# Gather the hand-off views
+step handoff make --no-print-directory handoff
+step handoff-fails make --no-print-directory handoff-fails
+
+# Wait for the sign-off command
+wait $signoff_pid
+judge signoff $? $((SECONDS - signoff_start))
+
+# Check the tree and the transitions on the sign-off run's slow-corner wires
+step check-layout make --no-print-directory check-layout
+step check-transitions make --no-print-directory check-transitions
+step check-transitions-fails make --no-print-directory check-transitions-fails
+
+echo "$passed passed, $open open, ${#failed[@]} failed"
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "failed: ${failed[*]}"
+  exit 1
+fi
