@@ -39,10 +39,10 @@ step() {
   judge "$name" $? $((SECONDS - start))
 }
 
-# Build the layout to GDS
+# Build the layout to GDS, and the placed DEF for the utilization check
 # Nothing below runs on a half-built layout.
-echo "=== gds: make gds"
-if ! make --no-print-directory gds > "$log_dir/gds.log" 2>&1; then
+echo "=== gds: make gds placed-def"
+if ! make --no-print-directory gds placed-def > "$log_dir/gds.log" 2>&1; then
   tail -n 30 "$log_dir/gds.log"
   echo "sign-off stopped: the layout did not reach GDS"
   exit 1
