@@ -13,12 +13,22 @@ Run  Commit    Stage           Lanes  WNS      TNS      Hold   Overflow       DR
 1    603fdeb   placement       6      -2.05    -313     n/a    n/a            n/a    116,869  1,488,000
 2    24dbeb7   placement       6      -0.41    -0.57    n/a    n/a            n/a    114,244  1,814,190
 3    24dbeb7   detailed route  6      +0.78    0        +0.25  2,337 tracks   0      114,244  1,957,450
+4    0d559b7+  sign-off        6      +0.51    0        +0.25  2,335 tracks   0      114,244  1,959,389
+5    0d559b7+  detailed route  6      +0.83    0        +0.28  1,472 tracks   0      114,244  1,948,657
+6    0d559b7+  global route    6      n/a      n/a      n/a    3,479 tracks   n/a    114,244  n/a
+7    edddd84   sign-off        6      +0.58    0        +0.25  1,472 tracks   0      114,244  1,948,660
 ===  ========  ==============  =====  =======  =======  =====  =============  =====  =======  =========
 
 Runs 2 and 3 are one run of ``make layout-picture`` on a clean build folder,
-with four threads. The overflow of run 3 is what global routing left, and the
-DRC count is the router's own after detailed routing. No sign-off was run on
-the routed layout of run 3.
+with four threads. The overflow is what global routing left, and the DRC
+count is the router's own after detailed routing. In the rows whose stage is
+sign-off, slack and area are the sign-off command's figures (setup at the
+slow corner, aged; hold the worst of all modes and corners; standard-cell
+area of the routed design). Runs 4 to 6 ran from commit 0d559b7 with the
+floorplan settings of the next commit in the working tree, as their records
+say. Run 7 is ``make signoff`` on a clean checkout of commit edddd84.
+``runs/signoff.csv`` holds its figures, written by the sign-off command's
+``--record`` option in that run.
 
 Run 1: first placement
 ----------------------
@@ -120,3 +130,125 @@ What this run leaves open: the ingress channel needs more room, so that the
 clock trunks keep their rule; the skew over every sink, SRAM clock pins and
 clock gates included, is not yet measured by the project's own script; and
 the full sign-off has not been run on this layout.
+
+Run 4: a 120 um ingress channel, and the first full sign-off
+------------------------------------------------------------
+
+The overflow of run 3 sat at the east mouth of the ingress channel, where
+every net of banks 6 and 7 and of the west port leaves it. The congestion
+report gave about 32 tracks wanted against 21 in each 7.2 um cell across the
+mouth, so the channel went from 60 to 120 um. ``FLOORPLAN_CELL_AREA`` became
+the area that run 2 measured, 1,814,190 um2.
+
+=====================  ================  ================
+Global routing         Run 3 (60 um)     Run 4 (120 um)
+=====================  ================  ================
+overflow, Metal2       1,020             1,792
+overflow, Metal3       2,628             177
+overflow, Metal4       142               323
+overflow, Metal5       639               43
+overflow, all layers   4,429             2,335
+trunks without rule    about 30          0
+=====================  ================  ================
+
+No trunk lost its double-width rule, and detailed routing ended with no
+violations. The tightest cells moved to the west die edge beside bank 7 and to
+the strip between bank 6 and the statistics memory::
+
+    [INFO GRT-9011] Tightest area (0.0, 921.6) (28.8, 950.4) um: 135% of what detailed routing can fill; 0.1% of the die is above 100%.
+
+Placement measured 1,816,619 um2 of standard cells, which is the area that the
+RTL freeze takes. The flow then reported setup slack +0.80 ns, no negative
+slack and hold slack +0.28 ns. The worst placed path, with ideal clocks, ran
+from the west port FIFO's read pointer through eleven slew buffers to the far
+side of bank 7 (-1.15 ns); the tree and its repair closed it.
+
+The full sign-off of this layout (``signoff run`` without ``--only``) passed
+every timing check in all four modes at both corners and failed only on three
+pins of slew::
+
+    PASS  slack        84 of 84 items passed, 2130 s
+    FAIL  electrical   33 of 37 items passed, 2115 s
+            fail slew/func/slow_1p08V_125C: 3 pins over; worst load_slew17172/A 0.8107 ns (at most 0.8), u_ingress_history.u_ingress.u_west_port.port_data[26]$_DFF_P_/D 0.8105 ns (at most 0.8)
+
+The net runs from ``in_data[26]`` round bank 7. Sign-off reads the slow
+corner's wires 12% heavier than the flow's extraction, and the routed repair
+kept only 15% of slew in hand, so the margin is now 25%. The project's own
+transition check, run on sign-off's slow-corner parasitics, found the same
+three pins, and the clock network at 0.318 ns at most against 0.4 ns.
+
+Runs 5 and 6: the west corridor and the statistics memory
+---------------------------------------------------------
+
+Run 5 stands banks 6 and 7 10 um in from the west core edge, so that nets
+between the channel and the fields above and below can pass round the pair's
+west ends, and moves the statistics memory from 120 to 200 um east of bank 6.
+Run 6 widened the corridor to 30 um.
+
+==========================  ==========  ==========  ==========
+Global routing              Run 4       Run 5       Run 6
+==========================  ==========  ==========  ==========
+west corridor               0           10 um       30 um
+overflow, all layers        2,335       1,472       3,479
+Metal4 capacity (tracks)    1,230,262   1,230,968   1,033,700
+==========================  ==========  ==========  ==========
+
+Run 5 routed with no violations, setup slack +0.83 ns and hold slack
++0.28 ns at the flow's view. Run 6 lost a sixth of the Metal4 capacity for a
+reason that was not found, and was stopped after global routing. The
+floorplan keeps the settings of run 5. The 30 tracks that still pass the
+west end of bank 7 want about 31 tracks where 18 fit, in a strip 7 um wide.
+
+Run 7: make signoff on a clean checkout
+---------------------------------------
+
+Run 7 is ``make signoff`` on a clean checkout of commit edddd84, at four
+threads for the flow and eight for the sign-off command. It rebuilt the
+floorplan of run 5 exactly (1,472 tracks of overflow, no violations after
+detailed routing) and took 1 h 27 min in all, of which the sign-off command
+took 62 min. Placement measured 1,813,195 um2 of standard cells, 51.98% of the
+core with the macros. The sign-off verdict::
+
+    PASS  slack        84 of 84 items passed, 2053 s
+    FAIL  electrical   33 of 37 items passed, 2031 s
+            fail slew/func/slow_1p08V_125C: 4 pins over; worst load_slew18998/A 0.8127 ns (at most 0.8), load_slew18997/X 0.8091 ns (at most 0.8)
+    PASS  drc          3 of 3 items passed, 3244 s
+    PASS  lvs          12 of 12 items passed, 3654 s
+    PASS  ir           2 of 2 items passed, 2912 s
+    PASS  routing      6 of 6 items passed, 3693 s
+    SIGNOFF FAIL sea_spike (not signed off): 26 passed; failed: electrical; open: size; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup slack is +0.580 ns at the slow corner, aged, and hold slack +0.246 ns,
+the worst of all modes and both corners. The four pins over the slew limit lie
+on two nets, each driven by an ``sg13g2_buf_1`` that the repair inserted
+(``load_slew18997`` and ``load_slew19043``) across about 600 um of the centre
+field. The routed repair's margin of 25% did not reach them, for a reason
+not yet found. Sizing up the two drivers by
+an ECO on the routed database is the next step. The IR drop was 0.06% on each
+rail with ideal supplies on all 40 TopMetal1 pins of each rail, and the power
+66.5 mW from the workload's activity.
+
+The project's own checks, on the sign-off run's slow-corner wires:
+
+==================================  ===============================================  ======
+Check                               Figure                                           Result
+==================================  ===============================================  ======
+``clk`` insertion and skew          1.669 to 2.190 ns over 10,012 sinks, 0.522 ns   PASS
+``ring_clk`` insertion and skew     1.090 to 1.141 ns over 494 sinks, 0.050 ns       PASS
+memory clocks, capture registers    each SRAM before its first capture register      PASS
+clock trunks on Metal4 and Metal5   1,088 um in pieces of up to 5.6 um off rule      FAIL
+hold buffers                        136,187 of 1,948,651 um2, 6.99%                  PASS
+data transitions                    0.813 ns, 4 of 457,595 pins over 0.8 ns          FAIL
+clock transitions                   0.253 ns, 0 of 13,880 pins over 0.4 ns           PASS
+utilization                         51.98% placed, 54.22% routed                     PASS
+constraints of the four modes       derates, limits, periods, uncertainties          PASS
+scan shift                          8 chains, 494 to 1,429 registers                 PASS
+reset state, RTL and netlist        no control output unknown                        PASS
+==================================  ===============================================  ======
+
+Every check also failed on its damaged copy, as it must. The utilization
+check first failed in this run because ``make signoff`` had not written the
+placed DEF; the script now builds it, and the check passed when run by hand on
+the same checkout. The trunk pieces are tapers that the router draws at a
+layer's own width where a double-width trunk meets a pin; the longest is a
+5.4 um jog on Metal5. The hand-off views were written from this run.
