@@ -8,11 +8,10 @@ floorplan are given in the specification (*Sea-spike blanker and excision
 filter: specification*), and the ports and registers in the interface
 (*Sea-spike blanker: interface*).
 
-The figures below come from the routed layout of run 3 in the run records
-(*Runs*), whose RTL, constraints and layout scripts are those of commit
-0d559b7. The full sign-off has not been run on that layout. The outline may
-still change before sign-off, so take the figures from the hand-off that you
-receive rather than from this guide.
+The figures below come from run 7 in the run records (*Runs*), which is
+``make signoff`` on a clean checkout of commit edddd84, unless a figure names
+another run. The RTL and the outline are frozen. Take the figures from the
+hand-off that you receive rather than from this guide.
 
 Hand-off
 --------
@@ -75,7 +74,7 @@ Note that the models leave out the exceptions between ``clk`` and
 Outline and pins
 ----------------
 
-The die is 3025.44 x 2026.08 um with its origin at the lower left corner.
+The die is 3033.60 x 2029.86 um with its origin at the lower left corner.
 Every signal pin is 0.2 um wide and 0.72 um deep. Pins stand at a pitch of
 0.84 um on the west and east edges and at least 0.96 um apart on the north and
 south edges.
@@ -84,14 +83,14 @@ south edges.
 Edge    Pin centres     Layer     Pins
         (um)
 ======  ==============  ========  ======================================================
-west    993.30 to       Metal3    west port
-        1021.86
+west    965.58 to       Metal3    west port
+        994.14 
 east    212.94 to       Metal3    east port
         250.74
-north   804.96 to       Metal2    ``clk`` (1418.40), ``rst_n``, ``scan_en``,
-        1430.88                   ``test_mode``, ``scan_in``, ``scan_out``
-south   2203.68 to      Metal2    ``ring_clk`` (2220.00), ``ring_rst_n``, ``ring_in``,
-        2220.00                   ``ring_out``
+north   804.96 to       Metal2    ``clk`` (1427.04), ``rst_n``, ``scan_en``,
+        1439.52                   ``test_mode``, ``scan_in``, ``scan_out``
+south   2212.32 to      Metal2    ``ring_clk`` (2228.64), ``ring_rst_n``, ``ring_in``,
+        2228.64                   ``ring_out``
 ======  ==============  ========  ======================================================
 
 West and east positions are measured from the south edge, and north and south
@@ -105,17 +104,17 @@ Pin orders
 ``build/handoff/sea_spike_east_pins.csv``. Each lists the pins from south to
 north, with name, direction, layer, position along the edge and width, and
 begins with a line that names the script that wrote it. Take the order for
-your neighbours' pins from these files. In run 3 they read as follows, with
+your neighbours' pins from these files. In run 7 they read as follows, with
 a bus given from its first to its last bit:
 
 =====  ==========================  =========  ==================
 Order  West pins                   Direction  Centres (um)
 =====  ==========================  =========  ==================
-1-32   ``in_data[31]`` to          input      993.30 to 1019.34
+1-32   ``in_data[31]`` to          input      965.58 to 991.62 
        ``in_data[0]``
-33     ``in_valid``                input      1020.18
-34     ``in_sweep``                input      1021.02
-35     ``in_ready``                output     1021.86
+33     ``in_valid``                input      992.46 
+34     ``in_sweep``                input      993.30 
+35     ``in_ready``                output     994.14 
 =====  ==========================  =========  ==================
 
 =====  ==========================  =========  ==================
@@ -135,7 +134,7 @@ Supply
 ------
 
 The block's supply pins are its TopMetal1 straps: 40 ``VDD`` and 40 ``VSS``
-straps, 2.2 um wide, running north to south from 11.12 to 2014.96 um. The
+straps, 2.2 um wide, running north to south from 11.12 to 2018.74 um. The
 ``VDD`` straps are centred at 61.48 to 3009.88 um and the ``VSS`` straps at
 23.68 to 2972.08 um, each set at a pitch of 75.6 um. TopMetal2 belongs to the
 chip, and the abstract has no obstruction on it. Run your TopMetal2 straps
@@ -159,9 +158,9 @@ south SRAM banks. The two are asynchronous. In scan shift both run at 40 ns.
 
 Inside the block, the clock insertion delay is at most 3.0 ns and the skew at
 most 0.6 ns, as the west neighbour's budget assumes. The models give the
-latency of the ``clk`` tree as their clock tree paths. In run 3 they were
-1.75 to 2.17 ns at the slow corner and 0.77 to 0.98 ns at the fast corner,
-before derates. Balance the neighbours' clocks against that latency.
+latency of the ``clk`` tree as their clock tree paths. In run 7 they are
+1.40 to 1.89 ns at the slow corner and 0.67 to 0.90 ns at the fast corner,
+before derates, at the smallest input slew. Balance the neighbours' clocks against that latency.
 
 Port budgets
 ------------
@@ -171,7 +170,7 @@ latency is nearest the tree's mean, which the constraint files name with
 ``-reference_pin``. A neighbour therefore meets its budget only if its clock
 reaches its own registers at about that latency. Minimum delays are 0 ns on
 every port. Timed against the edge at the ``clk`` pin instead, the west inputs
-need up to 1.28 ns of hold at the slow corner and 0.47 ns at the fast corner,
+needed up to 1.28 ns of hold in run 3 at the slow corner and 0.47 ns at the fast corner,
 both aged.
 
 ==============  =========================================  ================  ===============

@@ -581,15 +581,18 @@ Metal5 carries straps only over the SRAMs, and the rails connect straight to
 TopMetal1. Metal5 outside the macros stays free for signals and clock trunks.
 
 Static IR drop may be 2.5% of the supply on each rail, 27 mV at the slow
-corner's 1.08 V. The trial layout draws about 414 mW (the flow's estimate at
-its default activity), 0.38 A at 1.08 V, shared by 40 VDD straps, 9.6 mA each.
+corner's 1.08 V. The first routed layout (run 3 of the run records) drew
+about 414 mW at the flow's default activity, 0.38 A at 1.08 V, shared by 40 VDD straps, 9.6 mA each.
 A strap is 2003 um long at 0.021 ohm per square, 19.1 ohm in all. Fed only at
 its north and south ends under an even load, it drops I R / 8 = 23 mV at its
 middle. A rail between two straps drops well under 1 mV, and a via stack
 carries about 36 uA through some 42 ohm, 1.5 mV. The worst case is therefore
 about 25 mV with feeds only at the edges, and far less where the chip's
-TopMetal2 straps cross ours. The flow's analysis of the trial layout found
-11.9 mV on VDD and 12.9 mV on VSS.
+TopMetal2 straps cross ours. The flow's analysis of run 3 found 11.9 mV on VDD
+and 12.9 mV on VSS. Sign-off of the frozen layout (run 7), with the workload's
+activity (66.5 mW) and ideal supplies on every TopMetal1 pin, found 0.06% on
+each rail. The share of the 2.5% that the chip's grid may take is not set here
+and must be agreed with the chip.
 
 Clock tree
 ~~~~~~~~~~
@@ -603,10 +606,11 @@ the slow corner (about 0.35 ns a millimetre). Five buffer levels add about
 limit of 3.0 ns. The tree builder keeps skew within 0.3 ns, and
 routing adds less than 0.1 ns, which leaves the rest of the 0.6 ns limit for
 the SRAM clock pins. Each SRAM clock pin hangs on the branch of its capture
-registers and arrives 0.1 to 0.4 ns before the earliest of them. The trial
-layout has ``clk`` at 1.93 to 2.35 ns insertion with 0.42 ns skew over its
-registers and SRAM pins at the slow corner, and ``ring_clk`` at 1.39 to
-1.42 ns.
+registers and arrives 0.1 to 0.4 ns before the earliest of them. On the
+frozen layout (run 7), timed on the sign-off run's slow-corner wires, ``clk``
+reaches its 10,012 sinks at 1.669 to 2.190 ns with 0.522 ns of skew, SRAM
+clock pins included, and ``ring_clk`` its 494 sinks at 1.090 to 1.141 ns.
+The worst clock pin transition is 0.253 ns.
 
 Clock nets above the leaf buffers run on Metal4 and Metal5 at double width and
 spacing, and clock transitions stay under 0.4 ns.
