@@ -233,7 +233,7 @@ The project's own checks, on the sign-off run's slow-corner wires:
 ==================================  ===============================================  ======
 Check                               Figure                                           Result
 ==================================  ===============================================  ======
-``clk`` insertion and skew          1.669 to 2.190 ns over 10,012 sinks, 0.522 ns   PASS
+``clk`` insertion and skew          1.669 to 2.190 ns over 10,012 sinks, 0.522 ns    PASS
 ``ring_clk`` insertion and skew     1.090 to 1.141 ns over 494 sinks, 0.050 ns       PASS
 memory clocks, capture registers    each SRAM before its first capture register      PASS
 clock trunks on Metal4 and Metal5   1,088 um in pieces of up to 5.6 um off rule      FAIL
