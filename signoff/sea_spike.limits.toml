@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+cells = 120000
 
 [limits]
 ir_drop_pct = 2.5
@@ -77,3 +77,8 @@ max = 160
 [[goal]]
 figure = "bench_latency_cycles"
 max = 520
+
+[[goal]]
+figure = "die_area_um2"
+min = 6150000
+max = 6160000
