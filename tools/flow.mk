@@ -157,13 +157,17 @@ $(FLOW_BUILD)/gds.done: $(FLOW_BUILD)/gds.sha
 gds: $(FLOW_BUILD)/gds.done
 
 # Layout picture from the final DEF
-layout-picture: $(FLOW_BUILD)/gds.done flow/layout_picture.tcl
-	@echo "flow: drawing doc/layout.png"
-	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(FLOW_PLATFORM) \
+LAYOUT_PICTURE ?= doc/layout.png
+LAYOUT_PICTURE_TIMEOUT ?= 120
+
+layout-picture: $(FLOW_BUILD)/gds.done flow/layout_picture.py
+	@echo "flow: drawing $(LAYOUT_PICTURE)"
+	FLOW_PLATFORM=$(FLOW_PLATFORM) \
 	FLOW_SRAM_LEFS="$(foreach macro,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lef/$(macro).lef)" \
-	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PICTURE=doc/layout.png \
-	openroad -no_init -no_splash -exit flow/layout_picture.tcl > $(FLOW_BUILD)/layout_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/layout_picture.log; exit 1; }
-	@ls -l doc/layout.png | awk '{print "flow: doc/layout.png, " $$5 " bytes"}'
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PICTURE=$(LAYOUT_PICTURE) \
+	timeout -s KILL $(LAYOUT_PICTURE_TIMEOUT) klayout -zz -r flow/layout_picture.py > $(FLOW_BUILD)/layout_picture.log 2>&1 \
+		|| { status=$$?; tail -20 $(FLOW_BUILD)/layout_picture.log; echo "flow: layout picture failed, exit code $$status (137 when it runs past $(LAYOUT_PICTURE_TIMEOUT) s)"; exit 1; }
+	@tail -1 $(FLOW_BUILD)/layout_picture.log
 
 # Layout targets that sign-off does not measure
 # Time the tree on the sign-off run's slow-corner wires, which are 12% heavier than the flow's own.
