@@ -10,63 +10,111 @@ filter: specification*), and the ports and registers in the interface
 
 The figures below come from run 7 in the run records (*Runs*), which is
 ``make signoff`` on a clean checkout of commit edddd84, unless a figure names
-another run. The RTL and the outline are frozen. Take the figures from the
-hand-off that you receive rather than from this guide.
+another run. The hand-off views and the model figures were written by the
+present ``make handoff`` from run 7's routed database and from the sign-off
+run's extraction of it. The RTL and the outline are frozen. Take the figures
+from the hand-off that you receive rather than from this guide.
 
 Hand-off
 --------
 
 ``make handoff`` writes the hand-off to ``build/handoff/`` from the final
-layout. Each timing view is written in a router session of its own, with only
-its corner's libraries loaded, because a view written with both corners loaded
-takes the slow corner's clock-to-output at the fast corner too. The target
-stops if an input is missing or a view comes out empty, and
-``make handoff-fails`` shows each of its checks failing on a damaged copy.
+layout and from the parasitics that sign-off extracted for each corner. It
+stops if an input is missing, a session fails or times out, a view comes out
+empty, or the timing models disagree with the block's own timing
+(``make check-timing-model``). ``make handoff-fails`` and
+``make check-timing-model-fails`` show each check failing on a damaged copy.
 
 ==================================  ==================================  ================  ==========================================
 File                                Content                             Corner and mode   How it is made
 ==================================  ==================================  ================  ==========================================
 ``sea_spike.gds``                   layout, SRAMs merged                                  copy of the flow's GDS
-``sea_spike.lef``                   abstract: outline, pins with        all               written by the router from its final
-                                    antenna data, supply straps,                          database
-                                    obstructions on Metal1 to
-                                    TopMetal1
-``sea_spike_slow_func.lib``         timing model                        slow, aged        router session at the slow corner, mode
-                                                                                          ``func``, without port drivers
-``sea_spike_slow_func_fresh.lib``   timing model                        slow, fresh       as above, mode ``func_fresh``
-``sea_spike_fast_func.lib``         timing model                        fast, aged        router session at the fast corner, mode
-                                                                                          ``func``, without port drivers
-``sea_spike_fast_func_fresh.lib``   timing model                        fast, fresh       as above, mode ``func_fresh``
+``sea_spike.lef``                   abstract: outline, signal pins      all               written by the router from its final
+                                    with antenna data, supply pins                        database
+                                    on TopMetal1, obstructions over
+                                    the die on Metal1 to Metal5
+``sea_spike_slow_func.lib``         timing model                        slow, aged        one router session, mode ``func``
+``sea_spike_slow_func_fresh.lib``   timing model                        slow, fresh       one router session, mode ``func_fresh``
+``sea_spike_fast_func.lib``         timing model                        fast, aged        one router session, mode ``func``
+``sea_spike_fast_func_fresh.lib``   timing model                        fast, fresh       one router session, mode ``func_fresh``
 ``sea_spike.v``                     routed netlist                      all               copy of the flow's netlist
-``sea_spike.spef``                  parasitics of the routed layout     both corners      the router's extraction, with the
-                                                                                          platform's only set of rules
+``sea_spike_slow.spef``             parasitics                          slow, 1.08 V,     sign-off's extraction of the final
+                                                                        125 C             layout
+``sea_spike_fast.spef``             parasitics                          fast, 1.32 V,     sign-off's extraction of the final
+                                                                        -40 C             layout
 ``sea_spike_MODE.sdc``              constraints of the modes            one mode each     the block's constraints, resolved by the
                                     ``func``, ``func_fresh``,                             timer with both corners loaded
                                     ``shift`` and ``shift_fresh``
 ``sea_spike_EDGE_pins.csv``         pin orders of the ``west`` and      all               ``scripts/pin_order.py`` from the final
-                                    ``east`` edges                                        DEF, held to the LEF
+                                    ``east`` edges                                        DEF, held to the DEF and the LEF
 ``MANIFEST``                        size and SHA-256 of every file
 ==================================  ==================================  ================  ==========================================
 
-The timing models are made on the one extraction in ``sea_spike.spef``,
-which serves the slow and the fast corner alike. They have the block's
-setup and hold checks at its inputs, its clock-to-output delays and the
-latency of its clock trees. The constraints drive every input with
-``sg13g2_buf_1`` of the slow library and load every output with 20 fF, and the
-models are written without those drivers, so that your own drivers are not
-counted twice.
+Timing models
+~~~~~~~~~~~~~
 
-Derates in the timing models
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Each model is one Liberty cell ``sea_spike`` with the setup and hold checks of
+its inputs, the clock-to-output arcs of its outputs and the latency of both
+clock trees (``min_clock_tree_path`` and ``max_clock_tree_path``). Each is
+written in a session of its own with only its corner loaded, because a model
+written with both corners loaded takes the slow corner's clock-to-output at the
+fast corner too. The constraints drive every input with ``sg13g2_buf_1`` and
+load every output with 20 fF, and the models are written without those
+drivers, so that your own drivers are not counted twice. ``scan_en`` and
+``test_mode`` are held at 0 and have no arcs.
 
-The setup and hold checks of the models include the mode's derates. The
-clock-to-output delays and the clock tree latencies do not, so they are the
-same in the aged and the fresh view. Time the block's cell under the same cell delay
-derates as the rest of the chip, late 1.092 in the aged mode and 1.05 in the
-fresh one, early 0.95 in both, and put no cell check derate on it, which would
-count the derate of the checks twice. Timed so in run 3, every view gave the
-same setup and hold slack at the inputs as the block's own timing, and output
-delays within 0.02 ns (late) and 0.003 ns (early) of it.
+Every arc of a model carries the mode's derates, its late arcs (the setup
+checks, the late clock-to-output and ``max_clock_tree_path``) the late ones
+and its early arcs (the hold checks, the early clock-to-output and
+``min_clock_tree_path``) the early ones. The library's ``comment`` names them.
+
+=================================  ==========  ==========  ==========  ==========
+Model                              Late cell   Late net    Early cell  Early net
+=================================  ==========  ==========  ==========  ==========
+``sea_spike_slow_func.lib``        1.092       1.05        0.95        0.95
+``sea_spike_slow_func_fresh.lib``  1.05        1.05        0.95        0.95
+``sea_spike_fast_func.lib``        1.092       1.05        0.95        0.95
+``sea_spike_fast_func_fresh.lib``  1.05        1.05        0.95        0.95
+=================================  ==========  ==========  ==========  ==========
+
+Time the block's cell with no further derate. A chip-wide
+``set_timing_derate -cell_delay`` reaches the model's arcs too, so set the
+derates on the ``sea_spike`` cell back to 1.0, for example with
+``set_timing_derate -late -cell_delay 1.0 [get_lib_cells sea_spike_*/sea_spike]``
+and the same with ``-early``.
+
+The model writer of the router sums the delays of its arcs without the
+session's derates, and takes only the input checks from the derated timing.
+The derates are therefore folded into run-time copies of the corner's
+libraries and parasitics (``tools/derated_model.py``): the delay tables of the
+kit's cells and of the SRAMs are scaled by the cell derate, and the resistance
+of the extraction by the net derate, once with the late and once with the
+early derates. The session reads the late copies for max timing and the early
+copies for min timing, and keeps no derate of its own.
+
+The timer derates the share of a driver's delay that the wire's resistance
+adds as a net delay, where the scaled tables scale it with the cell. The late
+arcs of the aged models therefore come out up to 0.7% later than the block's
+own timing, the early arcs up to 12 ps earlier and the checks up to 17 ps
+longer, so every difference lies on the safe side. ``make check-timing-model`` times the clock latencies, five
+east outputs and five west inputs of each model against the routed block on
+the same extraction and derates, and fails on a difference of more than
+25 ps or 1% of the figure, whichever is larger. Timed over every west and east
+port, the models gave:
+
+=================================  ==============  ======================================
+Model                              Largest         Where
+                                   difference
+=================================  ==============  ======================================
+``sea_spike_slow_func.lib``        +25.1 ps        ``in_ready``, late rise (3.482 ns)
+``sea_spike_slow_func_fresh.lib``  +13.7 ps        late clock-to-output
+``sea_spike_fast_func.lib``        +13.2 ps        late clock-to-output
+``sea_spike_fast_func_fresh.lib``  +7.5 ps         late clock-to-output
+=================================  ==============  ======================================
+
+The views that run 7 itself wrote carried the derate only on their input
+checks, and at the slow corner, aged, their late clock-to-output arcs came up
+to 0.36 ns earlier than the block's own timing.
 
 Note that the models leave out the exceptions between ``clk`` and
 ``ring_clk``, which apply only to paths inside the block.
@@ -84,7 +132,7 @@ Edge    Pin centres     Layer     Pins
         (um)
 ======  ==============  ========  ======================================================
 west    965.58 to       Metal3    west port
-        994.14 
+        994.14
 east    212.94 to       Metal3    east port
         250.74
 north   804.96 to       Metal2    ``clk`` (1427.04), ``rst_n``, ``scan_en``,
@@ -94,27 +142,32 @@ south   2212.32 to      Metal2    ``ring_clk`` (2228.64), ``ring_rst_n``, ``ring
 ======  ==============  ========  ======================================================
 
 West and east positions are measured from the south edge, and north and south
-positions from the west edge.
+positions from the west edge. The abstract blocks Metal1 to Metal5 over the
+whole die and leaves TopMetal1 open between the supply straps, with only the
+straps' ends beyond the pins as obstructions. It has nothing on TopMetal2.
 
 Pin orders
 ~~~~~~~~~~
 
-``make handoff`` writes the pin order of the west and east edges to
-``build/handoff/sea_spike_west_pins.csv`` and
+``make handoff`` writes the pin order of the west edge, which faces the
+pulse-compression block, to ``build/handoff/sea_spike_west_pins.csv``, and that
+of the east edge, which faces the plot extractor, to
 ``build/handoff/sea_spike_east_pins.csv``. Each lists the pins from south to
-north, with name, direction, layer, position along the edge and width, and
-begins with a line that names the script that wrote it. Take the order for
-your neighbours' pins from these files. In run 7 they read as follows, with
-a bus given from its first to its last bit:
+north with name, side, direction, layer, centre along the edge and width, and
+begins with a line that names the script that wrote it. The script reads each
+file back and holds every row to the pins of the DEF, and each pin to its
+shape in the abstract. Take the order for your neighbours' pins from these
+files. In run 7 they read as follows, with a bus given from its first to its
+last bit:
 
 =====  ==========================  =========  ==================
 Order  West pins                   Direction  Centres (um)
 =====  ==========================  =========  ==================
-1-32   ``in_data[31]`` to          input      965.58 to 991.62 
+1-32   ``in_data[31]`` to          input      965.58 to 991.62
        ``in_data[0]``
-33     ``in_valid``                input      992.46 
-34     ``in_sweep``                input      993.30 
-35     ``in_ready``                output     994.14 
+33     ``in_valid``                input      992.46
+34     ``in_sweep``                input      993.30
+35     ``in_ready``                output     994.14
 =====  ==========================  =========  ==================
 
 =====  ==========================  =========  ==================
@@ -137,17 +190,22 @@ The block's supply pins are its TopMetal1 straps: 40 ``VDD`` and 40 ``VSS``
 straps, 2.2 um wide, running north to south from 11.12 to 2018.74 um. The
 ``VDD`` straps are centred at 61.48 to 3009.88 um and the ``VSS`` straps at
 23.68 to 2972.08 um, each set at a pitch of 75.6 um. TopMetal2 belongs to the
-chip, and the abstract has no obstruction on it. Run your TopMetal2 straps
-east to west across the block: the chip feeds the block through vias where
-they cross its TopMetal1 straps. Every SRAM's supply joins the core supply
-inside the block.
+chip. Run your TopMetal2 straps east to west across the block: the chip feeds
+the block through vias where they cross its TopMetal1 straps. Every SRAM's
+supply joins the core supply inside the block.
 
-The block's static IR-drop limit is 2.5% of the supply on each rail, 27 mV at
-the slow corner's 1.08 V. The drop in the chip's grid down to the block's
-straps adds to the block's own, so that limit has to be shared between the
-chip and the block. The specification does not divide it (section *Power grid
-and IR drop*, which gives the block's own estimate), so the share of each level
-must be agreed before you plan the chip's grid.
+The static IR-drop limit is 2.5% of the supply on each rail, 27 mV at the slow
+corner's 1.08 V, for the chip and the block together, because the drop in the
+chip's grid down to the block's straps adds to the block's own. The block's
+own share, measured by sign-off in run 7 with ideal supplies on all 40
+TopMetal1 pins of each rail, is 0.06% (0.65 mV) on each rail, which leaves
+2.44% (26.3 mV) to the chip's grid. That figure is an estimate, because it
+rests on the workload's activity (66.5 mW), on the power of the SRAMs as their
+Liberty gives it and on their abstract supply pins, not on their layout. With
+feeds only at the north and south ends of the straps, the specification
+estimates up to 25 mV at the flow's default activity (section *Power grid and
+IR drop*), so cross every strap with your TopMetal2 grid. Agree any other
+division with the block's owners before you plan the chip's grid.
 
 Clocks
 ------
@@ -156,11 +214,36 @@ Clocks
 runs at 20 MHz (50 ns) and enters on the south edge in the gap between the
 south SRAM banks. The two are asynchronous. In scan shift both run at 40 ns.
 
-Inside the block, the clock insertion delay is at most 3.0 ns and the skew at
-most 0.6 ns, as the west neighbour's budget assumes. The models give the
-latency of the ``clk`` tree as their clock tree paths. In run 7 they are
-1.40 to 1.89 ns at the slow corner and 0.67 to 0.90 ns at the fast corner,
-before derates, at the smallest input slew. Balance the neighbours' clocks against that latency.
+The west neighbour's budget assumes a clock insertion delay of at most 3.0 ns
+inside the block and a skew of at most 0.6 ns. Run 7 measured, on the sign-off
+run's slow-corner wires, aged:
+
+============  ================  ==============  ==========  =====================
+Clock         Sinks             Insertion       Skew        Limit
+============  ================  ==============  ==========  =====================
+``clk``       10,012, SRAM      1.669 to        0.522 ns    3.0 ns, skew 0.6 ns
+              clock pins        2.190 ns
+              included
+``ring_clk``  494               1.090 to        0.050 ns    3.0 ns, skew 0.6 ns
+                                1.141 ns
+============  ================  ==============  ==========  =====================
+
+The models give each tree's latency from the clock pin, without a port
+driver, as their clock tree paths. ``min_clock_tree_path`` is the earliest
+sink at the early derates and ``max_clock_tree_path`` the latest at the late
+ones, so their difference is not the skew. At the smallest input slew they
+read:
+
+=================================  ===================  ===================
+Model                              ``clk`` (ns)         ``ring_clk`` (ns)
+=================================  ===================  ===================
+``sea_spike_slow_func.lib``        1.373 to 2.111       0.865 to 1.045
+``sea_spike_slow_func_fresh.lib``  1.373 to 2.033       0.865 to 1.007
+``sea_spike_fast_func.lib``        0.609 to 0.962       0.400 to 0.477
+``sea_spike_fast_func_fresh.lib``  0.609 to 0.930       0.400 to 0.461
+=================================  ===================  ===================
+
+Balance the neighbours' clocks against these latencies.
 
 Port budgets
 ------------
@@ -169,9 +252,7 @@ Every port delay counts from the clock edge at a register of the block whose
 latency is nearest the tree's mean, which the constraint files name with
 ``-reference_pin``. A neighbour therefore meets its budget only if its clock
 reaches its own registers at about that latency. Minimum delays are 0 ns on
-every port. Timed against the edge at the ``clk`` pin instead, the west inputs
-needed up to 1.28 ns of hold in run 3 at the slow corner and 0.47 ns at the fast corner,
-both aged.
+every port.
 
 ==============  =========================================  ================  ===============
 Interface       Ports                                      Clock             Delay, each way
@@ -186,7 +267,22 @@ scan shift      every port                                 either, at 40 ns  10 
 ==============  =========================================  ================  ===============
 
 The budgets left inside the block are derived in the specification (section
-*Timing budgets*).
+*Timing budgets*). Timed against the edge at the ``clk`` pin instead, with
+0.1 ns slews at the pins and 20 fF on the outputs, the block needs the
+following at its worst port:
+
+=================================  ===========================  =========================  ============================
+Model                              Setup (``out_ready``)        Hold (``in_data[30]``)     Clock to output, late, early
+=================================  ===========================  =========================  ============================
+``sea_spike_slow_func.lib``        1.486 ns                     0.973 ns                   3.607 ns, 2.837 ns
+``sea_spike_slow_func_fresh.lib``  1.375 ns                     0.908 ns                   3.478 ns, 2.837 ns
+``sea_spike_fast_func.lib``        0.559 ns                     0.447 ns                   1.497 ns, 1.196 ns
+``sea_spike_fast_func_fresh.lib``  0.514 ns                     0.422 ns                   1.449 ns, 1.196 ns
+=================================  ===========================  =========================  ============================
+
+These are the block's own timing, which the models match within the
+differences given above. The latest output at the slow corner is
+``out_cell[1]``, and at the fast corner ``in_ready``.
 
 Reset and test pins
 -------------------
@@ -196,9 +292,38 @@ inside the block through reset synchronizers. Their paths are bounded to one
 ``clk`` period (8.333 ns) from the pin and have no hold check. What a reset of
 each domain does is given in the interface (section *Resets*).
 
+The south port is one node of the chip's daisy-chained register ring: bytes
+arrive on ``ring_in`` from the node before it and leave on ``ring_out`` to the
+node after it one ``ring_clk`` cycle later. A frame for this node leaves the
+ring's master with a hop count equal to the number of nodes ahead of this one,
+so the block's address in the ring is its place in the chain as the chip wires
+it. Release the resets in this order:
+
+1. Assert both resets, with ``clk`` and ``ring_clk`` running.
+2. Release ``ring_rst_n``, and send at least six idle bytes (0x00) through
+   the ring before the first frame, because the node takes no frame until it
+   has received six idle bytes in a row.
+3. Release ``rst_n``. ``in_ready`` rises once the configuration copy has
+   crossed from the ring domain, which needs the ring domain out of reset.
+4. Load the coefficients and the configuration over the ring before the first
+   warm sweep.
+
+While ``ring_rst_n`` is low, ``ring_out`` is 0x00, so the nodes after this
+one see idle bytes.
+
 Hold ``scan_en`` and ``test_mode`` low in functional operation. The timing
 models hold them at 0 and carry no timing for them. In scan shift both are
-high, and the chains run from ``scan_in[0]`` to ``scan_in[6]`` on ``clk`` and
-from ``scan_in[7]`` on ``ring_clk`` to the ``scan_out`` pin of the same index.
-The shift constraints are in ``sea_spike_shift.sdc`` and
-``sea_spike_shift_fresh.sdc``, and no timing model is made for shift.
+high, and ``test_mode`` bypasses the reset synchronizers. Each chain runs
+from ``scan_in`` to the ``scan_out`` pin of the same index:
+
+=======  ==============  =========
+Chain    Clock           Registers
+=======  ==============  =========
+0        ``clk``         1,428
+1 to 6   ``clk``         1,429 each
+7        ``ring_clk``    494
+=======  ==============  =========
+
+No chain crosses a clock or ends on a synchronizer's first stage. The shift
+constraints are in ``sea_spike_shift.sdc`` and ``sea_spike_shift_fresh.sdc``,
+and no timing model is made for shift.

@@ -13,6 +13,7 @@ FAULTS = {
     "lef_shift": "move the first east pin 0.42 um north, away from its shape in the abstract LEF",
     "hidden_port": "hide in_valid behind a false path in the constraints",
     "empty_netlist": "write an empty netlist",
+    "order_swap": "swap the names of the first two pins of the west pin order",
 }
 
 
@@ -96,6 +97,17 @@ def main():
         damaged.write_text(text + "\nset_false_path -from [get_ports in_valid]\n")
     elif arguments.fault == "empty_netlist":
         damaged.write_text("")
+    elif arguments.fault == "order_swap":
+        lines = source.read_text().split("\n")
+        rows = [index for index, line in enumerate(lines) if line[:1].isdigit()]
+        if len(rows) < 2:
+            print(f"handoff_bad: {source} has fewer than two pins")
+            return 1
+        first, second = (lines[index].split(",") for index in rows[:2])
+        first[1], second[1] = second[1], first[1]
+        lines[rows[0]], lines[rows[1]] = ",".join(first), ",".join(second)
+        damaged.write_text("\n".join(lines))
+        print(f"handoff_bad: swapped {second[1]} and {first[1]}")
     else:
         damage_def(arguments.fault, source, damaged)
     return 0
