@@ -28,7 +28,7 @@ FINAL_GDS := $(FLOW_BUILD)/results/final.gds
 FINAL_NETLIST := $(FLOW_BUILD)/results/sea_spike.v
 FINAL_SPEF := $(FLOW_BUILD)/results/sea_spike.spef
 CTS_SCRIPTS := flow/memory_pins.tcl flow/memory_clocks.tcl flow/post_cts.tcl
-ROUTE_SCRIPTS := flow/global_route.tcl tools/clock_trunk_routing.tcl tools/routed_repair.tcl
+ROUTE_SCRIPTS := flow/global_route.tcl tools/clock_trunk_routing.tcl tools/routed_repair.tcl flow/trunk_tapers.tcl
 GDS_SCRIPTS := flow/gds_pins.py
 
 # Tree builder options, with the sizes from the flow settings
@@ -44,7 +44,7 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	CTS_ARGS='$(CTS_TOOL_ARGS)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route gds layout-picture check-layout placed-def check-floorplan check-floorplan-fails place-checks-fails flow-clean flow-stamps-force
+.PHONY: grid-ir synth floorplan place cts route gds layout-picture check-layout placed-def check-floorplan check-floorplan-fails place-checks-fails flow-clean flow-stamps-force
 
 # Rewrite a stamp only when the hash of its inputs changes
 # Make then reruns a stage on new content, never on a newer date alone.
@@ -164,6 +164,19 @@ layout-picture: $(FLOW_BUILD)/gds.done flow/layout_picture.tcl
 	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PICTURE=doc/layout.png \
 	openroad -no_init -no_splash -exit flow/layout_picture.tcl > $(FLOW_BUILD)/layout_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/layout_picture.log; exit 1; }
 	@ls -l doc/layout.png | awk '{print "flow: doc/layout.png, " $$5 " bytes"}'
+
+# Static drop with the supply fed only at the ends of the TopMetal1 straps
+GRID_IR_ODB ?= $(FLOW_RESULTS)/6_final.odb
+GRID_IR_WORK := $(FLOW_BUILD)/grid_ir
+
+grid-ir: flow/grid_ir.tcl
+	@test -r $(GRID_IR_ODB) || { echo "grid-ir: missing $(GRID_IR_ODB)"; exit 1; }
+	@mkdir -p $(GRID_IR_WORK)
+	PLATFORM_DIR=$(FLOW_PLATFORM) GRID_IR_ODB=$(GRID_IR_ODB) GRID_IR_SDC=$(SYNTH_SDC) GRID_IR_LAYER_RC=flow/layer_rc.tcl \
+	GRID_IR_LIBS="$(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
+	GRID_IR_VOLTS=1.08 GRID_IR_WORK=$(abspath $(GRID_IR_WORK)) \
+	timeout 1500 laypnr -threads 4 -exit flow/grid_ir.tcl > $(GRID_IR_WORK)/grid_ir.log 2>&1 || { tail -20 $(GRID_IR_WORK)/grid_ir.log; exit 1; }
+	@grep -E '^grid_ir:|^Net |^Total power|^Worstcase IR drop|^Percentage drop' $(GRID_IR_WORK)/grid_ir.log
 
 # Layout targets that sign-off does not measure
 # Time the tree on the sign-off run's slow-corner wires, which are 12% heavier than the flow's own.
