@@ -87,6 +87,8 @@ export HOLD_SLACK_MARGIN = 0.1
 export CLOCK_TRUNK_LAYERS = Metal4-Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export CLOCK_TRUNK_ROUTING_TCL = $(PROJECT_DIR)/tools/clock_trunk_routing.tcl
+# The router writes trunk pieces near pins at the layer's own width. The repair after routing widens them.
+export TRUNK_TAPERS_TCL = $(FLOW_DIR)/trunk_tapers.tcl
 
 # Repair on routed wires
 # Sign-off reads the fast corner on wires about 11% lighter and the slow corner on wires about 11%
@@ -96,6 +98,8 @@ export CLOCK_TRUNK_ROUTING_TCL = $(PROJECT_DIR)/tools/clock_trunk_routing.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
 export ROUTED_HOLD_MARGIN = 0.25
 export ROUTED_LIMIT_MARGIN = 25
+# The specification's limit on data transitions, which the constraints also set
+export DATA_TRANSITION_LIMIT = 0.8
 
 # Finishing
 # Leave the decap cells out of the fill, since they break rule M1.b.

@@ -327,16 +327,22 @@ while {[llength $nets]} {
 }
 
 # Measure each trunk's wire by layer and width
-# Wire below Metal4 or at the layer's own width counts only where it reaches a pin: no piece may be longer than the access limit.
-set access_limit 5.0
+# Every piece on Metal4 and Metal5 must be double width, jogs included. Below Metal4 a piece may only
+# reach a pin: a stack from a Metal1 pin up to Metal4 needs Metal2 and Metal3 only to step to the next
+# free track of the layer above, which a stack over the pin's own cell finds within one row height.
 set tech [[ord::get_db] getTech]
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set access_limit $row_height
 set upper {}
 foreach layer {Metal4 Metal5} {
     dict set upper $layer [expr {2 * [[$tech findLayer $layer] getWidth]}]
 }
 set good 0.0
-set other 0.0
-set worst {0.0 none}
+set narrow 0.0
+set narrow_pieces 0
+set worst_narrow {0.0 none}
+set access 0.0
+set worst_access {0.0 none}
 set bare {}
 foreach net $trunks {
     set wire [$net getWire]
@@ -359,12 +365,20 @@ foreach net $trunks {
             set layer [[$piece cget -layer] getName]
             set width [expr {min([$shape getDX], [$shape getDY])}]
             set length [expr {double(max([$shape getDX], [$shape getDY])) / $dbu}]
-            if {[dict exists $upper $layer] && $width >= [dict get $upper $layer]} {
-                set good [expr {$good + $length}]
+            if {[dict exists $upper $layer]} {
+                if {$width >= [dict get $upper $layer]} {
+                    set good [expr {$good + $length}]
+                } else {
+                    set narrow [expr {$narrow + $length}]
+                    incr narrow_pieces
+                    if {$length > [lindex $worst_narrow 0]} {
+                        set worst_narrow [list $length "[$net getName] on $layer"]
+                    }
+                }
             } else {
-                set other [expr {$other + $length}]
-                if {$length > [lindex $worst 0]} {
-                    set worst [list $length "[$net getName] on $layer"]
+                set access [expr {$access + $length}]
+                if {$length > [lindex $worst_access 0]} {
+                    set worst_access [list $length "[$net getName] on $layer"]
                 }
             }
         }
@@ -372,9 +386,12 @@ foreach net $trunks {
 }
 report [expr {[llength $trunks] > 0 && [llength $bare] == 0}] "trunks routed" \
     "[llength $trunks] nets above the leaf buffers, [llength $bare] without wire[expr {[llength $bare] ? " ([join [lrange $bare 0 2] {, }])" : ""}]"
-report [expr {[lindex $worst 0] <= $access_limit}] "trunk layers and width" [format \
-    "%.0f um on Metal4 and Metal5 at double width, %.0f um elsewhere in pieces of at most %.1f um (%s), limit %.1f um" \
-    $good $other {*}$worst $access_limit]
+report [expr {$narrow_pieces == 0}] "trunk width" [format \
+    "%.0f um on Metal4 and Metal5 at double width, %d pieces there at single width (%.1f um, longest %.1f um, %s)" \
+    $good $narrow_pieces $narrow {*}$worst_narrow]
+report [expr {[lindex $worst_access 0] <= $access_limit}] "trunk pin access" [format \
+    "%.0f um below Metal4 in pieces of at most %.2f um (%s), limit %.2f um, one row" \
+    $access {*}$worst_access $access_limit]
 
 puts "Hold buffers"
 # Share of the cell area in hold buffers

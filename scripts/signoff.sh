@@ -49,8 +49,24 @@ if ! make --no-print-directory gds placed-def > "$log_dir/gds.log" 2>&1; then
 fi
 grep '^flow:' "$log_dir/gds.log"
 
+# Extract the routed layout as the sign-off command does
+# The hand-off views and the checks on sign-off's slow-corner wires read these files, and the views
+# must exist before the command compares the committed ones with them.
+rc_dir=build/signoff_parasitics
+step parasitics signoff run signoff/sea_spike.toml --only parasitics --out "$rc_dir" -j "$jobs"
+spef_slow=$rc_dir/parasitics/slow_1p08V_125C.spef
+if [ ! -s "$spef_slow" ]; then
+  echo "sign-off stopped: the extraction wrote no $spef_slow"
+  exit 1
+fi
+
+# Build the hand-off views and check the timing models
+step handoff make --no-print-directory SIGNOFF_PARASITICS=$rc_dir/parasitics handoff
+step handoff-fails make --no-print-directory SIGNOFF_PARASITICS=$rc_dir/parasitics handoff-fails
+step check-timing-model-fails make --no-print-directory SIGNOFF_PARASITICS=$rc_dir/parasitics check-timing-model-fails
+
 # Start the sign-off command on the routed layout
-# It takes about an hour, so the own checks that do not read its results run beside it.
+# It takes about an hour, so the own checks run beside it.
 echo "=== signoff: signoff run signoff/sea_spike.toml -j $jobs --record"
 signoff_start=$SECONDS
 signoff run signoff/sea_spike.toml -j "$jobs" --record > "$log_dir/signoff.log" 2>&1 &
@@ -63,26 +79,22 @@ step scan-shift make --no-print-directory scan-shift
 step reset-state make --no-print-directory reset-state
 step reset-state-netlist make --no-print-directory reset-state-netlist
 
+# Check the tree and the transitions on sign-off's slow-corner wires
+step check-layout make --no-print-directory LAYOUT_CHECK_SPEF=$spef_slow check-layout
+step check-transitions make --no-print-directory CHECK_TRANSITION_SPEF=$spef_slow check-transitions
+
 # See each own check fail on a damaged input
 step check-layout-fails make --no-print-directory check-layout-fails
 step check-utilization-fails make --no-print-directory check-utilization-fails
 step check-constraints-fails make --no-print-directory check-constraints-fails
+step check-transitions-fails make --no-print-directory check-transitions-fails
 step scan-shift-fails make --no-print-directory scan-shift-fails
 step reset-state-fails make --no-print-directory reset-state-fails
 step reset-state-netlist-fails make --no-print-directory reset-state-netlist-fails
 
-# Gather the hand-off views
-step handoff make --no-print-directory handoff
-step handoff-fails make --no-print-directory handoff-fails
-
 # Wait for the sign-off command
 wait $signoff_pid
 judge signoff $? $((SECONDS - signoff_start))
-
-# Check the tree and the transitions on the sign-off run's slow-corner wires
-step check-layout make --no-print-directory check-layout
-step check-transitions make --no-print-directory check-transitions
-step check-transitions-fails make --no-print-directory check-transitions-fails
 
 echo "$passed passed, $open open, ${#failed[@]} failed"
 if [ ${#failed[@]} -gt 0 ]; then

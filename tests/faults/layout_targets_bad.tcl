@@ -194,7 +194,7 @@ switch -- $fault {
         expect "capture of [$macro getName]" ""
     }
     trunk {
-        # Take the wire off one trunk and route the next on Metal3 at its own width
+        # Take the wire off one trunk, route the next on Metal3 and a third on Metal4, both at the layers' own width
         set trunks {}
         foreach entry [tree_nets clk] {
             lassign $entry net level trunk
@@ -202,41 +202,44 @@ switch -- $fault {
                 lappend trunks $net
             }
         }
-        if {[llength $trunks] < 2} {
-            error "layout_targets_bad: fewer than two routed trunks on clk"
+        if {[llength $trunks] < 3} {
+            error "layout_targets_bad: fewer than three routed trunks on clk"
         }
-        lassign $trunks bare narrow
+        lassign $trunks bare narrow thin
         odb::dbWire_destroy [$bare getWire]
         puts "Removed the wire of [$bare getName]"
         expect "trunks routed" [$bare getName]
 
-        odb::dbWire_destroy [$narrow getWire]
-        set metal3 [[$db getTech] findLayer Metal3]
-        set driver ""
-        foreach iterm [$narrow getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
+        foreach {net layer_name} [list $narrow Metal3 $thin Metal4] {
+            odb::dbWire_destroy [$net getWire]
+            set layer [[$db getTech] findLayer $layer_name]
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
             }
-        }
-        set wire [odb::dbWire_create $narrow]
-        set encoder [odb::dbWireEncoder]
-        $encoder begin $wire
-        set from [$driver getBBox]
-        foreach iterm [$narrow getITerms] {
-            if {$iterm eq $driver} {
-                continue
+            set wire [odb::dbWire_create $net]
+            set encoder [odb::dbWireEncoder]
+            $encoder begin $wire
+            set from [$driver getBBox]
+            foreach iterm [$net getITerms] {
+                if {$iterm eq $driver} {
+                    continue
+                }
+                set to [$iterm getBBox]
+                $encoder newPath $layer ROUTED
+                $encoder addPoint [$from xCenter] [$from yCenter]
+                $encoder addPoint [$to xCenter] [$from yCenter]
+                $encoder newPath $layer ROUTED
+                $encoder addPoint [$to xCenter] [$from yCenter]
+                $encoder addPoint [$to xCenter] [$to yCenter]
             }
-            set to [$iterm getBBox]
-            $encoder newPath $metal3 ROUTED
-            $encoder addPoint [$from xCenter] [$from yCenter]
-            $encoder addPoint [$to xCenter] [$from yCenter]
-            $encoder newPath $metal3 ROUTED
-            $encoder addPoint [$to xCenter] [$from yCenter]
-            $encoder addPoint [$to xCenter] [$to yCenter]
+            $encoder end
+            puts "Routed [$net getName] on $layer_name at its own width"
         }
-        $encoder end
-        puts "Routed [$narrow getName] on Metal3 at its own width"
-        expect "trunk layers and width" "[$narrow getName] on Metal3"
+        expect "trunk pin access" "[$narrow getName] on Metal3"
+        expect "trunk width" "pieces there at single width"
     }
     hold_area {
         # Add unconnected delay cells named like hold buffers until they take 9% of the cell area
