@@ -575,10 +575,16 @@ TopMetal2       left to the chip
 ==============  ======================================================================
 
 The SRAMs' periphery and array supplies join the core supply. The plan has
-Metal5 straps across the whole core. The grid generator could not connect a
-core-wide Metal5 layer between the rails and TopMetal1 (message PDN-0179), so
-Metal5 carries straps only over the SRAMs, and the rails connect straight to
-TopMetal1. Metal5 outside the macros stays free for signals and clock trunks.
+Metal5 straps across the whole core, crossing the TopMetal1 straps. Metal5
+runs parallel to the rails, so a core strap can join only TopMetal1, and the
+rails reach TopMetal1 through via stacks at every crossing. Runs 9, 12 and 13
+of the run records tried such straps. Placed beside the rails they left 1,604
+Metal5 spacing violations against the stacks' pads after detailed routing.
+Centred between two rails they made the grid generator drop the stacks of the
+other supply next to each strap, which left those rails with no connection
+upward (PDN-0179). Either way they cost about 5% of the Metal5 capacity and
+changed the drop by less than 0.1 point, so the core keeps Metal5 free for
+signals and the clock trunks, and Metal5 straps stand over the SRAMs only.
 
 Static IR drop may be 2.5% of the supply on each rail, 27 mV at the slow
 corner's 1.08 V. The first routed layout (run 3 of the run records) drew
@@ -591,8 +597,11 @@ about 25 mV with feeds only at the edges, and far less where the chip's
 TopMetal2 straps cross ours. The flow's analysis of run 3 found 11.9 mV on VDD
 and 12.9 mV on VSS. Sign-off of the frozen layout (run 7), with the workload's
 activity (66.5 mW) and ideal supplies on every TopMetal1 pin, found 0.06% on
-each rail. The share of the 2.5% that the chip's grid may take is not set here
-and must be agreed with the chip.
+each rail. The block takes 1.5% of the 2.5% on each rail, and the chip's
+grid and package the other 1.0%. With the chip's TopMetal2 absent, so that
+each TopMetal1 strap is fed only at its two ends, and the flow's default
+activity (101 mW), the routed layout of run 7 drops 1.44% on VDD and 1.47%
+on VSS (``make grid-ir``), within the block's share.
 
 Clock tree
 ~~~~~~~~~~
@@ -613,7 +622,14 @@ clock pins included, and ``ring_clk`` its 494 sinks at 1.090 to 1.141 ns.
 The worst clock pin transition is 0.253 ns.
 
 Clock nets above the leaf buffers run on Metal4 and Metal5 at double width and
-spacing, and clock transitions stay under 0.4 ns.
+spacing, and clock transitions stay under 0.4 ns. The router draws a trunk's
+pieces next to pins at the layer's own width (tapers), and the repair after
+routing widens every trunk piece on Metal4 and Metal5 to the double width
+where the spacing to other nets allows. Below Metal4 a trunk may only reach a
+pin. A stack from a Metal1 pin up to Metal4 needs Metal2 and Metal3 only to
+step to the nearest free track of the layer above, and a stack placed over
+the pin's own cell finds one within the cell, so no trunk piece below Metal4
+may be longer than the row height of 3.78 um.
 
 Verification
 ------------

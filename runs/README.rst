@@ -17,6 +17,13 @@ Run  Commit    Stage           Lanes  WNS      TNS      Hold   Overflow       DR
 5    0d559b7+  detailed route  6      +0.83    0        +0.28  1,472 tracks   0      114,244  1,948,657
 6    0d559b7+  global route    6      n/a      n/a      n/a    3,479 tracks   n/a    114,244  n/a
 7    edddd84   sign-off        6      +0.58    0        +0.25  1,472 tracks   0      114,244  1,948,660
+8    10ae72d+  global route    6      n/a      n/a      n/a    13,060 tracks  n/a    114,244  n/a
+9    10ae72d+  global route    6      n/a      n/a      n/a    1,574 tracks   n/a    114,244  n/a
+10   10ae72d+  global route    6      n/a      n/a      n/a    3,971 tracks   n/a    114,244  n/a
+11   10ae72d+  global route    6      n/a      n/a      n/a    1,063 tracks   n/a    114,244  n/a
+12   10ae72d+  detailed route  6      n/a      n/a      +0.25  1,121 tracks   1,604  114,244  n/a
+13   10ae72d+  floorplan       6      n/a      n/a      n/a    n/a            n/a    114,244  n/a
+14   10ae72d+  global route    6      n/a      n/a      n/a    2,849 tracks   n/a    114,244  n/a
 ===  ========  ==============  =====  =======  =======  =====  =============  =====  =======  =========
 
 Runs 2 and 3 are one run of ``make layout-picture`` on a clean build folder,
@@ -252,3 +259,61 @@ placed DEF; the script now builds it, and the check passed when run by hand on
 the same checkout. The trunk pieces are tapers that the router draws at a
 layer's own width where a double-width trunk meets a pin; the longest is a
 5.4 um jog on Metal5. The hand-off views were written from this run.
+
+Runs 8 to 14: global routing overflow and the core grid
+-------------------------------------------------------
+
+Runs 8 to 14 ran in scratch build folders from commit 10ae72d with the
+changes below in the working tree, at four threads, and each was judged at
+global routing. Run 7's congestion map puts 1,000 of its 1,472 tracks of
+overflow in the three columns of global-routing cells west of bank 7 (x below
+21.6 um, y 750 to 950 um), all vertical, at 31 tracks wanted where 18 fit.
+The nets there are the west inputs and their buffers. The ingress channel
+between banks 6 and 7 is almost empty (16,000 filler cells): placement put the
+west port's 341 cells south of bank 7 (median at x 117 um, y 684 um), so each
+input runs from its pin in the channel down the corridor west of bank 7 to its
+hold buffers and registers there.
+
+========  =======================================================  ==========  =================================
+Run       Change against run 7                                     Overflow    Tightest place
+========  =======================================================  ==========  =================================
+8         west port fenced into the channel, Metal5 core straps    13,060      east end of the fence, 152%
+9         Metal5 core straps, 2.0 um at a 75.6 um pitch            1,574       west of bank 7, 134%
+10        only the port's pin registers fenced into the channel    3,971       mouth of the channel, 128%
+11        full Metal2 capacity in the corridor west of banks 6, 7  1,063       west of bank 7, 134%
+12        west pins below bank 7, Metal5 core straps               1,121       centre field, 107%
+14        west pins below bank 7                                   2,849       west of bank 7, 112%
+========  =======================================================  ==========  =================================
+
+A fence moves the congestion rather than removing it: the west port writes
+every bank, and from the channel its nets must leave through the channel's
+east mouth or round bank 7. Full Metal2 capacity in the corridor (run 11,
+where no cell stands and no pin needs room) raised it from 18 to 25 tracks a
+column against 31 wanted. Pins below bank 7 (runs 12 and 14) took the inputs
+out of the corridor, but the nets between the west port and the pins of banks
+6 and 7, which face the channel, still pass there. Run to run the overflow
+also moves by several hundred tracks with small placement changes, and the
+Metal4 capacity that global routing reports changed by a sixth between runs
+12 and 14 and run 7 with the same Metal4 obstructions. None of the three
+changes removed the overflow, run 7 and run 5 routed with no violation after
+detailed routing, and the floorplan keeps run 7's settings. The overflow stays
+open in the sign-off list with this record.
+
+The plan's grid has Metal5 straps across the core. Run 9 added them under the
+TopMetal1 straps, 2.0 um wide at the TopMetal1 pitch of 75.6 um, joined to
+TopMetal1 where they cross. They cost 5.4% of the Metal5 capacity and 102
+tracks of overflow, but detailed routing of run 12 left 1,604 Metal5 spacing
+violations, each between a strap and the Metal5 pad of a rail's via stack to
+TopMetal1, which no router can move. Run 13 centred the straps between two
+rails, clear of the pads, and the grid generator stopped with PDN-0179
+("Unable to repair all channels"): it keeps every stack of the other supply
+away from a strap by the wide-metal spacing, so the rails next to each strap
+lost their only connection upward, and the stretches of Metal1 left without
+one (PDN-0178, 15.5 um high beside every strap) cannot be mended. The earlier
+PDN-0179 had the same cause. Metal5 runs parallel to the rails, so a strap
+joins only TopMetal1 and carries almost no current. With the supply fed only
+at both ends of each TopMetal1 strap (the chip's TopMetal2 absent) and the
+flow's default activity, the placed design of run 9 dropped 2.59% on VDD and
+2.27% on VSS, against 2.58% and 2.36% on run 7's placement without them
+(flow/grid_ir.tcl). The core Metal5 straps therefore cost routing and gain no
+drop, and the specification keeps the grid without them.
