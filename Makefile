@@ -16,6 +16,7 @@ help:
 	@echo "signoff-ci       sign-off checks that need only the sources"
 	@echo "early            sign-off constraint checks on the placed design"
 	@echo "signoff          layout to GDS, the sign-off command, the own checks and the hand-off views"
+	@echo "handoff, check-timing-model, grid-ir, mutant-proofs"
 	@echo "ci               what continuous integration runs"
 
 # Reference model and cases
@@ -53,3 +54,4 @@ include scripts/layout_checks.mk
 include tools/scan.mk
 include tools/four_state.mk
 include tools/handoff.mk
+include tools/mutant_proofs.mk
