@@ -3,8 +3,8 @@ Design review
 
 Each finding below comes from a review of the plan against the requirements,
 made before the design work, and came with a failing case worked through by
-hand. The plan now carries its fix. A second round of cases, also found by reading the plan, follows in
-the second table. The last column names the testbench run (``+case=NAME``) or
+hand. The plan now carries its fix. A second round of cases follows in the
+second table, and findings from the closure of the layout in the third. The last column names the testbench run (``+case=NAME``) or
 flow run that covers the finding; "open" marks one that is not covered yet.
 
 Findings on the plan
@@ -74,15 +74,18 @@ Findings on the plan
      - serious
      - Each SRAM clock comes from its capture registers' branch and arrives
        no later than the earliest of them.
-     - Run 3 of the run records has every SRAM clock pin 0.12 to 0.38 ns
-       ahead of its earliest capture register. Open: sign-off timing of the
-       capture paths on a routed layout.
+     - Run 7 of the run records: sign-off timed every capture path in all
+       four modes at both corners on extracted wires (setup +0.580 ns at the
+       slow corner, aged), and the own layout check found every SRAM clock
+       pin ahead of its earliest capture register.
    * - 8
      - Hold at the slow corner into the SRAM data and mask (about 1.0 ns)
        was not planned; a fast-corner repair misses it by about 0.11 ns.
      - serious
      - Every mode is timed and repaired for hold at both corners.
-     - open: sign-off hold at slow and fast in every mode, hold-buffer area
+     - Run 7 of the run records: sign-off hold in every mode at the slow and
+       fast corners, worst +0.246 ns, and hold buffers at 6.99% of the cell
+       area.
    * - 9
      - A ring node of about 190 flip-flops did not fit the 76 x 191 um gap in
        the south row.
@@ -147,3 +150,51 @@ Cases from the second reading
        row, and a frame ends with a trailer byte that is never idle; a write
        is performed only on the trailer.
      - ``ring_reset``, ``ring_access``
+
+Findings from the closure of the layout
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 17
+     - Four data pins of two nets reached 0.813 ns of slew at sign-off, each
+       net driven by the smallest buffer across about 600 um, although the
+       repair after routing had a 25% slew margin.
+     - serious
+     - The repair calls its slew repair only where its own extraction finds
+       a limit broken, so the margin never acted. The flow now holds data
+       transitions to 0.6 ns during that repair and restores 0.8 ns after it.
+     - the final sign-off run in the run records
+   * - 18
+     - The router draws clock trunk pieces next to pins at the layer's own
+       width, 282 pieces (272 um) on Metal4 and Metal5 in run 7.
+     - moderate
+     - A script after routing gives every trunk piece on Metal4 and Metal5
+       the double width, moves a piece to its free side or reroutes the
+       neighbour where the spacing would break, and the own check allows no
+       narrow piece there and one row of pin access below Metal4.
+     - own layout check of the final sign-off run
+   * - 19
+     - Core Metal5 straps of the plan either break Metal5 spacing against the
+       rails' via stacks or cut rails off from TopMetal1 (PDN-0179), and gain
+       no drop, since Metal5 runs parallel to the rails.
+     - moderate
+     - No core Metal5 straps; Metal5 straps stand over the SRAMs only. The
+       block takes 1.5% of the 2.5% drop, and the end-fed drop is 1.44%.
+     - runs 9, 12 and 13 of the run records, ``make grid-ir``
+   * - 20
+     - Global routing leaves about 1,500 tracks of overflow in the corridor
+       west of bank 7, where the west port's nets pass between the channel
+       and the field south of bank 7.
+     - moderate
+     - None found: a fence, full Metal2 capacity there and moved west pins
+       each left 1,000 tracks or more. Detailed routing closes without a
+       violation.
+     - runs 8 to 14 of the run records; open in the sign-off list
