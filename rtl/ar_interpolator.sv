@@ -14,6 +14,7 @@ module ar_interpolator
   input  logic [8:0]   stage_cell,
   input  context_t     stage_context,
   input  logic         stage_excise,
+  input  logic [3:0]   stage_replace,
   input  logic         window_valid,
   input  logic [511:0] window_data,
   output logic         writeback_request,
@@ -107,6 +108,7 @@ module ar_interpolator
   logic                gated_clk;
   logic                busy;
   logic                load;
+  logic                loaded;
 
   phase_t              phase;
   logic [1:0]          group;
@@ -145,6 +147,8 @@ module ar_interpolator
   logic [511:0]        rotated [5];
   logic signed [15:0]  sample_real [16];
   logic signed [15:0]  sample_imag [16];
+  logic signed [19:0]  reduced_real [12:15];
+  logic signed [19:0]  reduced_imag [12:15];
 
   logic signed [19:0]  forward_real [16];
   logic signed [19:0]  forward_imag [16];
@@ -203,6 +207,13 @@ module ar_interpolator
     $error("write-back request at cycle %0d misses the slot of %0d cycles", REQUEST_CYCLE, SLOT_CYCLES);
   end
 
+  // Keep positions 12 to 15 out of the first group
+  // The replacement rewrites them in the cycle after the load, before any
+  // group that holds them is read.
+  if (AR_LANES > 12) begin : g_replace_check
+    $error("AR_LANES %0d reads position 12 in the first group", AR_LANES);
+  end
+
   // Keep the updates ahead of the next sums
   // The next sums follow the updates and the Levinson cycle without a gap,
   // which holds while the updates of a stage take at least UPDATE_LATENCY
@@ -226,6 +237,15 @@ module ar_interpolator
   assert property (@(posedge clk) disable iff (!reset_n) slot_start |-> !busy);
 
   assign load = (phase == IDLE) && stage_valid && window_valid;
+
+  // Mark the cycle after the load, in which the replaced positions are written
+  always_ff @(posedge gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      loaded <= 1'b0;
+    end else begin
+      loaded <= load;
+    end
+  end
 
   // Rotate the window to position order
   // Rotate in four levels of 2:1 selects instead of picking each position
@@ -645,11 +665,26 @@ module ar_interpolator
     );
   end
 
+  // Form the reduced positions 12 to 15 from the loaded window
+  // Position 12 takes position 10 when replaced, and each later replaced
+  // position the reduced sample before it.
+  always_comb begin
+    reduced_real[12] = stage_replace[0] ? 20'(past_real[0]) : backward_real[13];
+    reduced_imag[12] = stage_replace[0] ? 20'(past_imag[0]) : backward_imag[13];
+    for (int n = 13; n < 16; n++) begin
+      reduced_real[n] = stage_replace[n - 12] ? reduced_real[n - 1] : forward_real[n];
+      reduced_imag[n] = stage_replace[n - 12] ? reduced_imag[n - 1] : forward_imag[n];
+    end
+  end
+
   // Load the window and write back the updated errors
   // Forward error f[n] and backward error b[n-1] of pair n sit at index n,
   // and each update overwrites its own inputs. Groups issue in order, the
   // forward update of a pair before its backward one, so pair n + 1 has read
   // backward[n + 1] by the cycle in which the update of pair n writes it.
+  // The replaced positions are written in the cycle after the load from the
+  // loaded registers, because the load path from the bank capture registers
+  // through the rotation is already among the longest into these registers.
   always_ff @(posedge gated_clk) begin
     if (load) begin
       for (int n = 1; n < 16; n++) begin
@@ -659,6 +694,13 @@ module ar_interpolator
           backward_real[n] <= 20'(sample_real[n - 1]);
           backward_imag[n] <= 20'(sample_imag[n - 1]);
         end
+      end
+    end else if (loaded) begin
+      for (int n = 13; n < 16; n++) begin
+        forward_real[n] <= reduced_real[n];
+        forward_imag[n] <= reduced_imag[n];
+        backward_real[n] <= reduced_real[n - 1];
+        backward_imag[n] <= reduced_imag[n - 1];
       end
     end else begin
       for (int n = 1; n < 16; n++) begin
@@ -682,16 +724,18 @@ module ar_interpolator
 
   // Keep the samples that the prediction reads
   // Positions 12 and 13 stay in backward[13] and forward[13], which no
-  // update writes.
+  // update writes. Positions 14 and 15 take their reduced samples too.
   always_ff @(posedge gated_clk) begin
     if (load) begin
       for (int i = 0; i < 4; i++) begin
         past_real[i] <= sample_real[10 - i];
         past_imag[i] <= sample_imag[10 - i];
       end
+    end
+    if (loaded) begin
       for (int i = 2; i < 4; i++) begin
-        future_real[i] <= sample_real[12 + i];
-        future_imag[i] <= sample_imag[12 + i];
+        future_real[i] <= 16'(reduced_real[12 + i]);
+        future_imag[i] <= 16'(reduced_imag[12 + i]);
       end
     end
   end

@@ -47,11 +47,13 @@ module sea_spike
   context_t   a_context;
   logic       a_window_valid;
   logic       a_excise;
+  logic [3:0] a_replace;
 
   logic       b_valid;
   logic [8:0] b_cell;
   context_t   b_context;
   logic       b_excise;
+  logic [3:0] b_replace;
   logic       b_window_valid;
   logic       writeback_request;
   logic [8:0] writeback_cell;
@@ -109,10 +111,12 @@ module sea_spike
     .a_context         (a_context),
     .a_window_valid    (a_window_valid),
     .a_excise          (a_excise),
+    .a_replace         (a_replace),
     .b_valid           (b_valid),
     .b_cell            (b_cell),
     .b_context         (b_context),
     .b_excise          (b_excise),
+    .b_replace         (b_replace),
     .b_window_valid    (b_window_valid),
     .writeback_request (writeback_request),
     .writeback_cell    (writeback_cell),
@@ -137,7 +141,8 @@ module sea_spike
     .stage_context  (a_context),
     .window_valid   (a_window_valid),
     .window_data    (window_data),
-    .excise         (a_excise)
+    .excise         (a_excise),
+    .replace        (a_replace)
   );
 
   // Stage B
@@ -153,6 +158,7 @@ module sea_spike
     .stage_cell        (b_cell),
     .stage_context     (b_context),
     .stage_excise      (b_excise),
+    .stage_replace     (b_replace),
     .window_valid      (b_window_valid),
     .window_data       (window_data),
     .writeback_request (writeback_request),

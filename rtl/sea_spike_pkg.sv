@@ -37,6 +37,9 @@ package sea_spike_pkg;
   // Position 11 is the test pulse
   localparam int unsigned TEST_POSITION = 11;
 
+  // Log code margin of a spiked newer position over Lmean
+  localparam int unsigned SPIKE_MARGIN = 3402;
+
   // Fill counts at which a sweep is warm and seeded
   localparam int unsigned FILL_WARM = 16;
   localparam int unsigned FILL_SEEDED = 17;

@@ -16,6 +16,7 @@ module slot_sequencer
   input  logic [9:0]  written_cells,
 
   input  logic        a_excise,
+  input  logic [3:0]  a_replace,
   input  logic        output_room,
 
   output logic        slot_start,
@@ -26,6 +27,7 @@ module slot_sequencer
   output logic [8:0]  b_cell,
   output context_t    b_context,
   output logic        b_excise,
+  output logic [3:0]  b_replace,
   output logic        c_valid,
   output logic [8:0]  c_cell,
   output context_t    c_context,
@@ -60,6 +62,8 @@ module slot_sequencer
   logic       b_tag;
   logic       decision;
   logic       sampled_excise;
+  logic [3:0] replace_decision;
+  logic [3:0] sampled_replace;
   logic       count_excised;
   logic       lower_full;
 
@@ -154,15 +158,18 @@ module slot_sequencer
     end
   end
 
-  // Sample stage A's decision in the last cycle of its slot
+  // Sample stage A's decision and replaced positions in the last cycle of its slot
   assign sampled_excise = slot_last ? (a_valid & a_excise) : decision;
+  assign sampled_replace = slot_last ? (a_replace & {4{a_valid}}) : replace_decision;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       decision <= 1'b0;
+      replace_decision <= '0;
       count_excised <= 1'b0;
     end else begin
       decision <= sampled_excise;
+      replace_decision <= sampled_replace;
       count_excised <= slot_last & a_valid & a_excise;
     end
   end
@@ -203,6 +210,7 @@ module slot_sequencer
       b_tag <= 1'b0;
       c_tag <= 1'b0;
       b_excise <= 1'b0;
+      b_replace <= '0;
     end else if (start) begin
       a_held <= a_ready;
       b_held <= a_held;
@@ -219,6 +227,7 @@ module slot_sequencer
       b_tag <= a_tag;
       c_tag <= b_tag;
       b_excise <= sampled_excise;
+      b_replace <= sampled_replace;
     end else if (slot_last) begin
       a_valid <= 1'b0;
       b_valid <= 1'b0;

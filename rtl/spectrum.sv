@@ -6,6 +6,7 @@ module spectrum (
   input  logic         load,
   input  logic [511:0] window_data,
   input  logic [3:0]   newest_slot,
+  input  logic [16:0]  spike_limit,
   input  logic         start,
   output logic         issue_done,
   output logic         bin_valid,
@@ -13,7 +14,9 @@ module spectrum (
   output logic         bin_first,
   output logic         bin_last,
   output logic [3:0]   bin_index,
-  output logic [36:0]  power
+  output logic [36:0]  power,
+  output logic         samples_taken,
+  output logic [3:0]   replaced
 );
 
   // The transform is split into four-point sums over positions n = n2 + 4 n1
@@ -22,6 +25,8 @@ module spectrum (
   // The window stays in pulse slot order. Slots c, c + 4, c + 8 and c + 12 hold
   // the positions of one n2 in an order rotated by q, which turns the sum by
   // (-j)^(-q k1), and that turn joins the twiddle's own.
+  // The reduced window differs only in positions 11 to 15, which lie in rows
+  // q + 2 (n1 = 2) and q + 3 (n1 = 3), so its sums take the same twiddles.
 
   logic [31:0] pulse [16];
 
@@ -29,24 +34,30 @@ module spectrum (
   logic [1:0] group;
   logic [2:0] step;
 
-  logic       issue;
-  logic       is_removed;
+  logic       is_reduced;
   logic [1:0] n2;
   logic [3:0] position_slot;
   logic [1:0] rotation;
+  logic [1:0] newer_row;
+  logic [1:0] older_row;
   logic [3:0] twiddle;
   logic [1:0] turns;
 
+  logic [31:0] newer_pulse;
+  logic [31:0] reduced_test;
+  logic [31:0] reduced_previous;
+  logic [31:0] reduced_newer;
+
   logic       select_valid;
-  logic       select_removed;
+  logic       select_reduced;
   logic       select_first;
   logic       select_mean;
-  logic       select_test;
   logic [1:0] select_n2;
   logic [1:0] select_group;
   logic [1:0] select_twiddle;
   logic [1:0] select_turns;
-  logic [1:0] select_row;
+  logic [1:0] select_newer_row;
+  logic [1:0] select_older_row;
   logic       select_swap [4];
   logic       select_negate_i [4];
   logic       select_negate_q [4];
@@ -58,14 +69,34 @@ module spectrum (
   logic [2:0]         term_ones_q;
   logic signed [17:0] sum_i;
   logic signed [17:0] sum_q;
-  logic [31:0]        picked;
+  logic [31:0]        picked_newer;
+  logic [31:0]        picked_older;
 
   logic [31:0]        neighbours;
-  logic signed [17:0] removed_pulse_i;
-  logic signed [17:0] removed_pulse_q;
+  logic [31:0]        lower_neighbour;
+
+  logic               sampling;
+  logic [2:0]         take_index;
+  logic [3:0]         sample_slot;
+  logic [31:0]        sampled_pulse;
+  logic               sample_valid;
+  logic [2:0]         sample_index;
+  logic signed [15:0] sample_i;
+  logic signed [15:0] sample_q;
+  logic               square_valid;
+  logic [2:0]         square_index;
+  logic [30:0]        square_i;
+  logic [30:0]        square_q;
+  logic               sample_power_valid;
+  logic [2:0]         sample_power_index;
+  logic [31:0]        sample_power;
+  logic [15:0]        sample_log;
+  logic [4:0]         flagged;
+  logic [2:0]         newer_flags;
+  logic               one_newer;
 
   logic               operand_valid;
-  logic               operand_removed;
+  logic               operand_reduced;
   logic [1:0]         operand_n2;
   logic [1:0]         operand_group;
   logic [1:0]         operand_twiddle;
@@ -76,7 +107,7 @@ module spectrum (
   logic signed [15:0] sine;
 
   logic               product_valid;
-  logic               product_removed;
+  logic               product_reduced;
   logic [1:0]         product_n2;
   logic [1:0]         product_group;
   logic [1:0]         product_turns;
@@ -87,28 +118,28 @@ module spectrum (
   logic signed [32:0] term_re;
   logic signed [32:0] term_im;
 
-  logic signed [32:0] sum_re [4];
-  logic signed [32:0] sum_im [4];
+  logic signed [32:0] sum_re [8];
+  logic signed [32:0] sum_im [8];
   logic [1:0]         sum_turns [4];
 
-  logic signed [32:0] drain_re [5];
-  logic signed [32:0] drain_im [5];
-  logic [1:0]         drain_turns [5];
-  logic [1:0]         next_turns [5];
-  logic               next_reduced;
-  logic               pick_re_i [5];
-  logic               pick_im_i [5];
-  logic               pick_re_q [5];
-  logic               pick_im_q [5];
-  logic               negate_i [5];
-  logic               negate_q [5];
+  logic               drain_begin;
+  logic [1:0]         drain_turns [4];
+  logic [1:0]         next_turns [4];
+  logic [2:0]         next_step;
+  logic               row_reduced [4];
+  logic               pick_re_i [4];
+  logic               pick_im_i [4];
+  logic               pick_re_q [4];
+  logic               pick_im_q [4];
+  logic               negate_i [4];
+  logic               negate_q [4];
   logic [1:0]         drain_group;
   logic               draining;
   logic [2:0]         drain_step;
   logic [1:0]         drain_k2;
   logic               drain_reduced;
-  logic [34:0]        row_i [5];
-  logic [34:0]        row_q [5];
+  logic [34:0]        row_i [4];
+  logic [34:0]        row_q [4];
   logic [2:0]         negated_i;
   logic [2:0]         negated_q;
   logic signed [34:0] bin_i;
@@ -130,8 +161,8 @@ module spectrum (
   end
 
   // Step through the bin groups k1
-  // A group takes the sums of n2 = 0 to 3, the removed pulse and three idle
-  // steps, because its eight bins leave one a cycle.
+  // A group takes the full sums of n2 = 0 to 3 and then the reduced sums, one
+  // a cycle, and its eight bins leave one a cycle while the next group is formed.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       running <= 1'b0;
@@ -151,56 +182,60 @@ module spectrum (
   end
 
   assign issue_done = running & (group == 2'd3) & (step == 3'd7);
-  assign issue = running & (step <= 3'd4);
-  assign is_removed = (step == 3'd4);
+  assign is_reduced = step[2];
   assign n2 = step[1:0];
 
-  // Find the slots of n2 and their rotation q
+  // Find the slots of n2, their rotation q and the rows of n1 = 2 and 3
   assign position_slot = newest_slot + 4'd1 + 4'(n2);
   assign rotation = position_slot[3:2];
+  assign newer_row = rotation + 2'd3;
+  assign older_row = rotation + 2'd2;
 
-  // Pick the twiddle m: n2 k1 for a sum, 11 k1 for the removed pulse
-  always_comb begin
-    if (is_removed) begin
-      case (group)
-        2'd0: twiddle = 4'd0;
-        2'd1: twiddle = 4'd11;
-        2'd2: twiddle = 4'd6;
-        default: twiddle = 4'd1;
-      endcase
-      turns = twiddle[3:2];
-    end else begin
-      twiddle = 4'(n2 * group);
-      turns = twiddle[3:2] - 2'(rotation * group);
-    end
-  end
+  // Pick the twiddle m = n2 k1
+  assign twiddle = 4'(n2 * group);
+  assign turns = twiddle[3:2] - 2'(rotation * group);
+
+  // Form the reduced pulses
+  // Position 11 takes the mean of 10 and 12, or 10 itself when 12 is replaced.
+  // A replaced newer position repeats the reduced pulse before it, which the
+  // previous reduced step has just gathered.
+  assign newer_pulse = pulse[{newer_row, position_slot[1:0]}];
+  assign reduced_test = replaced[0] ? lower_neighbour : neighbours;
+  assign reduced_previous = (n2 == 2'd0) ? reduced_test : picked_newer;
+  assign reduced_newer = replaced[n2] ? reduced_previous : newer_pulse;
 
   // Register the selects of the step and gather its slots
   // Slots c, c + 4, c + 8 and c + 12 of the column c = position_slot mod 4 are
-  // the four rows of the sum.
+  // the four rows of the sum. A reduced step swaps in the reduced pulses.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       select_valid <= 1'b0;
     end else begin
-      select_valid <= issue;
+      select_valid <= running;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      select_removed <= is_removed;
+    if (running) begin
+      select_reduced <= is_reduced;
       select_first <= (step == 3'd0);
       select_mean <= (step == 3'd2);
-      select_test <= (step == 3'd3);
       select_n2 <= n2;
       select_group <= group;
       select_twiddle <= twiddle[1:0];
       select_turns <= turns;
-      select_row <= rotation + ((step == 3'd0) ? 2'd3 : 2'd2);
+      select_newer_row <= newer_row;
+      select_older_row <= older_row;
       for (int j = 0; j < 4; j++) begin
         logic [1:0] row_turn;
         row_turn = 2'(2'(j) * group);
-        gathered[j] <= pulse[{2'(j), position_slot[1:0]}];
+        if (is_reduced & (2'(j) == newer_row)) begin
+          gathered[j] <= reduced_newer;
+        end else if (is_reduced & (n2 == 2'd3) & (2'(j) == older_row)) begin
+          gathered[j] <= reduced_test;
+        end else begin
+          gathered[j] <= pulse[{2'(j), position_slot[1:0]}];
+        end
         select_swap[j] <= row_turn[0];
         select_negate_i[j] <= row_turn[1];
         select_negate_q[j] <= row_turn[1] ^ row_turn[0];
@@ -227,22 +262,103 @@ module spectrum (
     sum_q = term_q[0] + term_q[1] + term_q[2] + term_q[3] + 18'(term_ones_q);
   end
 
-  // Pick position 12 in step 0, 10 in step 2 and 11 in step 3
-  // Each lies in the column of its step, in row q + 3 or q + 2.
-  assign picked = gathered[select_row];
+  // Pick the rows of n1 = 3 (positions 12 to 15) and n1 = 2 (8 to 11)
+  assign picked_newer = gathered[select_newer_row];
+  assign picked_older = gathered[select_older_row];
 
-  // Form the removed pulse: position 11 less the mean of its neighbours
+  // Keep position 12 from step 0, then position 10 and the mean from step 2
   always_ff @(posedge clk) begin
     if (select_valid & select_first) begin
-      neighbours <= picked;
+      neighbours <= picked_newer;
     end
     if (select_valid & select_mean) begin
-      neighbours[31:16] <= 16'((17'(signed'(neighbours[31:16])) + 17'(signed'(picked[31:16]))) >>> 1);
-      neighbours[15:0] <= 16'((17'(signed'(neighbours[15:0])) + 17'(signed'(picked[15:0]))) >>> 1);
+      lower_neighbour <= picked_older;
+      neighbours[31:16] <= 16'((17'(signed'(neighbours[31:16])) + 17'(signed'(picked_older[31:16]))) >>> 1);
+      neighbours[15:0] <= 16'((17'(signed'(neighbours[15:0])) + 17'(signed'(picked_older[15:0]))) >>> 1);
     end
-    if (select_valid & select_test) begin
-      removed_pulse_i <= 18'(signed'(picked[31:16])) - 18'(signed'(neighbours[31:16]));
-      removed_pulse_q <= 18'(signed'(picked[15:0])) - 18'(signed'(neighbours[15:0]));
+  end
+
+  // Test positions 11 to 15 against the spike limit
+  // The positions enter the sample pipeline one a cycle from the cycle after
+  // the load, and the first pass starts with position 15. Every replacement
+  // bit needs all four newer flags, so the bits are formed once the last flag
+  // is stored, in the first group's step 3, just before its reduced step 0.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      sampling <= 1'b0;
+      take_index <= '0;
+      sample_valid <= 1'b0;
+      square_valid <= 1'b0;
+      sample_power_valid <= 1'b0;
+    end else begin
+      if (load) begin
+        sampling <= 1'b1;
+        take_index <= '0;
+      end else if (sampling) begin
+        sampling <= (take_index != 3'd4);
+        take_index <= take_index + 3'd1;
+      end
+      sample_valid <= sampling;
+      square_valid <= sample_valid;
+      sample_power_valid <= square_valid;
+    end
+  end
+
+  assign samples_taken = sampling & (take_index == 3'd4);
+
+  // Check that the replacement bits are formed before the first reduced step reads them
+  assert property (@(posedge clk) disable iff (!reset_n)
+    sample_power_valid & (sample_power_index == 3'd4) |-> running & (group == 2'd0) & (step == 3'd2));
+
+  // Pick position 11 + take_index (slot newest + 12 + take_index)
+  assign sample_slot = newest_slot + 4'd12 + 4'(take_index);
+  assign sampled_pulse = pulse[sample_slot];
+
+  always_ff @(posedge clk) begin
+    if (sampling) begin
+      sample_index <= take_index;
+      sample_i <= sampled_pulse[31:16];
+      sample_q <= sampled_pulse[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sample_valid) begin
+      square_index <= sample_index;
+      square_i <= 31'(sample_i * sample_i);
+      square_q <= 31'(sample_q * sample_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (square_valid) begin
+      sample_power_index <= square_index;
+      sample_power <= 32'(square_i) + 32'(square_q);
+    end
+  end
+
+  log_code #(
+    .WIDTH (32)
+  ) u_sample_log (
+    .value (sample_power),
+    .code  (sample_log)
+  );
+
+  // Flag each position above the limit
+  always_ff @(posedge clk) begin
+    if (sample_power_valid) begin
+      flagged[sample_power_index] <= ({1'b0, sample_log} > spike_limit);
+    end
+  end
+
+  // Replace a flagged newer position only beside a flagged test pulse and no other newer flag
+  // A lasting rise flags every newer position, and replacing them all would excise it.
+  assign newer_flags = 3'(flagged[1]) + 3'(flagged[2]) + 3'(flagged[3]) + 3'(flagged[4]);
+  assign one_newer = (newer_flags == 3'd1);
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      replaced[n] <= flagged[0] & flagged[n + 1] & one_newer;
     end
   end
 
@@ -257,13 +373,13 @@ module spectrum (
 
   always_ff @(posedge clk) begin
     if (select_valid) begin
-      operand_removed <= select_removed;
+      operand_reduced <= select_reduced;
       operand_n2 <= select_n2;
       operand_group <= select_group;
       operand_twiddle <= select_twiddle;
       operand_turns <= select_turns;
-      operand_i <= select_removed ? removed_pulse_i : sum_i;
-      operand_q <= select_removed ? removed_pulse_q : sum_q;
+      operand_i <= sum_i;
+      operand_q <= sum_q;
     end
   end
 
@@ -300,7 +416,7 @@ module spectrum (
 
   always_ff @(posedge clk) begin
     if (operand_valid) begin
-      product_removed <= operand_removed;
+      product_reduced <= operand_reduced;
       product_n2 <= operand_n2;
       product_group <= operand_group;
       product_turns <= operand_turns;
@@ -311,38 +427,33 @@ module spectrum (
     end
   end
 
-  // Add the products into the group's sums
-  // The removed pulse closes a group: it goes with the four sums into the
-  // drain registers, which are read out while the next group is formed.
+  // Keep the products of the group, full in rows 0 to 3 and reduced in 4 to 7
+  // The bins read them in place. A full row is read in the four cycles after
+  // the group's reduced step 0, and a reduced row in the four after that, each
+  // before the next group overwrites it.
   assign term_re = 33'(product_ic) + 33'(product_qs);
   assign term_im = 33'(product_qc) - 33'(product_is);
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
-      if (product_removed) begin
-        for (int n = 0; n < 4; n++) begin
-          drain_re[n] <= sum_re[n];
-          drain_im[n] <= sum_im[n];
-        end
-        drain_re[4] <= term_re;
-        drain_im[4] <= term_im;
-        drain_group <= product_group;
-      end else begin
-        sum_re[product_n2] <= term_re;
-        sum_im[product_n2] <= term_im;
+      sum_re[{product_reduced, product_n2}] <= term_re;
+      sum_im[{product_reduced, product_n2}] <= term_im;
+      if (!product_reduced) begin
         sum_turns[product_n2] <= product_turns;
       end
     end
   end
 
-  // Read out a finished group, full and reduced bin for k2 = 0 to 3
-  // Sum n2 turns by (-j)^(turns + n2 k2) and the removed pulse by
-  // (-j)^(turns + 3 k2). Each row keeps its turn and steps it when k2 moves on.
+  // Read out a group, full bins for k2 = 0 to 3 and then reduced bins
+  // Row n2 turns by (-j)^(turns + n2 k2). Each row keeps its turn and steps it
+  // every bin, so it comes back to the start for the reduced bins.
+  assign drain_begin = product_valid & product_reduced & (product_n2 == 2'd0);
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       draining <= 1'b0;
       drain_step <= '0;
-    end else if (product_valid & product_removed) begin
+    end else if (drain_begin) begin
       draining <= 1'b1;
       drain_step <= '0;
     end else if (draining) begin
@@ -351,39 +462,33 @@ module spectrum (
     end
   end
 
-  assign drain_k2 = drain_step[2:1];
-  assign drain_reduced = drain_step[0];
+  assign drain_k2 = drain_step[1:0];
+  assign drain_reduced = drain_step[2];
 
   // Decode each row's turn a cycle ahead
   // Every decoded bit steers a whole row of 35 bits, so the bin adder starts
-  // from registers. The removed pulse is subtracted, and only in a reduced bin.
+  // from registers.
   always_comb begin
-    next_reduced = ~(product_valid & product_removed) & ~drain_step[0];
-    for (int n = 0; n < 5; n++) begin
-      if (product_valid & product_removed) begin
-        next_turns[n] = (n == 4) ? product_turns : sum_turns[n];
-      end else if (drain_step[0]) begin
-        next_turns[n] = drain_turns[n] + 2'((n == 4) ? 3 : n);
-      end else begin
-        next_turns[n] = drain_turns[n];
-      end
+    next_step = drain_begin ? 3'd0 : drain_step + 3'd1;
+    for (int n = 0; n < 4; n++) begin
+      next_turns[n] = drain_begin ? sum_turns[n] : drain_turns[n] + 2'(n);
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((product_valid & product_removed) | draining) begin
-      for (int n = 0; n < 5; n++) begin
-        logic used;
-        logic subtract;
-        used = (n < 4) | next_reduced;
-        subtract = (n == 4);
+    if (drain_begin | draining) begin
+      if (drain_begin) begin
+        drain_group <= product_group;
+      end
+      for (int n = 0; n < 4; n++) begin
         drain_turns[n] <= next_turns[n];
-        pick_re_i[n] <= used & ~next_turns[n][0];
-        pick_im_i[n] <= used & next_turns[n][0];
-        pick_re_q[n] <= used & next_turns[n][0];
-        pick_im_q[n] <= used & ~next_turns[n][0];
-        negate_i[n] <= used & (next_turns[n][1] ^ subtract);
-        negate_q[n] <= used & (next_turns[n][1] ^ next_turns[n][0] ^ subtract);
+        row_reduced[n] <= next_step[2];
+        pick_re_i[n] <= ~next_turns[n][0];
+        pick_im_i[n] <= next_turns[n][0];
+        pick_re_q[n] <= next_turns[n][0];
+        pick_im_q[n] <= ~next_turns[n][0];
+        negate_i[n] <= next_turns[n][1];
+        negate_q[n] <= next_turns[n][1] ^ next_turns[n][0];
       end
     end
   end
@@ -393,16 +498,20 @@ module spectrum (
   always_comb begin
     negated_i = '0;
     negated_q = '0;
-    for (int n = 0; n < 5; n++) begin
-      row_i[n] = ((35'(drain_re[n]) & {35{pick_re_i[n]}}) | (35'(drain_im[n]) & {35{pick_im_i[n]}}))
+    for (int n = 0; n < 4; n++) begin
+      logic signed [32:0] row_re;
+      logic signed [32:0] row_im;
+      row_re = row_reduced[n] ? sum_re[4 + n] : sum_re[n];
+      row_im = row_reduced[n] ? sum_im[4 + n] : sum_im[n];
+      row_i[n] = ((35'(row_re) & {35{pick_re_i[n]}}) | (35'(row_im) & {35{pick_im_i[n]}}))
                ^ {35{negate_i[n]}};
-      row_q[n] = ((35'(drain_re[n]) & {35{pick_re_q[n]}}) | (35'(drain_im[n]) & {35{pick_im_q[n]}}))
+      row_q[n] = ((35'(row_re) & {35{pick_re_q[n]}}) | (35'(row_im) & {35{pick_im_q[n]}}))
                ^ {35{negate_q[n]}};
       negated_i = negated_i + 3'(negate_i[n]);
       negated_q = negated_q + 3'(negate_q[n]);
     end
-    bin_i = row_i[0] + row_i[1] + row_i[2] + row_i[3] + row_i[4] + 35'(negated_i);
-    bin_q = row_q[0] + row_q[1] + row_q[2] + row_q[3] + row_q[4] + 35'(negated_q);
+    bin_i = row_i[0] + row_i[1] + row_i[2] + row_i[3] + 35'(negated_i);
+    bin_q = row_q[0] + row_q[1] + row_q[2] + row_q[3] + 35'(negated_q);
   end
 
   // Take the amplitudes A = X >>> 16
@@ -440,7 +549,7 @@ module spectrum (
     end
   end
 
-  // Bins leave in group order 0, 4, 8, 12, 1, 5 and so on to 15, full before reduced
+  // Group k1 sends bins k1, k1 + 4, k1 + 8 and k1 + 12, full and then reduced
   assign bin_first = (bin_index == 4'd0);
   assign bin_last = (bin_index == 4'd15);
 

@@ -12,7 +12,8 @@ module spike_test
   input  context_t     stage_context,
   input  logic         window_valid,
   input  logic [511:0] window_data,
-  output logic         excise
+  output logic         excise,
+  output logic [3:0]   replace
 );
 
   logic unit_clk;
@@ -30,6 +31,7 @@ module spike_test
   logic [15:0] stored_spread;
   logic [16:0] threshold;
   logic [19:0] width_limit;
+  logic [16:0] spike_limit;
 
   logic        window_loaded;
   logic        repeat_pending;
@@ -42,6 +44,8 @@ module spike_test
   logic        bin_last;
   logic [3:0]  bin_index;
   logic [36:0] power;
+  logic        samples_taken;
+  logic [3:0]  replaced;
 
   logic [40:0] total_full;
   logic [40:0] total_reduced;
@@ -118,15 +122,19 @@ module spike_test
   assign stored_level = statistics_stored[31:16];
   assign stored_spread = statistics_stored[15:0];
 
-  // Scale the stored statistics into the two limits
+  // Scale the stored statistics into the three limits
+  // Before the statistics are seeded the spike limit stays above every log
+  // code, so no position is flagged and no unread word is used.
   always_ff @(posedge unit_clk) begin
     threshold <= 17'(stored_level) + 17'(stage_context.band_offset);
     width_limit <= 20'((24'(stored_spread) * 24'(stage_context.width_scale)) >> 4);
+    spike_limit <= seeded ? 17'(stored_level) + 17'(SPIKE_MARGIN) : '1;
   end
 
   // Run the transform twice, back to back
-  // The second pass brings the bin powers again for the second moment, once
-  // the first pass has found the peak.
+  // The first pass waits for the spectrum's test of positions 11 to 15, which
+  // its reduced sums need. The second pass brings the bin powers again for the
+  // second moment, once the first pass has found the peak.
   always_ff @(posedge unit_clk or negedge reset_n) begin
     if (!reset_n) begin
       window_loaded <= 1'b0;
@@ -147,22 +155,25 @@ module spike_test
     end
   end
 
-  assign spectrum_start = window_loaded | (issue_done & repeat_pending);
+  assign spectrum_start = samples_taken | (issue_done & repeat_pending);
 
   spectrum u_spectrum (
-    .clk         (unit_clk),
-    .reset_n     (reset_n),
-    .load        (window_valid & stage_valid & warm),
-    .window_data (window_data),
-    .newest_slot (stage_context.newest_slot),
-    .start       (spectrum_start),
-    .issue_done  (issue_done),
-    .bin_valid   (bin_valid),
-    .bin_reduced (bin_reduced),
-    .bin_first   (bin_first),
-    .bin_last    (bin_last),
-    .bin_index   (bin_index),
-    .power       (power)
+    .clk           (unit_clk),
+    .reset_n       (reset_n),
+    .load          (window_valid & stage_valid & warm),
+    .window_data   (window_data),
+    .newest_slot   (stage_context.newest_slot),
+    .spike_limit   (spike_limit),
+    .start         (spectrum_start),
+    .issue_done    (issue_done),
+    .bin_valid     (bin_valid),
+    .bin_reduced   (bin_reduced),
+    .bin_first     (bin_first),
+    .bin_last      (bin_last),
+    .bin_index     (bin_index),
+    .power         (power),
+    .samples_taken (samples_taken),
+    .replaced      (replaced)
   );
 
   // Figures of the full and the reduced spectrum
@@ -204,15 +215,18 @@ module spike_test
     end
   end
 
-  // Hold the decision on the free clock until the next slot starts
-  // The unit's clock stops in a slot without a cell, and the output must read 0 there.
+  // Hold the decision and the replaced positions on the free clock until the next slot starts
+  // The unit's clock stops in a slot without a cell, and the outputs must read 0 there.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       excise <= 1'b0;
+      replace <= '0;
     end else if (slot_start) begin
       excise <= 1'b0;
+      replace <= '0;
     end else if (decided) begin
       excise <= decision;
+      replace <= replaced;
     end
   end
 
