@@ -4,7 +4,8 @@ Design review
 Each finding below comes from a review of the plan against the requirements,
 made before the design work, and came with a failing case worked through by
 hand. The plan now carries its fix. A second round of cases, also found by reading the plan, follows in
-the second table. The last column names the testbench run (``+case=NAME``) or
+the second table. Findings 15 and 16 were found later, in runs of the
+reference model after the changes of finding 12. The last column names the testbench run (``+case=NAME``) or
 flow run that covers the finding; "open" marks one that is not covered yet.
 
 Findings on the plan
@@ -127,10 +128,16 @@ Cases from the second reading
      - Two spikes one to four pulses apart: the reduced spectrum of each
        still holds the other, so neither is excised.
      - serious
-     - Still open. Deciding at position 15 would leave no backward
-       prediction, and the plan's refill needs positions 12 to 15. The
-       behaviour is recorded by the model and the bench.
-     - ``spikes`` (records the current behaviour)
+     - Fixed. When the test pulse is itself 10 dB above the cell's mean, the
+       reduced window also replaces the one newer pulse that is, and the refill
+       predicts from the replaced samples (specification, sections "Reduced
+       window" and "Autoregressive refill"). Over 20 clutter seeds the model
+       excises both pulses in 16 to 19 of 20 runs at each spacing in slow
+       clutter (*Testbench cases*, section "Spikes and pairs"). Pairs in
+       clutter near half the pulse rate are still often kept, as the
+       specification states.
+     - ``spikes`` (cells 1 to 4, both pulses at every spacing), the model's
+       pair check
    * - 13
      - Removing the test pulse outright leaves a hole whose own spectrum fails
        the width test, so a spike on steady clutter is kept.
@@ -147,3 +154,38 @@ Cases from the second reading
        row, and a frame ends with a trailer byte that is never idle; a write
        is performed only on the trailer.
      - ``ring_reset``, ``ring_access``
+   * - 15
+     - A single 15 dB spike on pulse 16 of a clean cell (``spikes``, cell 0):
+       while it sits newer than the test pulse it is flagged and removed from
+       the reduced window, the full window fails because of it, so the clean
+       pulses 12 to 15 are excised one after the other. Their refills carry
+       some of its energy, and pulse 16 itself is kept. Before the change of
+       finding 12, pulse 16 was excised.
+     - serious
+     - Closed. A newer pulse is replaced only when the test pulse is flagged
+       too, so a clean test pulse keeps every newer spike in its reduced
+       window and is not excised because of it. Cell 0 of ``spikes`` again
+       excises pulse 16 alone, and in the model the clean pulses excised
+       beside single spikes and pairs fall back to the number before the
+       change.
+     - ``spikes`` (cell 0), the model's decision check
+   * - 16
+     - A rise in power of more than 10 dB that stays (``statistics_follow``,
+       cells 2 and 3, seeded from a window of zeros): from the first pulse of
+       the rise, the test pulse and all four newer pulses are flagged and
+       replaced by the older samples, the reduced window passes and the pulse
+       is excised. The statistics follow the reduced window, so every later
+       pulse of the cell is excised too. A steady target 12 to 20 dB above
+       the clutter loses a tenth to a third of its first ten pulses in the
+       model.
+     - serious
+     - Fixed. A newer pulse is replaced only when it is the one flagged newer
+       pulse, so a pair flags one and is handled as before, while a lasting
+       rise flags all four and replaces none (specification, section "Reduced
+       window"). In the model the pair results of finding 12 stay as they
+       were, a steady target 12 to 20 dB above the clutter loses 2 of 600 of
+       its first ten pulses (as before the flags, against 129 with every
+       flagged pulse replaced), and the zero-seeded cells excise nothing, as
+       before the flags.
+     - ``spikes`` (cell 14, a 15 dB target kept from pulse 16),
+       ``statistics_follow`` (cells 2 and 3), the model's target check

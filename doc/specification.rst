@@ -21,12 +21,14 @@ each cell holds its 16 newest pulses. For every cell of every pulse the block:
 1. forms the 16-point Doppler spectrum of the cell's window;
 2. tests the spectral spread and the above-threshold bandwidth against limits
    scaled by the cell's running clutter statistics, once for the window as
-   it stands and once with the test pulse replaced by the mean of its two
-   neighbours;
-3. excises the test pulse when the window fails and the repaired window
+   it stands and once for the reduced window, in which the test pulse is
+   replaced from its neighbours and, when the test pulse is spiked, a lone
+   spiked newer pulse as well;
+3. excises the test pulse when the window fails and the reduced window
    passes;
-4. refills an excised pulse from an order-4 Burg autoregressive fit, by
-   forward and backward prediction, and writes it back into the history;
+4. refills an excised pulse from an order-4 Burg autoregressive fit of the
+   reduced window, by forward and backward prediction, and writes it back into
+   the history;
 5. filters the repaired window through eight 16-tap complex filters and sends
    the eight results east.
 
@@ -60,18 +62,117 @@ k = 0 to 15, with m = (n k) mod 16:
 | Xr[k] = sum over n of ( yi[n] C[m] + yq[n] S[m] )
 | Xi[k] = sum over n of ( yq[n] C[m] - yi[n] S[m] )
 
-The reduced spectrum X' is the same transform with y[11] replaced by
-e = (y[10] + y[12]) >>> 1, taken per component. It equals
-X[k] - (y[11] - e) W^(11 k) and is formed that way in hardware. The
-transform may be split into four-point groups without changing a bit, because
-the rounded table keeps C[m + 4] = -S[m] and S[m + 4] = C[m], so
-W^(m + 4) = -j W^m exactly; a split that needs other twiddle identities would
-not be exact.
+The reduced spectrum X' is the same transform of the reduced window y',
+which the next section defines. It equals X[k] less the sum, over the
+positions n where y' differs from y, of (y[n] - y'[n]) W^(n k), so it can be
+formed from the full transform. The transform may be split into four-point
+groups without changing a bit, because the rounded table keeps
+C[m + 4] = -S[m] and S[m + 4] = C[m], so W^(m + 4) = -j W^m exactly; a split
+that needs other twiddle identities would not be exact.
 
 For each of the two spectra, bin amplitude and power are
 
 | A[k] = X[k] >>> 16 per component (19 bits signed)
 | P[k] = Ar[k]^2 + Ai[k]^2 (37 bits unsigned)
+
+Reduced window
+~~~~~~~~~~~~~~
+
+The reduced window y' stands for the window without its spikes. It always
+replaces the test pulse. When the test pulse is itself spiked and exactly one
+newer pulse (positions 12 to 15) holds a spike, it replaces that pulse too,
+because a spike close behind would otherwise keep the reduced window failing
+and neither pulse of the pair would be excised. A newer pulse is never
+replaced for a clean test pulse, so a spike can't cause the excision of the
+clean pulses before it. Nor is one replaced when two or more newer pulses are
+spiked, because a lasting rise in power (a steady target, for example) flags
+every newer pulse, and replacing them all would excise the rise. Older
+positions are never replaced, because a spiked older pulse was excised and
+refilled when it was the test pulse.
+
+Position n = 11 to 15 is flagged as spiked (f[n] = 1) when
+
+| log(yi[n]^2 + yq[n]^2) > Lmean + SPIKE_MARGIN
+
+The sample power is exact (32 bits unsigned) and log is the log code of the
+next section. Lmean is the cell's statistic read in the same slot, the one that
+the band test uses, and the right side is a 17-bit sum. SPIKE_MARGIN is a
+constant of the design, derived below. A newer position is replaced when it
+and the test pulse are flagged and no other newer position is:
+
+| r[n] = f[11] and f[n] and (f[12] + f[13] + f[14] + f[15] = 1) for n = 12 to 15
+
+At most one of r[12] to r[15] is set.
+
+The reduced window is then formed in this order, per component:
+
+| y'[11] = (y[10] + y[12]) >>> 1 when r[12] = 0
+| y'[11] = y[10] when r[12] = 1
+| y'[n] = y'[n - 1] for n = 12, 13, 14, 15 in turn, when r[n] = 1
+| y'[n] = y[n] for every other position
+
+For example, with positions 11 and 12 flagged, y'[11] = y'[12] = y[10].
+With positions 11 and 14 flagged, y'[11] = (y[10] + y[12]) >>> 1 and
+y'[14] = y[13]. With positions 11, 12 and 14 flagged, or with 12 and 14
+flagged and 11 clean, only y'[11] = (y[10] + y[12]) >>> 1 differs from the
+window.
+
+SPIKE_MARGIN sets a flag 10 dB above the mean sample power of a clean window,
+and it is derived from the scale of Lmean. Lmean follows Lwin, the log code of
+Ptot / 16. The table has a scale of 2^14 and the amplitude is X >>> 16, so
+A[k] is a quarter of the plain transform sum over n of y[n] e^(-j 2 pi n k / 16),
+and P[k] is a sixteenth of its squared magnitude. By Parseval's theorem the 16
+squared magnitudes add up to 16 times the sum of \|y[n]\|^2, so Ptot equals
+the sum of \|y[n]\|^2 up to the rounding of the table and the shift, and
+Ptot / 16 is the mean sample power of the window. The log code of 16 v is
+exactly that of v plus 4096, so the offset K between Lmean and the log code of
+the mean sample power of a clean window is 0. The reference model checks
+this on clean clutter windows, where the two differ by a few codes. Then
+
+| SPIKE_MARGIN = K + 1024 log2(10) = 0 + 3401.6, rounded to 3402
+
+Because the log code is piecewise linear, the difference of two codes is
+within 0.26 dB of the true ratio, so the flag lies 9.7 to 10.3 dB above the
+mean. Lmean is a running mean of log powers, which for Gaussian clutter sits
+slightly below the log of the mean power, so the threshold is a little under
+10 dB above the true mean. The power of a clean sample of Gaussian clutter
+exceeds ten times its mean with a probability of e^-10, and a false flag only
+copies a clean neighbour into the reduced window.
+
+The flags are formed only in full operation (F = 17), because they need a
+seeded Lmean. In the first full window (F = 16) the statistics are not read,
+no position is flagged, and the reduced window replaces the test pulse alone,
+although its figures reach no output. The full window and the statistics rules
+stay as they are, and the statistics of an excised pulse are updated from the
+figures of the reduced window. The refill of an excised pulse predicts from
+positions 12 to 15 of the same reduced window (section "Autoregressive
+refill"), so a replaced spike leaves none of its energy in the refill.
+
+The rule has known limits, and you should expect them in the results:
+
+* A pair is handled only when both of its pulses are flagged. A spike that
+  stays under the flag, on either side, is treated as clutter by the other
+  pulse's test, and a pair whose first pulse is weaker than 10 dB above the
+  mean is excised no better than before the flags were added.
+* A held sample matches the clutter only near zero Doppler. Away from it, a
+  replaced position widens the reduced spectrum and can keep the reduced
+  window failing, so a pair in clutter near half the pulse rate is often
+  kept.
+* A clean test pulse can still be excised when a newer spike makes the full
+  window fail and the mean that replaces the test pulse happens to narrow the
+  spectrum enough. No newer position is replaced in that case, so this is as
+  rare as before the flags were added.
+* Two or more spiked newer pulses turn the replacement off. A burst of three
+  or more spiked pulses, or three spikes within five pulses, is therefore
+  tested as before the flags were added, and so is a pair beside a clean
+  newer sample that is falsely flagged.
+* A rise in power of more than 10 dB that stays, such as a steady target
+  that appears in the cell or clutter in a cell whose statistics were seeded
+  from a window of zeros, flags the test pulse and all four newer pulses once
+  its first pulse is the test pulse. None of them is replaced, so the rise is
+  tested as before the flags were added and is normally kept. The end of a
+  burst, where only the test pulse and one newer pulse are still above the
+  flag, is tested as a pair.
 
 Spectral figures
 ~~~~~~~~~~~~~~~~
@@ -146,9 +247,12 @@ Autoregressive refill
 ~~~~~~~~~~~~~~~~~~~~~
 
 The refill is computed for every cell and written back only when the cell is
-excised. The fit leaves position 11 out of every error sum, so its timing and
-its coefficients never depend on the decision. Errors are complex, 20 bits per
-component, and start as f0[n] = b0[n] = y[n]. For stage m = 1 to 4, the sums
+excised. The fit and the predictions take the window y with positions 12 to 15
+from the reduced window: y[n] is replaced by y'[n] wherever r[n] = 1 (section
+"Reduced window"). Positions 0 to 10 are never replaced. The fit leaves position
+11 out of every error sum, so its timing never depends on the decision or on
+the replacements. Errors are complex, 20 bits per component, and start as
+f0[n] = b0[n] = y[n]. For stage m = 1 to 4, the sums
 run over the set Sm of n with m <= n <= 15 whose span n - m to n does not
 contain 11:
 
@@ -175,6 +279,10 @@ The refill of position 11 is the mean of the forward and backward predictions:
 
 | Pf = sum for i = 1 to 4 of a(4)[i] y[11 - i]
 | Pb = sum for i = 1 to 4 of conj(a(4)[i]) y[11 + i]
+
+where y[12] to y[15] are the replaced samples wherever r[n] = 1, in the sums
+and in Pb alike. A replaced position holds a copy of an older sample, so the
+bounds below still hold.
 | refill = sat16( (-(Pf + Pb)) >>> 15 ) per component
 
 The bounds hold the widths. \|y\| is below 46,341, and each stage at most doubles
@@ -229,7 +337,11 @@ eight results. A stage with no cell idles for the slot, so a cell moves from A
 to C in exactly two slots whatever the ingress does, and a sweep's last cells
 drain without waiting for the next sweep. Cells of different sweeps can share
 a slot. The cell and its sweep's context (pulse slot, fill count and test
-configuration) travel with the cell from stage to stage.
+configuration) travel with the cell from stage to stage. Stage A decides in
+slot c and stage B fits the same cell in slot c + 1, so stage A hands over the
+decision and the four replacement bits r[12] to r[15] with the cell. Stage B
+reads the history itself and applies the bits to the loaded window before it
+uses positions 12 to 15.
 
 Schedule and latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -242,11 +354,12 @@ schedules do not depend on the lane count:
 Stage  Step                                                   Slot cycles
 =====  =====================================================  ============
 A      statistics read, window load                           1, 2
-A      transform, first pass over the bins (power, Ptot,      3 to 45
+A      positions 11 to 15 tested against the spike flag       3 to 11
+A      transform, first pass over the bins (power, Ptot,      7 to 49
        peak, counts)
-A      second pass over the bins (second moment)              46 to 77
-A      two serial dividers (spread), figures                  78 to 97
-A      decision held, statistics written                      99, 100
+A      second pass over the bins (second moment)              50 to 81
+A      two serial dividers (spread), figures                  82 to 101
+A      decision held, statistics written                      103, 104
 C      64 coefficient reads, two complex products a cycle     5 to 68
 C      eighth result pushed, last result at the east port     73, 75
 =====  =====================================================  ============

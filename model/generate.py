@@ -6,6 +6,7 @@ import os
 import random
 import sys
 
+import sea_spike_model
 from sea_spike_model import (
     ADDRESS_APPLY,
     ADDRESS_BAND_TEST,
@@ -34,7 +35,11 @@ from sea_spike_model import (
     OPCODE_RING_WRITE,
     OPCODE_SAMPLE,
     OPCODE_WAIT,
+    FILL_SEEDED,
+    SPIKE_MARGIN,
     SeaSpike,
+    decide,
+    log_code,
     pack_sample,
     sat16,
 )
@@ -339,25 +344,104 @@ def case_workload():
     return script
 
 
+def sample_with_log_code(code, angle):
+    # Find a sample whose exact power has the given log code
+    exponent = code >> 10
+    low = (1024 + (code & 0x3FF)) << (exponent - 10)
+    high = low + (1 << (exponent - 10)) - 1
+    for turn in range(1000):
+        yi = int(math.sqrt(low) * math.cos(angle + 0.001 * turn))
+        rest = low - yi * yi
+        yq = math.isqrt(rest) if rest > 0 else 0
+        if yq * yq < rest:
+            yq += 1
+        if math.sin(angle + 0.001 * turn) < 0:
+            yq = -yq
+        if low <= yi * yi + yq * yq <= high:
+            assert log_code(yi * yi + yq * yq) == code
+            return (yi, yq)
+    raise RuntimeError("no sample with log code %d" % code)
+
+
+def threshold_sample(model, cell, above):
+    # Find a phase at which the flag of the newest sample decides the excision of the spiked test pulse.
+    # A flag compare off by one code would then change the results.
+    lmean = model.statistics[cell] >> 16
+    configuration = model.sweep.configuration
+    window = [model.history[cell][(model.next_slot + 1 + n) % 16] for n in range(16)]
+    for turn in range(200):
+        window[15] = sample_with_log_code(lmean + SPIKE_MARGIN + above, 0.05 * turn)
+        outcomes = []
+        for margin in (SPIKE_MARGIN, SPIKE_MARGIN - 1 + 2 * above):
+            sea_spike_model.SPIKE_MARGIN = margin
+            try:
+                outcomes.append(decide(window, model.statistics[cell], FILL_SEEDED, configuration.excise_enable,
+                                       configuration.width_scale, configuration.band_offset,
+                                       configuration.band_limit)[0])
+            finally:
+                sea_spike_model.SPIKE_MARGIN = SPIKE_MARGIN
+        if outcomes[0] != outcomes[1]:
+            return (window[15], lmean, outcomes[0])
+    raise RuntimeError("spikes: no phase puts the flag of cell %d on the decision" % cell)
+
+
 def case_spikes():
     script = Script("spikes", 102)
-    start, length, sweeps = 5, 8, 26
-    clutter = Clutter(1102, length, sweeps, correlation=0.98)
+    start, length, sweeps = 5, 15, 26
+    clutter = Clutter(1102, length - 1, sweeps, correlation=0.98)
     first = 16
+    edge = first + 5
+
+    # Give the pair cells and the threshold cells slow clutter, near zero Doppler
+    slow = {1: (1.0, 1500), 2: (1.0, 1500), 3: (1.0, 1500), 4: (1.0, 1500), 8: (0.4, 900), 9: (15.3, 2500)}
+    for cell, (doppler, sigma) in slow.items():
+        clutter.replace(cell, 0, 0.99 if cell in (8, 9) else 0.98, doppler, sigma)
+
+    # Place single spikes, pairs one to four pulses apart, and the spiked test pulses of the threshold cells
     plan = {0: [first], 1: [first, first + 1], 2: [first, first + 2], 3: [first, first + 3],
-            4: [first, first + 4], 5: [first + 3], 7: [first + 1]}
+            4: [first, first + 4], 5: [first + 3], 7: [first + 1], 8: [edge - 4], 9: [edge - 4],
+            10: [first, first + 1], 11: [first, first + 2], 12: [first, first + 3], 13: [first, first + 4]}
+    levels = {5: 20, 7: 10, 8: 20, 9: 20}
     for cell, pulses in plan.items():
         for pulse in pulses:
-            clutter.spike(pulse, cell, 20 if cell == 5 else (10 if cell == 7 else 15))
+            clutter.spike(pulse, cell, levels.get(cell, 15))
+
+    # Add a steady target 15 dB above slow clutter from pulse 16 in cell 14
+    # The cell has clutter of its own, so the draws of the other cells stay as they were.
+    target_cell = length - 1
+    target = Clutter(2107, 1, sweeps, correlation=0.98)
+    target.replace(0, 0, 0.98, 1.0, 1500)
+    size = 1500 * 10 ** (15 / 20)
+    for pulse in range(first, sweeps):
+        angle = 2 * math.pi * 0.5 * pulse / 16
+        target.values[0][pulse] += complex(size * math.cos(angle), size * math.sin(angle))
+    clutter.append(target)
     script.setup((start, length))
-    run_pulses(script, clutter, range(sweeps), start, length, minimum_interval(length))
+    interval = minimum_interval(length)
+    run_pulses(script, clutter, range(edge), start, length, interval)
+
+    # Put the newest sample of cell 8 on the spike threshold and that of cell 9 one code above
+    for cell, above in ((8, 0), (9, 1)):
+        sample, lmean, excise = threshold_sample(script.model, cell, above)
+        clutter.set(edge, cell, sample)
+        script.notes.append("cell %d: pulse %d at Lmean %d + SPIKE_MARGIN + %d, test pulse %s" % (
+            cell, edge, lmean, above, "excised" if excise else "kept"))
+    run_pulses(script, clutter, range(edge, sweeps), start, length, interval)
     script.drain()
     script.status()
+
+    # Require both pulses of every pair in slow clutter, and a single spike alone
     excised = script.excised_pulses()
     for cell in range(length):
         spiked = plan.get(cell, [])
         hits = sorted(pulse for pulse, excised_cell in excised if excised_cell == cell)
-        script.notes.append("cell %d: spikes on pulses %s, excised pulses %s" % (cell, spiked, hits))
+        if cell == target_cell:
+            script.notes.append("cell %d: target from pulse %d, excised pulses %s" % (cell, first, hits))
+            assert not hits, "spikes: the target cell excises %s" % hits
+        else:
+            script.notes.append("cell %d: spikes on pulses %s, excised pulses %s" % (cell, spiked, hits))
+        if cell in (0, 1, 2, 3, 4):
+            assert hits == spiked, "spikes: cell %d excises %s, not %s" % (cell, hits, spiked)
     return script
 
 

@@ -6,6 +6,9 @@ FILL_WARM = 16
 FILL_SEEDED = 17
 SMEAN_FLOOR = 128
 
+# Flag a newer pulse 10 dB above the mean sample power, which Lmean measures with no offset
+SPIKE_MARGIN = 3402
+
 COSINE_HALF = [16384, 15137, 11585, 6270, 0, -6270, -11585, -15137]
 SINE_HALF = [0, 6270, 11585, 15137, 16384, 15137, 11585, 6270]
 COSINE = COSINE_HALF + [-value for value in COSINE_HALF]
@@ -99,18 +102,57 @@ def log_code(value):
     return 1024 * exponent + fraction
 
 
-def reduced_window(window):
-    # Replace the test pulse by the mean of its neighbours
+def spike_flags(window, lmean):
+    flags = []
+    for n in range(TEST_POSITION, WINDOW_LENGTH):
+        yi, yq = window[n]
+        power = yi * yi + yq * yq
+        assert power < (1 << 32)
+        flags.append(log_code(power) > lmean + SPIKE_MARGIN)
+    return flags
+
+
+def replacements(window, lmean):
+    # Replace a newer position only beside a spiked test pulse, and only when it is the one spiked newer position
+    # A lasting rise in power flags every newer position, and replacing them all would excise it.
+    if lmean is None:
+        return [False] * (WINDOW_LENGTH - TEST_POSITION - 1)
+    flags = spike_flags(window, lmean)
+    lone = sum(flags[1:]) == 1
+    return [flags[0] and lone and flag for flag in flags[1:]]
+
+
+def reduced_window(window, lmean, replaced=None):
+    if replaced is None:
+        replaced = replacements(window, lmean)
+    replace = dict(zip(range(TEST_POSITION + 1, WINDOW_LENGTH), replaced))
+    reduced = list(window)
+
+    # Replace the test pulse by the mean of its neighbours, or by the older one
     before = window[TEST_POSITION - 1]
     after = window[TEST_POSITION + 1]
-    mean = ((before[0] + after[0]) >> 1, (before[1] + after[1]) >> 1)
-    return window[:TEST_POSITION] + [mean] + window[TEST_POSITION + 1:]
+    if replace[TEST_POSITION + 1]:
+        reduced[TEST_POSITION] = before
+    else:
+        reduced[TEST_POSITION] = ((before[0] + after[0]) >> 1, (before[1] + after[1]) >> 1)
+
+    # Carry the previous reduced sample into each replaced newer position
+    for n in range(TEST_POSITION + 1, WINDOW_LENGTH):
+        if replace[n]:
+            reduced[n] = reduced[n - 1]
+    return reduced
 
 
-def spectrum(window, reduced=False):
+def fit_window(window, replaced):
+    # Take positions 12 to 15 from the reduced window, and the rest as they stand
+    reduced = reduced_window(window, None, replaced)
+    return list(window[:TEST_POSITION + 1]) + reduced[TEST_POSITION + 1:]
+
+
+def spectrum(window, reduced=False, lmean=None):
     assert len(window) == WINDOW_LENGTH
     if reduced:
-        window = reduced_window(list(window))
+        window = reduced_window(window, lmean)
     bins = []
     for k in range(WINDOW_LENGTH):
         real = 0
@@ -123,8 +165,9 @@ def spectrum(window, reduced=False):
     return bins
 
 
-def spectral_figures(window, reduced, lmean, band_offset):
-    bins = spectrum(window, reduced)
+def spectral_figures(window, reduced, lmean, band_offset, seeded=True):
+    # Flag no position before the statistics are seeded
+    bins = spectrum(window, reduced, lmean if seeded else None)
 
     # Form bin amplitudes and powers
     powers = []
@@ -458,9 +501,13 @@ class SeaSpike:
                                   configuration.band_offset, configuration.band_limit)
         self.statistics[cell] = new_word
 
+        # Hand the replacements of stage A to the refill
+        lmean = stats_word >> 16 if sweep.fill == FILL_SEEDED else None
+        replaced = replacements(window, lmean)
+
         # Write the refill back
         if excise:
-            refill = burg_refill(window)["refill"]
+            refill = burg_refill(fit_window(window, replaced))["refill"]
             self.history[cell][positions[TEST_POSITION]] = refill
             window[TEST_POSITION] = refill
             self.excised = (self.excised + 1) & 0xFFFFFFFF

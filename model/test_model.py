@@ -9,16 +9,22 @@ import traceback
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import sea_spike_model  # noqa: E402
 from sea_spike_model import (  # noqa: E402
     OPCODE_RING_READ,
     OPCODE_RING_READ_MASKED,
+    SPIKE_MARGIN,
     SeaSpike,
     burg_refill,
     decide,
+    fit_window,
     log_code,
+    reduced_window,
     refilter,
+    replacements,
     spectral_figures,
     spectrum,
+    spike_flags,
 )
 
 CASE_ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -84,19 +90,302 @@ def test_two_tones_spread():
 
 def test_reduced_spectrum():
     rng = random.Random(7)
-    window = [(rng.randint(-30000, 30000), rng.randint(-30000, 30000)) for _ in range(16)]
-    full = spectrum(window)
-    reduced = spectrum(window, reduced=True)
-    mean = ((window[10][0] + window[12][0]) >> 1, (window[10][1] + window[12][1]) >> 1)
-    step = (window[11][0] - mean[0], window[11][1] - mean[1])
-    for k in range(16):
-        # Subtract the step times the twiddle of position 11
-        m = (11 * k) % 16
-        cosine = round(16384 * math.cos(2 * math.pi * m / 16))
-        sine = round(16384 * math.sin(2 * math.pi * m / 16))
-        real = full[k][0] - (step[0] * cosine + step[1] * sine)
-        imaginary = full[k][1] - (step[1] * cosine - step[0] * sine)
-        assert reduced[k] == (real, imaginary), "bin %d" % k
+    for lmean in (65535, 27000, 0):
+        window = [(rng.randint(-30000, 30000), rng.randint(-30000, 30000)) for _ in range(16)]
+        full = spectrum(window)
+        reduced = spectrum(window, reduced=True, lmean=lmean)
+        replaced = reduced_window(window, lmean)
+        assert replaced[:11] == window[:11]
+        for k in range(16):
+            # Subtract each replaced step times the twiddle of its position
+            real, imaginary = full[k]
+            for n in range(11, 16):
+                step = (window[n][0] - replaced[n][0], window[n][1] - replaced[n][1])
+                m = (n * k) % 16
+                cosine = round(16384 * math.cos(2 * math.pi * m / 16))
+                sine = round(16384 * math.sin(2 * math.pi * m / 16))
+                real -= step[0] * cosine + step[1] * sine
+                imaginary -= step[1] * cosine - step[0] * sine
+            assert reduced[k] == (real, imaginary), "Lmean %d, bin %d" % (lmean, k)
+
+
+def clutter_window(rng, sigma, correlation=0.97, doppler=2.5, length=16):
+    rotation = correlation * cmath.exp(2j * math.pi * doppler / 16)
+    drive = sigma * math.sqrt((1 - correlation * correlation) / 2)
+    value = complex(rng.gauss(0, 1), rng.gauss(0, 1)) * sigma / math.sqrt(2)
+    samples = []
+    for _ in range(length):
+        value = rotation * value + drive * complex(rng.gauss(0, 1), rng.gauss(0, 1))
+        samples.append((round(value.real), round(value.imag)))
+    return samples
+
+
+def sample_with_code(code, angle):
+    # Find a sample whose exact power has the given log code
+    exponent = code >> 10
+    low = (1024 + (code & 0x3FF)) << (exponent - 10)
+    high = low + (1 << (exponent - 10)) - 1
+    for turn in range(1000):
+        yi = int(math.sqrt(low) * math.cos(angle + 0.001 * turn))
+        rest = low - yi * yi
+        yq = math.isqrt(rest) if rest > 0 else 0
+        if yq * yq < rest:
+            yq += 1
+        if math.sin(angle + 0.001 * turn) < 0:
+            yq = -yq
+        if low <= yi * yi + yq * yq <= high:
+            assert log_code(yi * yi + yq * yq) == code
+            return (yi, yq)
+    raise AssertionError("no sample with log code %d" % code)
+
+
+def test_spike_margin_scale():
+    # Lwin is the log code of the mean sample power, so the margin is 10 dB with no offset
+    assert SPIKE_MARGIN == round(1024 * math.log2(10))
+    rng = random.Random(5)
+    offsets = []
+    for trial in range(400):
+        window = clutter_window(rng, 300 * 10 ** (trial % 4 / 2), doppler=trial % 16 + 0.3)
+        energy = sum(yi * yi + yq * yq for yi, yq in window)
+        offsets.append(spectral_figures(window, False, 0, 0)["lwin"] - (log_code(energy) - 4096))
+    assert max(abs(offset) for offset in offsets) <= 16, "Lwin offsets %d to %d" % (min(offsets), max(offsets))
+    assert abs(sum(offsets) / len(offsets)) < 2
+
+
+def test_spike_flags():
+    lmean = 20000
+    threshold = lmean + SPIKE_MARGIN
+    window = [(100, -100)] * 16
+    window[11] = sample_with_code(threshold + 1, 1.0)
+    window[12] = sample_with_code(threshold, 0.3)
+    window[13] = sample_with_code(threshold + 1, 2.0)
+    window[14] = sample_with_code(threshold - 1, 4.0)
+    window[15] = sample_with_code(threshold + 1, 5.5)
+    assert spike_flags(window, lmean) == [True, False, True, False, True]
+    assert replacements(window, lmean) == [False] * 4
+    lone = list(window)
+    lone[15] = sample_with_code(threshold, 5.5)
+    assert spike_flags(lone, lmean) == [True, False, True, False, False]
+    assert replacements(lone, lmean) == [False, True, False, False]
+
+    # Look only at positions 11 to 15
+    window[10] = window[9] = (32767, -32768)
+    assert spike_flags(window, lmean) == [True, False, True, False, True]
+
+    # Flag the test pulse on the same compare
+    window[11] = sample_with_code(threshold, 1.0)
+    assert spike_flags(window, lmean) == [False, False, True, False, True]
+    assert replacements(window, lmean) == [False] * 4
+
+    # Compare the full-scale power and the top of Lmean without wrapping
+    full = [(-32768, -32768)] * 16
+    assert log_code(2 * 32768 * 32768) == 31744
+    assert spike_flags(full, 31744 - SPIKE_MARGIN - 1) == [True] * 5
+    assert spike_flags(full, 31744 - SPIKE_MARGIN) == [False] * 5
+    assert spike_flags(full, 65535) == [False] * 5
+    assert spike_flags([(0, 0)] * 16, 0) == [False] * 5
+    assert spike_flags([(1, 0)] * 16, 0) == [False] * 5
+
+    # Flag nothing before the statistics are seeded
+    assert replacements(full, None) == [False] * 4
+
+
+def test_replacement_chain():
+    lmean = 21000
+    spiked = sample_with_code(lmean + SPIKE_MARGIN + 2000, 1.0)
+    window = [(1000 + 10 * n, -500 - 10 * n) for n in range(16)]
+    window[10] = (1001, -501)
+    window[12] = (1004, -498)
+
+    # Try every set of flagged positions, with the test pulse spiked and clean
+    for pattern in range(32):
+        trial = list(window)
+        flagged = [11 + bit for bit in range(5) if pattern >> bit & 1]
+        for n in flagged:
+            trial[n] = spiked
+        assert spike_flags(trial, lmean) == [n in flagged for n in range(11, 16)]
+        newer = [n for n in flagged if n > 11]
+        replaced = [11 in flagged and newer == [n] for n in range(12, 16)]
+        assert sum(replaced) <= 1
+        assert replacements(trial, lmean) == replaced
+        reduced = reduced_window(trial, lmean)
+
+        # Rebuild the reduced window by the written rule
+        expected = list(trial)
+        if replaced[0]:
+            expected[11] = trial[10]
+        else:
+            expected[11] = ((trial[10][0] + trial[12][0]) >> 1, (trial[10][1] + trial[12][1]) >> 1)
+        for n in range(12, 16):
+            if replaced[n - 12]:
+                expected[n] = expected[n - 1]
+        assert reduced == expected, "flags %s" % flagged
+
+        # Keep every newer spike for a clean test pulse
+        if 11 not in flagged:
+            assert reduced[12:] == trial[12:]
+
+    # Spot-check the chain, with the mean rounding towards minus infinity
+    trial = list(window)
+    trial[11] = trial[14] = spiked
+    reduced = reduced_window(trial, lmean)
+    assert reduced[11] == (1002, -500) and reduced[12:14] == window[12:14]
+    assert reduced[14] == window[13] and reduced[15] == window[15]
+    trial = list(window)
+    trial[11] = trial[12] = spiked
+    reduced = reduced_window(trial, lmean)
+    assert reduced[11] == reduced[12] == (1001, -501) and reduced[13:] == window[13:]
+
+    # Replace no newer position when two of them are spiked
+    trial = list(window)
+    trial[11] = trial[13] = trial[14] = spiked
+    reduced = reduced_window(trial, lmean)
+    assert reduced[11] == (1002, -500) and reduced[12:] == trial[12:]
+    trial = list(window)
+    trial[11] = trial[12] = trial[15] = spiked
+    reduced = reduced_window(trial, lmean)
+    assert reduced[11] == ((1001 + spiked[0]) >> 1, (-501 + spiked[1]) >> 1) and reduced[12:] == trial[12:]
+    trial = list(window)
+    trial[12] = trial[15] = spiked
+    reduced = reduced_window(trial, lmean)
+    assert reduced[11] == ((1001 + spiked[0]) >> 1, (-501 + spiked[1]) >> 1)
+    assert reduced[12:] == trial[12:]
+
+    # Take the same bits for the reduced window and the fit
+    for pattern in range(16):
+        replaced = [bool(pattern >> bit & 1) for bit in range(4)]
+        fitted = fit_window(window, replaced)
+        reduced = reduced_window(window, None, replaced)
+        assert fitted[:12] == window[:12] and fitted[12:] == reduced[12:]
+
+
+def test_refill_from_reduced():
+    # Fit and predict from the held samples, so a replaced spike leaves nothing in the refill
+    rng = random.Random(3)
+    clean = clutter_window(rng, 2000, correlation=0.99, doppler=1.4)
+    lmean = log_code(sum(yi * yi + yq * yq for yi, yq in clean)) - 4096
+    window = list(clean)
+    window[11] = (clean[11][0] + 20000, clean[11][1] - 15000)
+    window[13] = (clean[13][0] - 18000, clean[13][1] + 17000)
+    replaced = replacements(window, lmean)
+    assert replaced == [False, True, False, False]
+    held = list(window)
+    held[13] = clean[12]
+    assert fit_window(window, replaced) == held
+    assert burg_refill(fit_window(window, replaced)) == burg_refill(held)
+
+    # Check that the replacement reaches the refill
+    with_hold = complex(*burg_refill(held)["refill"]) - complex(*clean[11])
+    assert abs(with_hold) < 0.3 * 2000, "refill error %.0f with the held sample" % abs(with_hold)
+    assert burg_refill(held)["refill"] != burg_refill(window)["refill"]
+
+    # Fit the window as it stands when nothing is replaced
+    assert fit_window(window, [False] * 4) == window
+
+
+def test_spike_pairs():
+    # Excise both pulses of a pair at every spacing from a clean, slow cell
+    rng = random.Random(2)
+    clean = clutter_window(rng, 2000, correlation=0.99, doppler=1.4)
+    _, seed_word = decide(clean, None, 16, 1, 0x30, 0x0D4A, 4)
+    lmean = seed_word >> 16
+    first = (14000, -11000)
+    second = (-12000, 13000)
+    for spacing in range(1, 5):
+        window = list(clean)
+        window[11] = (clean[11][0] + first[0], clean[11][1] + first[1])
+        window[11 + spacing] = (clean[11 + spacing][0] + second[0], clean[11 + spacing][1] + second[1])
+        replaced = replacements(window, lmean)
+        assert replaced == [n == 11 + spacing for n in range(12, 16)]
+        excise, word = decide(window, seed_word, 17, 1, 0x30, 0x0D4A, 4)
+        assert excise, "first pulse of the pair %d apart" % spacing
+
+        # Test the second pulse once the first holds its refill
+        # Predict from the held sample, which at least halves the refill error here
+        refill = burg_refill(fit_window(window, replaced))["refill"]
+        error = abs(complex(*refill) - complex(*clean[11]))
+        error_unreplaced = abs(complex(*burg_refill(window)["refill"]) - complex(*clean[11]))
+        assert error < error_unreplaced / 2, "refill error %.0f against %.0f, pair %d apart" % (
+            error, error_unreplaced, spacing)
+        later = window[spacing:] + clean[:spacing]
+        later[11 - spacing] = refill
+        excise, _ = decide(later, word, 17, 1, 0x30, 0x0D4A, 4)
+        assert excise, "second pulse of the pair %d apart" % spacing
+
+        # Keep the first pulse when no position can be flagged, as before the flags
+        margin = sea_spike_model.SPIKE_MARGIN
+        sea_spike_model.SPIKE_MARGIN = 1 << 16
+        try:
+            excise, _ = decide(window, seed_word, 17, 1, 0x30, 0x0D4A, 4)
+        finally:
+            sea_spike_model.SPIKE_MARGIN = margin
+        assert not excise, "pair %d apart excised without a flag" % spacing
+
+        # Keep the first pulse when it is too weak to be flagged
+        weak = list(window)
+        weak[11] = clean[11]
+        assert replacements(weak, lmean) == [False] * 4
+        excise, _ = decide(weak, seed_word, 17, 1, 0x30, 0x0D4A, 4)
+        assert not excise, "clean test pulse %d before a spike excised" % spacing
+
+
+def run_cell(stream):
+    # Test one cell pulse by pulse from its first full window, writing each refill back
+    history = list(stream)
+    word = None
+    excised = []
+    for newest in range(15, len(stream)):
+        window = history[newest - 15:newest + 1]
+        fill = 16 if newest == 15 else 17
+        lmean = word >> 16 if fill == 17 else None
+        excise, word_after = decide(window, word, fill, 1, 0x30, 0x0D4A, 4)
+        if excise:
+            test_pulse = newest + 11 - 15
+            history[test_pulse] = burg_refill(fit_window(window, replacements(window, lmean)))["refill"]
+            excised.append(test_pulse)
+        word = word_after
+    return excised
+
+
+def target_streams():
+    for seed in range(1, 5):
+        rng = random.Random(seed)
+        for gain_db in (12, 15, 18, 20):
+            for doppler in (0.5, 2.5):
+                stream = clutter_window(rng, 1500, correlation=0.98, doppler=1.0, length=60)
+                size = 1500 * 10 ** (gain_db / 20)
+                for pulse in range(32, 60):
+                    angle = 2 * math.pi * doppler * pulse / 16
+                    stream[pulse] = (round(stream[pulse][0] + size * math.cos(angle)),
+                                     round(stream[pulse][1] + size * math.sin(angle)))
+                yield gain_db, doppler, stream
+
+
+def test_steady_target():
+    # Keep the first ten pulses of a target 12 to 20 dB above the clutter that appears on pulse 32 and stays
+    runs = 0
+    for gain_db, doppler, stream in target_streams():
+        excised = [pulse for pulse in run_cell(stream) if 32 <= pulse < 42]
+        assert not excised, "target at %d dB, %.1f bins, loses pulses %s" % (gain_db, doppler, excised)
+        runs += 1
+
+    # Check that the test sees the target excised when every flagged newer pulse is replaced
+    def every_flag(window, lmean):
+        if lmean is None:
+            return [False] * 4
+        flags = spike_flags(window, lmean)
+        return [flags[0] and flag for flag in flags[1:]]
+
+    rule = sea_spike_model.replacements
+    sea_spike_model.replacements = every_flag
+    try:
+        lost = sum(len([pulse for pulse in run_cell(stream) if 32 <= pulse < 42])
+                   for _, _, stream in target_streams())
+    finally:
+        sea_spike_model.replacements = rule
+    print("    %d targets kept, %d of their first ten pulses lost when every flagged pulse is replaced" % (
+        runs, lost))
+    assert lost > 0
 
 
 def test_zero_window():
@@ -179,10 +468,19 @@ def test_decision():
     lmean = (seed_word >> 16) + ((reduced["lwin"] - (seed_word >> 16)) >> 3)
     assert word >> 16 == lmean
 
-    early = list(clean)
-    early[13] = spiked[11]
-    excise, word = decide(early, seed_word, 17, 1, 0x30, 0x0D4A, 4)
+    older = list(clean)
+    older[10] = spiked[11]
+    excise, word = decide(older, seed_word, 17, 1, 0x30, 0x0D4A, 4)
     assert not excise
+
+    # Keep a clean test pulse in front of a newer spike, which is flagged but never replaced
+    for position in range(12, 16):
+        newer = list(clean)
+        newer[position] = spiked[11]
+        assert spike_flags(newer, seed_word >> 16) == [n == position for n in range(11, 16)]
+        assert replacements(newer, seed_word >> 16) == [False] * 4
+        excise, word = decide(newer, seed_word, 17, 1, 0x30, 0x0D4A, 4)
+        assert not excise, "clean test pulse excised for a spike at %d" % position
 
     # Keep the update but never excise when disabled
     excise, word = decide(spiked, seed_word, 17, 0, 0x30, 0x0D4A, 4)
@@ -268,28 +566,48 @@ def read_hex(path):
         return [int(line, 16) for line in lines if line.strip()]
 
 
+def replay(name):
+    stimulus = read_hex(os.path.join(CASE_ROOT, name, "stimulus.hex"))
+    model = SeaSpike()
+    reads = 0
+    for word in stimulus:
+        model.apply(word)
+        reads += (word >> 56) in (OPCODE_RING_READ, OPCODE_RING_READ_MASKED)
+    lines = []
+    for index, segment in enumerate(model.segments):
+        if index > 0:
+            lines.append(0xF00000000000)
+        lines.extend((f << 45) | (cell << 36) | data for f, cell, data in segment)
+    lines.append(0xFFFFFFFFFFFF)
+    return (stimulus, lines, reads)
+
+
 def test_case_files():
     names = sorted(os.listdir(CASE_ROOT)) if os.path.isdir(CASE_ROOT) else []
     names = [name for name in names if os.path.isdir(os.path.join(CASE_ROOT, name))]
     assert names, "no cases under %s" % CASE_ROOT
     for name in names:
-        stimulus = read_hex(os.path.join(CASE_ROOT, name, "stimulus.hex"))
-        expected = read_hex(os.path.join(CASE_ROOT, name, "expected.hex"))
-
         # Replay the stimulus, which also checks every exact read
-        model = SeaSpike()
-        reads = 0
-        for word in stimulus:
-            model.apply(word)
-            reads += (word >> 56) in (OPCODE_RING_READ, OPCODE_RING_READ_MASKED)
-        lines = []
-        for index, segment in enumerate(model.segments):
-            if index > 0:
-                lines.append(0xF00000000000)
-            lines.extend((f << 45) | (cell << 36) | data for f, cell, data in segment)
-        lines.append(0xFFFFFFFFFFFF)
+        stimulus, lines, reads = replay(name)
+        expected = read_hex(os.path.join(CASE_ROOT, name, "expected.hex"))
         assert lines == expected, "case %s: replay differs from expected.hex" % name
         print("    %s: %d words, %d results, %d reads" % (name, len(stimulus), len(expected) - 1, reads))
+
+
+def test_spike_threshold_case():
+    # Move the flag threshold by one code either way, which the spikes case must see
+    expected = read_hex(os.path.join(CASE_ROOT, "spikes", "expected.hex"))
+    margin = sea_spike_model.SPIKE_MARGIN
+    for shift in (-1, 1):
+        sea_spike_model.SPIKE_MARGIN = margin + shift
+        try:
+            _, lines, _ = replay("spikes")
+        except AssertionError as error:
+            lines = str(error)
+        finally:
+            sea_spike_model.SPIKE_MARGIN = margin
+        assert lines != expected, "spikes case blind to SPIKE_MARGIN %+d" % shift
+        print("    SPIKE_MARGIN %+d changes the spikes case" % shift)
 
 
 TESTS = [
@@ -297,6 +615,12 @@ TESTS = [
     test_pure_tone,
     test_two_tones_spread,
     test_reduced_spectrum,
+    test_spike_margin_scale,
+    test_spike_flags,
+    test_replacement_chain,
+    test_refill_from_reduced,
+    test_spike_pairs,
+    test_steady_target,
     test_zero_window,
     test_ar1_refill,
     test_reflection_limits,
@@ -304,6 +628,7 @@ TESTS = [
     test_refilter,
     test_stream_warm_up,
     test_case_files,
+    test_spike_threshold_case,
 ]
 
 

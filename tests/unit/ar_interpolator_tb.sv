@@ -10,7 +10,7 @@ module ar_interpolator_tb;
 
   localparam int unsigned SLOT_CYCLES = slot_cycles(AR_LANES);
   localparam int unsigned MAX_SLOTS = 4096;
-  localparam int unsigned RECORD_BITS = 568;
+  localparam int unsigned RECORD_BITS = 572;
 
   logic         clk = 1'b0;
   logic         reset_n = 1'b0;
@@ -19,6 +19,7 @@ module ar_interpolator_tb;
   logic [8:0]   stage_cell = '0;
   context_t     stage_context = '0;
   logic         stage_excise = 1'b0;
+  logic [3:0]   stage_replace = '0;
   logic         window_valid = 1'b0;
   logic [511:0] window_data = '0;
   logic         writeback_request;
@@ -47,6 +48,7 @@ module ar_interpolator_tb;
     .stage_cell        (stage_cell),
     .stage_context     (stage_context),
     .stage_excise      (stage_excise),
+    .stage_replace     (stage_replace),
     .window_valid      (window_valid),
     .window_data       (window_data),
     .writeback_request (writeback_request),
@@ -80,6 +82,7 @@ module ar_interpolator_tb;
     logic [RECORD_BITS-1:0] entry;
     logic        valid;
     logic        excise;
+    logic [3:0]  replace;
     logic [3:0]  newest;
     logic [8:0]  range_cell;
     logic [31:0] expected;
@@ -91,6 +94,7 @@ module ar_interpolator_tb;
     entry = records[index];
     valid = entry[564];
     excise = entry[560];
+    replace = entry[571:568];
     newest = entry[559:556];
     range_cell = entry[552:544];
     expected = entry[543:512];
@@ -108,6 +112,7 @@ module ar_interpolator_tb;
       stage_context.newest_slot = newest;
       stage_context.fill = 5'd17;
       stage_excise = valid & excise;
+      stage_replace = valid ? replace : 4'($urandom());
       window_valid = (t == 3);
       if (t == 3) begin
         window_data = unknown_window ? 'x : window;

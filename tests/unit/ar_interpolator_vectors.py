@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import sea_spike_model as model  # noqa: E402
 
 TEST_POSITION = 11
-RECORD_DIGITS = 142
+RECORD_DIGITS = 143
 
 
 def sum_set(stage):
@@ -163,8 +163,19 @@ def growing_window(rng, steps):
     return window
 
 
-def record(valid, excise, newest, cell, window, refill):
-    """Pack one slot: flags, newest slot, cell, expected refill, window in slot order."""
+def held_window(window, replace):
+    # Hold the previous sample in each replaced position 12 to 15, starting from position 10
+    held = list(window)
+    previous = window[10]
+    for n in range(12, 16):
+        if replace >> (n - 12) & 1:
+            held[n] = previous
+        previous = held[n]
+    return held
+
+
+def record(replace, valid, excise, newest, cell, window, refill):
+    """Pack one slot: replaced positions, flags, newest slot, cell, expected refill, window in slot order."""
     slots = [0] * 16
     for n, (real, imag) in enumerate(window):
         slots[(newest + 1 + n) % 16] = ((real & 0xffff) << 16) | (imag & 0xffff)
@@ -172,7 +183,8 @@ def record(valid, excise, newest, cell, window, refill):
     for slot in reversed(range(16)):
         window_word = (window_word << 32) | slots[slot]
     refill_word = ((refill[0] & 0xffff) << 16) | (refill[1] & 0xffff)
-    word = valid
+    word = replace
+    word = (word << 4) | valid
     word = (word << 4) | excise
     word = (word << 4) | newest
     word = (word << 12) | cell
@@ -213,23 +225,29 @@ def main():
     widths = {"error": 0, "numerator": 0, "denominator": 0, "predictor": 0}
     lines = []
     excised = 0
+    replacing = 0
     disagreements = 0
     for index, window in enumerate(windows[:args.slots]):
-        refill = model.burg_refill(window)["refill"]
-        if burg_refill(window, widths) != refill:
+        # Replace one newer position in about half the slots, as stage A hands it over
+        replace = 0 if rng.random() < 0.5 else 1 << rng.randrange(4)
+        flags = [bool(replace >> bit & 1) for bit in range(4)]
+        refill = model.burg_refill(model.fit_window(window, flags))["refill"]
+        formulas = burg_refill(held_window(window, replace), widths)
+        if formulas != refill:
             disagreements += 1
-            print(f"slot {index}: the model gives {refill}, the formulas {burg_refill(window, widths)}")
+            print(f"slot {index}: the model gives {refill}, the formulas {formulas}")
         valid = 0 if rng.random() < 0.05 else 1
         excise = 1 if (index % 16 != 0 and rng.random() < 0.8) else 0
         excised += valid & excise
+        replacing += valid & excise & int(replace != 0)
         newest = rng.randrange(16)
         cell = rng.randrange(512)
-        lines.append(record(valid, excise, newest, cell, window, refill))
+        lines.append(record(replace, valid, excise, newest, cell, window, refill))
 
     with open(args.out, "w") as output:
         output.write("\n".join(lines) + "\n")
 
-    print(f"{len(lines)} slots, {excised} write-backs expected")
+    print(f"{len(lines)} slots, {excised} write-backs expected, {replacing} of them with replaced positions")
     print(f"largest error component {widths['error']} (20-bit limit {2 ** 19 - 1})")
     print(f"largest numerator component {widths['numerator']}, denominator {widths['denominator']}"
           f" (42-bit limits {2 ** 41 - 1}, {2 ** 42 - 1})")

@@ -27,10 +27,12 @@ module ingress_history_tb
   context_t     a_context;
   logic         a_window_valid;
   logic         a_excise = 1'b0;
+  logic [3:0]   a_replace = '0;
   logic         b_valid;
   logic [8:0]   b_cell;
   context_t     b_context;
   logic         b_excise;
+  logic [3:0]   b_replace;
   logic         b_window_valid;
   logic         writeback_request = 1'b0;
   logic [8:0]   writeback_cell = '0;
@@ -63,10 +65,12 @@ module ingress_history_tb
     .a_context         (a_context),
     .a_window_valid    (a_window_valid),
     .a_excise          (a_excise),
+    .a_replace         (a_replace),
     .b_valid           (b_valid),
     .b_cell            (b_cell),
     .b_context         (b_context),
     .b_excise          (b_excise),
+    .b_replace         (b_replace),
     .b_window_valid    (b_window_valid),
     .writeback_request (writeback_request),
     .writeback_cell    (writeback_cell),
@@ -94,6 +98,7 @@ module ingress_history_tb
     int sweep;
     int cell_index;
     bit excise;
+    logic [3:0] replace;
   } stage_t;
 
   int          cycle = 0;
@@ -137,6 +142,8 @@ module ingress_history_tb
 
   int          excise_cycle = 0;
   bit          excise_choice = 1'b0;
+  logic [3:0]  replace_choice = '0;
+  int          replace_checked = 0;
   int          writeback_cycle = 0;
   int          request_cycles = 0;
   bit          writeback_pending = 1'b0;
@@ -280,6 +287,9 @@ module ingress_history_tb
         stage_a.excise = 1'b1;
         model_excised++;
       end
+      if (stage_a.valid && a_replace !== 4'b0) begin
+        stage_a.replace = a_replace;
+      end
 
       if (slot_start) begin
         stage_t next_a;
@@ -331,6 +341,10 @@ module ingress_history_tb
           if (b_excise !== stage_a.excise) begin
             fail($sformatf("stage B excise %0b, stage A decided %0b", b_excise, stage_a.excise));
           end
+          if (b_replace !== stage_a.replace) begin
+            fail($sformatf("stage B replace %b, stage A handed %b", b_replace, stage_a.replace));
+          end
+          replace_checked += int'(stage_a.replace != 4'b0);
         end
         if (c_valid !== stage_b.valid) begin
           fail("stage C valid does not follow stage B");
@@ -347,6 +361,12 @@ module ingress_history_tb
         stage_a = next_a;
       end else if (slot_cycle > 0) begin
         slot_cycle <= slot_cycle + 1;
+      end
+
+      // Hold the replaced positions through stage B's slot
+      if (!slot_start && slot_cycle > 0 && b_valid && b_replace !== stage_b.replace) begin
+        fail($sformatf("stage B replace %b in slot cycle %0d, stage A handed %b", b_replace, slot_cycle,
+                       stage_b.replace));
       end
 
       // Window pulses two cycles after each read
@@ -379,7 +399,7 @@ module ingress_history_tb
       end
 
       // Control outputs are never unknown after reset
-      if ($isunknown({in_ready, slot_start, a_valid, b_valid, c_valid, b_excise, a_window_valid,
+      if ($isunknown({in_ready, slot_start, a_valid, b_valid, c_valid, b_excise, b_replace, a_window_valid,
                       b_window_valid, c_window_valid, writeback_grant, status, a_cell, b_cell, c_cell,
                       a_context, b_context, c_context})) begin
         fail("unknown control output");
@@ -392,14 +412,18 @@ module ingress_history_tb
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       a_excise <= 1'b0;
+      a_replace <= '0;
       excise_cycle <= 0;
     end else begin
       if (slot_start) begin
         a_excise <= 1'b0;
+        a_replace <= '0;
         excise_cycle <= 3 + int'($urandom_range(107));
         excise_choice <= ($urandom_range(99) < 35);
+        replace_choice <= ($urandom_range(99) < 50) ? 4'($urandom_range(15)) : 4'b0;
       end else if (slot_cycle + 1 == excise_cycle && a_valid) begin
         a_excise <= excise_choice;
+        a_replace <= replace_choice;
       end
     end
   end
@@ -675,6 +699,10 @@ module ingress_history_tb
              checked_slots, checked_windows, worst_latency, latency_count);
     if (latency_count == 0 || worst_latency > 8) begin
       fail("latency from the first window sample to stage A above 8 cycles");
+    end
+    $display("%0d replaced-position hand-overs to stage B checked", replace_checked);
+    if (replace_checked == 0) begin
+      fail("no replaced positions handed to stage B");
     end
     if (errors == 0) begin
       $display("PASS");

@@ -22,6 +22,7 @@ module spike_test_tb;
   logic         window_valid = 1'b0;
   logic [511:0] window_data = '0;
   logic         excise;
+  logic [3:0]   replace;
 
   logic [31:0] control [MAX_SLOTS * CONTROL_WORDS];
   logic [31:0] window_words [MAX_SLOTS * WINDOW_WORDS];
@@ -32,6 +33,7 @@ module spike_test_tb;
   int bins_checked = 0;
   int writes_checked = 0;
   int excised = 0;
+  int replacing = 0;
   int resets = 0;
   int last_write_cycle = 0;
   int last_decision_cycle = 0;
@@ -46,7 +48,8 @@ module spike_test_tb;
     .stage_context (stage_context),
     .window_valid  (window_valid),
     .window_data   (window_data),
-    .excise        (excise)
+    .excise        (excise),
+    .replace       (replace)
   );
 
   always #4.1665 clk = ~clk;
@@ -84,6 +87,7 @@ module spike_test_tb;
     logic        expect_write;
     logic        expect_excise;
     logic        seeded;
+    logic [3:0]  expect_replace;
     int          length;
     int          gap;
     int          reset_cycle;
@@ -104,7 +108,8 @@ module spike_test_tb;
     seeded = flags[28];
     length = int'(control[slot * CONTROL_WORDS + 2][7:0]);
     gap = int'(control[slot * CONTROL_WORDS + 2][15:8]);
-    reset_cycle = int'(control[slot * CONTROL_WORDS + 7]);
+    reset_cycle = int'(control[slot * CONTROL_WORDS + 7][7:0]);
+    expect_replace = control[slot * CONTROL_WORDS + 7][11:8];
     for (int s = 0; s < 16; s++) begin
       window[32 * s +: 32] = window_words[slot * WINDOW_WORDS + s];
     end
@@ -224,6 +229,24 @@ module spike_test_tb;
         if (!held) fail($sformatf("excise in cycle %0d", t), slot, expect_excise, excise);
         held = 1'b1;
       end
+
+      // Replaced positions for stage B, exact with an excision and never outside a seeded slot
+      // A kept cell may pass them on or clear them, because its refill is not written back.
+      if ($isunknown(replace)) fail("replace unknown", slot, 0, 1);
+      if (reset_cycle != 0 && t >= reset_cycle && replace !== 4'b0) fail("replace after reset", slot, 0, replace);
+      if (t >= DECISION_CYCLE && !held) begin
+        if (expect_excise && replace !== expect_replace) begin
+          fail($sformatf("replace in cycle %0d", t), slot, expect_replace, replace);
+          held = 1'b1;
+        end else if (!expect_excise && replace !== expect_replace && replace !== 4'b0) begin
+          fail($sformatf("replace of a kept cell in cycle %0d", t), slot, expect_replace, replace);
+          held = 1'b1;
+        end
+      end
+      if (t >= 1 && !seeded && replace !== 4'b0) begin
+        if (!held) fail($sformatf("replace outside a seeded slot in cycle %0d", t), slot, 0, replace);
+        held = 1'b1;
+      end
     end
 
     if (write_count != int'(expect_write)) fail("statistics writes", slot, int'(expect_write), write_count);
@@ -240,6 +263,7 @@ module spike_test_tb;
       if (bin_count != 0) fail("bins outside a warm sweep", slot, 0, bin_count);
     end
     excised += int'(expect_excise);
+    replacing += int'(expect_excise && expect_replace != 4'b0);
   endtask
 
   initial begin
@@ -278,6 +302,7 @@ module spike_test_tb;
 
     $display("checked %0d slots, %0d bins, %0d statistics writes, %0d excisions, %0d resets in a slot", slots,
              bins_checked, writes_checked, excised, resets);
+    $display("checked %0d excisions that replace a newer position", replacing);
     $display("latest decision in cycle %0d, latest statistics write in cycle %0d", last_decision_cycle,
              last_write_cycle);
     if (errors == 0) begin

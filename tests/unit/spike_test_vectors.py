@@ -84,8 +84,21 @@ def corner_windows():
     return windows
 
 
+def add_pair(rng, window, spacing, gain_db):
+    add_spike(rng, window, 11, gain_db)
+    return add_spike(rng, window, 11 + spacing, gain_db + rng.uniform(-3, 3))
+
+
+def add_burst(rng, window, gain_db):
+    # Spike the test pulse and two to four newer pulses, as a short burst or a steady target does
+    add_spike(rng, window, 11, gain_db)
+    for position in rng.sample(range(12, 16), rng.randint(2, 4)):
+        add_spike(rng, window, position, gain_db + rng.uniform(-3, 3))
+    return window
+
+
 def random_window(rng):
-    kind = rng.randrange(6)
+    kind = rng.randrange(9)
     if kind == 0:
         return [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(16)]
     if kind == 1:
@@ -98,6 +111,13 @@ def random_window(rng):
         return add_spike(rng, window, rng.randrange(16), rng.uniform(10, 20))
     if kind == 4:
         return clutter(rng, rng.uniform(100, 20000), rng.uniform(0, 16), rng.uniform(0, 300))
+    if kind in (6, 7):
+        window = clutter(rng, rng.uniform(100, 3000), rng.uniform(0, 16) if kind == 6 else rng.uniform(-1, 1),
+                         rng.uniform(5, 100))
+        return add_pair(rng, window, rng.randint(1, 4), rng.uniform(10, 20))
+    if kind == 8:
+        window = clutter(rng, rng.uniform(100, 3000), rng.uniform(-1, 1), rng.uniform(5, 100))
+        return add_burst(rng, window, rng.uniform(10, 20))
     window = [(0, 0)] * 16
     for _ in range(rng.randint(1, 3)):
         window[rng.randrange(16)] = (rng.choice([-32768, 32767, rng.randint(-32768, 32767)]),
@@ -110,7 +130,7 @@ def choose_test(rng, window):
     # about half the time, and at random otherwise
     full = model.spectral_figures(window, False, 0, 0)
     reduced = model.spectral_figures(window, True, 0, 0)
-    mode = rng.choice([0, 0, 0, 1, 2, 3])
+    mode = rng.choice([0, 0, 0, 1, 2, 3, 4, 4])
     width_scale = rng.choice([0, 8, 16, 24, 32, 48, 64, 255, rng.randrange(256)])
     lmean = rng.randrange(65536)
     smean = rng.randrange(65536)
@@ -130,6 +150,10 @@ def choose_test(rng, window):
         lmean = rng.choice([0, 65535])
         band_offset = rng.choice([0, 65535])
         smean = rng.choice([0, 128, 65535])
+    elif mode == 4:
+        # Put one of positions 11 to 15 on the spike threshold, or one code either side
+        yi, yq = window[rng.choice([11, 11, 12, 13, 14, 15])]
+        lmean = max(0, model.log_code(yi * yi + yq * yq) - model.SPIKE_MARGIN + rng.choice([-1, 0, 0, 1]))
     return lmean, smean, width_scale, band_offset, band_limit
 
 
@@ -151,7 +175,9 @@ def main():
     control = []
     windows = []
     powers = []
-    counts = {"slots": 0, "warm": 0, "seeded": 0, "excised": 0, "writes": 0, "resets": 0}
+    counts = {"slots": 0, "warm": 0, "seeded": 0, "excised": 0, "writes": 0, "resets": 0, "replacing": 0,
+              "replacing excised": 0, "withheld": 0}
+    combinations = set()
 
     # Take each corner window at fill 16 and at fill 17, then random windows
     for index in range(arguments.slots):
@@ -186,6 +212,7 @@ def main():
             reset_cycle = rng.choice([1, 2, 3, 10, 40, 75, 88])
         expect_excise = False
         expect_word = None
+        expect_replace = [False] * 4
         if valid and fill >= 16 and reset_cycle == 0:
             expect_excise, expect_word = model.decide(window, word, fill, excise_enable,
                                                       width_scale, band_offset, band_limit)
@@ -193,8 +220,18 @@ def main():
         seeded = valid and fill == 17
         stored = word if seeded else 0
         counts["resets"] += int(reset_cycle != 0)
-        full = model.spectral_figures(window, False, stored >> 16, band_offset)
-        reduced = model.spectral_figures(window, True, stored >> 16, band_offset)
+        full = model.spectral_figures(window, False, stored >> 16, band_offset, seeded)
+        reduced = model.spectral_figures(window, True, stored >> 16, band_offset, seeded)
+
+        # Expect the replaced positions of a seeded slot, and none elsewhere
+        if seeded and reset_cycle == 0:
+            expect_replace = model.replacements(window, stored >> 16)
+            flags = model.spike_flags(window, stored >> 16)
+            combinations.add((flags[0], sum(flags[1:])))
+            counts["withheld"] += int(flags[0] and sum(flags[1:]) >= 2)
+            counts["replacing"] += int(any(expect_replace))
+            counts["replacing excised"] += int(any(expect_replace) and expect_excise)
+        replace_bits = sum(1 << bit for bit, flag in enumerate(expect_replace) if flag)
 
         counts["slots"] += 1
         counts["warm"] += int(valid and fill >= 16)
@@ -222,7 +259,7 @@ def main():
                     expect_word or 0,
                     full["spread"] | (full["count"] << 16) | (full["kpeak"] << 21),
                     reduced["spread"] | (reduced["count"] << 16) | (reduced["kpeak"] << 21),
-                    reset_cycle]
+                    reset_cycle | (replace_bits << 8)]
 
         # Lay the window out by pulse slot
         raw = [0] * 16
@@ -244,6 +281,11 @@ def main():
                 handle.write("%08x\n" % word)
     print("vectors: %(slots)d slots, %(warm)d warm, %(seeded)d seeded, "
           "%(excised)d excised, %(writes)d statistics writes, %(resets)d resets in a slot" % counts)
+    print("vectors: %d seeded slots replace a position, %d of them excised" % (
+        counts["replacing"], counts["replacing excised"]))
+    print("vectors: %d seeded slots flag the test pulse and two or more newer pulses, so replace none" %
+          counts["withheld"])
+    print("vectors: %d of 10 flag combinations (test pulse flagged or not, 0 to 4 newer flags)" % len(combinations))
 
 
 if __name__ == "__main__":
