@@ -10,8 +10,8 @@ MUTANT_PROOF_WALL ?= 1200
 
 # Each proof gives the mutant's number in the sign-off table and the place that the table must show,
 # so that a moved draw stops the proof instead of proving another mutant.
-MUTANT_PROOFS ?= 10:rtl/ar_interpolator.sv:572
-MUTANT_PROOF_FAULT ?= 10:rtl/ar_interpolator.sv:572
+MUTANT_PROOFS ?= 10:rtl/ar_interpolator.sv:592
+MUTANT_PROOF_FAULT ?= 10:rtl/ar_interpolator.sv:592
 
 mutant_proof = python3 tools/mutant_proof.py --netlist $(1) --table $(MUTANTS_TABLE) \
 	--mutant $(firstword $(subst :, ,$(2))) --place $(patsubst $(firstword $(subst :, ,$(2))):%,%,$(2)) \
