@@ -37,6 +37,7 @@ from sea_spike_model import (
     OPCODE_WAIT,
     FILL_SEEDED,
     SPIKE_MARGIN,
+    TEST_POSITION,
     SeaSpike,
     decide,
     log_code,
@@ -738,9 +739,21 @@ def case_ring_access():
     return script
 
 
-def case_power_range():
+def log_code_without_fraction(value):
+    code = log_code(value)
+    if value < (1 << 16):
+        code &= ~0x3FF
+    return code
+
+
+def spike_flags_without_fraction(window, lmean):
+    return [log_code_without_fraction(yi * yi + yq * yq) > lmean + SPIKE_MARGIN
+            for yi, yq in window[TEST_POSITION:]]
+
+
+def power_range_script():
     script = Script("power_range", 111)
-    start, length, sweeps = 3, 16, 28
+    start, length, sweeps = 3, 17, 28
     clutter = Clutter(1111, 12, sweeps)
 
     # Add four cells of wide complex clutter at full scale with spikes six pulses apart.
@@ -781,12 +794,27 @@ def case_power_range():
         clutter.replace(cell, 0, 0.97, (1.7 + 3.1 * cell) % 16, sigma)
         clutter.spike(17 + cell % 3, cell, 12 + cell)
 
+    # Add a quiet cell of a few LSB with spikes on pulses 19 and 20
+    # Both spike powers lie under 2^16 and above the spike limit only through the fraction
+    # of their log code. The cell has clutter of its own, so the other cells keep theirs.
+    quiet_cell = length - 1
+    quiet_pulses = [19, 20]
+    quiet = Clutter(5001, 1, sweeps)
+    quiet.replace(0, 0, 0.98, 1.0, 4)
+    for pulse in quiet_pulses:
+        quiet.spike(pulse, 0, 14)
+    clutter.append(quiet)
+
     # Set the band test for the sweeps in which the spikes of cells 4 and 5 reach the test position
     script.setup((start, length))
     interval = minimum_interval(length)
     run_pulses(script, clutter, range(21), start, length, interval)
     script.configure((start, length), band_offset=2000, band_limit=0)
     run_pulses(script, clutter, range(21, 23), start, length, interval)
+
+    # Note the spike limit at the test of the quiet cell's first spike
+    quiet_limit = (script.model.statistics[quiet_cell] >> 16) + SPIKE_MARGIN
+
     script.configure((start, length), band_offset=5000, band_limit=0)
     run_pulses(script, clutter, range(23, 25), start, length, interval)
     script.configure((start, length), band_offset=0, band_limit=16)
@@ -799,6 +827,35 @@ def case_power_range():
     for cell in range(length):
         hits = sorted(pulse for pulse, excised_cell in excised if excised_cell == cell)
         script.notes.append("cell %d: excised pulses %s" % (cell, hits))
+    codes = [log_code(sum(part * part for part in clutter.sample(pulse, quiet_cell))) for pulse in quiet_pulses]
+    script.notes.append("cell %d: spikes on pulses %s at log codes %s, spike limit %d on pulse %d" % (
+        quiet_cell, quiet_pulses, codes, quiet_limit, quiet_pulses[0]))
+    return script, quiet_cell, quiet_pulses
+
+
+def case_power_range():
+    script, quiet_cell, quiet_pulses = power_range_script()
+
+    # Build the case again with the sample log code's fraction zeroed below 2^16
+    # The quiet cell must then give other results, or no case depends on that fraction.
+    saved_flags = sea_spike_model.spike_flags
+    sea_spike_model.spike_flags = spike_flags_without_fraction
+    try:
+        dropped, _, _ = power_range_script()
+    finally:
+        sea_spike_model.spike_flags = saved_flags
+
+    # Require both spikes of the quiet cell excised, and other results without the fraction
+    hits = {}
+    results = {}
+    for name, run in (("model", script), ("without the fraction", dropped)):
+        hits[name] = sorted(pulse for pulse, cell in run.excised_pulses() if cell == quiet_cell)
+        results[name] = [result for result in run.model.results() if result[1] == quiet_cell]
+    script.notes.append("cell %d without the fraction: excised pulses %s" % (quiet_cell, hits["without the fraction"]))
+    assert hits["model"] == quiet_pulses, "power_range: quiet cell %d excises %s, not %s" % (
+        quiet_cell, hits["model"], quiet_pulses)
+    assert results["model"] != results["without the fraction"], (
+        "power_range: quiet cell %d gives the same results without the log code fraction" % quiet_cell)
     return script
 
 
