@@ -92,3 +92,12 @@ scheme = "qualified"
 from = ["u_register_ring.u_coefficient_crossing.entries"]
 to = ["u_register_ring.u_coefficient_crossing.coefficient_data", "u_register_ring.u_coefficient_crossing.coefficient_tap"]
 reason = "coefficient FIFO word held until the synchronized request toggle takes it"
+
+# Hand-off views that chip integration takes, built by make handoff from the routed layout
+[[rebuilt]]
+committed = "views/sea_spike.lef"
+built = "build/handoff/sea_spike.lef"
+
+[[rebuilt]]
+committed = "views/sea_spike_*.lib"
+built = "build/handoff/sea_spike_*.lib"
