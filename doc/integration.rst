@@ -8,12 +8,14 @@ floorplan are given in the specification (*Sea-spike blanker and excision
 filter: specification*), and the ports and registers in the interface
 (*Sea-spike blanker: interface*).
 
-The figures below come from run 7 in the run records (*Runs*), which is
-``make signoff`` on a clean checkout of commit edddd84, unless a figure names
-another run. The hand-off views and the model figures were written by the
-present ``make handoff`` from run 7's routed database and from the sign-off
-run's extraction of it. The RTL and the outline are frozen. Take the figures
-from the hand-off that you receive rather than from this guide.
+The figures below come from run 15 in the run records (*Runs*), which is
+``make signoff`` on a clean checkout of commit 628d6f0, unless a figure names
+another run. The hand-off views and the model figures were written by that
+run's own ``make handoff`` from its routed database and from its sign-off
+extraction, and the abstract, timing models and pin orders committed in
+``views/`` are copies of those files. The outline and the north pins are the
+same as in run 7, but the west, east and south pins have moved. Take the
+figures from the hand-off that you receive rather than from this guide.
 
 Hand-off
 --------
@@ -94,27 +96,29 @@ copies for min timing, and keeps no derate of its own.
 
 The timer derates the share of a driver's delay that the wire's resistance
 adds as a net delay, where the scaled tables scale it with the cell. The late
-arcs of the aged models therefore come out up to 0.7% later than the block's
-own timing, the early arcs up to 12 ps earlier and the checks up to 17 ps
-longer, so every difference lies on the safe side. ``make check-timing-model`` times the clock latencies, five
-east outputs and five west inputs of each model against the routed block on
-the same extraction and derates, and fails on a difference of more than
-25 ps or 1% of the figure, whichever is larger. Timed over every west and east
-port, the models gave:
+arcs therefore come out later than the block's own timing, the early arcs
+earlier and the checks longer, so every difference lies on the safe side.
+``make check-timing-model`` times the clock latencies, five east outputs and
+five west inputs of each model against the routed block on the same
+extraction and derates, and fails on a difference of more than 25 ps or 1% of
+the figure, whichever is larger. In run 15 the late arcs came out up to 1.0%
+later (9.3 ps), the early arcs up to 5.0 ps earlier and the checks up to
+14.9 ps longer. The largest difference of each model was:
 
 =================================  ==============  ======================================
 Model                              Largest         Where
                                    difference
 =================================  ==============  ======================================
-``sea_spike_slow_func.lib``        +25.1 ps        ``in_ready``, late rise (3.482 ns)
-``sea_spike_slow_func_fresh.lib``  +13.7 ps        late clock-to-output
-``sea_spike_fast_func.lib``        +13.2 ps        late clock-to-output
-``sea_spike_fast_func_fresh.lib``  +7.5 ps         late clock-to-output
+``sea_spike_slow_func.lib``        +14.9 ps        ``in_valid``, hold (1.038 ns)
+``sea_spike_slow_func_fresh.lib``  +8.2 ps         ``in_valid``, hold (0.972 ns)
+``sea_spike_fast_func.lib``        +9.3 ps         ``clk``, late latency (0.925 ns)
+``sea_spike_fast_func_fresh.lib``  +5.8 ps         ``in_valid``, hold (0.448 ns)
 =================================  ==============  ======================================
 
-The views that run 7 itself wrote carried the derate only on their input
-checks, and at the slow corner, aged, their late clock-to-output arcs came up
-to 0.36 ns earlier than the block's own timing.
+Views written before the derates were folded in, such as those of run 7,
+carried the derate only on their input checks, and at the slow corner, aged,
+their late clock-to-output arcs came up to 0.36 ns earlier than the block's
+own timing. Replace any such views with those of run 15.
 
 Note that the models leave out the exceptions between ``clk`` and
 ``ring_clk``, which apply only to paths inside the block.
@@ -131,14 +135,14 @@ south edges.
 Edge    Pin centres     Layer     Pins
         (um)
 ======  ==============  ========  ======================================================
-west    965.58 to       Metal3    west port
-        994.14
-east    212.94 to       Metal3    east port
-        250.74
+west    1036.14 to      Metal3    west port
+        1064.70
+east    530.46 to       Metal3    east port
+        568.26
 north   804.96 to       Metal2    ``clk`` (1427.04), ``rst_n``, ``scan_en``,
         1439.52                   ``test_mode``, ``scan_in``, ``scan_out``
-south   2212.32 to      Metal2    ``ring_clk`` (2228.64), ``ring_rst_n``, ``ring_in``,
-        2228.64                   ``ring_out``
+south   1674.72 to      Metal2    ``ring_clk`` (1950.24), ``ring_rst_n``, ``ring_in``,
+        1986.72                   ``ring_out``
 ======  ==============  ========  ======================================================
 
 West and east positions are measured from the south edge, and north and south
@@ -157,30 +161,30 @@ north with name, side, direction, layer, centre along the edge and width, and
 begins with a line that names the script that wrote it. The script reads each
 file back and holds every row to the pins of the DEF, and each pin to its
 shape in the abstract. Take the order for your neighbours' pins from these
-files. In run 7 they read as follows, with a bus given from its first to its
+files. In run 15 they read as follows, with a bus given from its first to its
 last bit:
 
 =====  ==========================  =========  ==================
 Order  West pins                   Direction  Centres (um)
 =====  ==========================  =========  ==================
-1-32   ``in_data[31]`` to          input      965.58 to 991.62
+1-32   ``in_data[31]`` to          input      1036.14 to 1062.18
        ``in_data[0]``
-33     ``in_valid``                input      992.46
-34     ``in_sweep``                input      993.30
-35     ``in_ready``                output     994.14
+33     ``in_valid``                input      1063.02
+34     ``in_sweep``                input      1063.86
+35     ``in_ready``                output     1064.70
 =====  ==========================  =========  ==================
 
 =====  ==========================  =========  ==================
 Order  East pins                   Direction  Centres (um)
 =====  ==========================  =========  ==================
-1-32   ``out_data[31]`` to         output     212.94 to 238.98
+1-32   ``out_data[31]`` to         output     530.46 to 556.50
        ``out_data[0]``
-33-35  ``out_filter[2]`` to        output     239.82 to 241.50
+33-35  ``out_filter[2]`` to        output     557.34 to 559.02
        ``out_filter[0]``
-36-44  ``out_cell[8]`` to          output     242.34 to 249.06
+36-44  ``out_cell[8]`` to          output     559.86 to 566.58
        ``out_cell[0]``
-45     ``out_valid``               output     249.90
-46     ``out_ready``               input      250.74
+45     ``out_valid``               output     567.42
+46     ``out_ready``               input      568.26
 =====  ==========================  =========  ==================
 
 Supply
@@ -196,16 +200,22 @@ supply joins the core supply inside the block.
 
 The static IR-drop limit is 2.5% of the supply on each rail, 27 mV at the slow
 corner's 1.08 V, for the chip and the block together, because the drop in the
-chip's grid down to the block's straps adds to the block's own. The block's
-own share, measured by sign-off in run 7 with ideal supplies on all 40
-TopMetal1 pins of each rail, is 0.06% (0.65 mV) on each rail, which leaves
-2.44% (26.3 mV) to the chip's grid. That figure is an estimate, because it
-rests on the workload's activity (66.5 mW), on the power of the SRAMs as their
-Liberty gives it and on their abstract supply pins, not on their layout. With
-feeds only at the north and south ends of the straps, the specification
-estimates up to 25 mV at the flow's default activity (section *Power grid and
-IR drop*), so cross every strap with your TopMetal2 grid. Agree any other
-division with the block's owners before you plan the chip's grid.
+chip's grid down to the block's straps adds to the block's own. The
+specification gives the block 1.5% (16.2 mV) of it on each rail and the chip's
+grid and package the other 1.0% (10.8 mV), in section *Power grid and IR
+drop*. Plan your grid and package to drop no more than 1.0% on each rail down
+to the block's TopMetal1 straps.
+
+With the straps fed only at their north and south ends, ``make grid-ir`` on
+the routed layout of run 7 gave 1.44% on ``VDD`` and 1.47% on ``VSS`` at the
+flow's default activity, within the block's share but with little to spare,
+so cross every strap with your TopMetal2 grid. Sign-off of run 7, with ideal
+supplies on all 40 TopMetal1 pins of each rail and the workload's activity
+(66.5 mW), found 0.06% (0.65 mV) on each rail. Both are run 7's figures,
+because sign-off of run 15 had not reported when this guide was written. They
+are estimates, because they rest on the power of the SRAMs as their Liberty
+gives it and on their abstract supply pins, not on their layout. Agree any
+other division with the block's owners before you plan the chip's grid.
 
 Clocks
 ------
@@ -215,17 +225,17 @@ runs at 20 MHz (50 ns) and enters on the south edge in the gap between the
 south SRAM banks. The two are asynchronous. In scan shift both run at 40 ns.
 
 The west neighbour's budget assumes a clock insertion delay of at most 3.0 ns
-inside the block and a skew of at most 0.6 ns. Run 7 measured, on the sign-off
-run's slow-corner wires, aged:
+inside the block and a skew of at most 0.6 ns. Run 15 measured, on sign-off's
+slow-corner wires, aged:
 
 ============  ================  ==============  ==========  =====================
 Clock         Sinks             Insertion       Skew        Limit
 ============  ================  ==============  ==========  =====================
-``clk``       10,012, SRAM      1.669 to        0.522 ns    3.0 ns, skew 0.6 ns
-              clock pins        2.190 ns
+``clk``       10,120, SRAM      1.723 to        0.429 ns    3.0 ns, skew 0.6 ns
+              clock pins        2.152 ns
               included
-``ring_clk``  494               1.090 to        0.050 ns    3.0 ns, skew 0.6 ns
-                                1.141 ns
+``ring_clk``  494               1.120 to        0.049 ns    3.0 ns, skew 0.6 ns
+                                1.169 ns
 ============  ================  ==============  ==========  =====================
 
 The models give each tree's latency from the clock pin, without a port
@@ -237,10 +247,10 @@ read:
 =================================  ===================  ===================
 Model                              ``clk`` (ns)         ``ring_clk`` (ns)
 =================================  ===================  ===================
-``sea_spike_slow_func.lib``        1.373 to 2.111       0.865 to 1.045
-``sea_spike_slow_func_fresh.lib``  1.373 to 2.033       0.865 to 1.007
-``sea_spike_fast_func.lib``        0.609 to 0.962       0.400 to 0.477
-``sea_spike_fast_func_fresh.lib``  0.609 to 0.930       0.400 to 0.461
+``sea_spike_slow_func.lib``        1.375 to 2.070       0.876 to 1.083
+``sea_spike_slow_func_fresh.lib``  1.375 to 1.992       0.876 to 1.044
+``sea_spike_fast_func.lib``        0.580 to 0.891       0.415 to 0.508
+``sea_spike_fast_func_fresh.lib``  0.580 to 0.862       0.415 to 0.492
 =================================  ===================  ===================
 
 Balance the neighbours' clocks against these latencies.
@@ -267,22 +277,22 @@ scan shift      every port                                 either, at 40 ns  10 
 ==============  =========================================  ================  ===============
 
 The budgets left inside the block are derived in the specification (section
-*Timing budgets*). Timed against the edge at the ``clk`` pin instead, with
-0.1 ns slews at the pins and 20 fF on the outputs, the block needs the
-following at its worst port:
+*Timing budgets*). Read from the models against the edge at the ``clk`` pin
+instead, with 0.1 ns slews at the pins and 20 fF on the outputs, the block
+needs the following at its worst port:
 
 =================================  ===========================  =========================  ============================
-Model                              Setup (``out_ready``)        Hold (``in_data[30]``)     Clock to output, late, early
+Model                              Setup (``out_ready``)        Hold (``in_valid``)        Clock to output, late, early
 =================================  ===========================  =========================  ============================
-``sea_spike_slow_func.lib``        1.486 ns                     0.973 ns                   3.607 ns, 2.837 ns
-``sea_spike_slow_func_fresh.lib``  1.375 ns                     0.908 ns                   3.478 ns, 2.837 ns
-``sea_spike_fast_func.lib``        0.559 ns                     0.447 ns                   1.497 ns, 1.196 ns
-``sea_spike_fast_func_fresh.lib``  0.514 ns                     0.422 ns                   1.449 ns, 1.196 ns
+``sea_spike_slow_func.lib``        1.761 ns                     1.053 ns                   3.482 ns, 2.783 ns
+``sea_spike_slow_func_fresh.lib``  1.638 ns                     0.980 ns                   3.354 ns, 2.783 ns
+``sea_spike_fast_func.lib``        0.678 ns                     0.482 ns                   1.503 ns, 1.165 ns
+``sea_spike_fast_func_fresh.lib``  0.629 ns                     0.453 ns                   1.453 ns, 1.165 ns
 =================================  ===========================  =========================  ============================
 
-These are the block's own timing, which the models match within the
-differences given above. The latest output at the slow corner is
-``out_cell[1]``, and at the fast corner ``in_ready``.
+The models match the block's own timing within the differences given above,
+each on the safe side. The latest output at both corners is ``in_ready``, and
+the earliest is ``out_data[16]``.
 
 Reset and test pins
 -------------------
@@ -319,8 +329,10 @@ from ``scan_in`` to the ``scan_out`` pin of the same index:
 =======  ==============  =========
 Chain    Clock           Registers
 =======  ==============  =========
-0        ``clk``         1,428
-1 to 6   ``clk``         1,429 each
+0 to 2   ``clk``         1,444 each
+3        ``clk``         1,445
+4 and 5  ``clk``         1,444 each
+6        ``clk``         1,445
 7        ``ring_clk``    494
 =======  ==============  =========
 

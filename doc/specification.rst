@@ -607,7 +607,11 @@ give a core near 2,430 x 1,620 um. The frozen RTL is 2.5 times that, so the
 core is 3,013 um wide, and the north and south rows of three banks leave a
 gap of about 655 um each instead of about 77 um. Every position below follows
 the outline. A later RTL change needs a reason from a report, a review or a
-failing test, and renews ``FLOORPLAN_CELL_AREA`` from its placement.
+failing test. The outline is now fixed, so such a change keeps
+``FLOORPLAN_CELL_AREA`` and the die, and its utilization is measured instead.
+The two-spike change of the spike test (design review, finding 12) added
+3,134 cells at synthesis (117,378 against 114,244), and its placement in run
+15 fills 52.57% of the core.
 
 Macro rows
 ~~~~~~~~~~
@@ -729,10 +733,10 @@ limit of 3.0 ns. The tree builder keeps skew within 0.3 ns, and
 routing adds less than 0.1 ns, which leaves the rest of the 0.6 ns limit for
 the SRAM clock pins. Each SRAM clock pin hangs on the branch of its capture
 registers and arrives 0.1 to 0.4 ns before the earliest of them. On the
-frozen layout (run 7), timed on the sign-off run's slow-corner wires, ``clk``
-reaches its 10,012 sinks at 1.669 to 2.190 ns with 0.522 ns of skew, SRAM
-clock pins included, and ``ring_clk`` its 494 sinks at 1.090 to 1.141 ns.
-The worst clock pin transition is 0.253 ns.
+layout of run 15, timed on sign-off's slow-corner wires, ``clk`` reaches its
+10,120 sinks at 1.723 to 2.152 ns with 0.429 ns of skew, SRAM clock pins
+included, and ``ring_clk`` its 494 sinks at 1.120 to 1.169 ns. The worst
+clock pin transition is 0.260 ns.
 
 Clock nets above the leaf buffers run on Metal4 and Metal5 at double width and
 spacing, and clock transitions stay under 0.4 ns. The router draws a trunk's
