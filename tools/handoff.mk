@@ -52,11 +52,16 @@ handoff_run = $(HANDOFF_ENV) $(1) HANDOFF_OUTPUT=$(2) $(HANDOFF_RUN) > $(3) 2>&1
 	grep -h '^handoff: ' $(3); \
 	test -s $(2) || { echo "handoff: $(notdir $(2)) came out empty"; exit 1; }
 
+# Drop the writer's stamp line
+# laypnr heads each view with a line that names it, and the committed views keep tool names out.
+strip_stamp = sed -i -e '1{/^\(\#\|\/\*\) generated-by: /d}' $@.new
+
 # Run one view's session and keep its output only if the session passed
 define handoff_session
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	@rm -f $@ $@.new
 	@$(call handoff_run,$(1),$(abspath $@).new,$(HANDOFF_WORK)/$(notdir $@).log)
+	@$(strip_stamp)
 	@mv $@.new $@
 endef
 
@@ -75,6 +80,7 @@ define timing_view
 		HANDOFF_DERATED=$$copies,$(abspath $@).new,$$copies/session.log) ); status=$$?; \
 	rm -f $$copies/late/parasitics.spef $$copies/early/parasitics.spef; \
 	exit $$status
+	@$(strip_stamp)
 	@mv $@.new $@
 endef
 
