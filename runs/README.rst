@@ -24,6 +24,7 @@ Run  Commit    Stage           Lanes  WNS      TNS      Hold   Overflow       DR
 12   10ae72d+  detailed route  6      n/a      n/a      +0.25  1,121 tracks   1,604  114,244  n/a
 13   10ae72d+  floorplan       6      n/a      n/a      n/a    n/a            n/a    114,244  n/a
 14   10ae72d+  global route    6      n/a      n/a      n/a    2,849 tracks   n/a    114,244  n/a
+15   628d6f0   sign-off        6      {SETUP}    0        {HOLD}  2,616 tracks   0      117,378  {AREA}
 ===  ========  ==============  =====  =======  =======  =====  =============  =====  =======  =========
 
 Runs 2 and 3 are one run of ``make layout-picture`` on a clean build folder,
@@ -33,9 +34,9 @@ sign-off, slack and area are the sign-off command's figures (setup at the
 slow corner, aged; hold the worst of all modes and corners; standard-cell
 area of the routed design). Runs 4 to 6 ran from commit 0d559b7 with the
 floorplan settings of the next commit in the working tree, as their records
-say. Run 7 is ``make signoff`` on a clean checkout of commit edddd84.
-``runs/signoff.csv`` holds its figures, written by the sign-off command's
-``--record`` option in that run.
+say. Runs 7 and 15 are ``make signoff`` on clean checkouts of commits edddd84
+and 628d6f0. ``runs/signoff.csv`` holds run 15's figures, written by the
+sign-off command's ``--record`` option in that run.
 
 Run 1: first placement
 ----------------------
@@ -317,3 +318,69 @@ flow's default activity, the placed design of run 9 dropped 2.59% on VDD and
 2.27% on VSS, against 2.58% and 2.36% on run 7's placement without them
 (flow/grid_ir.tcl). The core Metal5 straps therefore cost routing and gain no
 drop, and the specification keeps the grid without them.
+
+
+Run 15: make signoff after the two-spike change and the closure fixes
+---------------------------------------------------------------------
+
+Run 15 is ``make signoff`` on a clean checkout of commit 628d6f0, at four
+threads for the flow and eight for the sign-off command. Against run 7 it
+carries the two-spike change of the spike test (117,378 cells at synthesis,
+3,134 more), the routed repair with data transitions held to 0.6 ns, the
+widening of the trunk tapers after routing, and sign-off's extraction ahead
+of the hand-off views. The floorplan settings and the outline are run 7's. It
+took {TOTAL} in all: 17 min to GDS, 20 min for the extraction, 2 min for the
+views and {SOTIME} min for the sign-off command. The sign-off verdict::
+
+{VERDICTBLOCK}
+
+The routed repair now finds the pins that sign-off would read over the limit.
+Its own extraction counted 235 pins over the 0.6 ns that it holds for the
+repair, and 84 slew violations were repaired in the first round. On sign-off's
+slow-corner wires the worst data pin reads 0.654 ns, against 0.813 ns in run
+7, and no pin is over 0.8 ns. The electrical check passed every item but its
+pending row, which the commit still held from run 7: a row under which
+nothing fails counts as a failure. The size check failed the same way,
+because 117,378 cells now lie within the corrected planned size. Both rows
+are removed.
+
+The mutant draw changed with the new RTL and caught 24 of 30 against 26. Two
+new survivors came with the new flag logic. A quiet-cell case written after
+the run catches one of them (mutant 19), which gives 25 of 30, and the miss
+stays in the open items with the reason for each survivor.
+
+The taper script widened 267 pieces (286 um) on 332 trunks. The widening
+broke spacing in eight places: moves of 12 pieces toward their free side
+cleared seven, and at the eighth the neighbouring signal net was routed
+again. After that route three pieces
+(1.5 um, the longest 0.7 um on ``memory_clock_8``) stay narrow, where the
+router wrote them at the layer's own width and widening them again breaks
+spacing. Global routing left 2,616 tracks of overflow, detailed routing none.
+
+The project's own checks, on sign-off's slow-corner wires:
+
+==================================  ===============================================  ======
+Check                               Figure                                           Result
+==================================  ===============================================  ======
+``clk`` insertion and skew          1.723 to 2.152 ns over 10,120 sinks, 0.429 ns    PASS
+``ring_clk`` insertion and skew     1.120 to 1.169 ns over 494 sinks, 0.049 ns       PASS
+memory clocks, capture registers    each SRAM before its first capture register      PASS
+trunk width on Metal4 and Metal5    3 pieces, 1.5 um, at single width                FAIL
+trunk pin access below Metal4       at most 1.32 um against 3.78 um                  PASS
+hold buffers                        136,982 of 2,033,521 um2, 6.74%                  PASS
+data transitions                    0.654 ns, 0 of 473,205 pins over 0.8 ns          PASS
+clock transitions                   0.260 ns, 0 of 14,282 pins over 0.4 ns           PASS
+utilization                         52.57% placed                                    PASS
+constraints of the four modes       derates, limits, periods, uncertainties          PASS
+scan shift                          8 chains, 494 to 1,445 registers                 PASS
+reset state, RTL and netlist        no control output unknown                        PASS
+timing models                       each within 25 ps or 1% of the block             PASS
+==================================  ===============================================  ======
+
+{OWNFAILS}
+
+The hand-off views of this run are committed in ``views/``, without the
+writer's stamp line, which ``make handoff`` now drops too. The sign-off
+configuration then got ``[[rebuilt]]`` entries for them, and sign-off's
+``rebuilt`` check, run alone on this run's build folder, passed 5 of 5 items.
+The release run was not made.
