@@ -24,7 +24,7 @@ Run  Commit    Stage           Lanes  WNS      TNS      Hold   Overflow       DR
 12   10ae72d+  detailed route  6      n/a      n/a      +0.25  1,121 tracks   1,604  114,244  n/a
 13   10ae72d+  floorplan       6      n/a      n/a      n/a    n/a            n/a    114,244  n/a
 14   10ae72d+  global route    6      n/a      n/a      n/a    2,849 tracks   n/a    114,244  n/a
-15   628d6f0   sign-off        6      {SETUP}    0        {HOLD}  2,616 tracks   0      117,378  {AREA}
+15   628d6f0   sign-off        6      +0.54    0        +0.25  2,616 tracks   0      117,378  2,033,521
 ===  ========  ==============  =====  =======  =======  =====  =============  =====  =======  =========
 
 Runs 2 and 3 are one run of ``make layout-picture`` on a clean build folder,
@@ -329,10 +329,47 @@ carries the two-spike change of the spike test (117,378 cells at synthesis,
 3,134 more), the routed repair with data transitions held to 0.6 ns, the
 widening of the trunk tapers after routing, and sign-off's extraction ahead
 of the hand-off views. The floorplan settings and the outline are run 7's. It
-took {TOTAL} in all: 17 min to GDS, 20 min for the extraction, 2 min for the
-views and {SOTIME} min for the sign-off command. The sign-off verdict::
+took 1 h 26 min in all: 17 min to GDS, 20 min for the extraction, 2 min for the
+views and 52 min for the sign-off command, beside the own checks. The sign-off verdict::
 
-{VERDICTBLOCK}
+    PASS  slack        84 of 84 items passed, 1740 s
+    FAIL  electrical   37 of 38 items passed, 1727 s
+            fail pending/*: nothing fails under the pending row sea_spike:electrical: remove the row
+    FAIL  size         2 of 3 items passed, 57 s
+            fail pending/*: nothing fails under the pending row sea_spike:size: remove the row
+    FAIL  mutants      1 of 2 items passed, 1590 s
+            fail all: 80 % (at least 85), 24 of 30 caught (4 others proved equivalent)
+    PASS  ir           2 of 2 items passed, 2630 s
+    PASS  drc          3 of 3 items passed, 2790 s
+    PASS  lvs          12 of 12 items passed, 3063 s
+    PASS  routing      6 of 6 items passed, 3076 s
+    SIGNOFF FAIL sea_spike (not signed off): 25 passed; failed: mutants, size, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup slack is +0.539 ns at the slow corner, aged, and hold slack +0.247 ns,
+the worst of all modes and both corners. The IR drop is 0.07% (0.84 mV) with
+ideal supplies on the TopMetal1 pins, at 68.0 mW from the workload's activity.
+The standard cells take 2,033,521 um2, and the routed layout 55.63% of the
+core with the macros. The worst path of each mode, from the sign-off
+command's timing reports (setup at the slow corner, hold at the fast one):
+
+===========  =====  =======  ===================================  ================================================
+Mode         Check  Slack    Startpoint                           Endpoint
+===========  =====  =======  ===================================  ================================================
+func         setup  +0.539   ``in_data[19]``                      ``u_west_port.port_data[19]``
+func         hold   +0.247   ``u_ar_interpolator``                ``u_ar_interpolator.accumulate_active[3]``
+                             ``.multiply_active[3]``
+func_fresh   setup  +0.662   ``in_data[19]``                      ``u_west_port.port_data[19]``
+func_fresh   hold   +0.247   ``u_ingress.width_scale[0]``         ``u_ingress.width_scale[0]``
+shift        setup  +23.557  ``rst_n``                            ``u_output_fifo.out_cell[1]``
+shift        hold   +0.247   ``u_ar_interpolator``                ``u_ar_interpolator.accumulate_active[3]``
+                             ``.multiply_active[3]``
+shift_fresh  setup  +23.831  ``ring_rst_n``                       ``u_ring_node.idle_run[1]``
+shift_fresh  hold   +0.247   ``u_ingress.width_scale[0]``         ``u_ingress.width_scale[0]``
+===========  =====  =======  ===================================  ================================================
+
+The binding setup path is the west port's input budget (2.68 ns inside the
+block), and the binding hold paths are register to register at the fast
+corner, all with the 0.25 ns that the routed repair aims for.
 
 The routed repair now finds the pins that sign-off would read over the limit.
 Its own extraction counted 235 pins over the 0.6 ns that it holds for the
@@ -377,7 +414,8 @@ reset state, RTL and netlist        no control output unknown                   
 timing models                       each within 25 ps or 1% of the block             PASS
 ==================================  ===============================================  ======
 
-{OWNFAILS}
+Every own check also failed on its damaged copy, as it must, and the hand-off
+views were written before the sign-off command started.
 
 The hand-off views of this run are committed in ``views/``, without the
 writer's stamp line, which ``make handoff`` now drops too. The sign-off
