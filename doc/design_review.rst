@@ -214,7 +214,8 @@ Findings from the closure of the layout
      - The repair calls its slew repair only where its own extraction finds
        a limit broken, so the margin never acted. The flow now holds data
        transitions to 0.6 ns during that repair and restores 0.8 ns after it.
-     - the final sign-off run in the run records
+     - run 15 of the run records: worst data pin 0.654 ns on sign-off's
+       slow-corner wires, no pin over 0.8 ns
    * - 18
      - The router draws clock trunk pieces next to pins at the layer's own
        width, 282 pieces (272 um) on Metal4 and Metal5 in run 7.
@@ -223,7 +224,8 @@ Findings from the closure of the layout
        the double width, moves a piece to its free side or reroutes the
        neighbour where the spacing would break, and the own check allows no
        narrow piece there and one row of pin access below Metal4.
-     - own layout check of the final sign-off run
+     - own layout check of run 15: 3 pieces (1.5 um) stay narrow where the
+       spacing can't be kept; open in the sign-off list
    * - 19
      - Core Metal5 straps of the plan either break Metal5 spacing against the
        rails' via stacks or cut rails off from TopMetal1 (PDN-0179), and gain
