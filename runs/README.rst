@@ -161,9 +161,9 @@ trunks without rule    about 30          0
 
 No trunk lost its double-width rule, and detailed routing ended with no
 violations. The tightest cells moved to the west die edge beside bank 7 and to
-the strip between bank 6 and the statistics memory::
-
-    [INFO GRT-9011] Tightest area (0.0, 921.6) (28.8, 950.4) um: 135% of what detailed routing can fill; 0.1% of the die is above 100%.
+the strip between bank 6 and the statistics memory. Global routing named the
+tightest area (0.0, 921.6) to (28.8, 950.4) um, at 135% of what detailed
+routing can fill, with 0.1% of the die above 100%.
 
 Placement measured 1,816,619 um2 of standard cells, which is the area that the
 RTL freeze takes. The flow then reported setup slack +0.80 ns, no negative
