@@ -24,7 +24,9 @@ from sea_spike_model import (
     OPCODE_EAST,
     OPCODE_END,
     OPCODE_FIGURES,
+    OPCODE_HOLD_RING,
     OPCODE_MARK,
+    OPCODE_RELEASE_RING,
     OPCODE_RESET_CLK,
     OPCODE_RESET_CLK_WRITE,
     OPCODE_RESET_RING,
@@ -36,6 +38,7 @@ from sea_spike_model import (
     OPCODE_SAMPLE,
     OPCODE_WAIT,
     FILL_SEEDED,
+    HOLD_PHASES,
     SPIKE_MARGIN,
     TEST_POSITION,
     SeaSpike,
@@ -229,6 +232,15 @@ class Script:
     def reset_ring(self, cycles, mid_frame):
         self.emit(OPCODE_RESET_RING, (int(mid_frame) << 16) | cycles)
         self.model.reset_ring(cycles, mid_frame)
+
+    def hold_ring(self, phase):
+        assert 0 <= phase < HOLD_PHASES
+        self.emit(OPCODE_HOLD_RING, phase)
+        self.model.hold_ring()
+
+    def release_ring(self):
+        self.emit(OPCODE_RELEASE_RING)
+        self.model.release_ring()
 
     def east(self, mode, cycles=0):
         self.emit(OPCODE_EAST, mode, cycles)
@@ -577,6 +589,19 @@ def case_ring_reset():
     script.wait(interval)
     run_pulses(script, clutter, range(19, 22), start, length, interval)
     script.drain()
+    script.status()
+
+    # Hold the ring in reset across a whole warm sweep, once at each phase of the configuration refresh.
+    # The clk domain must keep its copy, so every held sweep gives its results before the release.
+    # The held sweeps take clutter of their own, so that the earlier pulses keep their draws.
+    held = Clutter(1207, length, HOLD_PHASES)
+    for phase in range(HOLD_PHASES):
+        script.hold_ring(phase)
+        script.sweep(held, phase, start, length, interval)
+        assert script.model.sweep.fill == FILL_SEEDED, "ring_reset: held sweep %d is not warm" % phase
+        script.drain()
+        script.release_ring()
+        script.configure((start, length), **settings)
     script.status()
 
     # Reset the ring between sweeps and take the reset values at the next sweep start, which clears the fill

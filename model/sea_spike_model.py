@@ -5,6 +5,7 @@ TEST_POSITION = 11
 FILL_WARM = 16
 FILL_SEEDED = 17
 SMEAN_FLOOR = 128
+HOLD_PHASES = 6
 
 # Flag a newer pulse 10 dB above the mean sample power, which Lmean measures with no offset
 SPIKE_MARGIN = 3402
@@ -57,6 +58,8 @@ OPCODE_FIGURES = 0x0C
 OPCODE_ACCESS_AFTER_RESET = 0x0D
 OPCODE_RING_READ_MASKED = 0x0E
 OPCODE_RESET_CLK_WRITE = 0x0F
+OPCODE_HOLD_RING = 0x10
+OPCODE_RELEASE_RING = 0x11
 OPCODE_END = 0xFF
 
 
@@ -413,6 +416,7 @@ class SeaSpike:
         self.sweeps_since_power_up = 0
         self.excision_log = []
         self.clk_reset_held = False
+        self.ring_reset_held = False
         self.reset_clk_domain()
 
     # Reset the clk domain
@@ -558,6 +562,7 @@ class SeaSpike:
         self.time += 1
 
     def ring_write(self, address, value, good_trailer=True):
+        assert not self.ring_reset_held, "ring frame while ring_rst_n is held"
         self.time += self.FRAME_CYCLES
         address &= 0xFF
         value &= 0xFFFFFFFF
@@ -583,6 +588,7 @@ class SeaSpike:
 
     def ring_read_halves(self, address):
         """Return (value, upper_exact, lower_exact) for bits 31:16 and 15:0."""
+        assert not self.ring_reset_held, "ring frame while ring_rst_n is held"
         self.time += self.FRAME_CYCLES
         address &= 0xFF
         sweep_settled = self.time >= self.sweep_changed + self.SETTLE_CYCLES
@@ -604,6 +610,7 @@ class SeaSpike:
         return (0, True, True)
 
     def ring_pass(self):
+        assert not self.ring_reset_held, "ring frame while ring_rst_n is held"
         self.time += self.FRAME_CYCLES
 
     def wait(self, cycles):
@@ -633,10 +640,28 @@ class SeaSpike:
         self.release_clk_reset()
 
     def reset_ring(self, cycles, mid_frame=False):
+        assert not self.ring_reset_held, "ring reset while ring_rst_n is held"
         self.time += (cycles + 8 + (3 if mid_frame else 0)) * self.RING_CYCLE
         self.staging = dict(CONFIGURATION_RESET)
         self.active = dict(CONFIGURATION_RESET)
         self.coefficients_dropped = 0
+
+    # Hold the ring domain in reset while the clk domain goes on
+    # self.active stands for the clk domain's copy, which keeps the applied set until the release.
+    def hold_ring(self):
+        assert not self.ring_reset_held, "ring_rst_n is already held"
+        self.ring_reset_held = True
+        self.time += (HOLD_PHASES + 1) * self.RING_CYCLE
+        self.staging = dict(CONFIGURATION_RESET)
+        self.coefficients_dropped = 0
+
+    def release_ring(self):
+        assert self.ring_reset_held, "release without a hold of ring_rst_n"
+        self.ring_reset_held = False
+        self.time += 9 * self.RING_CYCLE
+
+        # Send the reset values to the clk domain, which takes them at its next sweep start
+        self.active = dict(CONFIGURATION_RESET)
 
     def access_after_reset(self, ring):
         self.time += 2 * self.RING_CYCLE if ring else 2
@@ -684,6 +709,11 @@ class SeaSpike:
             self.reset_clk_write(argument & 0xFF, data, argument >> 8)
         elif opcode == OPCODE_RESET_RING:
             self.reset_ring(argument & 0xFFFF, bool(argument >> 16 & 1))
+        elif opcode == OPCODE_HOLD_RING:
+            assert argument & 0xFF < HOLD_PHASES, "hold phase %d" % (argument & 0xFF)
+            self.hold_ring()
+        elif opcode == OPCODE_RELEASE_RING:
+            self.release_ring()
         elif opcode == OPCODE_EAST:
             self.east(argument & 3, data)
         elif opcode == OPCODE_ACCESS_AFTER_RESET:

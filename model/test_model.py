@@ -11,6 +11,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import sea_spike_model  # noqa: E402
 from sea_spike_model import (  # noqa: E402
+    HOLD_PHASES,
+    OPCODE_HOLD_RING,
     OPCODE_RING_READ,
     OPCODE_RING_READ_MASKED,
     SPIKE_MARGIN,
@@ -561,6 +563,42 @@ def test_stream_warm_up():
     assert model.ring_read(0x02)[0] == 0x01FF0000
 
 
+def test_ring_hold():
+    model = SeaSpike()
+    for tap in range(128):
+        model.ring_write(0x80 + tap, 0x40000000 if tap % 17 == 0 else 0)
+    model.ring_write(0x02, (1 << 16) | 3)
+    model.ring_write(0x0F, 1)
+    values = [(100 * p, -50 * p) for p in range(40)]
+    for pulse in range(17):
+        run_sweep(model, 3, 2, values[pulse:pulse + 2])
+        model.wait(1000)
+    assert model.fill == 17 and len(model.results()) == 32
+
+    # Keep the clk copy for a sweep that starts while the ring is held in reset
+    model.hold_ring()
+    assert model.staging[0x02] == 0x01FF0000
+    try:
+        model.ring_write(0x02, (1 << 16) | 3)
+        refused = False
+    except AssertionError:
+        refused = True
+    assert refused, "ring frame taken while ring_rst_n is held"
+    run_sweep(model, 3, 2, values[17:19])
+    assert model.fill == 17 and len(model.results()) == 48
+
+    # Take the reset values after the release, unless APPLY comes first
+    model.release_ring()
+    model.ring_write(0x02, (1 << 16) | 3)
+    model.ring_write(0x0F, 1)
+    run_sweep(model, 3, 2, values[18:20])
+    assert model.fill == 17 and len(model.results()) == 64
+    model.hold_ring()
+    model.release_ring()
+    run_sweep(model, 3, 2, values[19:21])
+    assert model.fill == 1 and len(model.results()) == 64
+
+
 def read_hex(path):
     with open(path) as lines:
         return [int(line, 16) for line in lines if line.strip()]
@@ -610,6 +648,32 @@ def test_spike_threshold_case():
         print("    SPIKE_MARGIN %+d changes the spikes case" % shift)
 
 
+def test_ring_hold_case():
+    # Give the reset values to the clk domain at the hold itself, which the ring_reset case must see
+    stimulus = read_hex(os.path.join(CASE_ROOT, "ring_reset", "stimulus.hex"))
+    phases = sorted((word >> 32) & 0xFF for word in stimulus if word >> 56 == OPCODE_HOLD_RING)
+    assert phases == list(range(HOLD_PHASES)), "ring_reset holds at phases %s" % phases
+    expected = read_hex(os.path.join(CASE_ROOT, "ring_reset", "expected.hex"))
+    hold = SeaSpike.hold_ring
+
+    def hold_with_reset_values(model):
+        hold(model)
+        model.active = dict(sea_spike_model.CONFIGURATION_RESET)
+
+    # A status read that no longer matches the script also tells the two apart
+    SeaSpike.hold_ring = hold_with_reset_values
+    try:
+        _, lines, _ = replay("ring_reset")
+        outcome = "%d results instead of %d" % (len(lines) - 1, len(expected) - 1)
+    except AssertionError as error:
+        lines = str(error)
+        outcome = "replay stops: %s" % error
+    finally:
+        SeaSpike.hold_ring = hold
+    assert lines != expected, "ring_reset case blind to a clk copy that takes the reset values in the hold"
+    print("    without the kept copy: %s" % outcome)
+
+
 TESTS = [
     test_log_code_table,
     test_pure_tone,
@@ -627,8 +691,10 @@ TESTS = [
     test_decision,
     test_refilter,
     test_stream_warm_up,
+    test_ring_hold,
     test_case_files,
     test_spike_threshold_case,
+    test_ring_hold_case,
 ]
 
 

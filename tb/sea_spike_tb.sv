@@ -20,6 +20,8 @@ module sea_spike_tb;
   localparam logic [7:0] OP_ACCESS_AFTER_RESET = 8'h0D;
   localparam logic [7:0] OP_RING_READ_MASKED   = 8'h0E;
   localparam logic [7:0] OP_RESET_CLK_WRITE    = 8'h0F;
+  localparam logic [7:0] OP_HOLD_RING          = 8'h10;
+  localparam logic [7:0] OP_RELEASE_RING       = 8'h11;
   localparam logic [7:0] OP_END                = 8'hFF;
 
   // Expected stream marks
@@ -34,6 +36,13 @@ module sea_spike_tb;
   localparam int RING_LIMIT     = 64;
   localparam int RESYNC_IDLE    = 8;
   localparam int POWER_UP_RESET = 4;
+  localparam int HOLD_PHASES    = 6;
+  localparam int HOLD_TRIES     = 400;
+
+  // Clock schedules
+  localparam real RING_OFFSET_NS = 3.1;
+  localparam real RING_HALF_NS   = 25.0;
+  localparam real HOLD_MARGIN_NS = 0.5;
 
   // Ring frame fields
   localparam logic [7:0] HEADER_START = 8'h80;
@@ -129,6 +138,8 @@ module sea_spike_tb;
   int     results_forgiven = 0;
   int     frames_checked = 0;
   longint samples_refused = 0;
+  bit     ring_held = 0;
+  longint ring_release_cycle = 0;
 
   // Clocks
   real clk_period_ns;
@@ -145,15 +156,18 @@ module sea_spike_tb;
 
   // Offset ring_clk so that its edges wander across clk
   initial begin
-    #3.1;
+    #(RING_OFFSET_NS);
     forever begin
-      #25.0;
+      #(RING_HALF_NS);
       ring_clk = ~ring_clk;
     end
   end
 
+  realtime clk_rise_ns = 0.0;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    clk_rise_ns = $realtime;
   end
 
   always @(posedge ring_clk) begin
@@ -833,6 +847,7 @@ module sea_spike_tb;
       @(negedge ring_clk);
     end
     ring_rst_n = 1'b1;
+    ring_release_cycle = ring_cycle;
     ring_in = (sent < 7) ? cut_bytes[55 - 8 * sent -: 8] : 8'h00;
     sent = sent + 1;
 
@@ -849,6 +864,76 @@ module sea_spike_tb;
       repeat (RESYNC_IDLE) send_byte(8'h00);
       @(negedge clk);
     end
+  endtask
+
+  // Pull ring_rst_n low and go on with the script
+  // The fall is placed after a clk rising edge and before the next ring_clk rising edge, so the
+  // ring domain takes a clock edge in reset before the clk domain takes one. The phase counts ring
+  // cycles since the last release, modulo HOLD_PHASES.
+  task automatic hold_ring(input int line, input int phase);
+    realtime rise;
+    realtime fall;
+    int      tries;
+    if (ring_held) begin
+      fail($sformatf("HOLD_RING on stimulus line %0d while ring_rst_n is already held", line + 1));
+    end
+    if (phase >= HOLD_PHASES) begin
+      fail($sformatf("HOLD_RING on stimulus line %0d has phase %0d, above %0d", line + 1, phase, HOLD_PHASES - 1));
+    end
+
+    // Find a ring_clk edge of the phase with no clk edge close to it
+    tries = 0;
+    forever begin
+      @(negedge ring_clk);
+      if ((ring_cycle - ring_release_cycle) % HOLD_PHASES == longint'(phase)) begin
+        rise = $realtime + RING_HALF_NS;
+        @(posedge clk);
+        while ($realtime + clk_period_ns < rise) begin
+          @(posedge clk);
+        end
+        if (rise - $realtime >= HOLD_MARGIN_NS && $realtime + clk_period_ns >= rise + HOLD_MARGIN_NS) begin
+          break;
+        end
+      end
+      tries = tries + 1;
+      if (tries > HOLD_TRIES) begin
+        fail($sformatf("HOLD_RING on stimulus line %0d found no ring_clk edge clear of clk in %0d ring cycles",
+                       line + 1, HOLD_TRIES));
+      end
+    end
+
+    // Fall halfway between the two edges and check that clk stayed still
+    #((rise - $realtime) / 2.0);
+    fall = $realtime;
+    ring_rst_n = 1'b0;
+    ring_in = 8'h00;
+    ring_held = 1'b1;
+    staging_window = WINDOW_RESET;
+    @(posedge ring_clk);
+    if (clk_rise_ns >= fall) begin
+      fail($sformatf("HOLD_RING on stimulus line %0d: a clk edge came between the fall and the ring_clk edge",
+                     line + 1));
+    end
+    $display("ring held in reset at clk cycle %0d, phase %0d, %0.3f ns before the ring_clk edge", cycle, phase,
+             rise - fall);
+  endtask
+
+  // Release a held ring_rst_n and resynchronize the node
+  task automatic release_ring(input int line);
+    if (!ring_held) begin
+      fail($sformatf("RELEASE_RING on stimulus line %0d without HOLD_RING", line + 1));
+    end
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_held = 1'b0;
+    ring_release_cycle = ring_cycle;
+    ring_in = 8'h00;
+
+    // The clk domain takes the reset values at its next sweep start
+    active_window = WINDOW_RESET;
+    repeat (RESYNC_IDLE) send_byte(8'h00);
+    @(negedge clk);
+    $display("ring released at clk cycle %0d", cycle);
   endtask
 
   // Offer a plain zero sample in the first cycle after rst_n rises
@@ -924,6 +1009,7 @@ module sea_spike_tb;
     ring_checking = 1'b1;
     repeat (POWER_UP_RESET) @(negedge ring_clk);
     ring_rst_n = 1'b1;
+    ring_release_cycle = ring_cycle;
     repeat (RESYNC_IDLE) @(negedge ring_clk);
     @(negedge clk);
     rst_n = 1'b1;
@@ -944,6 +1030,10 @@ module sea_spike_tb;
         end
 
         OP_RING_WRITE, OP_RING_READ, OP_RING_READ_ANY, OP_RING_PASS, OP_RING_READ_MASKED: begin
+          if (ring_held) begin
+            fail($sformatf("ring command on stimulus line %0d while ring_rst_n is held", line + 1));
+          end
+
           // Send consecutive ring commands back to back
           while (line < STIMULUS_DEPTH && is_ring_command(stimulus[line][63:56])) begin
             ring_command(line);
@@ -972,8 +1062,19 @@ module sea_spike_tb;
         end
 
         OP_RESET_RING: begin
+          if (ring_held) begin
+            fail($sformatf("RESET_RING on stimulus line %0d while ring_rst_n is held", line + 1));
+          end
           reset_ring(line, int'(argument[15:0]), argument[16],
                      stimulus[line + 1][63:56] == OP_ACCESS_AFTER_RESET && stimulus[line + 1][32]);
+        end
+
+        OP_HOLD_RING: begin
+          hold_ring(line, int'(argument[7:0]));
+        end
+
+        OP_RELEASE_RING: begin
+          release_ring(line);
         end
 
         OP_EAST: begin
@@ -1029,6 +1130,9 @@ module sea_spike_tb;
         end
 
         OP_END: begin
+          if (ring_held) begin
+            fail("END while ring_rst_n is held");
+          end
           finish_run();
         end
 
