@@ -361,213 +361,223 @@ proc violations_in {box} {
     return [llength [concat [$category getMarkers] {*}[lmap kind [$category getMarkerCategories] {$kind getMarkers}]]]
 }
 
-# Measure and check before the rewrite
-set before [measure_trunks]
-report_trunks "before" $before
-lassign [check_rules before] violations_before
+# Widen, move and route the trunks, and go through once more where pieces stay narrow
+# The second pass tries the moves on the pieces that the router wrote narrow again, which the
+# first pass could only widen in place.
+foreach pass {1 2} {
+    puts "Trunk tapers: pass $pass"
 
-# Widen every trunk
-set widened_pieces {}
-set widened_paths 0
-set widened_nets 0
-foreach net $trunks {
-    set paths [widen_trunk $net]
-    incr widened_paths $paths
-    incr widened_nets [expr {$paths > 0}]
-}
-puts "Trunk tapers: gave the rule to $widened_paths paths of $widened_nets trunks"
+    # Measure and check before the rewrite
+    set before [measure_trunks]
+    report_trunks "before" $before
+    lassign [check_rules before] violations_before
 
-# Measure and check after the rewrite
-set widened [measure_trunks]
-report_trunks "widened" $widened
-lassign [check_rules widened] violations_widened on_trunks places
+    # Widen every trunk
+    set widened_pieces {}
+    set widened_paths 0
+    set widened_nets 0
+    foreach net $trunks {
+        set paths [widen_trunk $net]
+        incr widened_paths $paths
+        incr widened_nets [expr {$paths > 0}]
+    }
+    puts "Trunk tapers: gave the rule to $widened_paths paths of $widened_nets trunks"
 
-# Widen toward the free side where the rule breaks spacing
-# A widened piece next to a violation is moved by the added half width, so that one edge stays where it
-# was, or keeps its old ends, or both. The wide piece still covers the narrow one, so every connection
-# holds. Where a jog meets a piece at the violation both must move, so the moves of up to three pieces
-# are tried together, fewest first, and the first that clears the violations around them is kept.
-set moved 0
-set narrowed 0
-set ::trunk_rerouted {}
-foreach place $places {
-    lassign $place layer xmin ymin xmax ymax
-    set half [expr {[[dict get $layer_rules $layer] getWidth] / 2}]
-    set added [expr {$half - [$layer getWidth] / 2}]
-    set old_end [expr {[$layer getWidth] / 2}]
+    # Measure and check after the rewrite
+    set widened [measure_trunks]
+    report_trunks "widened" $widened
+    lassign [check_rules widened] violations_widened on_trunks places
 
-    # Find the widened pieces at the violation in the wire as it is now
-    set near {}
-    set box [list $xmin $ymin $xmax $ymax]
-    foreach piece $widened_pieces {
-        lassign $piece net piece_layer first second
-        lassign $first x1 y1
-        lassign $second x2 y2
-        if {$piece_layer ne $layer || ($x1 != $x2 && $y1 != $y2) || [llength $near] == 3} {
-            continue
-        }
-        if {min($x1, $x2) - $half > $xmax || max($x1, $x2) + $half < $xmin || min($y1, $y2) - $half > $ymax || max($y1, $y2) + $half < $ymin} {
-            continue
-        }
-        set ops [read_wire $net]
-        for {set index 0} {$index + 3 < [llength $ops]} {incr index} {
-            if {[lindex $ops $index 0] eq "path" && [lindex $ops $index 1] eq $layer && [lindex $ops $index+1 0] eq "rule" &&
-                [lindex $ops $index+2 2] eq $first && [lindex $ops $index+3 2] eq $second} {
-                lappend near [list $net [expr {$index + 2}] $first $second]
-                lset box 0 [expr {min([lindex $box 0], $x1, $x2)}]
-                lset box 1 [expr {min([lindex $box 1], $y1, $y2)}]
-                lset box 2 [expr {max([lindex $box 2], $x1, $x2)}]
-                lset box 3 [expr {max([lindex $box 3], $y1, $y2)}]
-                break
+    # Widen toward the free side where the rule breaks spacing
+    # A widened piece next to a violation is moved by the added half width, so that one edge stays where it
+    # was, or keeps its old ends, or both. The wide piece still covers the narrow one, so every connection
+    # holds. Where a jog meets a piece at the violation both must move, so the moves of up to three pieces
+    # are tried together, fewest first, and the first that clears the violations around them is kept.
+    set moved 0
+    set narrowed 0
+    set ::trunk_rerouted {}
+    foreach place $places {
+        lassign $place layer xmin ymin xmax ymax
+        set half [expr {[[dict get $layer_rules $layer] getWidth] / 2}]
+        set added [expr {$half - [$layer getWidth] / 2}]
+        set old_end [expr {[$layer getWidth] / 2}]
+
+        # Find the widened pieces at the violation in the wire as it is now
+        set near {}
+        set box [list $xmin $ymin $xmax $ymax]
+        foreach piece $widened_pieces {
+            lassign $piece net piece_layer first second
+            lassign $first x1 y1
+            lassign $second x2 y2
+            if {$piece_layer ne $layer || ($x1 != $x2 && $y1 != $y2) || [llength $near] == 3} {
+                continue
             }
-        }
-    }
-    if {[llength $near] == 0} {
-        puts "Trunk tapers: no widened piece found at the violation on [$layer getName] at ($xmin $ymin)"
-        continue
-    }
-    set box [list [expr {[lindex $box 0] - 2000}] [expr {[lindex $box 1] - 2000}] [expr {[lindex $box 2] + 2000}] [expr {[lindex $box 3] + 2000}]]
-    set found [violations_in $box]
-    if {$found == 0} {
-        continue
-    }
-    set originals {}
-    foreach piece $near {
-        set net [lindex $piece 0]
-        if {![dict exists $originals $net]} {
-            dict set originals $net [read_wire $net]
-        }
-    }
-
-    # List the moves of the pieces together, fewest moved pieces first
-    set choices [list {0 new} [list $added new] [list [expr {-$added}] new] {0 old} [list $added old] [list [expr {-$added}] old]]
-    set trials {{}}
-    foreach piece $near {
-        set longer {}
-        foreach trial $trials {
-            foreach choice $choices {
-                lappend longer [concat $trial [list $choice]]
+            if {min($x1, $x2) - $half > $xmax || max($x1, $x2) + $half < $xmin || min($y1, $y2) - $half > $ymax || max($y1, $y2) + $half < $ymin} {
+                continue
             }
-        }
-        set trials $longer
-    }
-    set trials [lsort -integer -command {apply {{a b} {
-        expr {[llength [lsearch -all -not -exact $a {0 new}]] - [llength [lsearch -all -not -exact $b {0 new}]]}
-    }}} [lrange $trials 1 end]]
-
-    # Try them until one clears the violations
-    set kept ""
-    foreach trial $trials {
-        set wires $originals
-        foreach piece $near choice $trial {
-            lassign $piece net start first second
-            lassign $choice shift ends
-            lassign [expr {[lindex $first 1] == [lindex $second 1] ? [list 0 $shift] : [list $shift 0]}] dx dy
-            set ops [dict get $wires $net]
-            foreach offset {0 1} point [list $first $second] {
-                lassign $point x y
-                set id [lindex $ops $start+$offset 1]
-                if {$ends eq "new"} {
-                    lset ops $start+$offset [list point $id [list [expr {$x + $dx}] [expr {$y + $dy}]]]
-                } else {
-                    lset ops $start+$offset [list point_ext $id [list [expr {$x + $dx}] [expr {$y + $dy}] $old_end]]
+            set ops [read_wire $net]
+            for {set index 0} {$index + 3 < [llength $ops]} {incr index} {
+                if {[lindex $ops $index 0] eq "path" && [lindex $ops $index 1] eq $layer && [lindex $ops $index+1 0] eq "rule" &&
+                    [lindex $ops $index+2 2] eq $first && [lindex $ops $index+3 2] eq $second} {
+                    lappend near [list $net [expr {$index + 2}] $first $second]
+                    lset box 0 [expr {min([lindex $box 0], $x1, $x2)}]
+                    lset box 1 [expr {min([lindex $box 1], $y1, $y2)}]
+                    lset box 2 [expr {max([lindex $box 2], $x1, $x2)}]
+                    lset box 3 [expr {max([lindex $box 3], $y1, $y2)}]
+                    break
                 }
             }
-            dict set wires $net $ops
         }
-        dict for {net ops} $wires {
-            write_wire $net $ops
-        }
-        if {[violations_in $box] == 0} {
-            set kept $trial
-            break
-        }
-        dict for {net ops} $originals {
-            write_wire $net $ops
-        }
-    }
-    set names [lsort -unique [lmap piece $near {[lindex $piece 0] getName}]]
-    set where [format "(%.3f %.3f)" [expr {double($xmin) / $dbu}] [expr {double($ymin) / $dbu}]]
-    if {$kept eq ""} {
-        puts "Trunk tapers: no move of [llength $near] pieces of [join $names {, }] clears the violation on [$layer getName] at $where"
-
-        # Take the wire off the other nets at the violation
-        # They are routed again below around the wide trunk, since the router keeps every sound wire.
-        dict for {net ops} $originals {
-            write_wire $net $ops
-        }
-        violations_in $box
-        set channel [open [file join $::env(REPORTS_DIR) trunk_tapers_box.rpt] r]
-        set text [read $channel]
-        close $channel
-        set others {}
-        foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-            set other [$block findNet $name]
-            if {$other ne "NULL" && [$other getNonDefaultRule] eq "NULL" && ![$other isSpecial] && [$other getWire] ne "NULL"} {
-                lappend others $other
-            }
-        }
-        set others [lsort -unique $others]
-        if {[llength $others] == 0} {
-            error "trunk_tapers: the violation at $where names no signal net to route again"
-        }
-        foreach other $others {
-            odb::dbWire_destroy [$other getWire]
-            lappend ::trunk_rerouted [$other getName]
-        }
-        puts "Trunk tapers: kept [join $names {, }] wide and took the wire off [join [lmap other $others {$other getName}] {, }]"
-        continue
-    }
-    foreach piece $near choice $kept {
-        if {$choice ne {0 new}} {
-            incr moved
-            puts [format "Trunk tapers: moved a piece of %s on %s at %s by %.3f um with %s ends" \
-                [[lindex $piece 0] getName] [$layer getName] $where [expr {double([lindex $choice 0]) / $dbu}] [lindex $choice 1]]
-        }
-    }
-}
-set moved_result [measure_trunks]
-report_trunks "moved" $moved_result
-lassign [check_rules moved] violations_moved on_trunks places
-
-# Let the router repair what is left
-# The router keeps the rule where it can and writes the rest at the layer's own width.
-set repaired $moved_result
-set violations_repaired $violations_moved
-if {$violations_moved > 0 || [llength $::trunk_rerouted] > 0} {
-    puts "Trunk tapers: routing again around $violations_moved violations and [llength $::trunk_rerouted] nets without wire"
-    detailed_route -verbose 1 -output_drc [file join $::env(REPORTS_DIR) trunk_tapers_route.rpt]
-    set repaired [measure_trunks]
-    report_trunks "routed" $repaired
-    lassign [check_rules routed] violations_repaired
-
-    # Widen once more what the router wrote narrow, one trunk at a time, where the rules still hold
-    set again 0
-    foreach net $trunks {
-        if {[narrow_pieces $net] == 0} {
+        if {[llength $near] == 0} {
+            puts "Trunk tapers: no widened piece found at the violation on [$layer getName] at ($xmin $ymin)"
             continue
         }
-        set ops [read_wire $net]
-        widen_trunk $net
-        lassign [check_rules again] violations_again
-        if {$violations_again > 0} {
-            write_wire $net $ops
-            puts "Trunk tapers: [$net getName] stays as routed, since widening it again breaks $violations_again rules"
-        } else {
-            incr again
+        set box [list [expr {[lindex $box 0] - 2000}] [expr {[lindex $box 1] - 2000}] [expr {[lindex $box 2] + 2000}] [expr {[lindex $box 3] + 2000}]]
+        set found [violations_in $box]
+        if {$found == 0} {
+            continue
+        }
+        set originals {}
+        foreach piece $near {
+            set net [lindex $piece 0]
+            if {![dict exists $originals $net]} {
+                dict set originals $net [read_wire $net]
+            }
+        }
+
+        # List the moves of the pieces together, fewest moved pieces first
+        set choices [list {0 new} [list $added new] [list [expr {-$added}] new] {0 old} [list $added old] [list [expr {-$added}] old]]
+        set trials {{}}
+        foreach piece $near {
+            set longer {}
+            foreach trial $trials {
+                foreach choice $choices {
+                    lappend longer [concat $trial [list $choice]]
+                }
+            }
+            set trials $longer
+        }
+        set trials [lsort -integer -command {apply {{a b} {
+            expr {[llength [lsearch -all -not -exact $a {0 new}]] - [llength [lsearch -all -not -exact $b {0 new}]]}
+        }}} [lrange $trials 1 end]]
+
+        # Try them until one clears the violations
+        set kept ""
+        foreach trial $trials {
+            set wires $originals
+            foreach piece $near choice $trial {
+                lassign $piece net start first second
+                lassign $choice shift ends
+                lassign [expr {[lindex $first 1] == [lindex $second 1] ? [list 0 $shift] : [list $shift 0]}] dx dy
+                set ops [dict get $wires $net]
+                foreach offset {0 1} point [list $first $second] {
+                    lassign $point x y
+                    set id [lindex $ops $start+$offset 1]
+                    if {$ends eq "new"} {
+                        lset ops $start+$offset [list point $id [list [expr {$x + $dx}] [expr {$y + $dy}]]]
+                    } else {
+                        lset ops $start+$offset [list point_ext $id [list [expr {$x + $dx}] [expr {$y + $dy}] $old_end]]
+                    }
+                }
+                dict set wires $net $ops
+            }
+            dict for {net ops} $wires {
+                write_wire $net $ops
+            }
+            if {[violations_in $box] == 0} {
+                set kept $trial
+                break
+            }
+            dict for {net ops} $originals {
+                write_wire $net $ops
+            }
+        }
+        set names [lsort -unique [lmap piece $near {[lindex $piece 0] getName}]]
+        set where [format "(%.3f %.3f)" [expr {double($xmin) / $dbu}] [expr {double($ymin) / $dbu}]]
+        if {$kept eq ""} {
+            puts "Trunk tapers: no move of [llength $near] pieces of [join $names {, }] clears the violation on [$layer getName] at $where"
+
+            # Take the wire off the other nets at the violation
+            # They are routed again below around the wide trunk, since the router keeps every sound wire.
+            dict for {net ops} $originals {
+                write_wire $net $ops
+            }
+            violations_in $box
+            set channel [open [file join $::env(REPORTS_DIR) trunk_tapers_box.rpt] r]
+            set text [read $channel]
+            close $channel
+            set others {}
+            foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+                set other [$block findNet $name]
+                if {$other ne "NULL" && [$other getNonDefaultRule] eq "NULL" && ![$other isSpecial] && [$other getWire] ne "NULL"} {
+                    lappend others $other
+                }
+            }
+            set others [lsort -unique $others]
+            if {[llength $others] == 0} {
+                error "trunk_tapers: the violation at $where names no signal net to route again"
+            }
+            foreach other $others {
+                odb::dbWire_destroy [$other getWire]
+                lappend ::trunk_rerouted [$other getName]
+            }
+            puts "Trunk tapers: kept [join $names {, }] wide and took the wire off [join [lmap other $others {$other getName}] {, }]"
+            continue
+        }
+        foreach piece $near choice $kept {
+            if {$choice ne {0 new}} {
+                incr moved
+                puts [format "Trunk tapers: moved a piece of %s on %s at %s by %.3f um with %s ends" \
+                    [[lindex $piece 0] getName] [$layer getName] $where [expr {double([lindex $choice 0]) / $dbu}] [lindex $choice 1]]
+            }
         }
     }
-    if {$again > 0} {
-        puts "Trunk tapers: widened $again trunks again after routing"
-    }
-    lassign [check_rules final] violations_repaired
-    set repaired [measure_trunks]
-    report_trunks "final" $repaired
-}
+    set moved_result [measure_trunks]
+    report_trunks "moved" $moved_result
+    lassign [check_rules moved] violations_moved on_trunks places
 
-# Summary
-puts [format "Trunk tapers: widened %d pieces, %.1f um, on %d trunks, moved %d of them and left %d narrow; %d pieces, %.1f um, left narrower on the trunk layers" \
-    [expr {[dict get $before narrow_pieces] - [dict get $repaired narrow_pieces]}] \
-    [expr {[dict get $before narrow_um] - [dict get $repaired narrow_um]}] $widened_nets $moved $narrowed \
-    [dict get $repaired narrow_pieces] [dict get $repaired narrow_um]]
-puts "Trunk tapers: violations $violations_before before, $violations_widened widened, $violations_moved moved, $violations_repaired at the end"
+    # Let the router repair what is left
+    # The router keeps the rule where it can and writes the rest at the layer's own width.
+    set repaired $moved_result
+    set violations_repaired $violations_moved
+    if {$violations_moved > 0 || [llength $::trunk_rerouted] > 0} {
+        puts "Trunk tapers: routing again around $violations_moved violations and [llength $::trunk_rerouted] nets without wire"
+        detailed_route -verbose 1 -output_drc [file join $::env(REPORTS_DIR) trunk_tapers_route.rpt]
+        set repaired [measure_trunks]
+        report_trunks "routed" $repaired
+        lassign [check_rules routed] violations_repaired
+
+        # Widen once more what the router wrote narrow, one trunk at a time, where the rules still hold
+        set again 0
+        foreach net $trunks {
+            if {[narrow_pieces $net] == 0} {
+                continue
+            }
+            set ops [read_wire $net]
+            widen_trunk $net
+            lassign [check_rules again] violations_again
+            if {$violations_again > 0} {
+                write_wire $net $ops
+                puts "Trunk tapers: [$net getName] stays as routed, since widening it again breaks $violations_again rules"
+            } else {
+                incr again
+            }
+        }
+        if {$again > 0} {
+            puts "Trunk tapers: widened $again trunks again after routing"
+        }
+        lassign [check_rules final] violations_repaired
+        set repaired [measure_trunks]
+        report_trunks "final" $repaired
+    }
+
+    # Summary
+    puts [format "Trunk tapers: widened %d pieces, %.1f um, on %d trunks, moved %d of them and left %d narrow; %d pieces, %.1f um, left narrower on the trunk layers" \
+        [expr {[dict get $before narrow_pieces] - [dict get $repaired narrow_pieces]}] \
+        [expr {[dict get $before narrow_um] - [dict get $repaired narrow_um]}] $widened_nets $moved $narrowed \
+        [dict get $repaired narrow_pieces] [dict get $repaired narrow_um]]
+    puts "Trunk tapers: violations $violations_before before, $violations_widened widened, $violations_moved moved, $violations_repaired at the end"
+    if {[dict get $repaired narrow_pieces] == 0} {
+        break
+    }
+}
