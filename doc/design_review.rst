@@ -222,10 +222,11 @@ Findings from the closure of the layout
      - moderate
      - A script after routing gives every trunk piece on Metal4 and Metal5
        the double width, moves a piece to its free side or reroutes the
-       neighbour where the spacing would break, and the own check allows no
-       narrow piece there and one row of pin access below Metal4.
-     - own layout check of run 15: 3 pieces (1.5 um) stay narrow where the
-       spacing can't be kept; open in the sign-off list
+       neighbour where the spacing would break, then goes through once more
+       for the pieces that the router wrote narrow again. The own check
+       allows no narrow piece there and one row of pin access below Metal4.
+     - own layout check of run 16: no narrow piece on Metal4 or Metal5, pin
+       access at most 1.32 um
    * - 19
      - Core Metal5 straps of the plan either break Metal5 spacing against the
        rails' via stacks or cut rails off from TopMetal1 (PDN-0179), and gain

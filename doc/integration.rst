@@ -8,13 +8,15 @@ floorplan are given in the specification (*Sea-spike blanker and excision
 filter: specification*), and the ports and registers in the interface
 (*Sea-spike blanker: interface*).
 
-The figures below come from run 15 in the run records (*Runs*), which is
-``make signoff`` on a clean checkout of commit 628d6f0, unless a figure names
-another run. The hand-off views and the model figures were written by that
-run's own ``make handoff`` from its routed database and from its sign-off
-extraction, and the abstract, timing models and pin orders committed in
-``views/`` are copies of those files. The outline and the north pins are the
-same as in run 7, but the west, east and south pins have moved. Take the
+The figures below come from run 16 in the run records (*Runs*), which is
+``make signoff`` on a clean checkout of commit 6cec3da and release 1.0 of the
+block, unless a figure names another run. The abstract, timing models and pin
+orders committed in ``views/`` were written by ``make handoff`` in run 15 from
+its routed database and its sign-off extraction. Run 16 changed only three
+clock trunk pieces, which it widens, and its own ``make handoff`` wrote the
+same files: sign-off's ``rebuilt`` check found the abstract equal and no entry
+of the four models different. The outline and the north pins are the same as
+in run 7, but the west, east and south pins have moved. Take the
 figures from the hand-off that you receive rather than from this guide.
 
 Hand-off
@@ -101,7 +103,7 @@ earlier and the checks longer, so every difference lies on the safe side.
 ``make check-timing-model`` times the clock latencies, five east outputs and
 five west inputs of each model against the routed block on the same
 extraction and derates, and fails on a difference of more than 25 ps or 1% of
-the figure, whichever is larger. In run 15 the late arcs came out up to 1.0%
+the figure, whichever is larger. In run 16 the late arcs came out up to 1.0%
 later (9.3 ps), the early arcs up to 5.0 ps earlier and the checks up to
 14.9 ps longer. The largest difference of each model was:
 
@@ -118,7 +120,7 @@ Model                              Largest         Where
 Views written before the derates were folded in, such as those of run 7,
 carried the derate only on their input checks, and at the slow corner, aged,
 their late clock-to-output arcs came up to 0.36 ns earlier than the block's
-own timing. Replace any such views with those of run 15.
+own timing. Replace any such views with those of release 1.0.
 
 Note that the models leave out the exceptions between ``clk`` and
 ``ring_clk``, which apply only to paths inside the block.
@@ -161,7 +163,7 @@ north with name, side, direction, layer, centre along the edge and width, and
 begins with a line that names the script that wrote it. The script reads each
 file back and holds every row to the pins of the DEF, and each pin to its
 shape in the abstract. Take the order for your neighbours' pins from these
-files. In run 15 they read as follows, with a bus given from its first to its
+files. In run 16 they read as follows, with a bus given from its first to its
 last bit:
 
 =====  ==========================  =========  ==================
@@ -209,11 +211,10 @@ to the block's TopMetal1 straps.
 With the straps fed only at their north and south ends, ``make grid-ir`` on
 the routed layout of run 7 gave 1.44% on ``VDD`` and 1.47% on ``VSS`` at the
 flow's default activity, within the block's share but with little to spare,
-so cross every strap with your TopMetal2 grid. Sign-off of run 7, with ideal
-supplies on all 40 TopMetal1 pins of each rail and the workload's activity
-(66.5 mW), found 0.06% (0.65 mV) on each rail. Both are run 7's figures,
-because sign-off of run 15 had not reported when this guide was written. They
-are estimates, because they rest on the power of the SRAMs as their Liberty
+so cross every strap with your TopMetal2 grid. Sign-off of run 16, with
+ideal supplies on all 40 TopMetal1 pins of each rail and the workload's
+activity (68.0 mW), found 0.07% (0.84 mV) on ``VDD`` and 0.06% (0.71 mV) on
+``VSS``. They are estimates, because they rest on the power of the SRAMs as their Liberty
 gives it and on their abstract supply pins, not on their layout. Agree any
 other division with the block's owners before you plan the chip's grid.
 
@@ -225,7 +226,7 @@ runs at 20 MHz (50 ns) and enters on the south edge in the gap between the
 south SRAM banks. The two are asynchronous. In scan shift both run at 40 ns.
 
 The west neighbour's budget assumes a clock insertion delay of at most 3.0 ns
-inside the block and a skew of at most 0.6 ns. Run 15 measured, on sign-off's
+inside the block and a skew of at most 0.6 ns. Run 16 measured, on sign-off's
 slow-corner wires, aged:
 
 ============  ================  ==============  ==========  =====================

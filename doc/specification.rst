@@ -733,7 +733,7 @@ limit of 3.0 ns. The tree builder keeps skew within 0.3 ns, and
 routing adds less than 0.1 ns, which leaves the rest of the 0.6 ns limit for
 the SRAM clock pins. Each SRAM clock pin hangs on the branch of its capture
 registers and arrives 0.1 to 0.4 ns before the earliest of them. On the
-layout of run 15, timed on sign-off's slow-corner wires, ``clk`` reaches its
+layout of run 16, timed on sign-off's slow-corner wires, ``clk`` reaches its
 10,120 sinks at 1.723 to 2.152 ns with 0.429 ns of skew, SRAM clock pins
 included, and ``ring_clk`` its 494 sinks at 1.120 to 1.169 ns. The worst
 clock pin transition is 0.260 ns.
@@ -741,8 +741,11 @@ clock pin transition is 0.260 ns.
 Clock nets above the leaf buffers run on Metal4 and Metal5 at double width and
 spacing, and clock transitions stay under 0.4 ns. The router draws a trunk's
 pieces next to pins at the layer's own width (tapers), and the repair after
-routing widens every trunk piece on Metal4 and Metal5 to the double width
-where the spacing to other nets allows. Below Metal4 a trunk may only reach a
+routing widens every trunk piece on Metal4 and Metal5 to the double width.
+Where the wide piece would break spacing, the piece moves to its free side or
+the neighbouring net is routed again, and a second pass widens and moves what
+the router wrote narrow after that, so that no narrow piece is left on those
+layers (run 16). Below Metal4 a trunk may only reach a
 pin. A stack from a Metal1 pin up to Metal4 needs Metal2 and Metal3 only to
 step to the nearest free track of the layer above, and a stack placed over
 the pin's own cell finds one within the cell, so no trunk piece below Metal4

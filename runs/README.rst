@@ -25,6 +25,8 @@ Run  Commit    Stage           Lanes  WNS      TNS      Hold   Overflow       DR
 13   10ae72d+  floorplan       6      n/a      n/a      n/a    n/a            n/a    114,244  n/a
 14   10ae72d+  global route    6      n/a      n/a      n/a    2,849 tracks   n/a    114,244  n/a
 15   628d6f0   sign-off        6      +0.54    0        +0.25  2,616 tracks   0      117,378  2,033,521
+16   6cec3da   sign-off        6      +0.54    0        +0.25  2,616 tracks   0      117,378  2,033,521
+17   6cec3da   release         6      +0.54    0        +0.25  2,616 tracks   0      117,378  2,033,521
 ===  ========  ==============  =====  =======  =======  =====  =============  =====  =======  =========
 
 Runs 2 and 3 are one run of ``make layout-picture`` on a clean build folder,
@@ -34,9 +36,10 @@ sign-off, slack and area are the sign-off command's figures (setup at the
 slow corner, aged; hold the worst of all modes and corners; standard-cell
 area of the routed design). Runs 4 to 6 ran from commit 0d559b7 with the
 floorplan settings of the next commit in the working tree, as their records
-say. Runs 7 and 15 are ``make signoff`` on clean checkouts of commits edddd84
-and 628d6f0. ``runs/signoff.csv`` holds run 15's figures, written by the
-sign-off command's ``--record`` option in that run.
+say. Runs 7, 15 and 16 are ``make signoff`` on clean checkouts of commits
+edddd84, 628d6f0 and 6cec3da, and run 17 is the sign-off command's release
+run on run 16's build folder. ``runs/signoff.csv`` holds run 16's figures,
+written by the sign-off command's ``--record`` option in that run.
 
 Run 1: first placement
 ----------------------
@@ -422,3 +425,147 @@ writer's stamp line, which ``make handoff`` now drops too. The sign-off
 configuration then got ``[[rebuilt]]`` entries for them, and sign-off's
 ``rebuilt`` check, run alone on this run's build folder, passed 5 of 5 items.
 The release run was not made.
+
+Run 16: make signoff with every trunk piece wide and the ring held in reset
+---------------------------------------------------------------------------
+
+Run 16 is ``make signoff`` on a clean checkout of commit 6cec3da, at four
+threads for the flow and eight for the sign-off command, and it is the build
+of release 1.0. Against run 15 it carries two changes. The trunk taper script
+goes through a second time where the router left narrow pieces, and the
+``ring_reset`` case holds the ring in reset across six warm sweeps. The RTL,
+the floorplan and the settings of every other stage are run 15's. It took
+1 h 33 min in all. The sign-off verdict::
+
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 33 s
+    PASS  mutants      2 of 2 items passed, 1637 s
+    PASS  electrical   37 of 37 items passed, 1842 s
+    PASS  slack        84 of 84 items passed, 1856 s
+    PASS  ir           2 of 2 items passed, 2620 s
+    PASS  drc          3 of 3 items passed, 2895 s
+    PASS  lvs          12 of 12 items passed, 3023 s
+    PASS  routing      6 of 6 items passed, 3279 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS sea_spike: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+The lock check is not applicable in a clean checkout, which has no lock
+folder beside it to compare with; the limits file in ``signoff/`` is the
+locked one, unedited. ``make signoff`` summed up its
+own steps as ``19 passed, 0 open, 0 failed``.
+
+The first pass of the taper script ran as in run 15 and left the same three
+pieces narrow (1.5 um). In the second pass the moves that the first pass tries
+only before its route cleared all three: two pieces of ``memory_clock_8`` on
+Metal5 and one of ``clknet_5_2_0_clk`` on Metal4 each moved by 0.1 um or kept
+their old ends, and the rule check found no violation. The same second pass,
+run first on run 15's routed database alone, gave the same result before the
+change was committed.
+
+========================  ==================  ==================
+Figure                    Run 15              Run 16
+========================  ==================  ==================
+narrow trunk pieces       3 (1.5 um)          0
+trunk wire at double      112,917 um          112,919 um
+width
+setup slack, slow, aged   +0.539 ns           +0.540 ns
+hold slack, all modes     +0.247 ns           +0.247 ns
+mutants, all modules      24 of 30            26 of 30
+mutants, control          18 of 20            18 of 20
+========================  ==================  ==================
+
+The mutant draw caught mutant 7 in ``ring_reset``: at the holds of phases 3 to
+5 the mutant lets the ``clk`` domain take the reset window while the ring is
+in reset, so the held sweep's results are missing. Mutant 19 is caught by
+``power_range``. The four survivors are given in the cases' README.
+
+The worst path of each mode, from the sign-off command's timing reports
+(setup at the slow corner, hold at the fast one):
+
+===========  =====  =======  ===================================  ================================================
+Mode         Check  Slack    Startpoint                           Endpoint
+===========  =====  =======  ===================================  ================================================
+func         setup  +0.540   ``in_data[19]``                      ``u_west_port.port_data[19]``
+func         hold   +0.247   ``u_ar_interpolator``                ``u_ar_interpolator.accumulate_active[3]``
+                             ``.multiply_active[3]``
+func_fresh   setup  +0.662   ``in_data[19]``                      ``u_west_port.port_data[19]``
+func_fresh   hold   +0.247   ``u_ingress.width_scale[0]``         ``u_ingress.width_scale[0]``
+shift        setup  +24.052  ``ring_in[4]``                       ``u_coefficient_crossing.entries[2][12]``
+shift        hold   +0.247   ``u_ar_interpolator``                ``u_ar_interpolator.accumulate_active[3]``
+                             ``.multiply_active[3]``
+shift_fresh  setup  +24.286  ``ring_in[4]``                       ``u_coefficient_crossing.entries[2][12]``
+shift_fresh  hold   +0.247   ``u_ingress.width_scale[0]``         ``u_ingress.width_scale[0]``
+===========  =====  =======  ===================================  ================================================
+
+The IR drop is 0.07% (0.84 mV) on VDD and 0.06% (0.71 mV) on VSS with ideal
+supplies on the TopMetal1 pins, at 68.0 mW from the workload's activity. The
+worst data pin reads 0.654 ns on sign-off's slow-corner wires and the worst
+clock pin 0.260 ns. The standard cells take 2,033,521 um2, and the routed
+layout 55.63% of the core with the macros. The hand-off views that run 16
+built equal those committed from run 15.
+
+The project's own checks, on sign-off's slow-corner wires:
+
+==================================  ===============================================  ======
+Check                               Figure                                           Result
+==================================  ===============================================  ======
+``clk`` insertion and skew          1.723 to 2.152 ns over 10,120 sinks, 0.429 ns    PASS
+``ring_clk`` insertion and skew     1.120 to 1.169 ns over 494 sinks, 0.049 ns       PASS
+memory clocks, capture registers    each SRAM before its first capture register      PASS
+trunk width on Metal4 and Metal5    112,919 um, no piece at single width             PASS
+trunk pin access below Metal4       at most 1.32 um against 3.78 um                  PASS
+hold buffers                        136,982 of 2,033,521 um2, 6.74%                  PASS
+data transitions                    0.654 ns, 0 of 473,205 pins over 0.8 ns          PASS
+clock transitions                   0.260 ns, 0 of 14,282 pins over 0.4 ns           PASS
+utilization                         52.57% placed, 55.63% routed                     PASS
+constraints of the four modes       derates, limits, periods, uncertainties          PASS
+scan shift                          8 chains                                         PASS
+reset state, RTL and netlist        no control output unknown                        PASS
+timing models                       each within 25 ps or 1% of the block             PASS
+==================================  ===============================================  ======
+
+The routed-database report of exit criterion 2, from ``make check-layout``
+and ``make check-transitions`` of this run::
+
+    PASS  trunks routed                358 nets above the leaf buffers, 0 without wire
+    PASS  trunk width                  112919 um on Metal4 and Metal5 at double width, 0 pieces there at single width
+    PASS  trunk pin access             897 um below Metal4 in pieces of at most 1.32 um (memory_clock_0 on Metal2), limit 3.78 um, one row
+    PASS  func data transitions        worst 0.654 ns at load_slew17626/A, 0 of 473205 pins over 0.8 ns
+    PASS  func clock transitions       worst 0.260 ns at clkbuf_4_2__f_clk/A, 0 of 14282 pins over 0.4 ns
+
+Every own check also failed on its damaged copy, as it must.
+
+Global routing again left 2,616 tracks of overflow on 957 gcell edges, and
+detailed routing none. The global router's report counts 870 gcell edges over
+their adjusted capacity, by 2,536 tracks, and says that each of them still has
+free tracks. The corridor west of banks 6 and 7 (x below 21.6 um) holds 1,933
+of the 2,616 tracks. Its three columns of gcells carry 30 to 31, 31 to 32 and
+24 to 25 wires against an adjusted capacity of 18, 19 and 15. Counted by the
+track pitches alone, Metal2 and Metal4 give them about 30, 30 and 24 tracks,
+so removing the adjustment there would still leave a few tracks short. The
+wires are the west inputs, the ingress write data to the banks and the
+repair's buffers on them. No fourth attempt on the overflow was made, and it
+stays open.
+
+Run 17: release 1.0
+-------------------
+
+Run 17 is ``signoff run signoff/sea_spike.toml --release`` on the build
+folder of run 16, in the same clean checkout of commit 6cec3da, at eight
+threads, with its reports in a folder of their own so that run 16's stay. It
+took 54 min. The release run repeats every check and holds the main figures
+to ``runs/signoff.csv`` as run 16 recorded them::
+
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  mutants      2 of 2 items passed, 1609 s
+    PASS  slack        84 of 84 items passed, 1780 s
+    PASS  ir           2 of 2 items passed, 2349 s
+    PASS  drc          3 of 3 items passed, 2960 s
+    PASS  routing      6 of 6 items passed, 3032 s
+    PASS  lvs          12 of 12 items passed, 3104 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sea_spike: 30 passed; not applicable: lock, frozen, levels, faults
+
+Its figures equal run 16's: setup slack +0.540 ns, hold slack +0.247 ns,
+68.0 mW, 2,033,521 um2 of standard cells and 8,923,030 um of wire. The only
+open item, the overflow of global routing, lies outside what sign-off judges.

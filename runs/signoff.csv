@@ -9,8 +9,8 @@ sea_spike,exceptions,10
 sea_spike,hold_slack_ns,0.246622
 sea_spike,max_delays_ns,48.333
 sea_spike,period_ns,8.333
-sea_spike,power_mw,68.0318
-sea_spike,setup_slack_ns,0.539358
+sea_spike,power_mw,68.0316
+sea_spike,setup_slack_ns,0.540245
 sea_spike,synth_cells,117368
 sea_spike,timed_endpoints,94500
 sea_spike,wire_length_um,8.92303e+06
