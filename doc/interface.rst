@@ -154,7 +154,7 @@ bytes that arrive, which the sender fills with any value, here 0x00::
 
     ring_clk cycle   0    1    2    3    4    5    6    7    8
     ring_in          00   80   00   00   00   00   00   5A   00
-    ring_out         00   00   A0   00   53   53   4B   31   5A
+    ring_out         00   00   A0   00   53   53   4B   32   5A
 
 A frame for a node further on (hop count 2) passes with the count decremented
 and is otherwise unchanged::
@@ -189,7 +189,7 @@ bytes of a status word always belong together.
 =======  ==================  ====  ============  ================================================
 Address  Name                Type  Reset         Fields
 =======  ==================  ====  ============  ================================================
-0x00     ID                  RO    0x53534B31    block identifier
+0x00     ID                  RO    0x53534B32    block identifier of release 1.1
 0x01     CONTROL             RW    0x00000001    bit 0 EXCISE_ENABLE
 0x02     WINDOW              RW    0x01FF0000    bits 15:0 WINDOW_START (S), bits 24:16
                                                  WINDOW_LENGTH_M1 (N - 1)
@@ -201,7 +201,8 @@ Address  Name                Type  Reset         Fields
                                                  ``rst_n``; bits 4:0 FILL, the fill count of the
                                                  newest sweep (0 to 17)
 0x11     EVENT_STATUS        RO    0             bits 31:16 SHORT_SWEEPS, bits 15:0 OVERRUNS
-0x12     EXCISED             RO    0             pulses excised since ``rst_n``
+0x12     SPIKED              RO    0             pulses found spiked in full operation since
+                                                 ``rst_n``, excised or not
 0x13     COEFFICIENT_STATUS  RO    0             bits 7:0 COEFFICIENTS_DROPPED
 0x80+t   COEFFICIENT         WO    unknown       tap t = 16 f + n: bits 31:16 I, 15:0 Q of tap n
                                                  of filter f
@@ -209,9 +210,23 @@ Address  Name                Type  Reset         Fields
 
 Reads of a write-only or unused address return 0, and writes to a read-only or
 unused address are ignored. Unused bits read 0. Counters wrap. The ``clk``
-domain counters (SWEEPS, FILL, SHORT_SWEEPS, OVERRUNS, EXCISED) are cleared by
+domain counters (SWEEPS, FILL, SHORT_SWEEPS, OVERRUNS, SPIKED) are cleared by
 ``rst_n``; COEFFICIENTS_DROPPED and the configuration are reset by
 ``ring_rst_n``.
+
+SPIKED adds one for each cell and sweep of full operation (F = 17) whose test
+pulse the test finds spiked, that is whose full window fails while its reduced
+window passes (specification, section "Warm-up, decision and statistics"), so
+a sweep with spiked test pulses in three cells adds three. The count does not
+depend on EXCISE_ENABLE. Each excised pulse adds one, and while EXCISE_ENABLE
+is set nothing else does, so SPIKED equals the number of excised pulses when
+every sweep since ``rst_n`` ran with excision on. With EXCISE_ENABLE clear
+nothing is excised or written back, and SPIKED tells you how many pulses would
+have been, so you can set WIDTH_SCALE, BAND_OFFSET and BAND_LIMIT before you
+let the block excise. Release 1.0 reads ID 0x53534B31 and has EXCISED at 0x12
+instead, which counts excised pulses only and does not move while
+EXCISE_ENABLE is clear. Apart from these two registers the releases behave
+alike at every port.
 
 The ``clk`` domain keeps a copy of the active set that it refreshes
 continuously, and each sweep takes its own copy at its sweep start. A sweep
@@ -222,6 +237,17 @@ the ``clk`` domain with either set, never a mix, so write APPLY again after a
 ring reset. A change of WINDOW_START or WINDOW_LENGTH_M1 clears the fill
 count, so results stop for 15 sweeps and the statistics are written afresh at
 the sixteenth. The other fields take effect without a warm-up.
+
+A change of EXCISE_ENABLE by APPLY in mid-traffic takes effect at the first
+sweep that uses the new set, for every cell of that sweep, and a sweep that
+took the old set finishes with it. A sweep takes its set when the ingress
+takes its sweep start, which can be later than the transfer of the start
+while the previous window is closed, so a start that transfers less than 20
+``ring_clk`` cycles after the APPLY may run with either setting, as above. SPIKED neither clears nor pauses,
+because it counts spiked pulses at both settings. The count can still change
+its pace after the change: an excised pulse is refilled in the history and
+updates the statistics from the reduced window, so later tests of the same
+cells see other data than they would have with excision off.
 
 A coefficient write crosses to ``clk`` through a four-entry FIFO and is written
 into the coefficient memory at the next cycle in which the re-filter does not
@@ -284,6 +310,9 @@ coefficient write and a stage C read             The read goes first; the write 
                                                  returns either the old or the new word.
 APPLY and a sweep start                          The sweep uses the old or the new set, never a mix,
                                                  as given above.
+APPLY of EXCISE_ENABLE and a sweep in progress   The sweep keeps the setting of the set that it took
+                                                 for all of its cells. SPIKED counts its spiked
+                                                 pulses at either setting.
 status snapshot and a status read                The node latches the whole snapshot on the address
                                                  byte, so a word never mixes two snapshots.
 coefficient write and ``rst_n``                  Dropped and counted.

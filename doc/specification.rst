@@ -224,7 +224,13 @@ F       What the sweep does for each cell
 In full operation the block tests both spectra against the stored Lmean and
 Smean and decides
 
-    excise = EXCISE_ENABLE and (full window fails) and not (reduced window fails)
+    spiked = (full window fails) and not (reduced window fails)
+
+    excise = EXCISE_ENABLE and spiked
+
+The status counter SPIKED counts every spiked pulse, whether or not it is
+excised. Release 1.0 counted only excised pulses, in EXCISED at the same
+address (section "Release 1.1").
 
 The statistics are then updated from the reduced spectrum when the pulse is
 excised and from the full spectrum otherwise, with a step shift of 3 when the
@@ -610,8 +616,12 @@ the outline. A later RTL change needs a reason from a report, a review or a
 failing test. The outline is now fixed, so such a change keeps
 ``FLOORPLAN_CELL_AREA`` and the die, and its utilization is measured instead.
 The two-spike change of the spike test (design review, finding 12) added
-3,134 cells at synthesis (117,378 against 114,244), and its placement in run
-15 fills 52.57% of the core.
+3,134 cells in the synthesis log (117,378 against 114,244, the ten SRAMs
+included), and its placement in run 15 fills 52.57% of the core. The sign-off
+command counts the standard cells alone (``synth_cells``, 117,368 in run 16).
+Release 1.1 adds 336 cells in the synthesis log of its patched copy (117,714),
+which only sets the reference for its proofs: its layout keeps release 1.0's
+cells and adds 18.
 
 Macro rows
 ~~~~~~~~~~
@@ -716,9 +726,18 @@ and 12.9 mV on VSS. Sign-off of the frozen layout (run 7), with the workload's
 activity (66.5 mW) and ideal supplies on every TopMetal1 pin, found 0.06% on
 each rail. The block takes 1.5% of the 2.5% on each rail, and the chip's
 grid and package the other 1.0%. With the chip's TopMetal2 absent, so that
-each TopMetal1 strap is fed only at its two ends, and the flow's default
-activity (101 mW), the routed layout of run 7 drops 1.44% on VDD and 1.47%
-on VSS (``make grid-ir``), within the block's share.
+each TopMetal1 strap is fed only at its two ends, ``make grid-ir`` on the
+routed layouts of release 1.0 (run 16) and release 1.1 (run 18), with
+sign-off's slow-corner wires, finds 1.35% on VDD and 1.51% on VSS at the
+flow's default activity (111 mW in the router's power analysis), just above
+the block's share, and 0.74% and 0.69% at the workload's activity (41 mW).
+The chip's TopMetal2 straps at a pitch of 1000 um bring both rails to 0.78%
+at most at either activity, and the integration notes ask for that pitch.
+The 1.44% and 1.47% quoted for run 7 before rested on the routed layout with
+wires estimated from the placement, and the 2.58% and 2.36% of the run
+records on run 7's placed database, where the clock drives its registers
+without a tree and their internal power reads about 3.5 times its routed
+value.
 
 Clock tree
 ~~~~~~~~~~
@@ -762,3 +781,103 @@ compares. The workload run measures the figures ``cycles_per_cell`` (slot
 cycles per cell over the sustained part, at most 160) and ``latency_cycles``
 (the worst time from a cell's stage A read to its last filter output, at most
 520), which it takes at the ports as the interface document describes.
+
+Release 1.1
+-----------
+
+Release 1.1 changes two registers that you read over the ring. Register 0x12
+becomes SPIKED, which counts every pulse that the test finds spiked in full
+operation, with EXCISE_ENABLE set or clear, and ID reads 0x53534B32
+(interface document, section "Register map"). Everything else is release
+1.0's. Release 1.0 was signed off on its routed layout, so release 1.1 is made
+as an engineering change on that layout: the RTL of release 1.0 and its
+scripts stay as they are and still rebuild its routed database, and the change
+is a patch that a scripted stage lays onto that database.
+
+Patch
+~~~~~
+
+``eco/release_1_1_rtl.patch`` changes the RTL in a copy that ``make
+eco-sources`` writes to ``build/eco/src``:
+
+* ``spike_test`` forms ``spiked_decision`` beside ``decision`` in the cycle
+  that the figures are valid, from the same tests without EXCISE_ENABLE, and
+  holds it as ``spiked`` on the free clock until the next slot starts, as it
+  holds ``excise``.
+* The slot sequencer counts ``spiked`` where it counted ``excise``. The count
+  keeps its release 1.0 register names (``count_excised`` and ``excised``), so
+  that its registers stay in place.
+* The node's ID constant becomes 0x53534B32.
+
+``eco/release_1_1_tests.patch`` points the testbench at the release 1.1 cases
+in ``tests/cases/release_1_1``, gives the reset-state bench the new ID and
+adds spike test unit vectors. Both new registers are scan flip-flops in the
+``clk`` domain, reset by ``rst_n`` through the domain's reset synchronizer:
+``spiked_decision`` on the spike test's gated clock and ``spiked`` on the free
+``clk``.
+
+Change of the layout
+~~~~~~~~~~~~~~~~~~~~
+
+``make eco-layout`` synthesizes the patched copy with release 1.0's settings
+and stitches its registers into release 1.0's chains in their order, with
+``spiked_decision`` shifted right after ``decision`` in chain 4 and ``spiked``
+right after ``excise`` in chain 3. The routed database of release 1.0 then
+takes on that netlist: every cell and wire that still serves stays, new cells
+go into free sites beside their nets, the touched nets are repaired where the
+change breaks a slew or fanout limit, and only they are routed again. Each new
+register first lands on the clock leaf of its neighbours, and those leaves
+already drive the library's limit of eight sinks, so the stage moves each
+register to the nearest leaf net of the same clock root that has room (150 to
+190 um away), and the tree keeps its buffers. After detailed routing and
+extraction every register data and scan input on a net whose wire changed is
+held to the hold margin of the full flow's repair on routed wires (0.25 ns):
+a short path gets a delay cell in front of the pin, and the check is made
+again once. The trunk pieces that the router narrows are widened again as in
+the full flow, the rows are filled, and the flow's own finishing steps write
+the database, the netlist, the DEF and the GDS into ``build/eco/results``.
+``make eco-equivalence`` proves the changed routed netlist equal to the
+patched RTL. The stage writes every cell that it adds, removes, resizes or
+moves, and every net whose wire length or segment count changed, to
+``5_eco_changes.rpt`` among the flow's reports of the variant ``eco``. The
+sign-off command counts rerouted nets by their geometry, which finds more.
+
+The patch bounds the change as below, before the layout is touched. These
+bounds are the goals of the release 1.1 sign-off configuration
+(``signoff/sea_spike_eco.toml``).
+
+=================  =====  ============================================================
+Figure             Bound  Derivation
+=================  =====  ============================================================
+cells added        20     2 registers; at most 4 gates for the next state of
+                          ``spiked_decision``, which shares the tests of ``decision``;
+                          2 for the hold of ``spiked``, as for ``excise``; 1 for the
+                          count's input; at most 2 gates and a tie for ID bits 0 and 1;
+                          up to 8 buffers and delay cells where new loads break a fanout
+                          or slew limit and where the new scan order shortens a hold path
+                          (the scan and data inputs of the two registers and of their
+                          successors in the chains)
+cells removed      8      buffers and gates that served only the connections that the
+                          patch replaces
+cells resized      0      no cell of release 1.0 changes
+cells moved        0      new cells go into free sites, and every release 1.0 cell keeps
+                          its place
+nets rerouted      150    about 60 nets whose pins change (four for each added cell and
+                          the nets of the rewired pins), and as many neighbours again that
+                          the detailed router and the trunk widening move to fit them in
+=================  =====  ============================================================
+
+The start of ``[frozen]`` is release 1.0's routed DEF, and the configuration
+keeps the ports, the pins and their order, and the outline, which chip
+integration and both neighbours build on. It also keeps the placement, so that
+every path that the change does not touch keeps its signed-off timing, and the
+clock tree, whose insertion delay and skew the west neighbour's budget
+assumes. The exceptions are the two buffers that the change removes, which
+padded scan paths that the new chain order replaces (``excise`` to
+``replace[2]`` and ``decision`` to the next register of chain 4), and the two
+new registers, which join the tree at leaves with room. The logic and the wires of the touched nets are
+not kept, because they are the change.
+
+Release 1.0 stays buildable: ``make signoff-1.0`` runs its own sign-off
+configuration, ``signoff/sea_spike.toml``, on its routed layout, and ``make
+signoff`` rebuilds that layout, applies the change and signs off release 1.1.
