@@ -16,6 +16,7 @@ from sea_spike_model import (
     ADDRESS_EVENT_STATUS,
     ADDRESS_EXCISED,
     ADDRESS_ID,
+    ADDRESS_SPIKED,
     ADDRESS_SWEEP_STATUS,
     ADDRESS_WIDTH_TEST,
     ADDRESS_WINDOW,
@@ -39,12 +40,15 @@ from sea_spike_model import (
     OPCODE_WAIT,
     FILL_SEEDED,
     HOLD_PHASES,
+    RELEASE_1_0,
+    RELEASE_1_1,
     SPIKE_MARGIN,
     TEST_POSITION,
     SeaSpike,
     decide,
     log_code,
     pack_sample,
+    refilter,
     sat16,
 )
 
@@ -58,6 +62,7 @@ RESET_BOUNDARY = 0xF00000000000
 END_OF_RESULTS = 0xFFFFFFFFFFFF
 
 CASE_ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+RELEASE_FOLDERS = {RELEASE_1_0: "", RELEASE_1_1: "release_1_1"}
 
 
 def minimum_interval(length, margin=INTERVAL_MARGIN):
@@ -103,18 +108,23 @@ class Clutter:
         self.pulses = pulses
         self.sigma = []
         self.values = []
+        self.motion = []
+        self.last_clean = []
         low, high = amplitude
         for cell in range(cells):
             sigma = low * (high / low) ** self.rng.random()
             doppler = (2.3 + 5.7 * cell + 1.5 * self.rng.random()) % 16
             self.sigma.append(sigma)
             self.values.append(self.process(pulses, correlation, doppler, sigma))
+            self.motion.append((correlation, doppler))
+            self.last_clean.append(self.values[-1][-1])
 
-    def process(self, pulses, correlation, doppler, sigma):
+    def process(self, pulses, correlation, doppler, sigma, value=None):
         rotation = complex(math.cos(2 * math.pi * doppler / 16), math.sin(2 * math.pi * doppler / 16))
         drive = sigma * math.sqrt((1 - correlation * correlation) / 2)
-        real, imaginary = gaussian_pair(self.rng)
-        value = complex(real, imaginary) * sigma / math.sqrt(2)
+        if value is None:
+            real, imaginary = gaussian_pair(self.rng)
+            value = complex(real, imaginary) * sigma / math.sqrt(2)
         sequence = []
         for _ in range(pulses):
             real, imaginary = gaussian_pair(self.rng)
@@ -126,6 +136,17 @@ class Clutter:
         tail = self.process(self.pulses - first_pulse, correlation, doppler, sigma)
         self.values[cell][first_pulse:] = tail
         self.sigma[cell] = sigma
+        self.motion[cell] = (correlation, doppler)
+        self.last_clean[cell] = tail[-1]
+
+    def extend(self, pulses):
+        # Continue every cell from its last clutter sample, leaving out the spikes added to it
+        for cell in range(self.cells):
+            correlation, doppler = self.motion[cell]
+            tail = self.process(pulses, correlation, doppler, self.sigma[cell], self.last_clean[cell])
+            self.values[cell] += tail
+            self.last_clean[cell] = tail[-1]
+        self.pulses += pulses
 
     def spike(self, pulse, cell, decibels):
         phase = 2 * math.pi * self.rng.random()
@@ -136,6 +157,8 @@ class Clutter:
         self.cells += other.cells
         self.sigma += other.sigma
         self.values += other.values
+        self.motion += other.motion
+        self.last_clean += other.last_clean
 
     def set(self, pulse, cell, sample):
         self.values[cell][pulse] = complex(*sample)
@@ -148,9 +171,10 @@ class Clutter:
 class Script:
     """Stimulus words, driven through the model as they are written."""
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, release=RELEASE_1_0):
         self.name = name
-        self.model = SeaSpike(SLOT_CYCLES)
+        self.release = release
+        self.model = SeaSpike(SLOT_CYCLES, release)
         self.words = []
         self.rng = random.Random(seed)
         self.last_sweep_start = None
@@ -320,6 +344,19 @@ class Script:
             excised.append((self.sweep_pulses[sweep_number - 1] - 4, cell))
         return excised
 
+    def spiked_pulses(self, since=0):
+        # List the test pulses found spiked after the given sweep number
+        spiked = []
+        for sweep_number, cell in self.model.spike_log:
+            if sweep_number > since:
+                spiked.append((self.sweep_pulses[sweep_number - 1] - 4, cell))
+        return spiked
+
+    def set_excision(self, enable):
+        # Change EXCISE_ENABLE alone, with the other staging registers as they were written
+        self.write(ADDRESS_CONTROL, int(enable))
+        self.write(ADDRESS_APPLY, 1)
+
     def expected_lines(self):
         lines = []
         for index, segment in enumerate(self.model.segments):
@@ -340,8 +377,8 @@ def run_pulses(script, clutter, pulses, start, length, interval, **options):
         script.sweep(clutter, pulse, start, length, interval, **options)
 
 
-def case_workload():
-    script = Script("workload", 101)
+def case_workload(release=RELEASE_1_0):
+    script = Script("workload", 101, release)
     start, length, sweeps = 8, 24, 24
     clutter = Clutter(1101, length, sweeps)
     for cell in range(0, length, 2):
@@ -398,8 +435,8 @@ def threshold_sample(model, cell, above):
     raise RuntimeError("spikes: no phase puts the flag of cell %d on the decision" % cell)
 
 
-def case_spikes():
-    script = Script("spikes", 102)
+def case_spikes(release=RELEASE_1_0):
+    script = Script("spikes", 102, release)
     start, length, sweeps = 5, 15, 26
     clutter = Clutter(1102, length - 1, sweeps, correlation=0.98)
     first = 16
@@ -455,11 +492,84 @@ def case_spikes():
             script.notes.append("cell %d: spikes on pulses %s, excised pulses %s" % (cell, spiked, hits))
         if cell in (0, 1, 2, 3, 4):
             assert hits == spiked, "spikes: cell %d excises %s, not %s" % (cell, hits, spiked)
+    if release == RELEASE_1_1:
+        switch_excision(script, clutter, start, length, interval, size)
     return script
 
 
-def case_short_sweep():
-    script = Script("short_sweep", 103)
+def switch_excision(script, clutter, start, length, interval, target_size):
+    model = script.model
+    first_pulse = len(script.sweep_pulses)
+    target_cell = length - 1
+
+    # Plan spikes on the test pulses of the sweeps around each change of EXCISE_ENABLE.
+    # Cell 9 is tested in the sweep during which EXCISE_ENABLE is cleared, cell 1 in the first sweep
+    # without excision, cell 11 in the sweep during which it is set again and cell 0 in the first sweep with it.
+    pulses = 13
+    clutter.extend(pulses)
+    for pulse in range(first_pulse, first_pulse + pulses):
+        angle = 2 * math.pi * 0.5 * pulse / 16
+        clutter.values[target_cell][pulse] += complex(target_size * math.cos(angle), target_size * math.sin(angle))
+    last_set, first_clear, last_clear, first_set = (first_pulse + offset for offset in (0, 1, 7, 8))
+    plan = {(last_set, 9): 15, (first_clear, 1): 15, (first_clear + 1, 2): 15, (first_clear + 2, 4): 15,
+            (first_clear + 3, 5): 20, (first_clear + 4, 7): 15, (first_clear + 5, 3): 15,
+            (last_clear, 11): 15, (first_set, 0): 15}
+    for (pulse, cell), decibels in plan.items():
+        clutter.spike(pulse, cell, decibels)
+    sweep_of = {pulse: pulse + 4 for pulse in range(first_pulse, first_pulse + pulses)}
+
+    # Read SPIKED with the sweeps stopped before the first change
+    run_pulses(script, clutter, range(first_pulse, sweep_of[last_set]), start, length, interval)
+    script.drain()
+    before = script.read(ADDRESS_SPIKED)
+    assert before == model.excised, "spikes: SPIKED reads %d with %d pulses excised" % (before, model.excised)
+
+    # Clear EXCISE_ENABLE while the cells of a sweep are processed
+    script.sweep(clutter, sweep_of[last_set], start, length, interval)
+    script.set_excision(False)
+    script.read_any(ADDRESS_SPIKED)
+    script.wait(APPLY_WAIT)
+    change_sweep = len(script.sweep_pulses)
+
+    # Check every result without excision against the window as the ingress wrote it
+    history = [list(row) for row in model.history]
+    for pulse in range(sweep_of[first_clear], sweep_of[last_clear] + 1):
+        if pulse == sweep_of[last_clear]:
+            script.drain()
+            script.read(ADDRESS_SPIKED)
+        taken = len(model.results())
+        script.sweep(clutter, pulse, start, length, interval)
+        slot = model.sweep.slot
+        results = model.results()[taken:]
+        for cell in range(length):
+            history[cell][slot] = clutter.sample(pulse, cell)
+            window = [history[cell][(slot + 1 + n) % 16] for n in range(16)]
+            outputs = [(f, cell, pack_sample(output)) for f, output in enumerate(refilter(window, model.coefficients))]
+            assert results[8 * cell:8 * cell + 8] == outputs, "spikes: cell %d of pulse %d changed" % (cell, pulse)
+        if pulse == sweep_of[first_clear]:
+            script.drain()
+            script.read(ADDRESS_SPIKED)
+
+    # Set EXCISE_ENABLE again while the last sweep without excision is processed
+    script.set_excision(True)
+    script.read_any(ADDRESS_SPIKED)
+    script.wait(APPLY_WAIT)
+    script.sweep(clutter, sweep_of[first_set], start, length, interval)
+    script.drain()
+    script.status()
+
+    # Require the planned spikes, excised only where the sweep started with EXCISE_ENABLE set
+    spiked = sorted(script.spiked_pulses(change_sweep - 1))
+    excised = sorted(hit for hit in script.excised_pulses() if hit[0] >= first_pulse)
+    script.notes.append("pulses %d to %d: spiked (pulse, cell) %s, excised %s, SPIKED %d before the change, %d after" % (
+        first_pulse, first_pulse + pulses - 1, spiked, excised, before, model.spiked))
+    assert spiked == sorted(plan), "spikes: spiked %s, not the planned %s" % (spiked, sorted(plan))
+    assert excised == [(last_set, 9), (first_set, 0)], "spikes: excised %s" % excised
+    return script
+
+
+def case_short_sweep(release=RELEASE_1_0):
+    script = Script("short_sweep", 103, release)
     start, length, sweeps = 6, 4, 25
     clutter = Clutter(1103, length, sweeps)
     clutter.spike(13, 0, 15)
@@ -485,8 +595,8 @@ def case_short_sweep():
     return script
 
 
-def case_overrun():
-    script = Script("overrun", 104)
+def case_overrun(release=RELEASE_1_0):
+    script = Script("overrun", 104, release)
     start, length, sweeps = 2, 4, 22
     clutter = Clutter(1104, length, sweeps)
     for cell in range(length):
@@ -503,8 +613,8 @@ def case_overrun():
     return script
 
 
-def case_large_offset():
-    script = Script("large_offset", 105)
+def case_large_offset(release=RELEASE_1_0):
+    script = Script("large_offset", 105, release)
     start, length, sweeps = 2000, 10, 17
     clutter = Clutter(1105, length, sweeps)
     clutter.spike(12, 3, 18)
@@ -520,8 +630,8 @@ def case_large_offset():
     return script
 
 
-def case_clk_reset():
-    script = Script("clk_reset", 106)
+def case_clk_reset(release=RELEASE_1_0):
+    script = Script("clk_reset", 106, release)
     start, length = 3, 4
     clutter = Clutter(1106, length, 37)
     clutter.spike(12, 0, 15)
@@ -553,11 +663,76 @@ def case_clk_reset():
     script.access_after_reset(False)
     script.wait(APPLY_WAIT)
     script.status()
+    if release == RELEASE_1_1:
+        count_through_resets(script, clutter, start, length, interval)
     return script
 
 
-def case_ring_reset():
-    script = Script("ring_reset", 107)
+def count_through_resets(script, clutter, start, length, interval):
+    model = script.model
+    first_pulse = len(clutter.values[0])
+
+    # Keep the spikes out of the first full window, which seeds the statistics.
+    # A spike that is not excised fails every later window of its cell that holds it, so cells 0 and 1
+    # are spiked before the ring reset and cells 2 and 3 after it.
+    pulses = 33
+    ring_cut = first_pulse + 22
+    clk_cut = first_pulse + pulses - 1
+    plan = [(first_pulse + 16, 0), (first_pulse + 17, 1), (ring_cut, 2), (ring_cut + 1, 3)]
+
+    # Go on in slow clutter, near zero Doppler, where a single spike is reliably found
+    for cell in range(length):
+        clutter.motion[cell] = (0.98, 1.0)
+    clutter.extend(pulses)
+    for pulse, cell in plan:
+        clutter.spike(pulse, cell, 15)
+
+    # Count spiked pulses with EXCISE_ENABLE clear, from a warm-up after the last clk reset
+    script.configure((start, length), control=0)
+    run_pulses(script, clutter, range(first_pulse, ring_cut), start, length, interval)
+    script.drain()
+    counted = [script.read(ADDRESS_SPIKED)]
+
+    # Reset the ring alone while a sweep comes in, and send a frame in the first ring cycle after it
+    script.sweep(clutter, ring_cut, start, length, interval, stop=start + 2)
+    script.reset_ring(4, True)
+    script.access_after_reset(True)
+
+    # Wait for the cells of the cut sweep, which the ring reset leaves in the pipeline
+    script.wait(APPLY_WAIT + 3 * SLOT_CYCLES)
+    counted.append(script.read(ADDRESS_SPIKED))
+    script.read(ADDRESS_CONTROL)
+
+    # Apply the configuration again before the next sweep start, which keeps the fill
+    script.configure((start, length), control=0)
+    for r in range(start + 2, start + length + 2):
+        value = clutter.sample(ring_cut, r - start) if r < start + length else script.junk()
+        script.sample(value, False, SAMPLE_IDLE)
+    script.wait(interval)
+    run_pulses(script, clutter, range(ring_cut + 1, clk_cut), start, length, interval)
+    script.drain()
+    counted.append(script.read(ADDRESS_SPIKED))
+
+    # Reset the clk domain alone in mid-window, with a sample offered in the first cycle after it
+    script.sweep(clutter, clk_cut, start, length, interval, stop=start + 3)
+    script.reset_clk(12)
+    script.access_after_reset(False)
+    script.wait(APPLY_WAIT)
+    counted.append(script.read(ADDRESS_SPIKED))
+    script.status()
+
+    # Require every spike counted and none excised, and SPIKED cleared by the clk reset alone
+    spiked = sorted(hit for hit in script.spiked_pulses() if hit[0] >= first_pulse)
+    script.notes.append("pulses %d to %d: spiked (pulse, cell) %s" % (first_pulse, first_pulse + pulses - 1, spiked))
+    script.notes.append("SPIKED %d before the ring reset, %d after it, %d before the clk reset, %d after it" % tuple(
+        counted))
+    assert spiked == sorted(plan), "clk_reset: spiked %s, not the planned %s" % (spiked, sorted(plan))
+    assert not any(pulse >= first_pulse for pulse, _ in script.excised_pulses()), "clk_reset: pulses excised"
+    assert counted == [2, 2, 4, 0], "clk_reset: SPIKED reads %s" % counted
+
+
+def case_ring_reset(release=RELEASE_1_0):
+    script = Script("ring_reset", 107, release)
     start, length = 4, 4
     settings = {"width_scale": LOW_WIDTH_SCALE, "band_offset": 0x0C00, "band_limit": 5}
     clutter = Clutter(1107, length, 23)
@@ -621,8 +796,8 @@ def case_ring_reset():
     return script
 
 
-def case_window_change():
-    script = Script("window_change", 108)
+def case_window_change(release=RELEASE_1_0):
+    script = Script("window_change", 108, release)
     start, length = 4, 4
     clutter = Clutter(1108, length + 2, 38)
     clutter.spike(12, 0, 16)
@@ -663,8 +838,8 @@ def case_window_change():
     return script
 
 
-def case_backpressure():
-    script = Script("backpressure", 109)
+def case_backpressure(release=RELEASE_1_0):
+    script = Script("backpressure", 109, release)
     start, length, sweeps = 3, 6, 22
     clutter = Clutter(1109, length, sweeps)
     for cell in range(0, length, 2):
@@ -689,8 +864,8 @@ def case_backpressure():
     return script
 
 
-def case_ring_access():
-    script = Script("ring_access", 110)
+def case_ring_access(release=RELEASE_1_0):
+    script = Script("ring_access", 110, release)
     start, length, sweeps = 2, 4, 20
     clutter = Clutter(1110, length, sweeps)
     clutter.spike(13, 0, 16)
@@ -776,8 +951,8 @@ def spike_flags_without_fraction(window, lmean):
             for yi, yq in window[TEST_POSITION:]]
 
 
-def power_range_script():
-    script = Script("power_range", 111)
+def power_range_script(release=RELEASE_1_0):
+    script = Script("power_range", 111, release)
     start, length, sweeps = 3, 17, 28
     clutter = Clutter(1111, 12, sweeps)
 
@@ -858,15 +1033,15 @@ def power_range_script():
     return script, quiet_cell, quiet_pulses
 
 
-def case_power_range():
-    script, quiet_cell, quiet_pulses = power_range_script()
+def case_power_range(release=RELEASE_1_0):
+    script, quiet_cell, quiet_pulses = power_range_script(release)
 
     # Build the case again with the sample log code's fraction zeroed below 2^16
     # The quiet cell must then give other results, or no case depends on that fraction.
     saved_flags = sea_spike_model.spike_flags
     sea_spike_model.spike_flags = spike_flags_without_fraction
     try:
-        dropped, _, _ = power_range_script()
+        dropped, _, _ = power_range_script(release)
     finally:
         sea_spike_model.spike_flags = saved_flags
 
@@ -884,8 +1059,8 @@ def case_power_range():
     return script
 
 
-def case_statistics_follow():
-    script = Script("statistics_follow", 112)
+def case_statistics_follow(release=RELEASE_1_0):
+    script = Script("statistics_follow", 112, release)
     start, length, sweeps = 2, 4, 34
     clutter = Clutter(1112, length, sweeps)
 
@@ -931,7 +1106,7 @@ CASES = [
 
 
 def write_case(root, script):
-    folder = os.path.join(root, script.name)
+    folder = os.path.join(root, RELEASE_FOLDERS[script.release], script.name)
     os.makedirs(folder, exist_ok=True)
     assert len(script.words) <= MAXIMUM_STIMULUS_LINES
     with open(os.path.join(folder, "stimulus.hex"), "w") as stimulus:
@@ -945,6 +1120,8 @@ def write_case(root, script):
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
     parser.add_argument("--output", default=CASE_ROOT, help="folder of the case folders")
+    parser.add_argument("--release", choices=sorted(RELEASE_FOLDERS), action="append",
+                        help="release to write (both when none is named)")
     parser.add_argument("cases", nargs="*", help="cases to write (all when none is named)")
     arguments = parser.parse_args()
 
@@ -953,23 +1130,29 @@ def main():
         if name not in names:
             parser.error("unknown case %s" % name)
 
-    # Build, check and write each case
-    total_cycles = 0
-    print("%-20s %7s %7s %8s %9s  %s" % ("case", "sweeps", "results", "excised", "cycles", "reads without compare"))
-    for name, build in CASES:
-        if arguments.cases and name not in arguments.cases:
+    # Build, check and write each case of each release
+    for release in sorted(RELEASE_FOLDERS):
+        if arguments.release and release not in arguments.release:
             continue
-        script = build()
-        script.end()
-        write_case(arguments.output, script)
-        total_cycles += script.model.time
-        loose = ", ".join("0x%02X" % address for address in script.loose_reads) or "none"
-        print("%-20s %7d %7d %8d %9d  %s" % (name, len(script.sweep_pulses), len(script.model.results()),
-                                           len(script.model.excision_log), script.model.time, loose))
-        for note in script.notes:
-            print("    " + note)
-        sys.stdout.flush()
-    print("total estimated cycles %d" % total_cycles)
+        total_cycles = 0
+        print("release %s" % release)
+        print("%-20s %7s %7s %8s %8s %9s  %s" % ("case", "sweeps", "results", "excised", "spiked", "cycles",
+                                                 "reads without compare"))
+        for name, build in CASES:
+            if arguments.cases and name not in arguments.cases:
+                continue
+            script = build(release)
+            script.end()
+            write_case(arguments.output, script)
+            total_cycles += script.model.time
+            loose = ", ".join("0x%02X" % address for address in script.loose_reads) or "none"
+            print("%-20s %7d %7d %8d %8d %9d  %s" % (name, len(script.sweep_pulses), len(script.model.results()),
+                                                   len(script.model.excision_log), len(script.model.spike_log),
+                                                   script.model.time, loose))
+            for note in script.notes:
+                print("    " + note)
+            sys.stdout.flush()
+        print("total estimated cycles %d" % total_cycles)
 
 
 if __name__ == "__main__":

@@ -24,10 +24,15 @@ ADDRESS_APPLY = 0x0F
 ADDRESS_SWEEP_STATUS = 0x10
 ADDRESS_EVENT_STATUS = 0x11
 ADDRESS_EXCISED = 0x12
+ADDRESS_SPIKED = 0x12
 ADDRESS_COEFFICIENT_STATUS = 0x13
 ADDRESS_COEFFICIENT = 0x80
 
-BLOCK_ID = 0x53534B31
+# Release 1.1 counts spiked pulses at 0x12 where release 1.0 counted excised ones
+RELEASE_1_0 = "1.0"
+RELEASE_1_1 = "1.1"
+RELEASES = (RELEASE_1_0, RELEASE_1_1)
+BLOCK_IDS = {RELEASE_1_0: 0x53534B31, RELEASE_1_1: 0x53534B32}
 
 CONFIGURATION_RESET = {
     ADDRESS_CONTROL: 0x00000001,
@@ -224,16 +229,17 @@ def update_statistics(lmean, smean, figures, shift):
     return (lmean << 16) | smean
 
 
-def decide(window, stats_word, fill, excise_enable, width_scale, band_offset, band_limit):
+def judge(window, stats_word, fill, excise_enable, width_scale, band_offset, band_limit):
+    """Return (spiked, excise, statistics word) for one cell of one sweep."""
     if fill < FILL_WARM:
-        return (False, None)
+        return (False, False, None)
 
     # Seed the statistics from the first full window
     if fill == FILL_WARM:
         figures = spectral_figures(window, False, 0, band_offset)
         lmean = figures["lwin"]
         smean = max(SMEAN_FLOOR, figures["spread"])
-        return (False, (lmean << 16) | smean)
+        return (False, False, (lmean << 16) | smean)
 
     assert stats_word is not None, "statistics used before they were written"
     lmean = stats_word >> 16
@@ -244,7 +250,8 @@ def decide(window, stats_word, fill, excise_enable, width_scale, band_offset, ba
     reduced = spectral_figures(window, True, lmean, band_offset)
     full_fails = window_fails(full, lmean, smean, width_scale, band_limit)
     reduced_fails = window_fails(reduced, lmean, smean, width_scale, band_limit)
-    excise = bool(excise_enable) and full_fails and not reduced_fails
+    spiked = full_fails and not reduced_fails
+    excise = bool(excise_enable) and spiked
 
     # Update the statistics from the spectrum that stays
     if excise:
@@ -253,6 +260,11 @@ def decide(window, stats_word, fill, excise_enable, width_scale, band_offset, ba
         new_word = update_statistics(lmean, smean, full, 6)
     else:
         new_word = update_statistics(lmean, smean, full, 3)
+    return (spiked, excise, new_word)
+
+
+def decide(window, stats_word, fill, excise_enable, width_scale, band_offset, band_limit):
+    _, excise, new_word = judge(window, stats_word, fill, excise_enable, width_scale, band_offset, band_limit)
     return (excise, new_word)
 
 
@@ -402,7 +414,9 @@ class SeaSpike:
     SETTLE_CYCLES = 300
     OVERRUN_MARGIN = 100
 
-    def __init__(self, slot_cycles=160):
+    def __init__(self, slot_cycles=160, release=RELEASE_1_0):
+        assert release in RELEASES, "unknown release %s" % release
+        self.release = release
         self.slot_cycles = slot_cycles
         self.history = [[None] * 16 for _ in range(512)]
         self.statistics = [None] * 512
@@ -415,6 +429,7 @@ class SeaSpike:
         self.east_stall = (0, 0)
         self.sweeps_since_power_up = 0
         self.excision_log = []
+        self.spike_log = []
         self.clk_reset_held = False
         self.ring_reset_held = False
         self.reset_clk_domain()
@@ -426,6 +441,7 @@ class SeaSpike:
         self.short_sweeps = 0
         self.overruns = 0
         self.excised = 0
+        self.spiked = 0
         self.next_slot = 0
         self.sweep = None
         self.previous_window = None
@@ -500,10 +516,13 @@ class SeaSpike:
 
         # Decide and update the statistics
         stats_word = self.statistics[cell]
-        excise, new_word = decide(window, stats_word, sweep.fill,
-                                  configuration.excise_enable, configuration.width_scale,
-                                  configuration.band_offset, configuration.band_limit)
+        spiked, excise, new_word = judge(window, stats_word, sweep.fill,
+                                         configuration.excise_enable, configuration.width_scale,
+                                         configuration.band_offset, configuration.band_limit)
         self.statistics[cell] = new_word
+        if spiked:
+            self.spiked = (self.spiked + 1) & 0xFFFFFFFF
+            self.spike_log.append((self.sweeps_since_power_up, cell))
 
         # Hand the replacements of stage A to the refill
         lmean = stats_word >> 16 if sweep.fill == FILL_SEEDED else None
@@ -595,7 +614,7 @@ class SeaSpike:
         event_settled = self.time >= self.event_changed + self.SETTLE_CYCLES
         processing_settled = self.time >= self.busy_until + self.SETTLE_CYCLES
         if address == ADDRESS_ID:
-            return (BLOCK_ID, True, True)
+            return (BLOCK_IDS[self.release], True, True)
         if address in CONFIGURATION_MASK:
             return (self.staging[address], True, True)
         if address == ADDRESS_SWEEP_STATUS:
@@ -603,8 +622,9 @@ class SeaSpike:
         if address == ADDRESS_EVENT_STATUS:
             value = ((self.short_sweeps & 0xFFFF) << 16) | (self.overruns & 0xFFFF)
             return (value, event_settled, event_settled and not self.overrun_uncertain)
-        if address == ADDRESS_EXCISED:
-            return (self.excised, processing_settled, processing_settled)
+        if address == ADDRESS_SPIKED:
+            count = self.spiked if self.release == RELEASE_1_1 else self.excised
+            return (count, processing_settled, processing_settled)
         if address == ADDRESS_COEFFICIENT_STATUS:
             return (self.coefficients_dropped & 0xFF, True, True)
         return (0, True, True)
@@ -677,6 +697,7 @@ class SeaSpike:
             "SHORT_SWEEPS": self.short_sweeps,
             "OVERRUNS": self.overruns,
             "EXCISED": self.excised,
+            "SPIKED": self.spiked,
             "COEFFICIENTS_DROPPED": self.coefficients_dropped,
         }
 

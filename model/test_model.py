@@ -15,11 +15,14 @@ from sea_spike_model import (  # noqa: E402
     OPCODE_HOLD_RING,
     OPCODE_RING_READ,
     OPCODE_RING_READ_MASKED,
+    RELEASE_1_0,
+    RELEASE_1_1,
     SPIKE_MARGIN,
     SeaSpike,
     burg_refill,
     decide,
     fit_window,
+    judge,
     log_code,
     reduced_window,
     refilter,
@@ -30,6 +33,7 @@ from sea_spike_model import (  # noqa: E402
 )
 
 CASE_ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+RELEASE_ROOTS = {RELEASE_1_0: CASE_ROOT, RELEASE_1_1: os.path.join(CASE_ROOT, "release_1_1")}
 
 
 def tone(amplitude, frequency_bin, phase=0.0):
@@ -490,6 +494,98 @@ def test_decision():
     assert decide(spiked, seed_word, 15, 1, 0x30, 0x0D4A, 4) == (False, None)
 
 
+def test_block_id():
+    assert SeaSpike().ring_read(0x00) == (0x53534B31, True)
+    assert SeaSpike(release=RELEASE_1_0).ring_read(0x00) == (0x53534B31, True)
+    assert SeaSpike(release=RELEASE_1_1).ring_read(0x00) == (0x53534B32, True)
+    try:
+        SeaSpike(release="1.2")
+        refused = False
+    except AssertionError:
+        refused = True
+    assert refused, "a model of an unknown release"
+
+
+def test_spiked_decision():
+    # Find a spiked test pulse at either setting of EXCISE_ENABLE, and never before full operation
+    clean = tone(2000, 1, 0.3)
+    _, seed_word = decide(clean, None, 16, 1, 0x30, 0x0D4A, 4)
+    spiked = list(clean)
+    spiked[11] = (clean[11][0] + 12000, clean[11][1] - 9000)
+    assert judge(spiked, seed_word, 17, 1, 0x30, 0x0D4A, 4)[:2] == (True, True)
+    assert judge(spiked, seed_word, 17, 0, 0x30, 0x0D4A, 4)[:2] == (True, False)
+    assert judge(spiked, None, 16, 1, 0x30, 0x0D4A, 4)[:2] == (False, False)
+    assert judge(clean, seed_word, 17, 0, 0x30, 0x0D4A, 4)[:2] == (False, False)
+
+    # Keep the release 1.0 update of a failing window that is not excised
+    _, _, kept = judge(spiked, seed_word, 17, 0, 0x30, 0x0D4A, 4)
+    full = spectral_figures(spiked, False, seed_word >> 16, 0x0D4A)
+    assert kept >> 16 == (seed_word >> 16) + ((full["lwin"] - (seed_word >> 16)) >> 6)
+
+    # Keep a window whose reduced form fails as well out of the count
+    both = list(spiked)
+    both[9] = spiked[11]
+    assert judge(both, seed_word, 17, 0, 0x30, 0x0D4A, 4)[:2] == (False, False)
+
+
+def spiked_stream(release, excise_enable, sweeps=32):
+    # Run two cells of a slow tone with a spike on pulse 20 of cell 1, which filter 7 sees from sweep 29
+    model = SeaSpike(release=release)
+    for tap in range(128):
+        model.ring_write(0x80 + tap, 0x40000000 if tap % 17 == 0 else 0)
+    model.ring_write(0x01, excise_enable)
+    model.ring_write(0x02, (1 << 16) | 3)
+    model.ring_write(0x0F, 1)
+    for pulse in range(sweeps):
+        values = [(round(2000 * math.cos(0.3 * pulse)), round(2000 * math.sin(0.3 * pulse)))] * 2
+        if pulse == 20:
+            values[1] = (values[1][0] + 12000, values[1][1] - 9000)
+        run_sweep(model, 3, 2, values)
+        model.wait(1000)
+    model.drain()
+    return model
+
+
+def test_spiked_count():
+    counts = {}
+    results = {}
+    for release in (RELEASE_1_0, RELEASE_1_1):
+        for enable in (1, 0):
+            model = spiked_stream(release, enable)
+            value, exact = model.ring_read(0x12)
+            assert exact
+            counts[release, enable] = value
+            results[release, enable] = model.results()
+            assert model.spike_log == [(25, 1)] and model.excised == enable
+
+    # Read the count of excised pulses in release 1.0 and of spiked pulses in release 1.1
+    assert counts == {(RELEASE_1_0, 1): 1, (RELEASE_1_0, 0): 0, (RELEASE_1_1, 1): 1, (RELEASE_1_1, 0): 1}, counts
+
+    # Give the same results in both releases, and without excision the results of the window as sent
+    for enable in (1, 0):
+        assert results[RELEASE_1_0, enable] == results[RELEASE_1_1, enable]
+    assert results[RELEASE_1_1, 1] != results[RELEASE_1_1, 0]
+    model = spiked_stream(RELEASE_1_1, 0)
+    assert model.history[1][20 % 16] == (round(2000 * math.cos(6.0)) + 12000, round(2000 * math.sin(6.0)) - 9000)
+
+    # Clear the count with rst_n alone, keep it through ring_rst_n, and wrap it
+    model.reset_ring(4)
+    assert model.ring_read(0x12) == (1, True)
+    model.reset_clk(10)
+    model.wait(1000)
+    assert model.ring_read(0x12) == (0, True)
+    model = spiked_stream(RELEASE_1_1, 0, sweeps=0)
+    model.spiked = 0xFFFFFFFF
+    for pulse in range(32):
+        values = [(round(2000 * math.cos(0.3 * pulse)), round(2000 * math.sin(0.3 * pulse)))] * 2
+        if pulse == 20:
+            values[0] = (values[0][0] + 12000, values[0][1] - 9000)
+        run_sweep(model, 3, 2, values)
+        model.wait(1000)
+    model.drain()
+    assert model.ring_read(0x12) == (0, True)
+
+
 def test_refilter():
     rng = random.Random(11)
     window = [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(16)]
@@ -604,9 +700,9 @@ def read_hex(path):
         return [int(line, 16) for line in lines if line.strip()]
 
 
-def replay(name):
-    stimulus = read_hex(os.path.join(CASE_ROOT, name, "stimulus.hex"))
-    model = SeaSpike()
+def replay(name, release=RELEASE_1_0, model_release=None):
+    stimulus = read_hex(os.path.join(RELEASE_ROOTS[release], name, "stimulus.hex"))
+    model = SeaSpike(release=model_release or release)
     reads = 0
     for word in stimulus:
         model.apply(word)
@@ -620,16 +716,39 @@ def replay(name):
     return (stimulus, lines, reads)
 
 
+def case_names(release):
+    root = RELEASE_ROOTS[release]
+    names = sorted(os.listdir(root)) if os.path.isdir(root) else []
+    return [name for name in names if os.path.isfile(os.path.join(root, name, "stimulus.hex"))]
+
+
 def test_case_files():
-    names = sorted(os.listdir(CASE_ROOT)) if os.path.isdir(CASE_ROOT) else []
-    names = [name for name in names if os.path.isdir(os.path.join(CASE_ROOT, name))]
-    assert names, "no cases under %s" % CASE_ROOT
-    for name in names:
-        # Replay the stimulus, which also checks every exact read
-        stimulus, lines, reads = replay(name)
-        expected = read_hex(os.path.join(CASE_ROOT, name, "expected.hex"))
-        assert lines == expected, "case %s: replay differs from expected.hex" % name
-        print("    %s: %d words, %d results, %d reads" % (name, len(stimulus), len(expected) - 1, reads))
+    for release, root in sorted(RELEASE_ROOTS.items()):
+        names = case_names(release)
+        assert names, "no cases under %s" % root
+        for name in names:
+            # Replay the stimulus, which also checks every exact read
+            stimulus, lines, reads = replay(name, release)
+            expected = read_hex(os.path.join(root, name, "expected.hex"))
+            assert lines == expected, "release %s case %s: replay differs from expected.hex" % (release, name)
+            print("    release %s %s: %d words, %d results, %d reads" % (release, name, len(stimulus),
+                                                                     len(expected) - 1, reads))
+
+
+def test_release_1_1_cases():
+    # Replay the release 1.1 cases on the release 1.0 model, where the ID and SPIKED reads must differ
+    assert case_names(RELEASE_1_1) == case_names(RELEASE_1_0), "the releases have different cases"
+    stopped = {}
+    for name in case_names(RELEASE_1_1):
+        try:
+            replay(name, RELEASE_1_1, RELEASE_1_0)
+        except AssertionError as error:
+            stopped[name] = str(error)
+    for name, error in sorted(stopped.items()):
+        print("    %s stops on the release 1.0 model: %s" % (name, error))
+    assert "read of 0x00" in stopped.get("ring_access", ""), "ring_access does not see the release 1.0 ID"
+    for name in ("spikes", "clk_reset"):
+        assert "read of 0x12" in stopped.get(name, ""), "%s does not see release 1.0's EXCISED" % name
 
 
 def test_spike_threshold_case():
@@ -689,10 +808,14 @@ TESTS = [
     test_ar1_refill,
     test_reflection_limits,
     test_decision,
+    test_block_id,
+    test_spiked_decision,
+    test_spiked_count,
     test_refilter,
     test_stream_warm_up,
     test_ring_hold,
     test_case_files,
+    test_release_1_1_cases,
     test_spike_threshold_case,
     test_ring_hold_case,
 ]
