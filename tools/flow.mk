@@ -44,7 +44,7 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	CTS_ARGS='$(CTS_TOOL_ARGS)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: grid-ir synth floorplan place cts route gds layout-picture check-layout placed-def check-floorplan check-floorplan-fails place-checks-fails flow-clean flow-stamps-force
+.PHONY: grid-ir grid-ir-fails synth floorplan place cts route gds layout-picture check-layout placed-def check-floorplan check-floorplan-fails place-checks-fails flow-clean flow-stamps-force
 
 # Rewrite a stamp only when the hash of its inputs changes
 # Make then reruns a stage on new content, never on a newer date alone.
@@ -170,17 +170,49 @@ layout-picture: $(FLOW_BUILD)/gds.done flow/layout_picture.py
 	@tail -1 $(FLOW_BUILD)/layout_picture.log
 
 # Static drop with the supply fed only at the ends of the TopMetal1 straps
+# GRID_IR_ACTIVITY names the sign-off command's activity file of the workload, and an empty one keeps
+# the timer's default. GRID_IR_SPEF takes extracted wires in place of estimates. GRID_IR_FEED_PITCH adds
+# a feed on every strap at that pitch in um.
 GRID_IR_ODB ?= $(FLOW_RESULTS)/6_final.odb
-GRID_IR_WORK := $(FLOW_BUILD)/grid_ir
+GRID_IR_SPEF ?=
+GRID_IR_ACTIVITY ?=
+GRID_IR_FEED_PITCH ?=
+GRID_IR_WORK ?= $(FLOW_BUILD)/grid_ir
+GRID_IR_TIMEOUT ?= 1500
+GRID_IR_LIBS = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 
 grid-ir: flow/grid_ir.tcl
 	@test -r $(GRID_IR_ODB) || { echo "grid-ir: missing $(GRID_IR_ODB)"; exit 1; }
 	@mkdir -p $(GRID_IR_WORK)
 	PLATFORM_DIR=$(FLOW_PLATFORM) GRID_IR_ODB=$(GRID_IR_ODB) GRID_IR_SDC=$(SYNTH_SDC) GRID_IR_LAYER_RC=flow/layer_rc.tcl \
-	GRID_IR_LIBS="$(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
+	GRID_IR_LIBS="$(GRID_IR_LIBS)" GRID_IR_SPEF="$(GRID_IR_SPEF)" GRID_IR_ACTIVITY="$(GRID_IR_ACTIVITY)" GRID_IR_FEED_PITCH="$(GRID_IR_FEED_PITCH)" \
 	GRID_IR_VOLTS=1.08 GRID_IR_WORK=$(abspath $(GRID_IR_WORK)) \
-	timeout 1500 laypnr -threads 4 -exit flow/grid_ir.tcl > $(GRID_IR_WORK)/grid_ir.log 2>&1 || { tail -20 $(GRID_IR_WORK)/grid_ir.log; exit 1; }
+	timeout $(GRID_IR_TIMEOUT) laypnr -threads 4 -exit flow/grid_ir.tcl > $(GRID_IR_WORK)/grid_ir.log 2>&1 \
+		|| { status=$$?; tail -20 $(GRID_IR_WORK)/grid_ir.log; echo "grid-ir: failed, exit code $$status (124 past $(GRID_IR_TIMEOUT) s)"; exit 1; }
 	@grep -E '^grid_ir:|^Net |^Total power|^Worstcase IR drop|^Percentage drop' $(GRID_IR_WORK)/grid_ir.log
+
+# Damage copies of the activity file and see the drop analysis stop on each
+# tests/faults/activity_bad.py renames every pin of one copy and cuts the other in half.
+GRID_IR_FAULTS := missing folder renamed truncated
+GRID_IR_FAULT_FINDINGS := missing='cannot read the activity file' folder='cannot read the activity file' \
+	renamed='pins have no activity' truncated='pins have no activity'
+
+grid-ir-fails: flow/grid_ir.tcl tests/faults/activity_bad.py
+	@test -r "$(GRID_IR_ACTIVITY)" || { echo "grid-ir: FAIL, give GRID_IR_ACTIVITY an activity file to damage"; exit 1; }
+	@directory=$(abspath $(FLOW_BUILD))/grid_ir_faults; rm -rf $$directory; mkdir -p $$directory/folder; \
+	python3 tests/faults/activity_bad.py $(GRID_IR_ACTIVITY) $$directory || exit 1; \
+	for fault in $(GRID_IR_FAULTS); do \
+		echo "grid-ir: planting fault $$fault"; \
+		finding=$$(for pair in $(GRID_IR_FAULT_FINDINGS); do case $$pair in $$fault=*) echo "$${pair#*=}";; esac; done); \
+		if $(MAKE) --no-print-directory grid-ir GRID_IR_ACTIVITY=$$directory/$$fault GRID_IR_WORK=$$directory/$$fault.work \
+			> $$directory/$$fault.log 2>&1; then \
+			echo "grid-ir: FAIL, the analysis ran on the $$fault activity file"; exit 1; \
+		fi; \
+		grep -h '^Error: .*grid_ir:' $$directory/$$fault.log | sed 's/^/grid-ir:   /'; \
+		grep -q "grid_ir: .*$$finding" $$directory/$$fault.log || { echo "grid-ir: FAIL, $$fault did not report '$$finding'"; exit 1; }; \
+	done; \
+	echo "grid-ir: PASS, the analysis stopped on all $(words $(GRID_IR_FAULTS)) damaged activity files"
 
 # Layout targets that sign-off does not measure
 # Time the tree on the sign-off run's slow-corner wires, which are 12% heavier than the flow's own.

@@ -12,7 +12,7 @@ source_list=${RESET_STATE_SOURCES:-}
 netlist=${RESET_STATE_NETLIST:-}
 expected=${RESET_STATE_EXPECT_UNKNOWN:-}
 time_limit=${RESET_STATE_TIMEOUT:-600}
-bench=tb/reset_state_tb.sv
+bench=${RESET_STATE_BENCH:-tb/reset_state_tb.sv}
 
 fail() {
   echo "reset state: $*" >&2

@@ -23,6 +23,9 @@ parser.add_argument("--build", required=True, help="folder of the proof")
 parser.add_argument("--srams", nargs="+", required=True, help="SRAM macros, compared at their pins")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--wall", type=int, default=900, help="wall budget of the proof in seconds")
+parser.add_argument("--reset", action="append", default=[], metavar="PORT=LEVEL",
+                    help="reset that both designs take before they are compared; the claim then starts after it")
+parser.add_argument("--reset-cycles", type=int, default=4, help="ticks for which a named reset is held")
 parser.add_argument("--expect-difference", metavar="PORT",
                     help="pass only when the proof fails with a difference at this output")
 arguments = parser.parse_args()
@@ -73,8 +76,11 @@ with open(arguments.table, newline="") as table:
             row = entry
 if row is None:
     fail("%s has no mutant %d" % (arguments.table, arguments.mutant))
-if not row["change"].startswith(arguments.place + ":"):
-    fail("the table places it at %s, not at %s, so the draw has moved" % (row["change"].split(": ")[0], arguments.place))
+# Take the table's place as a path that ends in the given one, since the table writes a path through
+# a linked build folder as it found it
+table_place = row["change"].split(": ")[0]
+if table_place != arguments.place and not table_place.endswith("/" + arguments.place):
+    fail("the table places it at %s, not at %s, so the draw has moved" % (table_place, arguments.place))
 print("%s: %s" % (label, row["change"]))
 print("%s: sign-off verdict %s" % (label, row["verdict"]))
 
@@ -135,6 +141,11 @@ with open(job, "w") as output:
     output.write("golden_x: free\n")
     output.write("coarse_cells: true\n")
     output.write("clock: ['clk', 'ring_clk']\n")
+    if arguments.reset:
+        output.write("reset: {%s}\n" % ", ".join("%s: %s" % tuple(item.split("=", 1)) for item in arguments.reset))
+        output.write("reset_cycles: %d\n" % arguments.reset_cycles)
+        # A register that the reset leaves unset may take any value after it, in both designs.
+        output.write("unset_registers: chosen_after_reset\n")
     output.write("control_rule: off\n")
     output.write("clock_gates: as_enables\n")
     output.write("hints: ['inputs/stages']\n")

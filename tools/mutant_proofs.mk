@@ -13,7 +13,11 @@ MUTANT_PROOF_WALL ?= 1200
 MUTANT_PROOFS ?= 10:rtl/ar_interpolator.sv:592
 MUTANT_PROOF_FAULT ?= 10:rtl/ar_interpolator.sv:592
 
-mutant_proof = python3 tools/mutant_proof.py --netlist $(1) --table $(MUTANTS_TABLE) \
+# A reset named for a mutant (NUMBER=PORT=LEVEL,...) starts its claim after that reset.
+MUTANT_PROOF_RESETS ?=
+mutant_resets = $(foreach item,$(filter $(1)=%,$(MUTANT_PROOF_RESETS)),$(foreach reset,$(subst $(comma), ,$(patsubst $(1)=%,%,$(item))),--reset $(reset)))
+
+mutant_proof = python3 tools/mutant_proof.py --netlist $(1) --table $(MUTANTS_TABLE) $(call mutant_resets,$(firstword $(subst :, ,$(2)))) \
 	--mutant $(firstword $(subst :, ,$(2))) --place $(patsubst $(firstword $(subst :, ,$(2))):%,%,$(2)) \
 	--build $(3) --srams $(MUTANT_PROOF_SRAMS) --threads 4 --wall $(MUTANT_PROOF_WALL)
 
