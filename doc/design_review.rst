@@ -6,7 +6,8 @@ made before the design work, and came with a failing case worked through by
 hand. The plan now carries its fix. A second round of cases follows in the
 second table. Findings 15 and 16 were found later, in runs of the reference
 model after the change of finding 12, and the findings from the closure of the
-layout follow in the third table. The last column names the testbench run (``+case=NAME``) or
+layout follow in the third table. The fourth table holds the review of the
+release 1.1 change. The last column names the testbench run (``+case=NAME``) or
 flow run that covers the finding; "open" marks one that is not covered yet.
 
 Findings on the plan
@@ -76,18 +77,19 @@ Findings on the plan
      - serious
      - Each SRAM clock comes from its capture registers' branch and arrives
        no later than the earliest of them.
-     - Run 7 of the run records: sign-off timed every capture path in all
-       four modes at both corners on extracted wires (setup +0.580 ns at the
-       slow corner, aged), and the own layout check found every SRAM clock
-       pin ahead of its earliest capture register.
+     - Run 19 of the run records (release 1.1): sign-off timed every capture
+       path in all four modes at both corners on extracted wires (setup
+       +0.539 ns at the slow corner, aged), and the own layout check found
+       every SRAM clock pin ahead of its earliest capture register, as in
+       run 7 (+0.580 ns).
    * - 8
      - Hold at the slow corner into the SRAM data and mask (about 1.0 ns)
        was not planned; a fast-corner repair misses it by about 0.11 ns.
      - serious
      - Every mode is timed and repaired for hold at both corners.
-     - Run 7 of the run records: sign-off hold in every mode at the slow and
-       fast corners, worst +0.246 ns, and hold buffers at 6.99% of the cell
-       area.
+     - Run 19 of the run records (release 1.1): sign-off hold in every mode
+       at the slow and fast corners, worst +0.244 ns, and hold buffers at
+       6.74% of the cell area (run 7: +0.246 ns and 6.99%).
    * - 9
      - A ring node of about 190 flip-flops did not fit the 76 x 191 um gap in
        the south row.
@@ -214,8 +216,8 @@ Findings from the closure of the layout
      - The repair calls its slew repair only where its own extraction finds
        a limit broken, so the margin never acted. The flow now holds data
        transitions to 0.6 ns during that repair and restores 0.8 ns after it.
-     - run 15 of the run records: worst data pin 0.654 ns on sign-off's
-       slow-corner wires, no pin over 0.8 ns
+     - run 15 of the run records, and run 19 (release 1.1): worst data pin
+       0.654 ns on sign-off's slow-corner wires, no pin over 0.8 ns
    * - 18
      - The router draws clock trunk pieces next to pins at the layer's own
        width, 282 pieces (272 um) on Metal4 and Metal5 in run 7.
@@ -225,16 +227,21 @@ Findings from the closure of the layout
        neighbour where the spacing would break, then goes through once more
        for the pieces that the router wrote narrow again. The own check
        allows no narrow piece there and one row of pin access below Metal4.
-     - own layout check of run 16: no narrow piece on Metal4 or Metal5, pin
-       access at most 1.32 um
+     - own layout checks of runs 16 and 19 (release 1.1): no narrow piece on
+       Metal4 or Metal5, pin access at most 1.32 um
    * - 19
      - Core Metal5 straps of the plan either break Metal5 spacing against the
        rails' via stacks or cut rails off from TopMetal1 (PDN-0179), and gain
        no drop, since Metal5 runs parallel to the rails.
      - moderate
      - No core Metal5 straps; Metal5 straps stand over the SRAMs only. The
-       block takes 1.5% of the 2.5% drop, and the end-fed drop is 1.44%.
-     - runs 9, 12 and 13 of the run records, ``make grid-ir``
+       block takes 1.5% of the 2.5% drop. Fed only at the strap ends, the
+       routed layout drops up to 1.51% at the flow's default activity and
+       0.74% at the workload's, so the integration notes ask for the chip's
+       TopMetal2 at a pitch of 1000 um or less (0.78% at most).
+     - runs 9, 12 and 13 of the run records; ``make grid-ir`` on runs 16 and
+       18; the end-fed drop at the default activity is open in the sign-off
+       list, because it passes the block's share
    * - 20
      - Global routing leaves about 1,500 tracks of overflow in the corridor
        west of bank 7, where the west port's nets pass between the channel
@@ -243,4 +250,93 @@ Findings from the closure of the layout
      - None found: a fence, full Metal2 capacity there and moved west pins
        each left 1,000 tracks or more. Detailed routing closes without a
        violation.
-     - runs 8 to 14 of the run records; open in the sign-off list
+     - runs 8 to 14 of the run records; open in the sign-off list, because
+       no attempt removed it. Release 1.1 (run 19) keeps release 1.0's global
+       routes and routes only the nets of its change.
+
+Review of the release 1.1 change
+--------------------------------
+
+The change of release 1.1 (specification, section "Release 1.1") was given
+the same review as the plan: a reviewer who had no part in it took the
+requirements, the change request and the plan of the change, with the patch,
+the sign-off configuration and the report of a trial of the change on the
+layout, and worked cases through them. The counter at both settings of
+EXCISE_ENABLE, an APPLY in mid-sweep, each reset alone, and the clock, reset
+and scan of the two new registers held. These faults were shown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 21
+     - Each new register joined the clock leaf of its neighbours, and those
+       leaves already drove the library's fanout limit of eight sinks, so the
+       trial left two leaves at nine (fanout slack -1). The tree clusters
+       sinks in eights, and every leaf within about 70 um of either register
+       was full.
+     - serious
+     - The change moves each new register to the nearest leaf net of the
+       same clock root with room, 150 to 190 um away, so the tree keeps its
+       buffers and no leaf passes eight.
+     - run 19 of the run records: the stage's log moves both registers, and
+       sign-off's fanout check passes
+   * - 22
+     - The trial repaired only slew and fanout after the edit. It removed a
+       hold buffer of the scan path from ``excise`` to ``replace[2]`` and
+       wired ``excise`` straight into the scan input of ``spiked``, which left
+       0.15 ns of hold in the flow's view, against the 0.25 ns margin of the
+       full flow's repair on routed wires.
+     - moderate
+     - After routing, every register data and scan input on a net whose wire
+       changed is held to 0.25 ns with delay cells in front of the pin; the
+       trial needed five.
+     - run 19: sign-off hold in all four modes at both corners, and the
+       stage's log of the five pads
+   * - 23
+     - The unit benches were not brought to release 1.1: the ingress and
+       history bench left ``a_spiked`` unconnected and failed on the patched
+       copy, and the spike test bench never read ``spiked``, so it passed a
+       copy whose spiked decision took EXCISE_ENABLE again.
+     - moderate
+     - The test patch drives ``a_spiked`` apart from ``a_excise`` and checks
+       ``spiked`` in every slot with excision on and off.
+     - the two unit runs of release 1.1, and ``tests/faults/unit_spiked.py``
+       on two damaged copies
+   * - 24
+     - The sign-off configuration held the release 1.1 timing models to
+       committed views that did not exist, and no document named them.
+     - minor
+     - The four models of release 1.1 are committed in
+       ``views/release_1_1/``, and the integration notes name them.
+     - run 19: sign-off's ``rebuilt`` check
+   * - 25
+     - The plan of the change differed from the scripts: the two removed
+       buffers padded scan paths, not the decision logic; the count needs a
+       gate; the stage's count of rerouted nets is not sign-off's; resized
+       cells had no bound.
+     - minor
+     - The specification is corrected, gives a bound of 0 resized cells and
+       says which count the goals use.
+     - run 19: sign-off's ``frozen`` check and goals
+   * - 26
+     - The ID read example in the interface document still showed the bytes
+       of release 1.0 (4B 31).
+     - minor
+     - The example shows 4B 32.
+     - ``ring_access``, which reads ID 0x53534B32
+   * - 27
+     - The interface document could be read two ways: whether SPIKED counts
+       cells or sweeps, whether it equals the excised pulses after a sweep with
+       excision off, and when a sweep takes its setting.
+     - minor
+     - The document says one count per cell and sweep, equality only when
+       every sweep since ``rst_n`` ran with excision on, and that a sweep
+       takes its set when the ingress takes its start.
+     - ``spikes`` (APPLY of EXCISE_ENABLE in mid-traffic, SPIKED read around
+       each change), ``clk_reset``

@@ -8,22 +8,36 @@ floorplan are given in the specification (*Sea-spike blanker and excision
 filter: specification*), and the ports and registers in the interface
 (*Sea-spike blanker: interface*).
 
+The block has two releases. Release 1.1 (commit 86e8cdd) is release 1.0
+(commit 6cec3da) with one change on its signed-off layout: register 0x12
+counts every pulse that the test finds spiked, with excision on or off, and
+ID reads 0x53534B32 (interface, section "Register map"). The outline, the
+pins, their order and the abstract are the same in both releases, so a chip
+floorplan made for release 1.0 takes release 1.1 as it is. Only the timing
+models change, by a few picoseconds: take release 1.1's from
+``views/release_1_1/``.
+
 The figures below come from run 16 in the run records (*Runs*), which is
 ``make signoff`` on a clean checkout of commit 6cec3da and release 1.0 of the
-block, unless a figure names another run. The abstract, timing models and pin
-orders committed in ``views/`` were written by ``make handoff`` in run 15 from
-its routed database and its sign-off extraction. Run 16 changed only three
-clock trunk pieces, which it widens, and its own ``make handoff`` wrote the
-same files: sign-off's ``rebuilt`` check found the abstract equal and no entry
-of the four models different. The outline and the north pins are the same as
-in run 7, but the west, east and south pins have moved. Take the
-figures from the hand-off that you receive rather than from this guide.
+block, unless a figure names another run. Run 19 is ``make signoff`` of
+release 1.1, and its figures differ from run 16's by at most 3 ps of slack.
+The abstract and pin orders committed in ``views/`` were written by ``make
+handoff`` in run 15 from its routed database and its sign-off extraction, and
+runs 16 and 19 wrote the same files. The timing models of release 1.0 in
+``views/`` come from run 15 too, and those of release 1.1 in
+``views/release_1_1/`` from the same hand-off of release 1.1 in run 18, which
+run 19 wrote again. The outline and the north pins are the same as in run 7,
+but the west, east and south pins have moved. Take the figures from the
+hand-off that you receive rather than from this guide.
 
 Hand-off
 --------
 
-``make handoff`` writes the hand-off to ``build/handoff/`` from the final
-layout and from the parasitics that sign-off extracted for each corner. It
+``make handoff`` writes the hand-off of release 1.0 to ``build/handoff/``
+from the final layout and from the parasitics that sign-off extracted for
+each corner, and ``make eco-handoff`` that of release 1.1 to
+``build/eco/handoff/`` from the changed layout, with the same files and
+checks. It
 stops if an input is missing, a session fails or times out, a view comes out
 empty, or the timing models disagree with the block's own timing
 (``make check-timing-model``). ``make handoff-fails`` and
@@ -208,15 +222,45 @@ grid and package the other 1.0% (10.8 mV), in section *Power grid and IR
 drop*. Plan your grid and package to drop no more than 1.0% on each rail down
 to the block's TopMetal1 straps.
 
-With the straps fed only at their north and south ends, ``make grid-ir`` on
-the routed layout of run 7 gave 1.44% on ``VDD`` and 1.47% on ``VSS`` at the
-flow's default activity, within the block's share but with little to spare,
-so cross every strap with your TopMetal2 grid. Sign-off of run 16, with
-ideal supplies on all 40 TopMetal1 pins of each rail and the workload's
-activity (68.0 mW), found 0.07% (0.84 mV) on ``VDD`` and 0.06% (0.71 mV) on
-``VSS``. They are estimates, because they rest on the power of the SRAMs as their Liberty
-gives it and on their abstract supply pins, not on their layout. Agree any
-other division with the block's owners before you plan the chip's grid.
+With the straps fed only at their north and south ends, ``make grid-ir``
+gives the drops below on the routed layouts, at the slow corner with
+sign-off's slow-corner wires. The flow's default activity (0.1 a clock period
+at every input) draws about 111 mW and the workload's activity, as sign-off
+simulated it, about 41 mW in the router's own power analysis.
+
+=============  ==================  ==========  =========  =========
+Layout         Activity            Feeds       VDD        VSS
+=============  ==================  ==========  =========  =========
+release 1.0    default             ends        1.35%      1.51%
+release 1.0    workload            ends        0.74%      0.69%
+release 1.0    default             1000 um     0.78%      0.77%
+release 1.0    workload            1000 um     0.45%      0.40%
+release 1.1    default             ends        1.35%      1.51%
+release 1.1    workload            ends        0.74%      0.69%
+release 1.1    default             1000 um     0.78%      0.77%
+=============  ==================  ==========  =========  =========
+
+Release 1.0 is run 16 and release 1.1 run 18 of the run records. At the
+default activity the block exceeds its share of 1.5% on ``VSS`` when it is
+fed only at the strap ends, so you must not rely on the edge feeds alone. Run
+your TopMetal2 straps east to west across the block at a pitch of 1000 um or
+less, with a via array at every crossing of a TopMetal1 strap: at 1000 um the
+drop is at most 0.78% on each rail at either activity, and a pitch under
+500 um gains less than 0.1 point. The run records quote 2.58% and 2.36% for
+run 7 and 2.59% and 2.27% for run 9. Those were placed databases with
+estimated wires, before the clock tree, where the clock drives its register
+pins directly with slews of tens of nanoseconds and the registers' internal
+power is about 3.5 times its routed value, so they overstate the drop. The
+1.44% and 1.47% quoted before for run 7 rested on the routed layout with
+wires estimated from the placement. Sign-off of release 1.1, with ideal
+supplies on all 40 TopMetal1 pins of each rail and the workload's activity,
+found 0.07% (0.84 mV) on ``VDD`` and 0.06% (0.71 mV) on ``VSS`` in run 18. These figures are estimates, because they rest on the
+power of the SRAMs as their Liberty gives it and on their abstract supply
+pins, not on their layout. The router's power analysis also reads about a
+quarter less sequential power than OpenROAD's on the same inputs (50 mW
+against 72 mW at the typical corner), while the drops of the two differ by
+less than 0.05 point. Agree any other division with the block's owners before
+you plan the chip's grid.
 
 Clocks
 ------

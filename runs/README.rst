@@ -4,7 +4,9 @@ Runs
 One line per run that decided something. Slack figures are at the slow
 corner, aged (``func``), in ns, as the flow's timer reports them. Before the
 clock tree they use ideal clocks and placement parasitics. Cells are counted by
-synthesis, and area is the placed standard-cell area, tap cells included. A
+the synthesis log, the ten SRAMs included (the sign-off command's figure
+``synth_cells`` counts the standard cells alone, 117,368 for release 1.0), and
+area is the placed standard-cell area, tap cells included. A
 record of each run follows the table.
 
 ===  ========  ==============  =====  =======  =======  =====  =============  =====  =======  =========
@@ -27,6 +29,9 @@ Run  Commit    Stage           Lanes  WNS      TNS      Hold   Overflow       DR
 15   628d6f0   sign-off        6      +0.54    0        +0.25  2,616 tracks   0      117,378  2,033,521
 16   6cec3da   sign-off        6      +0.54    0        +0.25  2,616 tracks   0      117,378  2,033,521
 17   6cec3da   release         6      +0.54    0        +0.25  2,616 tracks   0      117,378  2,033,521
+18   da5d85e-  change, trial   6      +0.54    0        +0.24  2,616 tracks   0      117,714  2,033,794
+19   86e8cdd   sign-off        6      +0.54    0        +0.24  2,616 tracks   0      117,714  2,033,794
+20   86e8cdd   release         6      +0.54    0        +0.24  2,616 tracks   0      117,714  2,033,794
 ===  ========  ==============  =====  =======  =======  =====  =============  =====  =======  =========
 
 Runs 2 and 3 are one run of ``make layout-picture`` on a clean build folder,
@@ -38,8 +43,15 @@ area of the routed design). Runs 4 to 6 ran from commit 0d559b7 with the
 floorplan settings of the next commit in the working tree, as their records
 say. Runs 7, 15 and 16 are ``make signoff`` on clean checkouts of commits
 edddd84, 628d6f0 and 6cec3da, and run 17 is the sign-off command's release
-run on run 16's build folder. ``runs/signoff.csv`` holds run 16's figures,
-written by the sign-off command's ``--record`` option in that run.
+run on run 16's build folder. Runs 18 to 20 are release 1.1, the change on
+release 1.0's routed layout: run 18 a trial in a working tree, run 19
+``make signoff`` on a clean checkout of commit 86e8cdd, and run 20 the
+sign-off command's release run on run 19's build folder. Their overflow is
+run 16's, because the change keeps release 1.0's global routes, and their
+cell count is the synthesis log's of the patched copy. ``runs/signoff.csv``
+holds run 16's figures under ``sea_spike`` and run 19's under
+``sea_spike_eco``, written by the sign-off command's ``--record`` option in
+those runs.
 
 Run 1: first placement
 ----------------------
@@ -569,3 +581,189 @@ to ``runs/signoff.csv`` as run 16 recorded them::
 Its figures equal run 16's: setup slack +0.540 ns, hold slack +0.247 ns,
 68.0 mW, 2,033,521 um2 of standard cells and 8,923,030 um of wire. The only
 open item, the overflow of global routing, lies outside what sign-off judges.
+
+Run 18: trial of the release 1.1 change
+---------------------------------------
+
+Run 18 is ``make signoff`` of release 1.1 in a working tree whose change
+stage equals commit 404e34a's, on a build folder that held a copy of run 16's
+release 1.0 layout, so that the flow did not run again. It tried the change
+and its sign-off before a clean run, and its hand-off views of release 1.1
+became ``views/release_1_1/``. A first trial of the stage, before the design
+review of the change, hung the two new registers on the clock leaves of their
+neighbours and repaired only slew and fanout. The review showed that both
+leaves then drove nine sinks against the kit's limit of eight, and that the
+new scan order left 0.15 ns of hold where the full flow keeps 0.25 ns (design
+review, findings 21 and 22). The stage of run 18 moves each register to a
+leaf with room and pads hold on every register input of a changed net::
+
+    eco: u_spike_test.spiked$_DFFE_PP0P_ moves from clknet_leaf_34_clk to clknet_leaf_55_clk, 8 sinks, its buffer 188.5 um away
+    eco: u_spike_test.spiked_decision$_DFFE_PP0P_ moves from clknet_leaf_48__000658_ to clknet_leaf_47__000658_, 8 sinks, its buffer 150.8 um away
+    eco: round 1, hold slack 0.145 ns at u_spike_test.spiked$_DFFE_PP0P_/SCD, padded with sg13g2_dlygate4sd1_1
+    eco: 2 registers moved to another leaf, 5 hold pads
+    eco: cells added 18, removed 2, resized 0, moved 0; nets rerouted 72
+
+The router took the new netlist in 30 s: of 55,906 inputs of registers,
+macros and output ports, 13 got another signal, and it proved 7,123 nets of
+the two netlists equal. The changed routed netlist is equal to the patched
+RTL (``make eco-equivalence``, 110 s), and a copy with one gate inverted is
+not. The added cells are the two registers, eight gates and a tie cell of the
+new logic, two buffers that mend a fanout and a slew limit on the new loads,
+and the five delay cells. The two removed buffers padded scan paths that the
+new chain order replaces.
+
+All 20 own steps passed, among them every own check on the changed layout
+and on its damaged copies. The sign-off command passed every check that it
+reached: frozen, bench, coverage, mutants (26 of 30 and 18 of 20), equiv,
+gatesim, crossings, electrical, slack (84 of 84), power, ir and the timing
+groups. Its ``rebuilt`` check stopped on the release 1.1 timing views, which
+were not committed yet, and the run was stopped before DRC, LVS and routing
+so that run 19 could have the memory. The change stage of run 19 reported
+the same changes.
+
+The end-fed drop of the changed layout, from ``make grid-ir`` with sign-off's
+slow-corner wires: 1.35% on VDD and 1.51% on VSS at the flow's default
+activity (110.9 mW), 0.74% and 0.69% at the workload's (40.9 mW), and 0.78%
+and 0.77% at the default activity with feeds every 1000 um. These equal
+release 1.0's, measured on run 16 in the same way.
+
+Run 19: release 1.1
+-------------------
+
+Run 19 is ``make signoff`` on a clean checkout of commit 86e8cdd, at four
+threads for the flow and eight for the sign-off command. It rebuilt release
+1.0's layout to GDS, changed it into release 1.1 and signed that off with
+``signoff/sea_spike_eco.toml``. It took 47 min: 5 min for release 1.0's
+layout, 1 min for the change, 2.5 min for the proof and its damaged copy,
+9 min for sign-off's extraction, 1.5 min for the hand-off views and 28 min
+for the sign-off command, beside which the own checks ran. For its first
+ten minutes a CI run of the same commit shared the machine. The change stage
+reported the same changes as in run 18, line for line. The verdict::
+
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 20 s
+    PASS  equiv        6 of 6 items passed, 263 s
+    PASS  frozen       7 of 7 items passed, 487 s
+    PASS  mutants      2 of 2 items passed, 760 s
+    PASS  electrical   37 of 37 items passed, 825 s
+    PASS  slack        84 of 84 items passed, 837 s
+    PASS  ir           2 of 2 items passed, 1246 s
+    PASS  routing      6 of 6 items passed, 1414 s
+    PASS  drc          3 of 3 items passed, 1426 s
+    PASS  lvs          12 of 12 items passed, 1505 s
+    PASS  goals        9 of 9 items passed, 0 s
+    figures: ... cells_added=18 cells_removed=2 cells_resized=0 cells_moved=0 nets_rerouted=120 ...
+    SIGNOFF PASS sea_spike_eco: 30 passed; not applicable: lock, levels, faults, record
+
+``make signoff`` summed up its own steps as ``21 passed, 0 open, 0 failed``.
+The ``rebuilt`` check held the LEF and the pin orders that run 19 built to
+release 1.0's in ``views/``, and its four timing models to those in
+``views/release_1_1/``. The ``frozen`` check found the ports, pins, pin order
+and outline unchanged, no release 1.0 cell moved or resized, and only the
+listed changes in the placement (the two removed buffers) and the clock tree
+(the two new registers).
+
+The cells that the change added and removed, from the stage's report
+``5_eco_changes.rpt`` (the names that synthesis and the router gave them):
+
+=================================================  =====================  =========================================
+Cell                                               Kind                   Serves
+=================================================  =====================  =========================================
+``u_spike_test.spiked_decision$_DFFE_PP0P_``       ``sdfrbpq_1``          new register, gated spike test clock
+``u_spike_test.spiked$_DFFE_PP0P_``                ``sdfrbpq_1``          new register, free ``clk``
+``_120691_``, ``_213681__eco49762``                nand2b, o21ai          next state of ``spiked_decision``
+``eco49763``, ``_195291__eco49764``                inv, o21ai             reduced window's test without
+                                                                          EXCISE_ENABLE
+``_166908__eco49765``, ``eco49761``                a22oi, inv             hold of ``spiked`` until the next slot
+``_150587__eco49766``                              and2                   the count's input
+``eco49760``, ``eco49767``                         tielo, or2             ID bits 0 and 1
+``fanout49768``, ``load_slew49769``                buf_1                  fanout and slew of the new loads
+``eco_hold49770`` to ``eco_hold49774``             dlygate4sd1_1          hold pads
+``hold49428`` (removed)                            buf_1                  scan path ``excise`` to ``replace[2]``
+``load_slew19265`` (removed)                       buf_2                  scan path after ``decision``
+=================================================  =====================  =========================================
+
+The stage counts 72 nets whose wire length or segment count changed, and
+sign-off 120 by their geometry, against the bound of 150. Among them are four
+clock trunk nets that the detailed router moved aside (``memory_clock_4``,
+``memory_clock_7`` and two branches of the spike test's clock), whose pieces
+the taper pass widened again.
+
+The change, against release 1.0 (run 16):
+
+==================================  =====================  =====================
+Figure                              Release 1.0 (run 16)   Release 1.1 (run 19)
+==================================  =====================  =====================
+setup slack, slow, aged (func)      +0.540 ns              +0.539 ns
+setup slack, slow, fresh            +0.662 ns              +0.661 ns
+hold slack, worst of all modes      +0.247 ns              +0.244 ns
+hold slack, fast, aged (func)       +0.247 ns              +0.244 ns
+hold slack, fast, fresh             +0.247 ns              +0.247 ns
+setup slack, shift, slow, aged      +23.557 ns             +23.556 ns
+worst data transition               0.654 ns               0.654 ns
+worst clock transition              0.260 ns               0.260 ns
+router DRC, sign-off DRC            0, PASS                0, PASS
+hold buffers                        136,982 um2, 6.74%     137,047 um2, 6.74%
+standard-cell area                  2,033,521 um2          2,033,794 um2
+IR drop, ideal supplies             0.07% and 0.06%        0.07% and 0.06%
+end-fed drop, default activity      1.35% and 1.51%        1.35% and 1.51%
+power, workload                     68.0 mW                68.0 mW
+``clk`` insertion, skew             1.723 to 2.152 ns,     1.723 to 2.152 ns,
+                                    0.429 ns               0.429 ns
+==================================  =====================  =====================
+
+The worst hold path of the design is now one that the change made: from
+``spiked_decision`` on the spike test's gated clock to the data input of
+``spiked`` on the free clock, +0.244 ns at the fast corner, aged, in ``func``
+and ``shift``. The stage held it to 0.25 ns on its own extraction, and
+sign-off's lighter fast-corner wires read 6 ps less. The worst paths through
+the changed logic, timed in OpenROAD on sign-off's wires of run 19 with the
+constraints of ``func``:
+
+=======  =====  =======  ==========================================  ===========================================
+Corner   Check  Slack    Startpoint                                  Endpoint
+=======  =====  =======  ==========================================  ===========================================
+slow     setup  +1.64    ``u_figures.power_total[1][23]``            ``u_spike_test.spiked_decision`` (D)
+slow     setup  +5.04    (through the hold of ``spiked``)            ``u_spike_test.spiked`` (D)
+fast     hold   +0.24    ``u_spike_test.spiked_decision``            ``u_spike_test.spiked`` (D)
+fast     hold   +0.26    (through a hold pad)                        ``u_spike_test.spiked_decision`` (SCD)
+fast     hold   +0.27    (through the count's gate)                  ``u_slot_sequencer.count_excised`` (D)
+=======  =====  =======  ==========================================  ===========================================
+
+The record of run 16 above gives +24.052 ns of setup in shift mode, from
+``ring_in[4]``. That was the first path of a timing report, not the worst:
+the sign-off command's figure for run 16 is +23.557 ns, on the path from
+``rst_n`` to ``u_output_fifo.out_cell[1]``, which the change did not touch.
+
+What went unchecked: the equivalence proof and sign-off's ``equiv`` compare
+with ``scan_en`` low, so the new scan connections rest on the scan shift
+simulation, which passed on all eight chains (chains 3 and 4 now 1,446 and
+1,445 long). The survivors of the mutant draw are those of release 1.0.
+Control-draw survivor 110 stays unproved after three proofs without an
+answer (cases' README). Global routing was not run again, and its overflow
+is run 16's.
+
+Run 20: release 1.1
+-------------------
+
+Run 20 is ``signoff run signoff/sea_spike_eco.toml --release`` on the build
+folder of run 19, in the same clean checkout of commit 86e8cdd, at eight
+threads, with its reports in a folder of their own. It took 27 min. The
+release run repeats every check and holds the main figures to
+``runs/signoff.csv`` as run 19 recorded them under ``sea_spike_eco``::
+
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 451 s
+    PASS  mutants      2 of 2 items passed, 725 s
+    PASS  ir           2 of 2 items passed, 1096 s
+    PASS  routing      6 of 6 items passed, 1357 s
+    PASS  drc          3 of 3 items passed, 1376 s
+    PASS  lvs          12 of 12 items passed, 1388 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sea_spike_eco: 31 passed; not applicable: lock, levels, faults
+
+Its figures equal run 19's: setup slack +0.539 ns, hold slack +0.244 ns,
+68.0 mW, 2,033,794 um2 of standard cells and 8,924,863 um of wire. The open
+items, the end-fed drop at the default activity and the overflow of global
+routing, lie outside what sign-off judges.
