@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/sea_spike.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all model-test cases cases-check bench bench-four-state signoff-ci signoff-ci-eco early signoff signoff-1.0 ci help
+.PHONY: all model-test cases cases-check bench bench-four-state signoff-ci early signoff ci help
 
 all: place
 
@@ -15,9 +15,8 @@ help:
 	@echo "synth, floorplan, place, placed-def, check-floorplan, equivalence"
 	@echo "signoff-ci       sign-off checks that need only the sources"
 	@echo "early            sign-off constraint checks on the placed design"
-	@echo "signoff          release 1.0's layout, the release 1.1 change, its sign-off, own checks and hand-off views"
-	@echo "signoff-1.0      sign-off, own checks and hand-off views of release 1.0"
-	@echo "eco-sources, eco-layout, eco-equivalence, eco-CHECK   release 1.1 sources, layout, proof and own checks"
+	@echo "signoff          release 2.0: the layout from synthesis to GDS, its sign-off, own checks and hand-off views"
+	@echo "eco-sources, eco-layout, eco-equivalence, eco-CHECK   the ECO's sources, layout, proof and own checks"
 	@echo "handoff, check-timing-model, grid-ir, mutant-proofs"
 	@echo "ci               what continuous integration runs"
 
@@ -39,20 +38,12 @@ bench:
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 
-# Sign-off of release 1.1 on its patched sources
-signoff-ci-eco: eco-sources
-	signoff run signoff/sea_spike_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff_eco_sources
-
 # Sign-off constraint checks on the placed design
 early: placed-def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS)
 
-# Sign-off of release 1.1, the change on release 1.0's routed layout
+# Sign-off of the layout, built from synthesis to GDS
 signoff:
-	SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff_eco.sh
-
-# Sign-off of release 1.0's routed layout with its own configuration
-signoff-1.0:
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff.sh
 
 ci:

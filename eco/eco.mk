@@ -1,23 +1,23 @@
-# Release 1.1 sources, patched in a copy
+# ECO sources, patched in a copy
 
 ECO_BUILD := build/eco
 ECO_SOURCES := $(ECO_BUILD)/src
-ECO_PATCHES := eco/release_1_1_rtl.patch eco/release_1_1_tests.patch
-ECO_COPIED := $(sort $(shell git ls-files rtl tb tests/unit model) $(shell find tests/cases/release_1_1 -type f 2>/dev/null)) design.json
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := $(sort $(shell git ls-files rtl tb tests/unit tests/cases model)) design.json
 ECO_DESIGN := $(ECO_BUILD)/design.json
 
 .PHONY: eco-sources
 
 $(ECO_BUILD)/sources.sha: flow-stamps-force
-	$(call hash_stamp,$(ECO_COPIED) $(wildcard $(ECO_PATCHES)) eco/design_paths.py eco/eco.mk,$(ECO_PATCHES))
+	$(call hash_stamp,$(ECO_COPIED) $(ECO_PATCHES) eco/design_paths.py eco/eco.mk,$(ECO_PATCHES))
 
 # Copy the released sources and apply the patches in order
 $(ECO_DESIGN): $(ECO_BUILD)/sources.sha
 	@echo "eco: copying $(words $(ECO_COPIED)) files into $(ECO_SOURCES)"
 	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
 	@tar -cf - $(ECO_COPIED) | tar -xf - -C $(ECO_SOURCES)
+	@test -n "$(ECO_PATCHES)" || echo "eco: no patch in eco/, so the copy equals the sources"
 	@for patch in $(ECO_PATCHES); do \
-		test -r $$patch || { echo "eco: missing $$patch"; exit 1; }; \
 		echo "eco: applying $$patch"; \
 		patch -d $(ECO_SOURCES) -p1 --forward --batch --no-backup-if-mismatch < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
@@ -25,8 +25,8 @@ $(ECO_DESIGN): $(ECO_BUILD)/sources.sha
 
 eco-sources: $(ECO_DESIGN)
 
-# Own checks and hand-off views of release 1.1
-# Each runs the release 1.0 rule of its name on the changed layout, in build folders of its own.
+# Own checks and hand-off views of the ECO
+# Each runs the rule of its name on the changed layout, in build folders of its own.
 ECO_RESULTS_ODB = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/sea_spike/eco/6_final.odb
 ECO_PARASITICS := $(ECO_BUILD)/signoff_parasitics/parasitics
 ECO_SETTINGS = FINAL_DEF=$(ECO_BUILD)/results/sea_spike.def FINAL_GDS=$(ECO_BUILD)/results/final.gds \

@@ -62,7 +62,7 @@ RESET_BOUNDARY = 0xF00000000000
 END_OF_RESULTS = 0xFFFFFFFFFFFF
 
 CASE_ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-RELEASE_FOLDERS = {RELEASE_1_0: "", RELEASE_1_1: "release_1_1"}
+RELEASE_FOLDERS = {RELEASE_1_0: "release_1_0", RELEASE_1_1: ""}
 
 
 def minimum_interval(length, margin=INTERVAL_MARGIN):
@@ -171,7 +171,7 @@ class Clutter:
 class Script:
     """Stimulus words, driven through the model as they are written."""
 
-    def __init__(self, name, seed, release=RELEASE_1_0):
+    def __init__(self, name, seed, release=RELEASE_1_1):
         self.name = name
         self.release = release
         self.model = SeaSpike(SLOT_CYCLES, release)
@@ -377,7 +377,7 @@ def run_pulses(script, clutter, pulses, start, length, interval, **options):
         script.sweep(clutter, pulse, start, length, interval, **options)
 
 
-def case_workload(release=RELEASE_1_0):
+def case_workload(release=RELEASE_1_1):
     script = Script("workload", 101, release)
     start, length, sweeps = 8, 24, 24
     clutter = Clutter(1101, length, sweeps)
@@ -435,7 +435,7 @@ def threshold_sample(model, cell, above):
     raise RuntimeError("spikes: no phase puts the flag of cell %d on the decision" % cell)
 
 
-def case_spikes(release=RELEASE_1_0):
+def case_spikes(release=RELEASE_1_1):
     script = Script("spikes", 102, release)
     start, length, sweeps = 5, 15, 26
     clutter = Clutter(1102, length - 1, sweeps, correlation=0.98)
@@ -568,7 +568,7 @@ def switch_excision(script, clutter, start, length, interval, target_size):
     return script
 
 
-def case_short_sweep(release=RELEASE_1_0):
+def case_short_sweep(release=RELEASE_1_1):
     script = Script("short_sweep", 103, release)
     start, length, sweeps = 6, 4, 25
     clutter = Clutter(1103, length, sweeps)
@@ -595,7 +595,7 @@ def case_short_sweep(release=RELEASE_1_0):
     return script
 
 
-def case_overrun(release=RELEASE_1_0):
+def case_overrun(release=RELEASE_1_1):
     script = Script("overrun", 104, release)
     start, length, sweeps = 2, 4, 22
     clutter = Clutter(1104, length, sweeps)
@@ -613,7 +613,7 @@ def case_overrun(release=RELEASE_1_0):
     return script
 
 
-def case_large_offset(release=RELEASE_1_0):
+def case_large_offset(release=RELEASE_1_1):
     script = Script("large_offset", 105, release)
     start, length, sweeps = 2000, 10, 17
     clutter = Clutter(1105, length, sweeps)
@@ -630,7 +630,7 @@ def case_large_offset(release=RELEASE_1_0):
     return script
 
 
-def case_clk_reset(release=RELEASE_1_0):
+def case_clk_reset(release=RELEASE_1_1):
     script = Script("clk_reset", 106, release)
     start, length = 3, 4
     clutter = Clutter(1106, length, 37)
@@ -731,7 +731,7 @@ def count_through_resets(script, clutter, start, length, interval):
     assert counted == [2, 2, 4, 0], "clk_reset: SPIKED reads %s" % counted
 
 
-def case_ring_reset(release=RELEASE_1_0):
+def case_ring_reset(release=RELEASE_1_1):
     script = Script("ring_reset", 107, release)
     start, length = 4, 4
     settings = {"width_scale": LOW_WIDTH_SCALE, "band_offset": 0x0C00, "band_limit": 5}
@@ -796,7 +796,7 @@ def case_ring_reset(release=RELEASE_1_0):
     return script
 
 
-def case_window_change(release=RELEASE_1_0):
+def case_window_change(release=RELEASE_1_1):
     script = Script("window_change", 108, release)
     start, length = 4, 4
     clutter = Clutter(1108, length + 2, 38)
@@ -838,7 +838,7 @@ def case_window_change(release=RELEASE_1_0):
     return script
 
 
-def case_backpressure(release=RELEASE_1_0):
+def case_backpressure(release=RELEASE_1_1):
     script = Script("backpressure", 109, release)
     start, length, sweeps = 3, 6, 22
     clutter = Clutter(1109, length, sweeps)
@@ -864,7 +864,7 @@ def case_backpressure(release=RELEASE_1_0):
     return script
 
 
-def case_ring_access(release=RELEASE_1_0):
+def case_ring_access(release=RELEASE_1_1):
     script = Script("ring_access", 110, release)
     start, length, sweeps = 2, 4, 20
     clutter = Clutter(1110, length, sweeps)
@@ -951,7 +951,7 @@ def spike_flags_without_fraction(window, lmean):
             for yi, yq in window[TEST_POSITION:]]
 
 
-def power_range_script(release=RELEASE_1_0):
+def power_range_script(release=RELEASE_1_1):
     script = Script("power_range", 111, release)
     start, length, sweeps = 3, 17, 28
     clutter = Clutter(1111, 12, sweeps)
@@ -1033,7 +1033,7 @@ def power_range_script(release=RELEASE_1_0):
     return script, quiet_cell, quiet_pulses
 
 
-def case_power_range(release=RELEASE_1_0):
+def case_power_range(release=RELEASE_1_1):
     script, quiet_cell, quiet_pulses = power_range_script(release)
 
     # Build the case again with the sample log code's fraction zeroed below 2^16
@@ -1059,7 +1059,7 @@ def case_power_range(release=RELEASE_1_0):
     return script
 
 
-def case_statistics_follow(release=RELEASE_1_0):
+def case_statistics_follow(release=RELEASE_1_1):
     script = Script("statistics_follow", 112, release)
     start, length, sweeps = 2, 4, 34
     clutter = Clutter(1112, length, sweeps)

@@ -33,7 +33,7 @@ from sea_spike_model import (  # noqa: E402
 )
 
 CASE_ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-RELEASE_ROOTS = {RELEASE_1_0: CASE_ROOT, RELEASE_1_1: os.path.join(CASE_ROOT, "release_1_1")}
+RELEASE_ROOTS = {RELEASE_1_0: os.path.join(CASE_ROOT, "release_1_0"), RELEASE_1_1: CASE_ROOT}
 
 
 def tone(amplitude, frequency_bin, phase=0.0):
@@ -700,7 +700,7 @@ def read_hex(path):
         return [int(line, 16) for line in lines if line.strip()]
 
 
-def replay(name, release=RELEASE_1_0, model_release=None):
+def replay(name, release=RELEASE_1_1, model_release=None):
     stimulus = read_hex(os.path.join(RELEASE_ROOTS[release], name, "stimulus.hex"))
     model = SeaSpike(release=model_release or release)
     reads = 0

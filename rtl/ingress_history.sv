@@ -26,6 +26,7 @@ module ingress_history
   output context_t     a_context,
   output logic         a_window_valid,
   input  logic         a_excise,
+  input  logic         a_spiked,
   input  logic [3:0]   a_replace,
 
   output logic         b_valid,
@@ -113,6 +114,7 @@ module ingress_history
     .written_tag     (written_tag),
     .written_cells   (written_cells),
     .a_excise        (a_excise),
+    .a_spiked        (a_spiked),
     .a_replace       (a_replace),
     .output_room     (output_room),
     .slot_start      (slot_start),

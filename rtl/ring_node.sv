@@ -26,10 +26,10 @@ module ring_node
   localparam logic [7:0] ADDRESS_APPLY = 8'h0F;
   localparam logic [7:0] ADDRESS_SWEEP_STATUS = 8'h10;
   localparam logic [7:0] ADDRESS_EVENT_STATUS = 8'h11;
-  localparam logic [7:0] ADDRESS_EXCISED = 8'h12;
+  localparam logic [7:0] ADDRESS_SPIKED = 8'h12;
   localparam logic [7:0] ADDRESS_COEFFICIENT_STATUS = 8'h13;
 
-  localparam logic [31:0] BLOCK_ID = 32'h53534B31;
+  localparam logic [31:0] BLOCK_ID = 32'h53534B32;
   localparam logic [7:0] IDLE_BYTE = 8'h00;
   localparam logic [7:0] TRAILER = 8'h5A;
   localparam logic [2:0] TRAILER_BYTE = 3'd6;
@@ -169,7 +169,7 @@ module ring_node
         register_value[31:16] = status_snapshot.short_sweeps;
         register_value[15:0] = status_snapshot.overruns;
       end
-      ADDRESS_EXCISED: begin
+      ADDRESS_SPIKED: begin
         register_value = status_snapshot.excised;
       end
       ADDRESS_COEFFICIENT_STATUS: begin

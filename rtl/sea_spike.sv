@@ -47,6 +47,7 @@ module sea_spike
   context_t   a_context;
   logic       a_window_valid;
   logic       a_excise;
+  logic       a_spiked;
   logic [3:0] a_replace;
 
   logic       b_valid;
@@ -111,6 +112,7 @@ module sea_spike
     .a_context         (a_context),
     .a_window_valid    (a_window_valid),
     .a_excise          (a_excise),
+    .a_spiked          (a_spiked),
     .a_replace         (a_replace),
     .b_valid           (b_valid),
     .b_cell            (b_cell),
@@ -142,6 +144,7 @@ module sea_spike
     .window_valid   (a_window_valid),
     .window_data    (window_data),
     .excise         (a_excise),
+    .spiked         (a_spiked),
     .replace        (a_replace)
   );
 

@@ -16,6 +16,7 @@ module slot_sequencer
   input  logic [9:0]  written_cells,
 
   input  logic        a_excise,
+  input  logic        a_spiked,
   input  logic [3:0]  a_replace,
   input  logic        output_room,
 
@@ -170,12 +171,13 @@ module slot_sequencer
     end else begin
       decision <= sampled_excise;
       replace_decision <= sampled_replace;
-      count_excised <= slot_last & a_valid & a_excise;
+      count_excised <= slot_last & a_valid & a_spiked;
     end
   end
 
-  // Count the excisions. Take the carry into the upper half from a flag
+  // Count the spiked pulses, excised or not. Take the carry into the upper half from a flag
   // formed a cycle ahead, which holds because counts come a slot apart.
+  // The count keeps its release 1.0 register names, so that the change can be made on the routed layout.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       lower_full <= 1'b0;

@@ -13,6 +13,7 @@ module spike_test
   input  logic         window_valid,
   input  logic [511:0] window_data,
   output logic         excise,
+  output logic         spiked,
   output logic [3:0]   replace
 );
 
@@ -58,6 +59,7 @@ module spike_test
   logic        reduced_fails;
 
   logic        decided;
+  logic        spiked_decision;
   logic        decision;
   logic        slow_step;
   logic [15:0] total_log;
@@ -205,11 +207,13 @@ module spike_test
     if (!reset_n) begin
       decided <= 1'b0;
       decision <= 1'b0;
+      spiked_decision <= 1'b0;
       slow_step <= 1'b0;
     end else begin
       decided <= figures_valid;
       if (figures_valid) begin
         decision <= seeded & stage_context.excise_enable & full_fails & ~reduced_fails;
+        spiked_decision <= seeded & full_fails & ~reduced_fails;
         slow_step <= seeded & full_fails & ~(stage_context.excise_enable & ~reduced_fails);
       end
     end
@@ -220,12 +224,15 @@ module spike_test
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       excise <= 1'b0;
+      spiked <= 1'b0;
       replace <= '0;
     end else if (slot_start) begin
       excise <= 1'b0;
+      spiked <= 1'b0;
       replace <= '0;
     end else if (decided) begin
       excise <= decision;
+      spiked <= spiked_decision;
       replace <= replaced;
     end
   end

@@ -1,3 +1,4 @@
+# Next ECO on the routed layout of release 2.0
 include = "signoff/sea_spike_eco.limits.toml"
 # The design and its bench are the patched copy that make eco-sources writes.
 design = "build/eco/design.json"
@@ -9,12 +10,12 @@ synth = "build/eco/flow/synth/sea_spike.v"
 def = "build/eco/results/sea_spike.def"
 gds = "build/eco/results/final.gds"
 
-# What the change keeps of release 1.0's routed layout
+# What the change keeps of release 2.0's routed layout
 [frozen]
 start = "build/flow/results/sea_spike.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["hold49428", "load_slew19265", "u_spike_test.spiked$_DFFE_PP0P_", "u_spike_test.spiked_decision$_DFFE_PP0P_"]
-reason = "release 1.1 is a functional change on the signed-off layout of release 1.0, whose outline, pins, placed cells and clock tree stay as they were; the change removes two buffers of the scan paths that it reorders and adds its two registers to the tree"
+except = []
+reason = "an ECO on the routed layout of release 2.0 keeps its outline, pins, placed cells and clock tree. Each ECO lists under except the cells that it removes and the registers that it adds to the clock tree."
 
 # The extra rules run on one core for over an hour on this die, and a release of this size leaves them out.
 [decks]
@@ -102,14 +103,15 @@ from = ["u_register_ring.u_coefficient_crossing.entries"]
 to = ["u_register_ring.u_coefficient_crossing.coefficient_data", "u_register_ring.u_coefficient_crossing.coefficient_tap"]
 reason = "coefficient FIFO word held until the synchronized request toggle takes it"
 
-# Bounds on the change, derived from the patch (specification, section "Release 1.1")
+# Bounds of an empty change
+# The next ECO replaces them with bounds of its own, derived from its patch.
 [[goal]]
 figure = "cells_added"
-max = 20
+max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 8
+max = 0
 
 [[goal]]
 figure = "cells_resized"
@@ -121,10 +123,10 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 150
+max = 0
 
-# Hand-off views of release 1.1, built by make handoff from the changed layout
-# The LEF and the pin orders must equal those of release 1.0.
+# Hand-off views of the ECO, built by make handoff from the changed layout
+# The LEF and the pin orders must equal those of release 2.0.
 [[rebuilt]]
 committed = "views/sea_spike.lef"
 built = "build/eco/handoff/sea_spike.lef"
@@ -134,5 +136,5 @@ committed = "views/sea_spike_*_pins.csv"
 built = "build/eco/handoff/sea_spike_*_pins.csv"
 
 [[rebuilt]]
-committed = "views/release_1_1/sea_spike_*.lib"
+committed = "views/sea_spike_*.lib"
 built = "build/eco/handoff/sea_spike_*.lib"

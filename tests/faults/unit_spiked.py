@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Spiked decision faults in a release 1.1 copy
+# Spiked decision faults in a source copy
 
 import argparse
 import os
@@ -9,7 +9,7 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-SOURCES = os.path.join(ROOT, "build", "eco", "src")
+COPIED = ["rtl", "tb", os.path.join("tests", "unit"), "model"]
 
 # Each fault: the file, the line it damages and its replacement, the unit script and the finding it must report
 FAULTS = {
@@ -39,19 +39,22 @@ for name in arguments.faults:
         parser.error("unknown fault %s" % name)
 if not os.environ.get("PDK_ROOT"):
     sys.exit("FAIL: PDK_ROOT is not set, and the unit benches need its memory models")
-if not os.path.isfile(os.path.join(SOURCES, "rtl", "spike_test.sv")):
-    sys.exit("FAIL: %s holds no release 1.1 sources, run make eco-sources first" % SOURCES)
 failures = 0
 
 for name in arguments.faults:
     source, old, new, script, finding = FAULTS[name]
 
-    # Copy the patched sources without their build folder
+    # Copy the sources that the unit scripts read
     copy = os.path.join(arguments.scratch, "unit_" + name)
-    if os.path.realpath(copy) in (os.path.realpath(ROOT), os.path.realpath(SOURCES)):
-        sys.exit("FAIL: the copy would overwrite its original")
+    destination = os.path.realpath(copy)
+    originals = [os.path.realpath(os.path.join(ROOT, item)) for item in COPIED]
+    if os.path.commonpath([destination, os.path.realpath(ROOT)]) == destination or any(
+            os.path.commonpath([destination, original]) in (destination, original) for original in originals):
+        sys.exit("FAIL: the copy %s would overwrite the repository's sources" % copy)
     shutil.rmtree(copy, ignore_errors=True)
-    shutil.copytree(SOURCES, copy, ignore=shutil.ignore_patterns("build", "__pycache__"))
+    for item in COPIED:
+        shutil.copytree(os.path.join(ROOT, item), os.path.join(copy, item),
+                        ignore=shutil.ignore_patterns("build", "__pycache__"))
     os.makedirs(os.path.join(copy, "build"))
 
     # Damage one line of the copy

@@ -27,6 +27,7 @@ module ingress_history_tb
   context_t     a_context;
   logic         a_window_valid;
   logic         a_excise = 1'b0;
+  logic         a_spiked = 1'b0;
   logic [3:0]   a_replace = '0;
   logic         b_valid;
   logic [8:0]   b_cell;
@@ -65,6 +66,7 @@ module ingress_history_tb
     .a_context         (a_context),
     .a_window_valid    (a_window_valid),
     .a_excise          (a_excise),
+    .a_spiked          (a_spiked),
     .a_replace         (a_replace),
     .b_valid           (b_valid),
     .b_cell            (b_cell),
@@ -98,6 +100,7 @@ module ingress_history_tb
     int sweep;
     int cell_index;
     bit excise;
+    bit spiked;
     logic [3:0] replace;
   } stage_t;
 
@@ -105,6 +108,8 @@ module ingress_history_tb
   int          errors = 0;
   int          checked_windows = 0;
   int          checked_slots = 0;
+  int          spiked_slots = 0;
+  int          kept_slots = 0;
 
   logic [31:0] memory [512][16];
   bit          known [512][16];
@@ -126,7 +131,7 @@ module ingress_history_tb
   int          model_start = -1;
   int          model_length = -1;
   int          model_short = 0;
-  int          model_excised = 0;
+  int          model_spiked = 0;
   bit          latency_phase = 1'b0;
   int          worst_latency = 0;
   int          latency_count = 0;
@@ -141,6 +146,7 @@ module ingress_history_tb
   logic [511:0] known_a;
 
   int          excise_cycle = 0;
+  bit          spiked_choice = 1'b0;
   bit          excise_choice = 1'b0;
   logic [3:0]  replace_choice = '0;
   int          replace_checked = 0;
@@ -175,7 +181,7 @@ module ingress_history_tb
     model_start = -1;
     model_length = -1;
     model_short = 0;
-    model_excised = 0;
+    model_spiked = 0;
     stage_a = '{default: 0};
     stage_b = '{default: 0};
     stage_c = '{default: 0};
@@ -283,9 +289,12 @@ module ingress_history_tb
       slot_cycle <= 0;
     end else begin
       // Record stage A's decision while it is held
-      if (stage_a.valid && a_excise === 1'b1 && !stage_a.excise) begin
+      if (stage_a.valid && a_excise === 1'b1) begin
         stage_a.excise = 1'b1;
-        model_excised++;
+      end
+      if (stage_a.valid && a_spiked === 1'b1 && !stage_a.spiked) begin
+        stage_a.spiked = 1'b1;
+        model_spiked++;
       end
       if (stage_a.valid && a_replace !== 4'b0) begin
         stage_a.replace = a_replace;
@@ -329,6 +338,12 @@ module ingress_history_tb
             expected_a = image_of(next_a.cell_index);
             known_a = mask_of(next_a.cell_index);
           end
+        end
+
+        // Count the spiked cells that stage A keeps
+        if (stage_a.spiked) begin
+          spiked_slots++;
+          kept_slots += int'(!stage_a.excise);
         end
 
         // Cells move one stage a slot
@@ -409,20 +424,26 @@ module ingress_history_tb
   end
 
   // Stage A stand-in: a random decision held until the next slot start
+  // A spiked cell is excised only under its sweep's EXCISE_ENABLE, and then in 70% of the slots, so that
+  // many spiked cells are kept and no cell is excised without a spike, as in the design.
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       a_excise <= 1'b0;
+      a_spiked <= 1'b0;
       a_replace <= '0;
       excise_cycle <= 0;
     end else begin
       if (slot_start) begin
         a_excise <= 1'b0;
+        a_spiked <= 1'b0;
         a_replace <= '0;
         excise_cycle <= 3 + int'($urandom_range(107));
-        excise_choice <= ($urandom_range(99) < 35);
+        spiked_choice <= ($urandom_range(99) < 50);
+        excise_choice <= ($urandom_range(99) < 70);
         replace_choice <= ($urandom_range(99) < 50) ? 4'($urandom_range(15)) : 4'b0;
       end else if (slot_cycle + 1 == excise_cycle && a_valid) begin
-        a_excise <= excise_choice;
+        a_excise <= spiked_choice & excise_choice & a_context.excise_enable;
+        a_spiked <= spiked_choice;
         a_replace <= replace_choice;
       end
     end
@@ -554,10 +575,10 @@ module ingress_history_tb
     if (status.short_sweeps != 16'(model_short)) begin
       fail($sformatf("%s: SHORT_SWEEPS %0d, expected %0d", label, status.short_sweeps, model_short));
     end
-    if (status.excised != 32'(model_excised)) begin
-      fail($sformatf("%s: EXCISED %0d, expected %0d", label, status.excised, model_excised));
+    if (status.excised != 32'(model_spiked)) begin
+      fail($sformatf("%s: SPIKED %0d, expected %0d", label, status.excised, model_spiked));
     end
-    $display("%s: sweeps %0d fill %0d short %0d overruns %0d excised %0d", label, status.sweeps,
+    $display("%s: sweeps %0d fill %0d short %0d overruns %0d spiked %0d", label, status.sweeps,
              status.fill, status.short_sweeps, status.overruns, status.excised);
   endtask
 
@@ -701,6 +722,10 @@ module ingress_history_tb
       fail("latency from the first window sample to stage A above 8 cycles");
     end
     $display("%0d replaced-position hand-overs to stage B checked", replace_checked);
+    $display("%0d spiked cells passed stage A, %0d of them kept", spiked_slots, kept_slots);
+    if (kept_slots == 0 || kept_slots == spiked_slots) begin
+      fail("no spiked cell kept, or none excised, so SPIKED and the excisions were not told apart");
+    end
     if (replace_checked == 0) begin
       fail("no replaced positions handed to stage B");
     end

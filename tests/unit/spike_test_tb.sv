@@ -22,6 +22,7 @@ module spike_test_tb;
   logic         window_valid = 1'b0;
   logic [511:0] window_data = '0;
   logic         excise;
+  logic         spiked;
   logic [3:0]   replace;
 
   logic [31:0] control [MAX_SLOTS * CONTROL_WORDS];
@@ -33,6 +34,9 @@ module spike_test_tb;
   int bins_checked = 0;
   int writes_checked = 0;
   int excised = 0;
+  int spiked_enabled = 0;
+  int spiked_disabled = 0;
+  logic held_spiked = 1'b0;
   int replacing = 0;
   int resets = 0;
   int last_write_cycle = 0;
@@ -49,6 +53,7 @@ module spike_test_tb;
     .window_valid  (window_valid),
     .window_data   (window_data),
     .excise        (excise),
+    .spiked        (spiked),
     .replace       (replace)
   );
 
@@ -86,6 +91,7 @@ module spike_test_tb;
     logic [8:0]  address;
     logic        expect_write;
     logic        expect_excise;
+    logic        expect_spiked;
     logic        seeded;
     logic [3:0]  expect_replace;
     int          length;
@@ -98,6 +104,8 @@ module spike_test_tb;
     int          write_count;
     int          read_count;
     logic        held;
+    logic        spiked_reported;
+    int          decision_due;
 
     flags = control[slot * CONTROL_WORDS];
     valid = flags[0];
@@ -106,6 +114,7 @@ module spike_test_tb;
     expect_write = flags[26];
     expect_excise = flags[27];
     seeded = flags[28];
+    expect_spiked = flags[29];
     length = int'(control[slot * CONTROL_WORDS + 2][7:0]);
     gap = int'(control[slot * CONTROL_WORDS + 2][15:8]);
     reset_cycle = int'(control[slot * CONTROL_WORDS + 7][7:0]);
@@ -121,11 +130,17 @@ module spike_test_tb;
     write_count = 0;
     read_count = 0;
     held = 1'b0;
+    spiked_reported = 1'b0;
+    decision_due = DECISION_CYCLE;
 
     // Idle between slots
     for (int t = 0; t < gap; t++) begin
       @(posedge clk);
       #1;
+      if (spiked !== held_spiked && !spiked_reported) begin
+        fail($sformatf("spiked held between slots, idle cycle %0d", t), slot, held_spiked, spiked);
+        spiked_reported = 1'b1;
+      end
       slot_start = 1'b0;
       window_valid = 1'b0;
       window_data = random_window();
@@ -211,6 +226,7 @@ module spike_test_tb;
         reduced = control[slot * CONTROL_WORDS + 6];
         figures_seen++;
         if (t + 2 > last_decision_cycle) last_decision_cycle = t + 2;
+        decision_due = t + 2;
         if (dut.total_full !== 41'(power_word(slot, 32))) fail("full total", slot, power_word(slot, 32), dut.total_full);
         if (dut.total_reduced !== 41'(power_word(slot, 33))) fail("reduced total", slot, power_word(slot, 33), dut.total_reduced);
         if (dut.spread_full !== full[15:0]) fail("full spread", slot, full[15:0], dut.spread_full);
@@ -228,6 +244,23 @@ module spike_test_tb;
       if (t >= DECISION_CYCLE && excise !== expect_excise) begin
         if (!held) fail($sformatf("excise in cycle %0d", t), slot, expect_excise, excise);
         held = 1'b1;
+      end
+
+      // Spiked decision at either setting of EXCISE_ENABLE
+      // It holds the previous slot's value until the slot start is sampled, then stays low until the decision.
+      if ($isunknown(spiked)) fail("spiked unknown", slot, 0, 1);
+      if (reset_cycle != 0 && t >= reset_cycle && spiked !== 1'b0) fail("spiked after reset", slot, 0, spiked);
+      if (!spiked_reported) begin
+        if (t == 0 && spiked !== held_spiked) begin
+          fail("spiked held into the slot start", slot, held_spiked, spiked);
+          spiked_reported = 1'b1;
+        end else if (t >= 1 && t < decision_due && spiked !== 1'b0) begin
+          fail($sformatf("spiked before the decision in cycle %0d", t), slot, 0, spiked);
+          spiked_reported = 1'b1;
+        end else if (t >= decision_due && spiked !== expect_spiked) begin
+          fail($sformatf("spiked in cycle %0d", t), slot, expect_spiked, spiked);
+          spiked_reported = 1'b1;
+        end
       end
 
       // Replaced positions for stage B, exact with an excision and never outside a seeded slot
@@ -263,6 +296,9 @@ module spike_test_tb;
       if (bin_count != 0) fail("bins outside a warm sweep", slot, 0, bin_count);
     end
     excised += int'(expect_excise);
+    spiked_enabled += int'(expect_spiked && flags[19]);
+    spiked_disabled += int'(expect_spiked && !flags[19]);
+    held_spiked = spiked;
     replacing += int'(expect_excise && expect_replace != 4'b0);
   endtask
 
@@ -303,6 +339,11 @@ module spike_test_tb;
     $display("checked %0d slots, %0d bins, %0d statistics writes, %0d excisions, %0d resets in a slot", slots,
              bins_checked, writes_checked, excised, resets);
     $display("checked %0d excisions that replace a newer position", replacing);
+    $display("checked %0d spiked slots with EXCISE_ENABLE set and %0d with it clear", spiked_enabled, spiked_disabled);
+    if (spiked_enabled == 0 || spiked_disabled == 0) begin
+      errors++;
+      $display("FAIL: the vectors hold no spiked slot at one setting of EXCISE_ENABLE");
+    end
     $display("latest decision in cycle %0d, latest statistics write in cycle %0d", last_decision_cycle,
              last_write_cycle);
     if (errors == 0) begin

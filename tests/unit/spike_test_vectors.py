@@ -125,12 +125,33 @@ def random_window(rng):
     return window
 
 
+def clutter_lmean(window):
+    # Take Lmean from the median sample power of the older positions, which no spike of a pair reaches
+    powers = sorted(i * i + q * q for i, q in window[:11])
+    return model.log_code(powers[5])
+
+
 def choose_test(rng, window):
     # Place the limits so that the full window fails and the reduced one passes
     # about half the time, and at random otherwise
     full = model.spectral_figures(window, False, 0, 0)
     reduced = model.spectral_figures(window, True, 0, 0)
     mode = rng.choice([0, 0, 0, 1, 2, 3, 4, 4])
+
+    # Seed a window that flags its test pulse and one newer pulse with the statistics of its clutter,
+    # so that the slot replaces the newer pulse, and mostly put the width limit between the two spreads
+    lmean = clutter_lmean(window)
+    flags = model.spike_flags(window, lmean)
+    if flags[0] and sum(flags[1:]) == 1 and rng.random() < 0.8:
+        full = model.spectral_figures(window, False, lmean, 0)
+        reduced = model.spectral_figures(window, True, lmean, 0)
+        width_scale = rng.choice([16, 32, 48, 64])
+        smean = rng.randrange(65536)
+        if full["spread"] > reduced["spread"] and rng.random() < 0.8:
+            target = rng.randint(reduced["spread"], full["spread"] - 1)
+            smean = min(65535, ((target << 4) + width_scale - 1) // width_scale)
+        return lmean, smean, width_scale, rng.randrange(65536), 16, True
+
     width_scale = rng.choice([0, 8, 16, 24, 32, 48, 64, 255, rng.randrange(256)])
     lmean = rng.randrange(65536)
     smean = rng.randrange(65536)
@@ -154,7 +175,7 @@ def choose_test(rng, window):
         # Put one of positions 11 to 15 on the spike threshold, or one code either side
         yi, yq = window[rng.choice([11, 11, 12, 13, 14, 15])]
         lmean = max(0, model.log_code(yi * yi + yq * yq) - model.SPIKE_MARGIN + rng.choice([-1, 0, 0, 1]))
-    return lmean, smean, width_scale, band_offset, band_limit
+    return lmean, smean, width_scale, band_offset, band_limit, False
 
 
 def split40(value):
@@ -176,7 +197,7 @@ def main():
     windows = []
     powers = []
     counts = {"slots": 0, "warm": 0, "seeded": 0, "excised": 0, "writes": 0, "resets": 0, "replacing": 0,
-              "replacing excised": 0, "withheld": 0}
+              "replacing excised": 0, "withheld": 0, "spiked": 0, "spiked kept": 0}
     combinations = set()
 
     # Take each corner window at fill 16 and at fill 17, then random windows
@@ -196,12 +217,12 @@ def main():
         else:
             fill = 17
         excise_enable = rng.random() < 0.85
-        lmean, smean, width_scale, band_offset, band_limit = choose_test(rng, window)
+        lmean, smean, width_scale, band_offset, band_limit, seeded_pair = choose_test(rng, window)
 
         # Use the cell's own statistics when it has them, else preset the word
         preset = False
         word = memory.get(cell)
-        if valid and fill == 17 and (word is None or rng.random() < 0.6):
+        if valid and fill == 17 and (word is None or seeded_pair or rng.random() < 0.6):
             word = (lmean << 16) | smean
             memory[cell] = word
             preset = True
@@ -210,12 +231,13 @@ def main():
         reset_cycle = 0
         if not is_corner and rng.random() < 0.03:
             reset_cycle = rng.choice([1, 2, 3, 10, 40, 75, 88])
+        expect_spiked = False
         expect_excise = False
         expect_word = None
         expect_replace = [False] * 4
         if valid and fill >= 16 and reset_cycle == 0:
-            expect_excise, expect_word = model.decide(window, word, fill, excise_enable,
-                                                      width_scale, band_offset, band_limit)
+            expect_spiked, expect_excise, expect_word = model.judge(window, word, fill, excise_enable,
+                                                                    width_scale, band_offset, band_limit)
             memory[cell] = expect_word
         seeded = valid and fill == 17
         stored = word if seeded else 0
@@ -237,6 +259,8 @@ def main():
         counts["warm"] += int(valid and fill >= 16)
         counts["seeded"] += int(seeded)
         counts["excised"] += int(expect_excise)
+        counts["spiked"] += int(expect_spiked)
+        counts["spiked kept"] += int(expect_spiked and not excise_enable)
         counts["writes"] += int(expect_word is not None)
 
         length = rng.choice(SLOT_LENGTHS) if rng.random() < 0.9 else rng.randint(120, 200)
@@ -251,7 +275,8 @@ def main():
                  | (int(preset) << 25)
                  | (int(expect_word is not None) << 26)
                  | (int(expect_excise) << 27)
-                 | (int(seeded) << 28))
+                 | (int(seeded) << 28)
+                 | (int(expect_spiked) << 29))
         control += [flags,
                     width_scale | (band_offset << 8),
                     length | (gap << 8),
@@ -281,6 +306,7 @@ def main():
                 handle.write("%08x\n" % word)
     print("vectors: %(slots)d slots, %(warm)d warm, %(seeded)d seeded, "
           "%(excised)d excised, %(writes)d statistics writes, %(resets)d resets in a slot" % counts)
+    print("vectors: %d slots spiked, %d of them with EXCISE_ENABLE clear" % (counts["spiked"], counts["spiked kept"]))
     print("vectors: %d seeded slots replace a position, %d of them excised" % (
         counts["replacing"], counts["replacing excised"]))
     print("vectors: %d seeded slots flag the test pulse and two or more newer pulses, so replace none" %
