@@ -641,10 +641,9 @@ bank 2              2239.04, 1827.18              south      north row, east end
 bank 3              10.08, 11.34                  north      south row, west end
 bank 4              799.36, 11.34                 north      south row, 4.8 um east of bank 3
 bank 5              2239.04, 11.34                north      south row, east end
-bank 6              20.08, 1074.93                south      west edge, above the ingress channel
-bank 7              20.08, 763.59                 north      west edge, below the ingress channel
-statistics          1004.56, 1194.93              south      west field, 200 um east of bank 6
-                                                             and 120 um above the channel
+bank 6              90.08, 1515.84                north      under bank 0, across a 120 um channel
+bank 7              90.08, 322.68                 south      over bank 3, across a 120 um channel
+statistics          994.56, 1314.93               north      west field, 300 um above mid-height
 coefficients        2119.04, 982.75               south      east field, centred at mid-height,
                                                              120 um from the east edge
 ==================  ============================  =========  =========================================
@@ -652,33 +651,28 @@ coefficients        2119.04, 982.75               south      east field, centred
 The north row leaves a 655.20 um gap between banks 0 and 1 for the clock and
 test pins, and the south row the same gap between banks 4 and 5 for the ring
 pins. The 4.8 um slivers between banks 1 and 2 and between banks 3 and 4 are
-blocked. Banks 6 and 7 face each other across the 120 um ingress channel at
-mid-height (954.93 to 1074.93 um), which takes the west port. The 560.91 um
-between the west pair and each row, and the field east of them, hold the
-logic: spectrum and spike test in the west, the AR interpolator in the centre,
-the re-filter in the east.
-
-The channel carries every net of banks 6 and 7 and of the west port out of
-its east mouth. With the planned 60 um, global routing found about 32 tracks
-wanted against 21 in each 7.2 um cell across the mouth, so the channel needs
-about 60 x 32 / 21 = 92 um, and 120 um leaves room for the cells placed in
-it (run 3 of the run records). Nets between the channel and the fields above
-and below the pair also pass round its west ends, so the pair stands 10 um in
-from the west core edge, and the statistics memory stands 200 um east of
-bank 6 to leave a corridor for the nets that climb from the channel's mouth to
-the west field (runs 4 and 5).
+blocked. Banks 6 and 7 pair with banks 0 and 3 in the west corners, each pair
+facing across a 120 um channel, 80 um in from the west core edge, so that the
+west field is whole between the pairs and the west pins open straight into
+it. The field holds the logic: spectrum and spike test in the north, the AR
+interpolator in the west and centre, the re-filter in the east. Releases 1.0
+and 1.1 stood banks 6 and 7 at mid-height on the west edge, facing each other
+across an ingress channel that took the west pins, and section "Release 2.0"
+gives the reason for the move and the runs that chose the sizes.
 
 Pins
 ~~~~
 
-Pins stay clear of the macro halos and are ordered by bus.
+Pins stay clear of the macro halos and are ordered by bus. From release 2.0
+every signal pin is placed at its shape in release 1.1's abstract, so the
+stretches below are those of the pins themselves on the west edge.
 
 ======  ======================  =======================================================
 Edge    Stretch (um)            Pins
 ======  ======================  =======================================================
 north   804.56 to 1439.76       ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
                                 ``scan_in``, ``scan_out``
-west    964.93 to 1064.93       ``in_data``, ``in_valid``, ``in_sweep``, ``in_ready``
+west    1036.04 to 1064.80      ``in_data``, ``in_valid``, ``in_sweep``, ``in_ready``
 east    212.68 to 1817.18       ``out_data``, ``out_filter``, ``out_cell``,
                                 ``out_valid``, ``out_ready``
 south   1593.84 to 2229.04      ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``
@@ -696,8 +690,9 @@ Layer           Use
 Metal1          rails on every row, 0.44 um
 Metal5          straps over each SRAM, 2.0 um at a 40 um pitch, crossing the SRAM's
                 Metal4 supply pins and connected up to TopMetal1
-TopMetal1       vertical VDD and VSS straps, 2.2 um wide, a pair every 75.6 um,
-                connected to the rails by via stacks; these are the block's supply pins
+TopMetal1       vertical VDD and VSS straps, 10.0 um wide, a pair every 75.6 um,
+                connected to the rails by via stacks 2.2 um wide; these are the
+                block's supply pins
 TopMetal2       left to the chip
 ==============  ======================================================================
 
@@ -797,8 +792,10 @@ is a patch that a scripted stage lays onto that database.
 Patch
 ~~~~~
 
-``eco/release_1_1_rtl.patch`` changes the RTL in a copy that ``make
-eco-sources`` writes to ``build/eco/src``:
+The RTL patch of release 1.1 (``eco/release_1_1_rtl.patch`` in commit
+86e8cdd), which ``make eco-sources`` applied to a copy in ``build/eco/src``,
+made these changes. Release 2.0 took both patches into the sources, so the
+head of the repository holds release 1.1's RTL and tests directly:
 
 * ``spike_test`` forms ``spiked_decision`` beside ``decision`` in the cycle
   that the figures are valid, from the same tests without EXCISE_ENABLE, and
@@ -809,9 +806,10 @@ eco-sources`` writes to ``build/eco/src``:
   that its registers stay in place.
 * The node's ID constant becomes 0x53534B32.
 
-``eco/release_1_1_tests.patch`` points the testbench at the release 1.1 cases
-in ``tests/cases/release_1_1``, gives the reset-state bench the new ID and
-adds spike test unit vectors. Both new registers are scan flip-flops in the
+The test patch pointed the testbench at the release 1.1 cases, gave the
+reset-state bench the new ID and added spike test unit vectors. Release 1.1's
+cases are now the top-level cases, and release 1.0's stand in
+``tests/cases/release_1_0``. Both new registers are scan flip-flops in the
 ``clk`` domain, reset by ``rst_n`` through the domain's reset synchronizer:
 ``spiked_decision`` on the spike test's gated clock and ``spiked`` on the free
 ``clk``.
@@ -878,6 +876,459 @@ padded scan paths that the new chain order replaces (``excise`` to
 new registers, which join the tree at leaves with room. The logic and the wires of the touched nets are
 not kept, because they are the change.
 
-Release 1.0 stays buildable: ``make signoff-1.0`` runs its own sign-off
-configuration, ``signoff/sea_spike.toml``, on its routed layout, and ``make
-signoff`` rebuilds that layout, applies the change and signs off release 1.1.
+Releases 1.0 and 1.1 stay buildable from their release commits: in a
+checkout of commit 6cec3da, ``make signoff`` rebuilds and signs off release
+1.0, and in a checkout of commit 86e8cdd, ``make signoff`` rebuilds release
+1.0's layout, applies the change and signs off release 1.1 (``make
+signoff-1.0`` there signs off release 1.0 alone). The ECO stage and
+``signoff/sea_spike_eco.toml`` stay at the head for the block's next change on
+release 2.0's routed layout.
+
+Release 2.0
+-----------
+
+Release 2.0 lays release 1.1's function out again, from synthesis to GDS, in
+the same die and with the same signal pins. The RTL is release 1.1's and is
+not changed. The new layout closes what the released layout of release 1.1
+left open: the drop of the grid when it is fed only at the ends of its
+straps, the overflow of global routing west of banks 6 and 7, the router's
+wiring faults after the trunk widening, the absence of spare cells and a hold
+margin on routed wires that was set by hand. The run records number the trial
+runs of this plan from 21.
+
+Pins and outline
+~~~~~~~~~~~~~~~~
+
+The die is 3033.60 x 2029.86 um as before. The pin placement reads every
+signal pin's layer and rectangle from release 1.1's abstract
+(``views/release_1_1/sea_spike.lef``) and places the pin there, so no pin
+moves and the order along each edge is kept. ``make check-pins`` compares
+every signal pin of the new abstract with release 1.1's and fails on any
+difference. Only the TopMetal1 supply pins and the obstructions may differ.
+
+Power grid
+~~~~~~~~~~
+
+Fed only at both ends, a TopMetal1 strap under an even load drops I R / 8 at
+its middle (section "Power grid and IR drop"). Release 1.1's straps were
+2.2 um wide, 19.1 ohm each. Release 2.0 widens them to 10.0 um at the same
+75.6 um pitch of a VDD and VSS pair, with their centres where release 1.1 had
+them:
+
+==============================  ==================================================
+Quantity                        Value
+==============================  ==================================================
+strap width                     10.0 um (``GRID_STRAP_WIDTH``)
+strap resistance                2003 um x 0.021 ohm / 10.0 um = 4.2 ohm
+TopMetal1 density               80 x 10.0 x 2007.6 um2 over the die, 26.1%, within
+                                the kit's 25% to 70% (rules TM1.c and TM1.d)
+TopMetal1 space                 27.8 um between straps, above the 1.64 um of TM1.b
+via stacks to the rails         2.2 um wide, as in release 1.1
+==============================  ==================================================
+
+The width is set by the kit's density rule rather than by the drop. The
+block's TopMetal1 is its straps alone, and at 2.2 um they cover 5.7% of the
+die, far below the 25% that rule TM1.c asks of every layout. 10 um is the
+narrowest round width above 9.45 um, the width at which a pair per 75.6 um
+covers 25%. ``make check-density`` measures the density on the GDS as the
+kit's density deck counts it (drawing and fill shapes over the die).
+
+A strap 10 um wide would make the grid generator's via stacks to the Metal1
+rails 10 um wide too, and every stack takes the Metal2 to Metal4 tracks
+across it. A trial with such stacks (run 23) raised the overflow of global
+routing from 2,616 to 4,516 tracks. The grid is therefore drawn with 2.2 um
+straps, whose stacks are 2.2 um wide as before, and ``flow/pdn_straps.tcl``
+then widens only the TopMetal1 metal and the supply pins about their centres.
+Core Metal5 straps do not help: Metal5 runs parallel to the rails, so a core
+strap joins only TopMetal1 and carries almost no current, and runs 9, 12 and
+13 found them costly (section "Power grid and IR drop").
+
+The strap's share of the drop is smaller than its resistance suggests. With a
+feed every 50 um along each strap, which takes the straps nearly out of the
+path, the layout of run 36 still dropped 2.86% where it dropped 4.05% fed at
+the ends, so about 70% of the end-fed drop lies in the rails, the stacks and
+the memory straps, and widening the straps removes most of the rest.
+
+The flow's default activity (0.1 a clock period at every input) needs one
+correction. The timer's power analysis does not follow the constraints' case
+analysis, so ``scan_en`` toggles with a duty of one half, and every scan
+flip-flop takes its chain neighbour's value half the time. The power then
+follows the order of the chains, which placement sets: 111 mW for release
+1.1, but 404 mW (run 28) and 356 mW (run 36) for two layouts of the same
+netlist in this plan. ``make grid-ir`` therefore holds ``scan_en`` and
+``test_mode`` low at the default activity, as every functional mode does,
+and the workload's activity comes from sign-off's simulation. The drop is
+judged against the block's share of 1.5% on each rail at both activities,
+with sign-off's slow-corner wires:
+
+=====================================  ==========  =========  =========
+Layout and activity                    Power       VDD        VSS
+=====================================  ==========  =========  =========
+release 1.1, default with scan_en      110.9 mW    1.35%      1.51%
+release 1.1, default, scan_en low      70.5 mW     1.11%      1.22%
+=====================================  ==========  =========  =========
+
+The figures of release 2.0 are in the run records (run 41) and the
+integration notes. Sign-off's drop with every TopMetal1 pin fed must stay
+within 2.5%.
+
+West field
+~~~~~~~~~~
+
+Global routing of release 1.1 left 2,616 tracks of overflow, three quarters of
+it vertical on Metal2 in the three columns of global-routing cells west of
+banks 6 and 7 (x below 21.6 um). The nets there run from buffers north of
+bank 6 to gates south of bank 7, about 560 um apart. Most carry the ingress
+write data (``u_ingress.write_data``), whose registers stand north of bank 6
+and whose multiplexers for banks 3, 4 and 7 stand south of bank 7, and the
+rest belong to the AR interpolator, which fills the west field on both sides.
+Banks 6 and 7 and their channel form a wall 785 um wide and 502 um high from
+the west edge into the field, and no layer below Metal5 crosses a macro, so
+every net between the field north of the wall and the field south of it
+passes round the wall's west end, through the 10 um corridor, or round its
+east end, 800 um away. Runs 8 to 14 moved those nets but kept the wall.
+Widening the corridor to 120 and 60 um (runs 21 and 22) drew more of the
+field's traffic through the ingress channel and the gap between bank 6 and
+the statistics memory, and raised the overflow to 9,658 and 8,630 tracks.
+
+Release 2.0 takes the wall out of the field. Bank 6 stands under bank 0 and
+bank 7 over bank 3, each facing its partner across a channel of its own
+(``MEMORY_CHANNEL``, 120 um, as the ingress channel had). The two pairs fill
+the north-west and south-west corners, and the west field is whole from
+y 524 to 1506 um. The west pins stay at mid-height on the west edge and now
+open straight into the field.
+
+=====================================  ==============  ==========================================
+Floorplan (runs of the run records)    Overflow        Tightest place
+=====================================  ==============  ==========================================
+release 1.1 (run 19)                   2,616           west of bank 7
+pairs at the west core edge (run 27)   792             west ends of the pairs, in the die margin
+pairs 40 um in (run 29)                895             field
+pairs 80 um in (run 28)                157             round the statistics memory
+and the statistics memory turned to    49              AR interpolator at the die's centre
+face north, 120 um higher (run 35)
+=====================================  ==============  ==========================================
+
+With no inset the nets of each channel that come from the west part of the
+field entered it round the bank's west end, through the die's 10 um margin,
+so banks 6 and 7 stand 80 um in from the west core edge
+(``MEMORY_PAIR_INSET``), which opens that way into the channel. The statistics
+memory then stood in the traffic between the AR interpolator below it and the
+spike test above, with its pins and capture registers facing the
+interpolator. It now faces north to the spike test, 300 um above mid-height
+(``STATISTICS_RISE``), and leaves room below it.
+
+The west port's registers no longer need a channel, but without a placement
+region they drifted towards the banks they write, 1.5 mm from their pins
+(run 24), which would spend the port's 2.68 ns on wire. A region 250 um
+square at the west core edge, centred on the pins, holds the registers of
+``u_west_port`` (``WEST_PORT_REGION``).
+
+==================  ===================  =========  ==========================================
+Macro               Lower left (um)      Pins face  Placement
+==================  ===================  =========  ==========================================
+bank 6              90.08, 1515.84       north      under bank 0, across a 120 um channel,
+                                                    80 um in from the west core edge
+bank 7              90.08, 322.68        south      over bank 3, across a 120 um channel,
+                                                    80 um in from the west core edge
+statistics          994.56, 1314.93      north      west field, 200 um east of a bank width,
+                                                    300 um above mid-height
+==================  ===================  =========  ==========================================
+
+Every other macro keeps its place.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 the core carries groups of spare gates and scan flip-flops,
+so that a fault found after tape-out can be fixed in the metal layers alone.
+``flow/spare_cells.tcl`` adds them right after global placement, and detailed
+placement then legalizes them with every other cell. The script finds each
+unit's registers by their hierarchical names, lays the groups on a grid over
+the units, checks that every register has a group within reach, and writes
+the groups to ``spare_cells.rpt`` among the placement reports (name, unit and
+lower-left corner in um).
+
+A group holds two flip-flops, eight gates and its own tie cells:
+
+======================  =====  ==============================================
+Cell                    Count  Use in a change
+======================  =====  ==============================================
+``sg13g2_sdfrbpq_1``    2      a new register, of the same scan flip-flop with
+                               asynchronous reset as every register of the
+                               design
+``sg13g2_nand2_1``      2      any function, together with the NOR gates and
+                               inverters
+``sg13g2_nor2_1``       2
+``sg13g2_inv_1``        2      inversions, and the polarity of a new term
+``sg13g2_mux2_1``       1      a hold or load enable in front of a new register,
+                               or a changed select
+``sg13g2_xor2_1``       1      a compare or parity bit, or a controlled inversion
+``sg13g2_a21oi_1``      1      an AND-OR term in one cell, the most common form
+                               of a changed condition
+``sg13g2_buf_2``        1      the drive for a long wire of the change
+``sg13g2_tielo``        3      ties, at most eight pins each
+``sg13g2_tiehi``        1
+======================  =====  ==============================================
+
+The gates are the smallest of the kit, since a change of a few terms needs
+two-input functions far more often than strength. Two flip-flops per group let
+a change add a register and its enable stage, or two bits of a counter, from
+one place.
+
+Count and placement
+^^^^^^^^^^^^^^^^^^^
+
+The spare gates and flip-flops make up about 1% of the standard-cell
+instances, tie and tap cells aside. The script counts the instances when it
+runs, sizes the whole set from that figure and shares it among the units in
+proportion to their registers. It stops if the final count lies outside 0.8%
+to 1.3%. On the global placement of run 38 it counted 117,587 instances and
+laid these groups of 12 gates and flip-flops:
+
+======================  =========  ==========  ===========  ======
+Unit                    Registers  Groups by   Groups for   Groups
+                                   registers   reach
+======================  =========  ==========  ===========  ======
+ingress and history     1,183      11          5            16
+spectrum                1,736      16                       16
+spike test              630        6                        6
+AR interpolator         4,476      41          8            49
+re-filter               1,889      17          1            18
+register ring           688        6           1            7
+total                   10,602     97          15           112
+======================  =========  ==========  ===========  ======
+
+The four registers of the two reset synchronizers belong to no unit, and are
+covered like all others. The 112 groups hold 1,344 gates and flip-flops
+(1.14% of the instances) and 448 tie cells, 1,792 cells and 27,637 um2 in
+all, which adds 0.46 points to the placed utilization. The utilization check
+holds the design's own cells to the 52% of the RTL freeze and reports the
+figure with the spare cells beside it.
+
+A group is 33.6 um wide and two rows high. The flip-flops fill the lower row,
+and the gates and ties the row above. Its place is the centre of a bin of a
+square grid of 200 um pitch, laid from the core's lower-left corner. A unit
+takes the free bin centres that hold most of its registers, and where its
+registers fill fewer bins than it has groups, its grid is halved (the register
+ring's groups lie on a 100 um grid). A place is free when both rows exist
+under the whole group and it clears every macro with its 10 um halo, every
+placement blockage and every group already placed.
+
+Reach
+^^^^^
+
+Every register must lie within 200 um, Manhattan, of a group's centre. The
+script measures this after it has laid the groups by unit, adds a group next
+to the farthest register that is out of reach until none is, and stops if it
+finds no free place for one. The distance is Manhattan because the wires of
+a change are.
+
+The pitch follows from the count. The core has about 4.5 mm2 outside the
+macros, their halos and the blockages, so the 98 groups that 1% makes give
+each about 45,900 um2, a square of about 214 um. A group at a bin's centre lies within
+half a pitch in x plus half a pitch in y of every point of its bin, which
+makes the reach equal to the pitch, so the 200 um grid is the finest that
+1% can fill. The reach also suits the cells. 200 um of Metal2 or Metal3 is
+about 42 fF, and a spare gate of size 1 drives 50 fF in 0.35 to 0.49 ns at
+the slow corner from a 0.3 ns input edge, within the 0.8 ns limit on data
+transitions. A route half again as long (70 fF) takes up to 0.66 ns, and
+beyond that the group's ``sg13g2_buf_2`` drives the wire in 0.23 ns.
+
+In run 38 the farthest register lay 199.4 um from a group as placed.
+
+Ties, clocks and scan
+^^^^^^^^^^^^^^^^^^^^^
+
+Every input of a spare cell is tied, and every output is left open:
+
+=====================================  =======================================
+Pin                                    Connection
+=====================================  =======================================
+flip-flop ``D``, ``SCD``, ``SCE``      tie-low
+flip-flop ``RESET_B``                  tie-high
+flip-flop ``CLK``                      the net of the ``clk`` port, before the
+                                       clock tree
+gate inputs                            tie-low, except the buffer's input
+every output                           open
+=====================================  =======================================
+
+Each tie cell drives at most eight pins, the library's default fanout limit,
+so a group has three tie-low cells for its 24 low pins. The buffer's input
+goes to the tie-high cell, which drives only the two resets, to avoid a fourth
+tie-low cell for a single pin. Every tie cell drives a net of its own.
+
+The spare flip-flops are clocked from the root of ``clk`` because the
+sign-off check that nothing is unconstrained fails on a register clock pin
+without a clock. With the clock pins left open, the timer reports every spare
+flip-flop as an unclocked register. The tree builder takes the spare
+flip-flops as sinks like any other register, which costs 224 more sinks
+(10,346 in run 38), some clock wire and clock power, and a little insertion
+delay: the tree of run 38 reached its sinks at 1.977 to 2.421 ns at the flow's
+slow corner, against the 3.0 ns limit.
+
+The spare flip-flops are on no scan chain, and ``SCE`` tied low keeps them in
+functional mode. The floorplan check leaves ``spare_*`` flip-flops out of its
+scan enable and chain counts, and the scan shift simulation must leave them
+out in the same way. Every spare instance and tie net is marked don't-touch,
+so that no repair step resizes, buffers or removes it.
+
+Names
+^^^^^
+
+Every cell and net that the script creates matches ``spare_*``:
+
+======================================  ======================================
+Object                                  Name
+======================================  ======================================
+cell                                    ``spare_<unit>_<group>_<role><n>``,
+                                        for example
+                                        ``spare_ar_interpolator_12_nand1``
+tie-low net                             ``spare_<unit>_<group>_tie0_<n>``
+tie-high net                            ``spare_<unit>_<group>_tie1_0``
+======================================  ======================================
+
+The unit is one of ``ingress_history``, ``spectrum``, ``spike_test``,
+``ar_interpolator``, ``refilter`` and ``register_ring``. Groups are numbered
+from 0 within each unit, and the roles are ``flop``, ``nand``, ``nor``,
+``inv``, ``mux``, ``xor``, ``aoi``, ``buf``, ``tielo`` and ``tiehi``. A later
+change's ``[frozen]`` table can therefore name all spares with the one pattern
+``spare_*``. The sign-off structure check finds nothing to list among the
+spares, because their outputs are open rather than constant and every input
+is driven, so the configuration needs no ``[[allow]]`` entry for them. An
+entry that names ``spare_*`` makes the check fail, because it matches no
+finding.
+
+Example of a metal-only change
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Suppose that a change adds a register ``hold_flag`` to the spike test that
+loads ``a & ~b`` every cycle from two existing nets ``a`` and ``b``. You would
+take the group nearest both nets, say ``spare_spike_test_2``, from
+``spare_cells.rpt``, and build the term from an inverter and a NOR gate, since
+``~(~a | b)`` equals ``a & ~b``:
+
+==============================  =========================================  ===================================
+Pin                             Before                                     After
+==============================  =========================================  ===================================
+``spare_spike_test_2_inv0/A``   ``spare_spike_test_2_tie0_*``              ``a``
+``spare_spike_test_2_nor0/A``   ``spare_spike_test_2_tie0_*``              ``spare_spike_test_2_inv0/Y``
+``spare_spike_test_2_nor0/B``   ``spare_spike_test_2_tie0_*``              ``b``
+``spare_spike_test_2_flop0/D``  ``spare_spike_test_2_tie0_*``              ``spare_spike_test_2_nor0/Y``
+``spare_spike_test_2_flop0/Q``  open                                       the register's loads
+==============================  =========================================  ===================================
+
+The change script lifts the don't-touch mark of the three cells first,
+because the database refuses to rewire a pin of a don't-touch instance. It
+then disconnects the four inputs from their tie nets, connects the new nets,
+and routes only the touched nets: the tie nets, whose wires to the four pins
+are removed, and the nets of ``a``, ``b``, ``hold_flag`` and the two new
+internal nets. The tie cells stay in place and keep driving the other pins of
+their nets. No cell is added, moved or resized, so the base layers stay as
+they are and only Metal1 to Metal5 and their vias change.
+
+The flip-flop's clock needs no work. Its ``CLK`` pin is already a sink of a
+leaf of the ``clk`` tree, so the register is timed with the same insertion
+delay as the functional registers of that leaf. Its reset also stays as it
+is, tied high, unless the new register must reset with its domain. In that
+case ``RESET_B`` moves to the domain's reset net, which is one more cut and
+one more connection. The flip-flop stays off the scan chains with ``SCD`` and
+``SCE`` tied low, so the chains, their lengths and their order are unchanged,
+and the new register is not tested by scan. The change's sign-off
+configuration keeps the placement and the base layers in its ``[frozen]``
+table and lists ``spare_*`` under ``except``, since these cells and their tie
+nets change connections.
+
+Router database
+~~~~~~~~~~~~~~~
+
+The router writes every trunk segment and via as a wire path of its own,
+which joins its neighbours only where their end points meet. Release 1.0's
+trunk widening moved a widened piece to its free side without its joints, and
+its second pass left a Metal5 jog of ``memory_clock_8``, the clock of the
+coefficient memory, 0.1 um beside the pieces that it joined. The metal still
+overlapped, so the rule check, sign-off's routing check and LVS passed, but
+the router's own wiring check counts 19 faults on that net (one open, 17 dead
+ends and one joint by metal alone) in the databases of releases 1.0 and 1.1.
+The widening now takes the joints along: a neighbouring piece across the move
+is stretched or shortened to the new end, a piece in line with the moved one
+moves too, and so does a via between Metal4 and Metal5 with the pieces on its
+other layer. A move that would reach a via to another layer or more than
+eight joints is not tried, and where no other move clears the spacing, the
+neighbouring signal net is routed again. The routing stage stops when the
+router's wiring check finds any fault on any net, and ``make wiring-check``
+runs the same check on the final database.
+
+Hold margin on routed wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After detailed routing the flow extracts the wires and pads every hold path
+until it shows ``ROUTED_HOLD_MARGIN`` of slack at both corners. Sign-off times
+hold on its own extraction, which reads the fast corner on lighter wires, so
+the margin must cover the difference and no more, since every picosecond of it
+costs delay cells on thousands of short paths. Until release 1.1 it was
+0.25 ns, set on the first routed layout, where one memory input read 0.16 ns
+less slack at sign-off than in the flow.
+
+The difference was measured on release 1.1's routed layout (run 19). Hold was
+timed in all four modes at both corners on the same netlist, once on the
+flow's extraction, made from the routed database as the repair makes it, and
+once on sign-off's SPEF of the same corner. Both timings used the sign-off
+command's libraries, the constraints of each mode, propagated clocks and
+on-chip variation, and on sign-off's wires they give the command's own hold
+slack at every endpoint. The flow's extractor has one model and uses it at
+both corners. Sign-off scales its capacitance by 0.88 at the fast corner and
+1.12 at the slow corner, so its fast wires are 17.5% lighter per net than the
+flow's, and its slow wires about 5% heavier.
+
+The difference below is the flow's hold slack less sign-off's at the same
+endpoint, for the endpoints whose flow slack is under 0.5 ns, which are those
+that the repair can reach. A positive value means that the flow is optimistic.
+
+========  ===========  ==========  ==========  ======  ======  ======  ======
+Corner    Modes        Flow worst  Sign-off    Min     Median  p99     Max
+                       (ns)        worst (ns)  (ns)    (ns)    (ns)    (ns)
+========  ===========  ==========  ==========  ======  ======  ======  ======
+fast      aged         0.251       0.244       -0.017  +0.007  +0.032  +0.059
+fast      fresh        0.251       0.247       -0.015  +0.007  +0.032  +0.060
+slow      aged         0.655       0.682       -0.258  -0.005  +0.007  +0.031
+slow      fresh        0.673       0.682       -0.257  -0.005  +0.007  +0.031
+========  ===========  ==========  ==========  ======  ======  ======  ======
+
+The functional and shift modes differ by 2 ps at most. The flow is optimistic
+at the fast corner and pessimistic at the slow one, where no endpoint is under
+0.5 ns. The largest difference is +0.060 ns at ``A_DIN[23]`` of bank 6, from
+``writeback_data[23]``, and the SRAM data inputs and scan inputs on long wires
+lead the list. The margin is the largest difference near the threshold plus a
+guard for what one layout cannot show:
+
+==========================================================  ========
+Term                                                        ns
+==========================================================  ========
+largest difference, flow slack under 0.5 ns, fast corner    0.060
+a new layout, the distance of release 1.1's largest         0.028
+difference above its 99th percentile (0.060 - 0.032)
+the repair's quick pricing of nets far from the worst       0.011
+slack, against an exact extraction (0.013 - 0.002)
+sum, rounded up: ``ROUTED_HOLD_MARGIN``                     0.10
+==========================================================  ========
+
+One margin serves both corners, because the flow is pessimistic at the slow
+one. Release 1.0's route stage, repeated from its globally routed database
+with each margin (run 39), gave these hold cells:
+
+======  ============  ==========  ===========  ============
+Margin  Hold buffers  Cells       Hold cell    Sign-off
+(ns)    added         added       share        hold, fast,
+                      (um2)                    aged (ns)
+======  ============  ==========  ===========  ============
+0.25    11,655        133,037     6.74%        0.247
+0.15    1,264         10,104      0.68%        not timed
+0.10    366           3,199       0.27%        0.131
+======  ============  ==========  ===========  ============
+
+The repeat at 0.25 ns inserts exactly the flow's 11,655 buffers and gives
+release 1.0's hold slack on sign-off's wires, so it stands for the real stage.
+At 0.10 ns its differences repeat release 1.1's (largest +0.060 ns, 99th
+percentile +0.032 ns). The figures of release 2.0 itself are in the run
+records.

@@ -53,19 +53,27 @@ export IO_PLACER_V = Metal2
 export MACRO_HALO = 10
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export MACRO_SPACING = 4.8
-export INGRESS_CHANNEL = 120
-export WEST_CORRIDOR = 10
+# Banks 6 and 7 pair with banks 0 and 3 across channels of their own, and stand in from the west edge.
+export MEMORY_CHANNEL = 120
+export MEMORY_PAIR_INSET = 80
 export STATISTICS_CLEARANCE = 200
+export STATISTICS_RISE = 300
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 
 # Power grid
+# The TopMetal1 straps are widened after the grid is drawn, so that their via stacks keep 2.2 um.
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_straps.tcl
+export GRID_STRAP_WIDTH = 10.0
 
 # Placement
+# Every signal pin stays where release 1.1 put it.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pin_place.tcl
+export PIN_REFERENCE_LEF = $(PROJECT_DIR)/views/release_1_1/sea_spike.lef
+export WEST_PORT_REGION = 250
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/capture_place.tcl
 export SCAN_CHAINS = 8
 export GPL_TIMING_DRIVEN = 0
@@ -85,18 +93,21 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
 export CLOCK_TRUNK_LAYERS = Metal4-Metal5
+# Route without timing weights: after the clock tree the setup slack is 0.4 ns or more, and the detours of
+# timing-driven global routing left 13 tracks of overflow in the AR interpolator where 6 remain without.
+export GLOBAL_ROUTE_ARGS = -critical_nets_percentage 0 -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export CLOCK_TRUNK_ROUTING_TCL = $(PROJECT_DIR)/tools/clock_trunk_routing.tcl
 # The router writes trunk pieces near pins at the layer's own width. The repair after routing widens them.
 export TRUNK_TAPERS_TCL = $(FLOW_DIR)/trunk_tapers.tcl
 
 # Repair on routed wires
-# Sign-off reads the fast corner on wires about 11% lighter and the slow corner on wires about 11%
-# heavier than the flow's extraction. The first routed layout missed hold into a memory input by
-# 0.09 ns at sign-off where the flow saw 0.07 ns to spare, and 16 pins of slew by up to 0.6 ns.
+# Sign-off reads the fast corner on wires about 17% lighter and the slow corner on wires about 5% heavier
+# than the flow's extraction. On release 1.1's layout the flow's hold slack at fast was at most 0.060 ns
+# above sign-off's at any endpoint under 0.5 ns, and the specification adds 0.04 ns for a new layout.
 # With a slew and load margin of 15% three pins on a west input net still read 0.811 ns at sign-off.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
-export ROUTED_HOLD_MARGIN = 0.25
+export ROUTED_HOLD_MARGIN = 0.10
 export ROUTED_LIMIT_MARGIN = 25
 # The specification's limit on data transitions, which the constraints also set
 export DATA_TRANSITION_LIMIT = 0.8

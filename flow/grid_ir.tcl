@@ -30,7 +30,12 @@ if {[info exists ::env(GRID_IR_ACTIVITY)]} {
     set activity_file $::env(GRID_IR_ACTIVITY)
 }
 if {$activity_file eq ""} {
-    puts "grid_ir: activity is the timer's default, 0.1 a clock period at every input"
+    # Hold the test controls at their functional value
+    # The power analysis does not follow the constraints' case analysis, and with scan_en at the default
+    # duty of one half every scan flip-flop would take its chain neighbour's value half the time, so the
+    # power would follow the chain order (run 36).
+    set_power_activity -input_ports [get_ports {scan_en test_mode}] -density 0 -duty 0
+    puts "grid_ir: activity is the timer's default, 0.1 a clock period at every input but scan_en and test_mode, held low"
 } else {
     if {![file isfile $activity_file] || ![file readable $activity_file]} {
         error "grid_ir: cannot read the activity file $activity_file"

@@ -10,7 +10,6 @@ set core_y1 [expr {double([$core yMax]) / $dbu}]
 set core_middle [expr {($core_y0 + $core_y1) / 2}]
 set halo $::env(MACRO_HALO)
 set spacing $::env(MACRO_SPACING)
-set channel $::env(INGRESS_CHANNEL)
 
 # Find the memories by master and instance name
 set banks {}
@@ -53,21 +52,24 @@ place_memory [dict get $banks 3] $core_x0 $core_y0 MX
 place_memory [dict get $banks 4] [expr {$core_x0 + $bank_width + $spacing}] $core_y0 MX
 place_memory [dict get $banks 5] [expr {$core_x1 - $bank_width}] $core_y0 MX
 
-# West pair facing each other across the ingress channel
-# Stand them one corridor in from the west edge, since nets between the channel and the fields above
-# and below also pass round the pair's west ends.
-set west_x [expr {$core_x0 + $::env(WEST_CORRIDOR)}]
-place_memory [dict get $banks 6] $west_x [expr {$core_middle + $channel / 2}] R0
-place_memory [dict get $banks 7] $west_x [expr {$core_middle - $channel / 2 - $bank_height}] MX
+# Memory pairs in the west corners
+# Bank 6 stands under bank 0 and bank 7 over bank 3, each pair facing across a channel of its own, so
+# that the west field stays whole between them and the west port opens straight into it. Banks 6 and 7
+# stand in from the west edge, so that the nets of each channel can also enter it at its west end.
+set channel $::env(MEMORY_CHANNEL)
+set pair_x [expr {$core_x0 + $::env(MEMORY_PAIR_INSET)}]
+place_memory [dict get $banks 6] $pair_x [expr {$north_y - $channel - $bank_height}] MX
+place_memory [dict get $banks 7] $pair_x [expr {$core_y0 + $bank_height + $channel}] R0
 
-# Statistics memory in the west field, above the channel's mouth, pins facing south
-# Keep it clear of the west pair and of the channel, so the ingress nets can spread into the field.
-set field_clearance 120
+# Statistics memory in the west field, pins facing north to the spike test
+# It stands one bank width and a clearance east of the west edge and above mid-height, with room below
+# it for the nets between the AR interpolator and the north row.
 set inst [lindex $statistics 0]
-place_memory $inst [expr {$west_x + $bank_width + $::env(STATISTICS_CLEARANCE)}] [expr {$core_middle + $channel / 2 + $field_clearance}] R0
+place_memory $inst [expr {$core_x0 + $bank_width + $::env(STATISTICS_CLEARANCE)}] [expr {$core_middle + $::env(STATISTICS_RISE)}] MX
 
 # Coefficient memory in the east field, pins facing south
-# Keep the same clearance from the east edge for the output FIFO and the east port registers.
+# Keep a clearance from the east edge for the output FIFO and the east port registers.
+set field_clearance 120
 set inst [lindex $coefficients 0]
 set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
 set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]

@@ -361,6 +361,123 @@ proc violations_in {box} {
     return [llength [concat [$category getMarkers] {*}[lmap kind [$category getMarkerCategories] {$kind getMarkers}]]]
 }
 
+# Split a wire into its pieces
+# Each piece is its kind (segment, via, patch or other), its layers and the indices of its point ops.
+proc wire_pieces {ops} {
+    set pieces {}
+    set count [llength $ops]
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $ops $index] kind layer
+        set points {}
+        set tail {}
+        for {set next [expr {$index + 1}]} {$next < $count && [lindex $ops $next 0] ni {path junction short vwire}} {incr next} {
+            switch [lindex $ops $next 0] {
+                point - point_ext {
+                    lappend points $next
+                }
+                rule {
+                }
+                default {
+                    lappend tail $next
+                }
+            }
+        }
+        set tail_kinds [lmap each $tail {lindex $ops $each 0}]
+        if {$kind eq "path" && [llength $points] == 2 && $tail eq ""} {
+            lappend pieces [list segment [list $layer] $points]
+        } elseif {$kind eq "path" && [llength $points] == 1 && $tail_kinds in {via tech_via}} {
+            set via [lindex $ops $tail 2]
+            lappend pieces [list via [list [$via getBottomLayer] [$via getTopLayer]] $points]
+        } elseif {$kind eq "path" && [llength $points] == 1 && $tail_kinds eq "rect"} {
+            lappend pieces [list patch [list $layer] $points]
+        } else {
+            lappend pieces [list other [list $layer] $points]
+        }
+        set index [expr {$next - 1}]
+    }
+    return $pieces
+}
+
+# Count the segment ends that meet no other segment or via
+proc loose_ends {ops} {
+    set meetings {}
+    foreach piece [wire_pieces $ops] {
+        lassign $piece kind layers points
+        if {$kind ni {segment via}} {
+            continue
+        }
+        foreach layer $layers {
+            foreach index $points {
+                dict lappend meetings [list $layer {*}[lrange [lindex $ops $index 2] 0 1]] $kind
+            }
+        }
+    }
+    set count 0
+    dict for {place kinds} $meetings {
+        incr count [expr {$kinds eq "segment"}]
+    }
+    return $count
+}
+
+# Take the joints of a moved piece along
+# The router writes every segment and via as a path of its own, joined to the next only where their end
+# points meet, so a piece that merely overlaps its neighbour is a dead end to the router although the
+# rule check and LVS pass. A segment across the move is stretched to the new end, and a segment or a
+# trunk-layer via along it moves too. Returns nothing where the move reaches another via, an op of
+# another kind or more than eight joints.
+proc carry_joints {ops layer ends dx dy} {
+    global layer_rules
+    set pieces [wire_pieces $ops]
+    if {[lsearch -index 0 $pieces other] >= 0} {
+        return ""
+    }
+    set joints [lmap end $ends {list $layer {*}$end}]
+    set done {}
+    while {[llength $joints]} {
+        set joints [lassign $joints joint]
+        if {[dict exists $done $joint]} {
+            continue
+        }
+        dict set done $joint 1
+        if {[dict size $done] > 8} {
+            return ""
+        }
+        lassign $joint joint_layer x y
+        set new_x [expr {$x + $dx}]
+        set new_y [expr {$y + $dy}]
+        foreach piece $pieces {
+            lassign $piece kind layers points
+            if {$joint_layer ni $layers} {
+                continue
+            }
+            foreach index $points {
+                lassign [lindex $ops $index 2] point_x point_y
+                if {$point_x != $x || $point_y != $y} {
+                    continue
+                }
+                lset ops $index 2 0 $new_x
+                lset ops $index 2 1 $new_y
+                if {$kind eq "segment"} {
+                    set other [lindex $points [expr {$index == [lindex $points 0]}]]
+                    lassign [lindex $ops $other 2] other_x other_y
+                    if {$other_x == $new_x && $other_y == $new_y} {
+                        return ""
+                    }
+                    if {$other_x != $new_x && $other_y != $new_y} {
+                        lappend joints [list $joint_layer $other_x $other_y]
+                    }
+                } elseif {$kind eq "via"} {
+                    if {![dict exists $layer_rules [lindex $layers 0]] || ![dict exists $layer_rules [lindex $layers 1]]} {
+                        return ""
+                    }
+                    lappend joints [list [lsearch -inline -not -exact $layers $joint_layer] $x $y]
+                }
+            }
+        }
+    }
+    return $ops
+}
+
 # Widen, move and route the trunks, and go through once more where pieces stay narrow
 # The second pass tries the moves on the pieces that the router wrote narrow again, which the
 # first pass could only widen in place.
@@ -390,11 +507,12 @@ foreach pass {1 2} {
 
     # Widen toward the free side where the rule breaks spacing
     # A widened piece next to a violation is moved by the added half width, so that one edge stays where it
-    # was, or keeps its old ends, or both. The wide piece still covers the narrow one, so every connection
-    # holds. Where a jog meets a piece at the violation both must move, so the moves of up to three pieces
-    # are tried together, fewest first, and the first that clears the violations around them is kept.
+    # was, or keeps its old ends, or both, and its joints go along with it. Where a jog meets a piece at the
+    # violation both must move, so the moves of up to three pieces are tried together, fewest first, and
+    # the first that clears the violations around them and leaves no segment end loose is kept.
     set moved 0
     set narrowed 0
+    set unjoined 0
     set ::trunk_rerouted {}
     foreach place $places {
         lassign $place layer xmin ymin xmax ymax
@@ -462,9 +580,14 @@ foreach pass {1 2} {
         }}} [lrange $trials 1 end]]
 
         # Try them until one clears the violations
+        set loose {}
+        dict for {net ops} $originals {
+            dict set loose $net [loose_ends $ops]
+        }
         set kept ""
         foreach trial $trials {
             set wires $originals
+            set shifts {}
             foreach piece $near choice $trial {
                 lassign $piece net start first second
                 lassign $choice shift ends
@@ -480,11 +603,56 @@ foreach pass {1 2} {
                     }
                 }
                 dict set wires $net $ops
+                if {$shift != 0} {
+                    lappend shifts [list $net $first $second $dx $dy]
+                }
+            }
+
+            # Take the joints along once every piece has its place
+            # A piece that stays can still have an end on a moved one, so the joints follow only after all
+            # pieces are set.
+            set joined 1
+            foreach move $shifts {
+                lassign $move net first second dx dy
+                set ops [carry_joints [dict get $wires $net] $layer [list $first $second] $dx $dy]
+                if {$ops eq ""} {
+                    set joined 0
+                    break
+                }
+                dict set wires $net $ops
+            }
+            dict for {net ops} $wires {
+                if {$joined && [loose_ends $ops] > [dict get $loose $net]} {
+                    set joined 0
+                }
+            }
+            if {!$joined} {
+                incr unjoined
+                continue
+            }
+
+            # Check around every point that moved
+            set trial_box $box
+            set carried 0
+            dict for {net ops} $wires {
+                foreach op $ops old [dict get $originals $net] {
+                    if {[lindex $op 0] ni {point point_ext} || [lrange [lindex $op 2] 0 1] eq [lrange [lindex $old 2] 0 1]} {
+                        continue
+                    }
+                    incr carried
+                    foreach point [list [lindex $op 2] [lindex $old 2]] {
+                        lassign $point x y
+                        lset trial_box 0 [expr {min([lindex $trial_box 0], $x - 2000)}]
+                        lset trial_box 1 [expr {min([lindex $trial_box 1], $y - 2000)}]
+                        lset trial_box 2 [expr {max([lindex $trial_box 2], $x + 2000)}]
+                        lset trial_box 3 [expr {max([lindex $trial_box 3], $y + 2000)}]
+                    }
+                }
             }
             dict for {net ops} $wires {
                 write_wire $net $ops
             }
-            if {[violations_in $box] == 0} {
+            if {[violations_in $trial_box] == 0} {
                 set kept $trial
                 break
             }
@@ -531,6 +699,13 @@ foreach pass {1 2} {
                     [[lindex $piece 0] getName] [$layer getName] $where [expr {double([lindex $choice 0]) / $dbu}] [lindex $choice 1]]
             }
         }
+        set joints [expr {$carried - 2 * [llength $shifts]}]
+        if {$joints > 0} {
+            puts "Trunk tapers: took $joints end points of joining pieces and vias along at $where"
+        }
+    }
+    if {$unjoined > 0} {
+        puts "Trunk tapers: left out $unjoined tries whose joints could not follow the move"
     }
     set moved_result [measure_trunks]
     report_trunks "moved" $moved_result

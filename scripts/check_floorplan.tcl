@@ -139,14 +139,23 @@ foreach {row indexes edge side} {north {0 1 2} yMax south south {3 4 5} yMin nor
     }
     report $ok "$row row" [join $detail ", "]
 }
-set upper [[bank 6] getBBox]
-set lower [[bank 7] getBBox]
-set channel [expr {[$upper yMin] - [$lower yMax]}]
-set middle [expr {([$upper yMin] + [$lower yMax]) / 2.0 - ([$core yMin] + [$core yMax]) / 2.0}]
-set west_x [expr {[$core xMin] + round([setting WEST_CORRIDOR] * $dbu)}]
-report [expr {abs([$upper xMin] - $west_x) <= 1 && abs([$lower xMin] - $west_x) <= 1 && [pin_side [bank 6]] eq "south" && [pin_side [bank 7]] eq "north" \
-        && abs($channel / double($dbu) - [setting INGRESS_CHANNEL]) <= 1.0 && abs($middle) <= 0.05 * [$core dy]}] "west pair" \
-    "banks 6 and 7 at x [microns [$upper xMin]] um, pins [pin_side [bank 6]] and [pin_side [bank 7]], channel [microns $channel] um at [microns $middle] um from mid-height"
+# Memory pairs in the west corners
+# Bank 6 faces bank 0 and bank 7 faces bank 3 across a channel, both stand in from the west edge, and the
+# west field between the pairs stays open.
+foreach {index partner side} {6 0 north 7 3 south} {
+    set box [[bank $index] getBBox]
+    set other [[bank $partner] getBBox]
+    if {$side eq "north"} {
+        set channel [expr {[$other yMin] - [$box yMax]}]
+    } else {
+        set channel [expr {[$box yMin] - [$other yMax]}]
+    }
+    set inset [expr {[$box xMin] - [$core xMin]}]
+    report [expr {[pin_side [bank $index]] eq $side && [pin_side [bank $partner]] ne $side
+            && abs($channel / double($dbu) - [setting MEMORY_CHANNEL]) <= 1.0
+            && abs($inset / double($dbu) - [setting MEMORY_PAIR_INSET]) <= 1.0}] "west pair of bank $index" \
+        "bank $index at x [microns [$box xMin]] um ([microns $inset] um in), pins $side to bank $partner across [microns $channel] um"
+}
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
 set box [[lindex $statistics 0] getBBox]
 report [expr {[$box xMin] + [$box xMax] < 2 * $centre_x}] "statistics memory" "x [microns [$box xMin]] to [microns [$box xMax]] um, centred west of [microns $centre_x]"
@@ -268,9 +277,9 @@ foreach bterm [$block getBTerms] {
     if {$layer eq "none" || [[$tech findLayer $layer] getRoutingLevel] > $max_level} {
         lappend high "$name on $layer"
     }
-    # Hold the west pins to the channel and the north and south pins to their gaps
-    if {$want eq "west" && ($y <= [$lower yMax] || $y >= [$upper yMin])} {
-        lappend misplaced "$name outside the ingress channel"
+    # Hold the west pins to the field between the west pairs and the north and south pins to their gaps
+    if {$want eq "west" && ($y <= [[[bank 7] getBBox] yMax] || $y >= [[[bank 6] getBBox] yMin])} {
+        lappend misplaced "$name outside the west field"
     }
     if {$want in {north south}} {
         foreach inst $macros {
@@ -391,13 +400,17 @@ proc source_of {net} {
 }
 
 # Sort the flip-flops and clock gates
+# Spare flip-flops (spare_*) are left out, since they are tied off scan_en and the chains on purpose.
 set flops {}
 set plain {}
 set gates {}
+set spares 0
 foreach inst $cells {
     set name [[$inst getMaster] getName]
     if {[$inst findITerm GCLK] ne "NULL"} {
         lappend gates $inst
+    } elseif {[string match spare_* [$inst getName]] && [$inst findITerm SCD] ne "NULL"} {
+        incr spares
     } elseif {[$inst findITerm SCD] ne "NULL"} {
         lassign [source_of [[$inst findITerm CLK] getNet]] kind clock
         dict set flops $inst [expr {$kind eq "port" ? $clock : "none"}]
@@ -405,7 +418,7 @@ foreach inst $cells {
         lappend plain $inst
     }
 }
-report [expr {[llength $plain] == 0}] "scan flip-flops" "[dict size $flops] scan flip-flops, [llength $plain] plain ones"
+report [expr {[llength $plain] == 0}] "scan flip-flops" "[dict size $flops] scan flip-flops, [llength $plain] plain ones, $spares spares"
 set unclocked {}
 dict for {inst clock} $flops {
     if {$clock ni {clk ring_clk}} {

@@ -50,8 +50,8 @@ proc measure {def} {
     }
     set block [[$db getChip] getBlock]
     set dbu [expr {double([$block getDbUnitsPerMicron])}]
-    set areas [dict create cells 0.0 macros 0.0 fill 0.0 taps 0.0]
-    set counts [dict create cells 0 macros 0 fill 0 taps 0]
+    set areas [dict create cells 0.0 macros 0.0 fill 0.0 taps 0.0 spares 0.0]
+    set counts [dict create cells 0 macros 0 fill 0 taps 0 spares 0]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set type [$master getType]
@@ -65,6 +65,10 @@ proc measure {def} {
                 dict incr counts taps
                 dict set areas taps [expr {[dict get $areas taps] + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
             }
+            if {[string match spare_* [$inst getName]]} {
+                dict incr counts spares
+                dict set areas spares [expr {[dict get $areas spares] + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+            }
         }
         dict incr counts $kind
         dict set areas $kind [expr {[dict get $areas $kind] + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
@@ -77,6 +81,7 @@ proc measure {def} {
     }
     dict set result core [expr {[dict get $result width] * [dict get $result height]}]
     dict set result utilization [expr {100.0 * ([dict get $areas cells] + [dict get $areas macros]) / [dict get $result core]}]
+    dict set result design_utilization [expr {100.0 * ([dict get $areas cells] - [dict get $areas spares] + [dict get $areas macros]) / [dict get $result core]}]
     return $result
 }
 
@@ -86,6 +91,7 @@ proc describe {figures} {
         puts [format "  core %.2f x %.2f um, %.0f um2" $width $height $core]
         puts [format "  standard cells %d, %.0f um2, tap cells included (%d, %.0f um2)" \
             [dict get $counts cells] [dict get $areas cells] [dict get $counts taps] [dict get $areas taps]]
+        puts [format "  spare cells among them %d, %.0f um2" [dict get $counts spares] [dict get $areas spares]]
         puts [format "  macros %d, %.0f um2" [dict get $counts macros] [dict get $areas macros]]
         puts [format "  fill cells left out %d, %.0f um2" [dict get $counts fill] [dict get $areas fill]]
     }
@@ -96,8 +102,11 @@ set target 52.0
 set tolerance 1.0
 set placed [measure [setting CHECK_DEF]]
 describe $placed
-report [expr {abs([dict get $placed utilization] - $target) <= $tolerance}] "placed utilization" \
-    [format "%.2f%% of the core, target %.0f%% +- %.0f" [dict get $placed utilization] $target $tolerance]
+# Hold the design's cells to the target of the RTL freeze, and count the spare cells in the block's figure
+report [expr {abs([dict get $placed design_utilization] - $target) <= $tolerance}] "placed utilization" \
+    [format "%.2f%% of the core without the spare cells, target %.0f%% +- %.0f" [dict get $placed design_utilization] $target $tolerance]
+puts [format "INFO  %-24s %.2f%% of the core, %.2f points of spare cells" "with the spare cells" \
+    [dict get $placed utilization] [expr {[dict get $placed utilization] - [dict get $placed design_utilization]}]]
 
 # Compare the routed design with the placed one
 # Growth has no limit of its own: hold buffers have their own share limit in the layout check, and routability

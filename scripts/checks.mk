@@ -11,7 +11,8 @@ CHECK_KIT = FLOW_PLATFORM=$(FLOW_PLATFORM) \
 	FLOW_SRAM_SLOW_LIBS="$(foreach macro,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)"
 CHECK_OPENROAD := timeout $(CHECK_TIME_LIMIT) openroad -no_init -no_splash -threads 4 -exit
 
-.PHONY: check-constraints check-utilization check-transitions check-constraints-fails check-utilization-fails check-transitions-fails
+.PHONY: check-constraints check-utilization check-transitions check-pins check-constraints-fails check-utilization-fails \
+	check-transitions-fails check-pins-fails
 
 # Stop on a missing input
 # The checks take the layout as it stands and never start a flow stage, so their inputs are no prerequisites.
@@ -138,3 +139,30 @@ check-transitions-fails:
 	done
 	@rm -f $(CHECKS_BUILD)/faults/heavy_nets.spef
 	@echo "checks: the transition check failed both limits on the damaged parasitics"
+
+# Signal pins of the new abstract against release 1.1's
+# Only the supply pins and the obstructions may differ, and they are reported without a verdict.
+CHECK_PINS_REFERENCE := views/release_1_1/sea_spike.lef
+CHECK_PINS_LEF ?= build/handoff/sea_spike.lef
+
+check-pins:
+	python3 scripts/check_pins.py $(CHECK_PINS_REFERENCE) $(CHECK_PINS_LEF)
+
+# Move one west pin, delete another and write a shape that the check does not read, each in its own copy
+check-pins-fails:
+	FAULT_SCRATCH=$(CHECKS_BUILD)/faults python3 tests/faults/moved_pin.py $(CHECK_PINS_REFERENCE) $(CHECK_PINS_LEF)
+
+# TopMetal1 density of the final GDS against the kit's global limits
+# The sign-off DRC leaves out the density rules, which need the chip's fill, so the block's own straps are
+# held to them here. The script needs a Python with the klayout module.
+CHECK_DENSITY_GDS ?= $(FINAL_GDS)
+CHECK_DENSITY_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: check-density check-density-fails
+
+check-density:
+	$(CHECK_DENSITY_PYTHON) scripts/check_density.py $(CHECK_DENSITY_GDS)
+
+# Thin the straps, cover the die and remove TopMetal1, each in its own copy of a GDS that passes
+check-density-fails:
+	FAULT_SCRATCH=$(CHECKS_BUILD)/faults $(CHECK_DENSITY_PYTHON) tests/faults/thin_straps.py $(CHECK_DENSITY_GDS)

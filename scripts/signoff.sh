@@ -49,6 +49,12 @@ if ! make --no-print-directory gds placed-def > "$log_dir/gds.log" 2>&1; then
 fi
 grep '^flow:' "$log_dir/gds.log"
 
+# Check the final database's wiring and the GDS's TopMetal1 density, and see both checks fail
+step wiring-check make --no-print-directory wiring-check
+step wiring-check-fails make --no-print-directory wiring-check-fails
+step check-density make --no-print-directory check-density
+step check-density-fails make --no-print-directory check-density-fails
+
 # Extract the routed layout as the sign-off command does
 # The hand-off views and the checks on sign-off's slow-corner wires read these files, and the views
 # must exist before the command compares the committed ones with them.
@@ -64,6 +70,10 @@ fi
 step handoff make --no-print-directory SIGNOFF_PARASITICS=$rc_dir/parasitics handoff
 step handoff-fails make --no-print-directory SIGNOFF_PARASITICS=$rc_dir/parasitics handoff-fails
 step check-timing-model-fails make --no-print-directory SIGNOFF_PARASITICS=$rc_dir/parasitics check-timing-model-fails
+
+# Hold the new abstract's signal pins to release 1.1's
+step check-pins make --no-print-directory check-pins
+step check-pins-fails make --no-print-directory check-pins-fails
 
 # Start the sign-off command on the routed layout
 # It takes about an hour, so the own checks run beside it.
@@ -83,6 +93,9 @@ step reset-state-netlist make --no-print-directory reset-state-netlist
 step check-layout make --no-print-directory LAYOUT_CHECK_SPEF=$spef_slow check-layout
 step check-transitions make --no-print-directory CHECK_TRANSITION_SPEF=$spef_slow check-transitions
 
+# Measure the end-fed drop at the default activity on sign-off's slow-corner wires
+step grid-ir-default make --no-print-directory GRID_IR_SPEF=$spef_slow GRID_IR_WORK=build/grid_ir/default grid-ir
+
 # See each own check fail on a damaged input
 step check-layout-fails make --no-print-directory check-layout-fails
 step check-utilization-fails make --no-print-directory check-utilization-fails
@@ -95,6 +108,12 @@ step reset-state-netlist-fails make --no-print-directory reset-state-netlist-fai
 # Wait for the sign-off command
 wait $signoff_pid
 judge signoff $? $((SECONDS - signoff_start))
+
+# Measure the end-fed drop at the workload's activity, which the command writes, and see the analysis
+# stop on damaged copies of that activity
+activity=build/signoff/sea_spike/activity/activity.tcl
+step grid-ir-workload make --no-print-directory GRID_IR_SPEF=$spef_slow GRID_IR_ACTIVITY=$activity GRID_IR_WORK=build/grid_ir/workload grid-ir
+step grid-ir-fails make --no-print-directory GRID_IR_SPEF=$spef_slow GRID_IR_ACTIVITY=$activity grid-ir-fails
 
 echo "$passed passed, $open open, ${#failed[@]} failed"
 if [ ${#failed[@]} -gt 0 ]; then
