@@ -28,7 +28,7 @@ FINAL_GDS := $(FLOW_BUILD)/results/final.gds
 FINAL_NETLIST := $(FLOW_BUILD)/results/sea_spike.v
 FINAL_SPEF := $(FLOW_BUILD)/results/sea_spike.spef
 CTS_SCRIPTS := flow/memory_pins.tcl flow/memory_clocks.tcl flow/post_cts.tcl
-ROUTE_SCRIPTS := flow/global_route.tcl tools/clock_trunk_routing.tcl tools/routed_repair.tcl flow/trunk_tapers.tcl
+ROUTE_SCRIPTS := flow/global_route.tcl tools/clock_trunk_routing.tcl tools/routed_repair.tcl flow/trunk_tapers.tcl tools/wiring_check.tcl
 GDS_SCRIPTS := flow/gds_pins.py
 
 # Tree builder options, with the sizes from the flow settings
@@ -44,7 +44,7 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	CTS_ARGS='$(CTS_TOOL_ARGS)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: grid-ir grid-ir-fails synth floorplan place cts route gds layout-picture check-layout placed-def check-floorplan check-floorplan-fails place-checks-fails flow-clean flow-stamps-force
+.PHONY: wiring-check wiring-check-fails grid-ir grid-ir-fails synth floorplan place cts route gds layout-picture check-layout placed-def check-floorplan check-floorplan-fails place-checks-fails flow-clean flow-stamps-force
 
 # Rewrite a stamp only when the hash of its inputs changes
 # Make then reruns a stage on new content, never on a newer date alone.
@@ -81,7 +81,7 @@ endef
 
 # Floorplan, macros, rows, scan swap and power grid
 $(FLOW_BUILD)/floorplan.sha: $(SYNTH_NETLIST) flow-stamps-force
-	$(call hash_stamp,$(SYNTH_NETLIST) $(SYNTH_SDC) $(FLOW_CONFIG) flow/floorplan.tcl flow/make_tracks.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl,$(FLOORPLAN_CELL_AREA))
+	$(call hash_stamp,$(SYNTH_NETLIST) $(SYNTH_SDC) $(FLOW_CONFIG) flow/floorplan.tcl flow/make_tracks.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_straps.tcl,$(FLOORPLAN_CELL_AREA))
 
 $(FLOW_BUILD)/floorplan.done: $(FLOW_BUILD)/floorplan.sha
 	@echo "flow: floorplan, cell area $(FLOORPLAN_CELL_AREA) um2"
@@ -91,19 +91,21 @@ $(FLOW_BUILD)/floorplan.done: $(FLOW_BUILD)/floorplan.sha
 	cp $(SYNTH_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_MAKE) floorplan
 	$(call unmatched_constraints,$(FLOW_LOGS)/1_synth.log $(FLOW_LOGS)/2_*.log)
+	@grep -h '^Macro \|^Grid:' $(FLOW_LOGS)/2_*.log | sed 's/^/flow: /'
 	@touch $@
 
 floorplan: $(FLOW_BUILD)/floorplan.done
 
 # Global placement, scan stitch, pins, repair and detailed placement
 $(FLOW_BUILD)/place.sha: $(FLOW_BUILD)/floorplan.done flow-stamps-force
-	$(call hash_stamp,$(FLOW_BUILD)/floorplan.sha $(FLOW_CONFIG) flow/pin_place.tcl flow/scan_stitch.tcl flow/place_checks.tcl flow/capture_place.tcl,)
+	$(call hash_stamp,$(FLOW_BUILD)/floorplan.sha $(FLOW_CONFIG) flow/pin_place.tcl views/release_1_1/sea_spike.lef flow/scan_stitch.tcl flow/place_checks.tcl flow/spare_cells.tcl flow/post_global_place.tcl flow/capture_place.tcl,)
 
 $(FLOW_BUILD)/place.done: $(FLOW_BUILD)/place.sha
 	@echo "flow: placement"
 	@rm -f $(FLOW_RESULTS)/[3-6]_* $@
 	$(LAYOUT_MAKE) place
 	$(call unmatched_constraints,$(FLOW_LOGS)/3_*.log)
+	@grep -h '^Pins:\|^Region \|^Spare cells:' $(FLOW_LOGS)/3_*.log | sed 's/^/flow: /'
 	@touch $@
 
 place: $(FLOW_BUILD)/place.done
@@ -132,7 +134,9 @@ $(FLOW_BUILD)/route.done: $(FLOW_BUILD)/route.sha
 	$(LAYOUT_MAKE) route
 	$(call unmatched_constraints,$(FLOW_LOGS)/5_*.log)
 	@grep -h '^Clock trunks:\|CTS-0904\|GRT-9016' $(FLOW_LOGS)/5_1_grt.log | sed 's/^/flow: /'
+	@grep -h -A9 'GRT-0096' $(FLOW_LOGS)/5_1_grt.log | grep '^Total' | tail -1 | sed 's/^/flow: global routing, resources, demand, use, overflow H \/ V \/ all: /'
 	@grep -h 'Number of violations' $(FLOW_LOGS)/5_2_route.log | tail -1 | sed 's/^ */flow: detailed routing: /'
+	@grep -h '^Wiring check:' $(FLOW_LOGS)/5_2_route.log | sed 's/^/flow: /'
 	@touch $@
 
 route: $(FLOW_BUILD)/route.done
@@ -179,6 +183,8 @@ GRID_IR_ACTIVITY ?=
 GRID_IR_FEED_PITCH ?=
 GRID_IR_WORK ?= $(FLOW_BUILD)/grid_ir
 GRID_IR_TIMEOUT ?= 1500
+# The block's share of the 2.5% limit on each rail
+GRID_IR_LIMIT ?= 1.5
 GRID_IR_LIBS = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 
@@ -191,6 +197,10 @@ grid-ir: flow/grid_ir.tcl
 	timeout $(GRID_IR_TIMEOUT) laypnr -threads 4 -exit flow/grid_ir.tcl > $(GRID_IR_WORK)/grid_ir.log 2>&1 \
 		|| { status=$$?; tail -20 $(GRID_IR_WORK)/grid_ir.log; echo "grid-ir: failed, exit code $$status (124 past $(GRID_IR_TIMEOUT) s)"; exit 1; }
 	@grep -E '^grid_ir:|^Net |^Total power|^Worstcase IR drop|^Percentage drop' $(GRID_IR_WORK)/grid_ir.log
+	@awk -v limit=$(GRID_IR_LIMIT) '/^Percentage drop/ { count++; if ($$4 + 0 > limit) over++ } \
+		END { if (count != 2) { print "grid-ir: FAIL, " count + 0 " of 2 rails analysed"; exit 1 } \
+		if (over) { print "grid-ir: FAIL, " over " rails drop more than " limit "%"; exit 1 } \
+		print "grid-ir: PASS, both rails drop at most " limit "%" }' $(GRID_IR_WORK)/grid_ir.log
 
 # Damage copies of the activity file and see the drop analysis stop on each
 # tests/faults/activity_bad.py renames every pin of one copy and cuts the other in half.
@@ -286,3 +296,21 @@ flow-clean:
 	rm -rf $(FLOW_BUILD)
 
 include tools/equivalence.mk
+
+# Wiring check of the final database, and of a copy with one trunk cut
+FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
+WIRING_BUILD ?= $(FLOW_BUILD)/wiring
+
+wiring-check: $(FLOW_BUILD)/gds.done tools/final_wiring_check.tcl tools/wiring_check.tcl
+	@mkdir -p $(WIRING_BUILD)
+	LAYOUT_ODB=$(FINAL_ODB) laypnr -threads 4 -exit tools/final_wiring_check.tcl > $(WIRING_BUILD)/final.log 2>&1 \
+		|| { tail -20 $(WIRING_BUILD)/final.log; echo "wiring-check: FAIL"; exit 1; }
+	@grep '^Wiring check:' $(WIRING_BUILD)/final.log
+	@echo "wiring-check: PASS, no wiring fault in $(FINAL_ODB)"
+
+wiring-check-fails: $(FLOW_BUILD)/gds.done tests/faults/cut_trunk.tcl tools/wiring_check.tcl
+	@mkdir -p $(WIRING_BUILD)
+	LAYOUT_ODB=$(FINAL_ODB) WIRING_CHECK_TCL=tools/wiring_check.tcl laypnr -threads 4 -exit tests/faults/cut_trunk.tcl > $(WIRING_BUILD)/cut_trunk.log 2>&1 \
+		|| { grep '^cut-trunk:' $(WIRING_BUILD)/cut_trunk.log; tail -5 $(WIRING_BUILD)/cut_trunk.log; echo "wiring-check: FAIL, the planted fault did not stop the check"; exit 1; }
+	@grep '^cut-trunk:' $(WIRING_BUILD)/cut_trunk.log
+	@echo "wiring-check: PASS, the check stopped on the cut trunk"

@@ -24,3 +24,6 @@ set_max_transition $::env(DATA_TRANSITION_LIMIT) [current_design]
 # The flow sources this hook inside a procedure, and the taper script's procedures share its variables
 # as globals, so it runs at the global level.
 uplevel #0 [list source $::env(TRUNK_TAPERS_TCL)]
+
+# Stop on any wiring fault
+source [file join [file dirname [info script]] wiring_check.tcl]

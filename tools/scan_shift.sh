@@ -80,8 +80,11 @@ with open(netlist) as source:
         flops[match.group(2).lstrip("\\")] = match.group(1)
 plain = [name for name, cell in flops.items() if not cell.startswith("sg13g2_sdf")]
 missing = [name for name in chain_of if not flops.get(name, "").startswith("sg13g2_sdf")]
-unchained = [name for name, cell in flops.items() if cell.startswith("sg13g2_sdf") and name not in chain_of]
-print(f"scan shift: {len(flops)} flip-flops in the netlist, {len(chain_of)} in the report")
+# Set the spare flip-flops apart, which stay off the chains until a change takes one into use
+spares = [name for name in flops if name.startswith("spare_")]
+unchained = [name for name, cell in flops.items()
+             if cell.startswith("sg13g2_sdf") and name not in chain_of and not name.startswith("spare_")]
+print(f"scan shift: {len(flops)} flip-flops in the netlist, {len(spares)} of them spare, {len(chain_of)} in the report")
 for label, names in (("flip-flops without scan", plain), ("report registers not in the netlist", missing),
                      ("scan flip-flops on no chain", unchained)):
     if names:
