@@ -404,12 +404,16 @@ if {$percent < 0.8 || $percent > 1.3} {
     error "spare cells: [llength $groups] groups hold $logic_spares gates and flip-flops, [format %.2f $percent]% of the instances, outside 0.8 to 1.3%"
 }
 
-# Find the root clock net
-set clock_port [$block findBTerm clk]
-if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
-    error "spare cells: no net on the clk port"
+# Find the root clock nets
+# The register ring's groups take ring_clk, on which most of the ring's registers run, and all others clk.
+set clock_nets {}
+foreach port {clk ring_clk} {
+    set clock_port [$block findBTerm $port]
+    if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
+        error "spare cells: no net on the $port port"
+    }
+    dict set clock_nets $port [$clock_port getNet]
 }
-set clock_net [$clock_port getNet]
 
 # Create, tie and place the groups
 set numbers {}
@@ -459,6 +463,7 @@ foreach group $groups {
     }
 
     # Clock the flip-flops from the root net, so that the tree takes them as sinks
+    set clock_net [dict get $clock_nets [expr {$unit eq "register_ring" ? "ring_clk" : "clk"}]]
     foreach {role master} $members {
         foreach mterm [$master getMTerms] {
             if {[$mterm getSigType] eq "CLOCK"} {

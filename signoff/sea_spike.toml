@@ -101,3 +101,8 @@ built = "build/handoff/sea_spike.lef"
 [[rebuilt]]
 committed = "views/sea_spike_*.lib"
 built = "build/handoff/sea_spike_*.lib"
+
+# The pin orders that both neighbours build on
+[[rebuilt]]
+committed = "views/sea_spike_*_pins.csv"
+built = "build/handoff/sea_spike_*_pins.csv"
