@@ -340,3 +340,103 @@ and scan of the two new registers held. These faults were shown:
        takes its set when the ingress takes its start.
      - ``spikes`` (APPLY of EXCISE_ENABLE in mid-traffic, SPIKED read around
        each change), ``clk_reset``
+
+Review of the release 2.0 plan
+------------------------------
+
+The plan of release 2.0 (specification, section "Release 2.0") was given the
+same review: a reviewer who had no part in it took the requirements and the
+plan and worked through the end-fed drop at both activities, the tracks
+round the new corner pairs against the nets that use them, a metal-only ECO
+that adds a register and two gates from the spares, the west port's budget
+and the clock insertion after the move, and hold at the fast corner, fresh and
+aged, with the new margin. The drop (about 0.9% against the 1.5% share at the
+default activity, and about 1.1% in scan shift at 25 MHz with its own
+activity), the TopMetal1 density (26.1%), the channels (about 800 tracks out
+of each corner channel for 412 pins), the west input path (about 1.4 of its
+2.68 ns), the insertion delay (2.42 ns) and skew (0.44 ns) and the slow-corner
+hold into the SRAM inputs held. These faults were shown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 28
+     - The example change lifted the don't-touch mark of the spare cells but
+       not of their tie nets, so the database would refuse to disconnect the
+       spare inputs from the ties.
+     - moderate
+     - The change lifts and restores the mark on the touched tie nets too. The
+       spare clock pins were checked on the routed database of run 40: the
+       tree builder moved them onto 83 leaf nets, none is left on the root.
+     - the spare example in the specification; run 40
+   * - 29
+     - The plan quoted the drive of the inverter and the NAND gate for every
+       spare gate. The NOR, XOR and AND-OR gates of size 1 reach 0.66 to
+       0.68 ns at 50 fF and 0.90 to 0.92 ns at 70 fF at the slow corner, and a
+       tapped net's driver cannot be resized in metal.
+     - moderate
+     - The specification gives each gate's figure and says which routes and
+       tapped nets need the group's buffer.
+     - none by run: no change has been made from the spares
+   * - 30
+     - Every spare flip-flop was clocked from ``clk``, but 494 of the register
+       ring's 688 registers run on ``ring_clk``.
+     - moderate
+     - The register ring's groups are clocked from ``ring_clk``.
+     - run 41: the clock domain check of the floorplan check and sign-off's
+       crossings check
+   * - 31
+     - The hold margin's guard measures spread within one layout, while the
+       move of banks 6 and 7 lengthens the route to the input of largest
+       difference from about 1,300 to 1,860 um, which would take the
+       difference to about 0.097 ns of the 0.10 ns margin.
+     - moderate
+     - The comparison of the flow's and sign-off's extraction is made again
+       on release 2.0's layout, and sign-off's hold in every mode and corner
+       decides.
+     - run 41: sign-off hold at both corners, fresh and aged, and the
+       repeated comparison in its record
+   * - 32
+     - The hold tables mixed endpoint sets and area bases.
+     - minor
+     - The slow rows are marked as covering every endpoint, and the share
+       column is removed.
+     - the specification
+   * - 33
+     - The rail and stack model accounts for a few millivolts of the 31 mV
+       that stays with dense feeds along the straps.
+     - minor
+     - None found in the time. It is listed as a weakness, and the measured
+       drop, not the model, is judged.
+     - ``make grid-ir`` in run 41
+   * - 34
+     - The reach is measured before detailed placement, with 0.6 um to spare,
+       and the groups stay movable.
+     - minor
+     - The specification says so. A register beyond 200 um after
+       legalization would still reach a group a few um further.
+     - the group report of run 41
+   * - 35
+     - A spare input takes about 240 um of wire on one layer before it
+       breaks the antenna rule, and a diode is a base-layer change.
+     - minor
+     - Longer routes change layer near the pin, which is a metal change.
+     - the specification
+   * - 36
+     - The reason given for the west port region overstated the wire cost
+       (about 0.5 ns, not the whole 2.68 ns).
+     - minor
+     - Corrected.
+     - the specification
+   * - 37
+     - A register added from the spares stays off the scan chains, against
+       the requirement of full scan.
+     - minor
+     - The specification says how a change stitches it in with metal alone.
+     - none by run

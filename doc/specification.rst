@@ -929,8 +929,8 @@ via stacks to the rails         2.2 um wide, as in release 1.1
 The width is set by the kit's density rule rather than by the drop. The
 block's TopMetal1 is its straps alone, and at 2.2 um they cover 5.7% of the
 die, far below the 25% that rule TM1.c asks of every layout. 10 um is the
-narrowest round width above 9.45 um, the width at which a pair per 75.6 um
-covers 25%. ``make check-density`` measures the density on the GDS as the
+narrowest round width above 9.59 um, the width at which 80 straps of 2007.6 um
+cover 25% of the die (6,157,783 um2). ``make check-density`` measures the density on the GDS as the
 kit's density deck counts it (drawing and fill shapes over the die).
 
 A strap 10 um wide would make the grid generator's via stacks to the Metal1
@@ -947,7 +947,10 @@ The strap's share of the drop is smaller than its resistance suggests. With a
 feed every 50 um along each strap, which takes the straps nearly out of the
 path, the layout of run 36 still dropped 2.86% where it dropped 4.05% fed at
 the ends, so about 70% of the end-fed drop lies in the rails, the stacks and
-the memory straps, and widening the straps removes most of the rest.
+the memory straps, and widening the straps removes most of the rest. The
+rail and stack model of section "Power grid and IR drop" accounts for only a
+few millivolts of the 31 mV left with dense feeds, so the cause of that part
+is not known, and it is listed among the weaknesses.
 
 The flow's default activity (0.1 a clock period at every input) needs one
 correction. The timer's power analysis does not follow the constraints' case
@@ -1020,7 +1023,7 @@ interpolator. It now faces north to the spike test, 300 um above mid-height
 
 The west port's registers no longer need a channel, but without a placement
 region they drifted towards the banks they write, 1.5 mm from their pins
-(run 24), which would spend the port's 2.68 ns on wire. A region 250 um
+(run 24), which would spend about 0.5 ns of the port's 2.68 ns on wire. A region 250 um
 square at the west core edge, centred on the pins, holds the registers of
 ``u_west_port`` (``WEST_PORT_REGION``).
 
@@ -1129,13 +1132,22 @@ macros, their halos and the blockages, so the 98 groups that 1% makes give
 each about 45,900 um2, a square of about 214 um. A group at a bin's centre lies within
 half a pitch in x plus half a pitch in y of every point of its bin, which
 makes the reach equal to the pitch, so the 200 um grid is the finest that
-1% can fill. The reach also suits the cells. 200 um of Metal2 or Metal3 is
-about 42 fF, and a spare gate of size 1 drives 50 fF in 0.35 to 0.49 ns at
-the slow corner from a 0.3 ns input edge, within the 0.8 ns limit on data
-transitions. A route half again as long (70 fF) takes up to 0.66 ns, and
-beyond that the group's ``sg13g2_buf_2`` drives the wire in 0.23 ns.
+1% can fill. 200 um of Metal2 or Metal3 is about 42 fF, so a spare gate
+that drives a route of the full reach sees about 50 fF with its load. At the
+slow corner from a 0.3 ns input edge the inverter and the NAND gate switch
+that in 0.35 to 0.49 ns, within the 0.8 ns limit on data transitions, but the
+NOR, XOR and AND-OR gates take 0.66 to 0.68 ns, and 0.90 to 0.92 ns at 70 fF.
+A change that drives more than about 150 um from those gates must put the
+group's ``sg13g2_buf_2`` in front of the wire (0.23 ns at 70 fF), and a group
+has one. A net that a change taps gains about 45 fF and one pin, and its
+driver cannot be resized in metal, so a tapped net whose driver is already at
+the library's fanout of eight needs the buffer too. A spare input also takes
+at most about 240 um of wire on one layer before it breaks the antenna rule,
+so a longer route must change layer near the pin, which stays a metal change.
 
-In run 38 the farthest register lay 199.4 um from a group as placed.
+In run 38 the farthest register lay 199.4 um from a group as placed. The
+groups are left movable, so detailed placement may shift them by a few um
+after the reach is measured, and the reach is not measured again there.
 
 Ties, clocks and scan
 ^^^^^^^^^^^^^^^^^^^^^
@@ -1218,8 +1230,10 @@ Pin                             Before                                     After
 ``spare_spike_test_2_flop0/Q``  open                                       the register's loads
 ==============================  =========================================  ===================================
 
-The change script lifts the don't-touch mark of the three cells first,
-because the database refuses to rewire a pin of a don't-touch instance. It
+The change script lifts the don't-touch mark of the three cells and of their
+tie nets first, because the database refuses to rewire a pin of a
+don't-touch instance or to disconnect a pin from a don't-touch net, and it
+sets both marks again at the end. It
 then disconnects the four inputs from their tie nets, connects the new nets,
 and routes only the touched nets: the tie nets, whose wires to the four pins
 are removed, and the nets of ``a``, ``b``, ``hold_flag`` and the two new
@@ -1228,13 +1242,21 @@ their nets. No cell is added, moved or resized, so the base layers stay as
 they are and only Metal1 to Metal5 and their vias change.
 
 The flip-flop's clock needs no work. Its ``CLK`` pin is already a sink of a
-leaf of the ``clk`` tree, so the register is timed with the same insertion
-delay as the functional registers of that leaf. Its reset also stays as it
+leaf of the ``clk`` tree (the tree builder moves the spare clock pins from
+the root net onto its leaves, as it does every sink), so the register is
+timed with the same insertion delay as the functional registers of that
+leaf. The register ring's groups are clocked from ``ring_clk`` in the same
+way, because most of the ring runs on it. A new register in the ring's
+``clk`` logic must take a group of another unit. Its reset also stays as it
 is, tied high, unless the new register must reset with its domain. In that
 case ``RESET_B`` moves to the domain's reset net, which is one more cut and
 one more connection. The flip-flop stays off the scan chains with ``SCD`` and
 ``SCE`` tied low, so the chains, their lengths and their order are unchanged,
-and the new register is not tested by scan. The change's sign-off
+and the new register is not tested by scan, which the requirement of full
+scan does not allow for long. A change can stitch it in with metal alone, by
+tying ``SCE`` to ``scan_en`` and cutting one chain to pass through ``SCD`` and
+``Q``, at the cost of one more register in that chain and new scan patterns.
+The change's sign-off
 configuration keeps the placement and the base layers in its ``[frozen]``
 table and lists ``spare_*`` under ``except``, since these cells and their tie
 nets change connections.
@@ -1297,7 +1319,7 @@ slow      fresh        0.673       0.682       -0.257  -0.005  +0.007  +0.031
 
 The functional and shift modes differ by 2 ps at most. The flow is optimistic
 at the fast corner and pessimistic at the slow one, where no endpoint is under
-0.5 ns. The largest difference is +0.060 ns at ``A_DIN[23]`` of bank 6, from
+0.5 ns, so the slow rows cover every endpoint. The largest difference is +0.060 ns at ``A_DIN[23]`` of bank 6, from
 ``writeback_data[23]``, and the SRAM data inputs and scan inputs on long wires
 lead the list. The margin is the largest difference near the threshold plus a
 guard for what one layout cannot show:
@@ -1317,18 +1339,21 @@ One margin serves both corners, because the flow is pessimistic at the slow
 one. Release 1.0's route stage, repeated from its globally routed database
 with each margin (run 39), gave these hold cells:
 
-======  ============  ==========  ===========  ============
-Margin  Hold buffers  Cells       Hold cell    Sign-off
-(ns)    added         added       share        hold, fast,
-                      (um2)                    aged (ns)
-======  ============  ==========  ===========  ============
-0.25    11,655        133,037     6.74%        0.247
-0.15    1,264         10,104      0.68%        not timed
-0.10    366           3,199       0.27%        0.131
-======  ============  ==========  ===========  ============
+======  ============  ==========  ============
+Margin  Hold buffers  Cells       Sign-off
+(ns)    added         added       hold, fast,
+                      (um2)       aged (ns)
+======  ============  ==========  ============
+0.25    11,655        133,037     0.247
+0.15    1,264         10,104      not timed
+0.10    366           3,199       0.131
+======  ============  ==========  ============
 
 The repeat at 0.25 ns inserts exactly the flow's 11,655 buffers and gives
 release 1.0's hold slack on sign-off's wires, so it stands for the real stage.
 At 0.10 ns its differences repeat release 1.1's (largest +0.060 ns, 99th
-percentile +0.032 ns). The figures of release 2.0 itself are in the run
-records.
+percentile +0.032 ns). The move of banks 6 and 7 lengthens the route to
+``A_DIN[23]`` of bank 6 from about 1,300 to 1,860 um, and a difference that
+grows with the wire would then reach about 0.086 ns, plus 0.011 ns for the
+quick pricing, 0.097 ns of the 0.10 ns margin. The guard is therefore thin,
+and the comparison is made again on release 2.0's own layout (run 41).
