@@ -50,6 +50,7 @@ neutral_color = 0xB4B4B4
 trunk_color = 0x101010
 memory_color = 0xE4E4E4
 frame_color = 0x404040
+spare_color = 0xE0002A
 
 # Read the size, class and pin directions of each cell
 masters = {}
@@ -170,8 +171,10 @@ def memory_label(name):
 
 
 traced_name = re.compile(r"_\d+_|remap\d+")
+spare_name = re.compile(r"(spare_\w+?_\d+)_[a-z]+\d+")
 instances = {}
 memories = []
+spare_groups = {}
 for name, master, x, y, orient in components:
     if master not in masters:
         fail(f"component {name} is a {master}, which no LEF holds")
@@ -189,12 +192,18 @@ for name, master, x, y, orient in components:
             fail(f"memory {name} has no name for the picture")
         memories.append((label, box))
         continue
+    spare = spare_name.fullmatch(name)
+    if spare:
+        group = spare_groups.setdefault(spare.group(1), list(box))
+        group[:] = [min(group[0], box[0]), min(group[1], box[1]), max(group[2], box[2]), max(group[3], box[3])]
+        continue
     unit = unit_of(name)
     kind = "named" if unit is not None else "traced" if traced_name.fullmatch(name) else "neutral"
     instances[name] = [box, kind, unit, master]
 if not memories:
     fail("the DEF holds no memory")
 print(f"Memories: {', '.join(sorted(label for label, box in memories))}")
+print(f"Spare cell groups: {len(spare_groups)}")
 print("Cells: " + ", ".join(f"{sum(1 for value in instances.values() if value[1] == kind)} {kind}"
                             for kind in ("named", "traced", "neutral")))
 
@@ -298,7 +307,7 @@ drawing = pya.Layout()
 drawing.dbu = 1.0 / units_per_micron
 top = drawing.create_cell("sea_spike_picture")
 layers = {("unit", index): drawing.layer(10 + index, 0) for index in range(len(units))}
-for number, key in enumerate(("neutral", "memory", "die", "trunk", "plate", "label")):
+for number, key in enumerate(("neutral", "memory", "die", "trunk", "plate", "label", "spare")):
     layers[key] = drawing.layer(20 + number, 0)
 
 for box, kind, unit, master in instances.values():
@@ -310,6 +319,13 @@ half = round(0.5 * pixel)
 for (x1, y1), (x2, y2) in wires:
     top.shapes(layers["trunk"]).insert(pya.Box(min(x1, x2) - half, min(y1, y2) - half,
                                                max(x1, x2) + half, max(y1, y2) + half))
+
+# Mark each spare cell group with a square of five pixels about its centre
+for x0, y0, x1, y1 in spare_groups.values():
+    x = (x0 + x1) // 2
+    y = (y0 + y1) // 2
+    size = round(2.5 * pixel)
+    top.shapes(layers["spare"]).insert(pya.Box(x - size, y - size, x + size, y + size))
 
 # Name each memory on a plate that hides the trunks behind the text
 for label, box in memories:
@@ -328,14 +344,15 @@ for label, box in memories:
     text.valign = pya.Text.VAlignCenter
     top.shapes(layers["label"]).insert(text)
 
-# Add the legend below the die in three columns
+# Add the legend below the die in three columns of four
 entries = [(label, ("unit", index)) for index, (label, prefix, color) in enumerate(units)]
-entries += [("clock tree and repair buffers", "neutral"), ("clock trunks", "trunk"), ("memory", "memory")]
+entries += [("clock tree and repair buffers", "neutral"), ("clock trunks", "trunk"), ("memory", "memory"),
+            ("spare cell groups", "spare")]
 row_height = round(18 * pixel)
 legend_top = die[1] - round(10 * pixel)
 for index, (label, key) in enumerate(entries):
-    x = die[0] + (index // 3) * (die[2] - die[0]) // 3
-    y = legend_top - (index % 3 + 1) * row_height
+    x = die[0] + (index // 4) * (die[2] - die[0]) // 3
+    y = legend_top - (index % 4 + 1) * row_height
     if key == "trunk":
         middle = y + text_size // 2
         top.shapes(layers[key]).insert(pya.Box(x, middle - 3 * half, x + text_size, middle + 3 * half))
@@ -344,7 +361,7 @@ for index, (label, key) in enumerate(entries):
     text = pya.Text(label, pya.Trans(x + text_size + round(6 * pixel), y + text_size // 2), text_size, 2)
     text.valign = pya.Text.VAlignCenter
     top.shapes(layers["label"]).insert(text)
-legend_bottom = legend_top - 3 * row_height - round(4 * pixel)
+legend_bottom = legend_top - 4 * row_height - round(4 * pixel)
 
 # Colour the layers
 view = pya.LayoutView()
@@ -355,7 +372,8 @@ for key, value in [("background-color", "#ffffff"), ("grid-visible", "false"), (
 view.max_hier()
 colors = {layers[("unit", index)]: color for index, (label, prefix, color) in enumerate(units)}
 colors.update({layers["neutral"]: neutral_color, layers["memory"]: memory_color, layers["die"]: frame_color,
-               layers["trunk"]: trunk_color, layers["plate"]: memory_color, layers["label"]: 0x000000})
+               layers["trunk"]: trunk_color, layers["plate"]: memory_color, layers["label"]: 0x000000,
+               layers["spare"]: spare_color})
 iterator = view.begin_layers()
 while not iterator.at_end():
     properties = iterator.current().dup()
