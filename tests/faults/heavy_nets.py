@@ -10,6 +10,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("spef")
 parser.add_argument("damaged")
 parser.add_argument("--factor", type=float, default=40.0, help="multiplier of each damaged net's capacitance")
+parser.add_argument("--least", type=float, default=0.25,
+                    help="least total capacitance of a damaged net, in the SPEF's capacitance unit")
 parser.add_argument("--pins", help="file that receives the pins of the damaged nets, one 'kind pin' a line")
 arguments = parser.parse_args()
 
@@ -42,20 +44,23 @@ def kind_of(connections):
     return None
 
 
-# Scale the capacitances of one net section
+# Scale the capacitances of one net section, by the factor or more, so the net reaches the least total
+# A short register output net can stay under the transition limit at 40 times its capacitance.
 def scale(section):
+    total = float(section[0].split()[2])
+    factor = max(arguments.factor, arguments.least / total) if total > 0 else arguments.factor
     scaled = []
     in_caps = False
     for line in section:
         fields = line.split()
         if fields and fields[0] == "*D_NET":
-            line = f"{fields[0]} {fields[1]} {float(fields[2]) * arguments.factor:g}\n"
+            line = f"{fields[0]} {fields[1]} {float(fields[2]) * factor:g}\n"
         elif fields and fields[0].startswith("*"):
             in_caps = fields[0] == "*CAP"
         elif in_caps and len(fields) in (3, 4):
-            line = " ".join(fields[:-1] + [f"{float(fields[-1]) * arguments.factor:g}"]) + "\n"
+            line = " ".join(fields[:-1] + [f"{float(fields[-1]) * factor:g}"]) + "\n"
         scaled.append(line)
-    return scaled
+    return scaled, factor
 
 
 damaged = {}
@@ -93,8 +98,8 @@ with open(arguments.spef) as source, open(arguments.damaged, "w") as target:
                 net = section[0].split()[1]
                 damaged[kind] = names.get(net, net)
                 pins += [f"{kind} {pin_name(pin)}\n" for pin, _, _ in connections]
-                section = scale(section)
-                print(f"fault: {kind} net {damaged[kind]} with {len(connections)} pins, capacitance times {arguments.factor:g}")
+                section, factor = scale(section)
+                print(f"fault: {kind} net {damaged[kind]} with {len(connections)} pins, capacitance times {factor:g}")
             target.writelines(section)
             section = None
 
