@@ -372,9 +372,10 @@ hold into the SRAM inputs held. These faults were shown:
        spare inputs from the ties.
      - moderate
      - The change lifts and restores the mark on the touched tie nets too. The
-       spare clock pins were checked on the routed database of run 40: the
-       tree builder moved them onto 83 leaf nets, none is left on the root.
-     - the spare example in the specification; run 40
+       spare clock pins were checked on the routed database of run 41: the
+       tree builder moved them onto 99 leaf nets, and none is left on a
+       root net.
+     - the spare example in the specification; run 41
    * - 29
      - The plan quoted the drive of the inverter and the NAND gate for every
        spare gate. The NOR, XOR and AND-OR gates of size 1 reach 0.66 to
@@ -389,8 +390,8 @@ hold into the SRAM inputs held. These faults were shown:
        ring's 688 registers run on ``ring_clk``.
      - moderate
      - The register ring's groups are clocked from ``ring_clk``.
-     - run 41: the clock domain check of the floorplan check and sign-off's
-       crossings check
+     - run 41: the register ring's 14 spare flip-flops are on 11 leaf
+       nets of ``ring_clk``, and sign-off's crossings check passes
    * - 31
      - The hold margin's guard measures spread within one layout, while the
        move of banks 6 and 7 lengthens the route to the input of largest
@@ -400,8 +401,9 @@ hold into the SRAM inputs held. These faults were shown:
      - The comparison of the flow's and sign-off's extraction is made again
        on release 2.0's layout, and sign-off's hold in every mode and corner
        decides.
-     - run 41: sign-off hold at both corners, fresh and aged, and the
-       repeated comparison in its record
+     - runs 40 and 43: the largest difference is +0.085 ns, below the
+       0.088 ns that the margin allows, and sign-off keeps 0.115 ns of hold at the fast
+       corner, aged, in every mode
    * - 32
      - The hold tables mixed endpoint sets and area bases.
      - minor
@@ -414,14 +416,14 @@ hold into the SRAM inputs held. These faults were shown:
      - minor
      - None found in the time. It is listed as a weakness, and the measured
        drop, not the model, is judged.
-     - ``make grid-ir`` in run 41
+     - ``make grid-ir`` in run 43
    * - 34
      - The reach is measured before detailed placement, with 0.6 um to spare,
        and the groups stay movable.
      - minor
      - The specification says so. A register beyond 200 um after
        legalization would still reach a group a few um further.
-     - the group report of run 41
+     - the group report of run 43
    * - 35
      - A spare input takes about 240 um of wire on one layer before it
        breaks the antenna rule, and a diode is a base-layer change.

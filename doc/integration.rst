@@ -8,40 +8,45 @@ floorplan are given in the specification (*Sea-spike blanker and excision
 filter: specification*), and the ports and registers in the interface
 (*Sea-spike blanker: interface*).
 
-The block has two releases. Release 1.1 (commit 86e8cdd) is release 1.0
-(commit 6cec3da) with one change on its signed-off layout: register 0x12
-counts every pulse that the test finds spiked, with excision on or off, and
-ID reads 0x53534B32 (interface, section "Register map"). The outline, the
-pins, their order and the abstract are the same in both releases, so a chip
-floorplan made for release 1.0 takes release 1.1 as it is. Only the timing
-models change, by a few picoseconds: take release 1.1's from
-``views/release_1_1/``.
+The block has three releases. Release 1.0 (commit 6cec3da) is the first
+signed-off layout. Release 1.1 (commit 86e8cdd) changes that layout in place:
+register 0x12 counts every pulse that the test finds spiked, with excision on
+or off, and ID reads 0x53534B32 (interface, section "Register map"). Release
+2.0 lays release 1.1's function out again from synthesis to GDS, from the same
+RTL, so it behaves as release 1.1 and its ID also reads 0x53534B32. It is
+built from commit 67ec943 (the same layout as run 41 of commit ea8710b), and
+its plan is in the specification, section "Release 2.0". The run records of its build were committed after it.
 
-The figures below come from run 16 in the run records (*Runs*), which is
-``make signoff`` on a clean checkout of commit 6cec3da and release 1.0 of the
-block, unless a figure names another run. Run 19 is ``make signoff`` of
-release 1.1, and its figures differ from run 16's by at most 3 ps of slack.
-The abstract and pin orders committed in ``views/`` were written by ``make
-handoff`` in run 15 from its routed database and its sign-off extraction, and
-runs 16 and 19 wrote the same files. The timing models of release 1.0 in
-``views/`` come from run 15 too, and those of release 1.1 in
-``views/release_1_1/`` from the same hand-off of release 1.1 in run 18, which
-run 19 wrote again. The outline and the north pins are the same as in run 7,
-but the west, east and south pins have moved. Take the figures from the
-hand-off that you receive rather than from this guide.
+The die, the place, layer and shape of every signal pin, and the pin order on
+each edge are the same in all three releases. A chip floorplan made for
+release 1.1 takes release 2.0 with two changes, both on TopMetal1: the supply
+straps are 10.0 um wide instead of 2.2 um, at the same centres, and the
+TopMetal1 obstructions of the abstract widen with them (sections "Outline and
+pins" and "Supply" below). Replace the abstract and the timing models with
+release 2.0's in any case, because the antenna data of the signal pins and the
+timing are new.
+
+The figures below come from run 43 of the run records (*Runs*), which is
+``make signoff`` on a clean checkout of commit 67ec943, unless a figure names
+another release. The abstract, the timing models and the pin orders in
+``views/`` are release 2.0's and are identical to the ones that run 43's
+``make handoff`` wrote. Run 45 rebuilt the same layout and views on a new
+clean checkout, and run 46 is the sign-off command's release run on that
+build. Release 1.1's timing models and abstract are kept in
+``views/release_1_1/``, and release 1.0's views are in commit 6cec3da. Take
+the figures from the hand-off that you receive rather than from this guide.
 
 Hand-off
 --------
 
-``make handoff`` writes the hand-off of release 1.0 to ``build/handoff/``
-from the final layout and from the parasitics that sign-off extracted for
-each corner, and ``make eco-handoff`` that of release 1.1 to
-``build/eco/handoff/`` from the changed layout, with the same files and
-checks. It
+``make handoff`` writes the hand-off to ``build/handoff/`` from the final
+layout and from the parasitics that sign-off extracted for each corner. It
 stops if an input is missing, a session fails or times out, a view comes out
 empty, or the timing models disagree with the block's own timing
 (``make check-timing-model``). ``make handoff-fails`` and
 ``make check-timing-model-fails`` show each check failing on a damaged copy.
+In a checkout of commit 86e8cdd, ``make eco-handoff`` writes release 1.1's
+hand-off to ``build/eco/handoff/`` with the same files and checks.
 
 ==================================  ==================================  ================  ==========================================
 File                                Content                             Corner and mode   How it is made
@@ -50,12 +55,14 @@ File                                Content                             Corner a
 ``sea_spike.lef``                   abstract: outline, signal pins      all               written by the router from its final
                                     with antenna data, supply pins                        database
                                     on TopMetal1, obstructions over
-                                    the die on Metal1 to Metal5
+                                    the die on Metal1 to Metal5 and
+                                    over the straps on TopMetal1
 ``sea_spike_slow_func.lib``         timing model                        slow, aged        one router session, mode ``func``
 ``sea_spike_slow_func_fresh.lib``   timing model                        slow, fresh       one router session, mode ``func_fresh``
 ``sea_spike_fast_func.lib``         timing model                        fast, aged        one router session, mode ``func``
 ``sea_spike_fast_func_fresh.lib``   timing model                        fast, fresh       one router session, mode ``func_fresh``
-``sea_spike.v``                     routed netlist                      all               copy of the flow's netlist
+``sea_spike.v``                     routed netlist, spare cells         all               copy of the flow's netlist
+                                    included
 ``sea_spike_slow.spef``             parasitics                          slow, 1.08 V,     sign-off's extraction of the final
                                                                         125 C             layout
 ``sea_spike_fast.spef``             parasitics                          fast, 1.32 V,     sign-off's extraction of the final
@@ -67,6 +74,12 @@ File                                Content                             Corner a
                                     ``east`` edges                                        DEF, held to the DEF and the LEF
 ``MANIFEST``                        size and SHA-256 of every file
 ==================================  ==================================  ================  ==========================================
+
+From release 2.0 the netlist contains 112 groups of spare gates and
+flip-flops, whose cells and nets are all named ``spare_*``, for a later change
+in the metal layers alone (specification, section "Spare cells"). Their inputs
+are tied and their outputs are open, and the flip-flops are clocked but sit on
+no scan chain. Keep them when you flatten or check the netlist.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -117,24 +130,19 @@ earlier and the checks longer, so every difference lies on the safe side.
 ``make check-timing-model`` times the clock latencies, five east outputs and
 five west inputs of each model against the routed block on the same
 extraction and derates, and fails on a difference of more than 25 ps or 1% of
-the figure, whichever is larger. In run 16 the late arcs came out up to 1.0%
-later (9.3 ps), the early arcs up to 5.0 ps earlier and the checks up to
-14.9 ps longer. The largest difference of each model was:
+the figure, whichever is larger. In run 43 the late arcs came out up to 0.9%
+later (12.8 ps at most), the early arcs up to 6.4 ps earlier and the checks
+up to 13.9 ps longer. The largest difference of each model was:
 
 =================================  ==============  ======================================
-Model                              Largest         Where
+Model                              Largest         Where (block's own figure)
                                    difference
 =================================  ==============  ======================================
-``sea_spike_slow_func.lib``        +14.9 ps        ``in_valid``, hold (1.038 ns)
-``sea_spike_slow_func_fresh.lib``  +8.2 ps         ``in_valid``, hold (0.972 ns)
-``sea_spike_fast_func.lib``        +9.3 ps         ``clk``, late latency (0.925 ns)
-``sea_spike_fast_func_fresh.lib``  +5.8 ps         ``in_valid``, hold (0.448 ns)
+``sea_spike_slow_func.lib``        +13.9 ps        ``in_data[15]``, hold (1.242 ns)
+``sea_spike_slow_func_fresh.lib``  +6.6 ps         ``in_data[15]``, hold (1.179 ns)
+``sea_spike_fast_func.lib``        +9.2 ps         ``in_valid``, hold (0.588 ns)
+``sea_spike_fast_func_fresh.lib``  +5.6 ps         ``in_valid``, hold (0.563 ns)
 =================================  ==============  ======================================
-
-Views written before the derates were folded in, such as those of run 7,
-carried the derate only on their input checks, and at the slow corner, aged,
-their late clock-to-output arcs came up to 0.36 ns earlier than the block's
-own timing. Replace any such views with those of release 1.0.
 
 Note that the models leave out the exceptions between ``clk`` and
 ``ring_clk``, which apply only to paths inside the block.
@@ -163,8 +171,37 @@ south   1674.72 to      Metal2    ``ring_clk`` (1950.24), ``ring_rst_n``, ``ring
 
 West and east positions are measured from the south edge, and north and south
 positions from the west edge. The abstract blocks Metal1 to Metal5 over the
-whole die and leaves TopMetal1 open between the supply straps, with only the
-straps' ends beyond the pins as obstructions. It has nothing on TopMetal2.
+whole die. On TopMetal1 it blocks the span of the supply straps, from x 18.68
+to 3014.88 um and y 11.12 to 2018.74 um, and adds a small obstruction at each
+of the 18 strap ends that reach 0.41 um beyond that span (nine ``VDD`` straps
+at the north end and nine ``VSS`` straps at the south end). The straps are
+therefore reached from TopMetal2, and TopMetal1 is open to the chip only in the
+margin round that span. The abstract has nothing on TopMetal2.
+
+Release 2.0's abstract differs from release 1.1's in the following alone:
+
+===============================================  ========================  ========================
+Item                                             Release 1.1               Release 2.0
+===============================================  ========================  ========================
+``VDD`` and ``VSS`` pins, 40 rectangles each     2.2 um wide               10.0 um wide
+TopMetal1 obstruction over the straps            x 22.58 to 3010.98 um     x 18.68 to 3014.88 um
+TopMetal1 obstructions at 18 strap ends          2.2 um wide               10.0 um wide
+antenna data of the 119 signal pins              from release 1.1's wires  from release 2.0's wires
+===============================================  ========================  ========================
+
+The supply pins keep their centres and their north and south ends. The antenna
+data (gate, diffusion, partial metal and cut areas and the cumulative ratios)
+is new on every signal pin, because the wires behind the pins are new, so run
+the chip's antenna check with release 2.0's abstract. The outline, the
+rectangles and layers of the signal pins and the Metal1 to Metal5
+obstructions are unchanged, and
+``python3 scripts/check_pins.py views/release_1_1/sea_spike.lef views/sea_spike.lef``
+reports the signal pins equal.
+
+Inside the block, banks 6 and 7 and the statistics memory stand elsewhere
+than in release 1.x (specification, section "Release 2.0"). The chip sees this
+only in the timing models, because the abstract blocks Metal1 to Metal5 over
+the whole die in every release.
 
 Pin orders
 ~~~~~~~~~~
@@ -177,8 +214,8 @@ north with name, side, direction, layer, centre along the edge and width, and
 begins with a line that names the script that wrote it. The script reads each
 file back and holds every row to the pins of the DEF, and each pin to its
 shape in the abstract. Take the order for your neighbours' pins from these
-files. In run 16 they read as follows, with a bus given from its first to its
-last bit:
+files. They are the same in every release, and in run 43 they read as follows,
+with a bus given from its first to its last bit:
 
 =====  ==========================  =========  ==================
 Order  West pins                   Direction  Centres (um)
@@ -207,60 +244,65 @@ Supply
 ------
 
 The block's supply pins are its TopMetal1 straps: 40 ``VDD`` and 40 ``VSS``
-straps, 2.2 um wide, running north to south from 11.12 to 2018.74 um. The
+straps, 10.0 um wide, running north to south from 11.12 to 2018.74 um. The
 ``VDD`` straps are centred at 61.48 to 3009.88 um and the ``VSS`` straps at
-23.68 to 2972.08 um, each set at a pitch of 75.6 um. TopMetal2 belongs to the
-chip. Run your TopMetal2 straps east to west across the block: the chip feeds
-the block through vias where they cross its TopMetal1 straps. Every SRAM's
-supply joins the core supply inside the block.
+23.68 to 2972.08 um, each set at a pitch of 75.6 um. Release 1.x had 2.2 um
+straps at the same centres. The straps cover 26.08% of the die with
+TopMetal1, within the 25% to 70% that the kit's rules TM1.c and TM1.d ask, as
+``make check-density`` measures it on the GDS. Every SRAM's supply joins the
+core supply inside the block.
+
+TopMetal2 belongs to the chip. Run your TopMetal2 straps east to west across
+the block, with a via array at every crossing of a TopMetal1 strap, because
+the chip feeds the block through these vias.
 
 The static IR-drop limit is 2.5% of the supply on each rail, 27 mV at the slow
 corner's 1.08 V, for the chip and the block together, because the drop in the
 chip's grid down to the block's straps adds to the block's own. The
 specification gives the block 1.5% (16.2 mV) of it on each rail and the chip's
-grid and package the other 1.0% (10.8 mV), in section *Power grid and IR
-drop*. Plan your grid and package to drop no more than 1.0% on each rail down
+grid and package the other 1.0% (10.8 mV), in section "Power grid and IR
+drop". Plan your grid and package to drop no more than 1.0% on each rail down
 to the block's TopMetal1 straps.
 
 With the straps fed only at their north and south ends, ``make grid-ir``
-gives the drops below on the routed layouts, at the slow corner with
-sign-off's slow-corner wires. The flow's default activity (0.1 a clock period
-at every input) draws about 111 mW and the workload's activity, as sign-off
-simulated it, about 41 mW in the router's own power analysis.
+gives the drops below on the routed layout, at the slow corner with
+sign-off's slow-corner wires. The flow's default activity is 0.1 a clock
+period at every input, with ``scan_en`` and ``test_mode`` held low as in
+every functional mode. Release 1.x's first figures left ``scan_en`` at the
+timer's default duty of one half, which the power analysis applies in spite of
+the constraints' case analysis, so every scan flip-flop took its chain
+neighbour's value half the time and the power depended on the chain order that
+placement sets (last row below). The workload's activity comes from sign-off's
+simulation of the sustained workload.
 
-=============  ==================  ==========  =========  =========
-Layout         Activity            Feeds       VDD        VSS
-=============  ==================  ==========  =========  =========
-release 1.0    default             ends        1.35%      1.51%
-release 1.0    workload            ends        0.74%      0.69%
-release 1.0    default             1000 um     0.78%      0.77%
-release 1.0    workload            1000 um     0.45%      0.40%
-release 1.1    default             ends        1.35%      1.51%
-release 1.1    workload            ends        0.74%      0.69%
-release 1.1    default             1000 um     0.78%      0.77%
-=============  ==================  ==========  =========  =========
+=============  ===================================  ==========  =========  =========
+Layout         Activity                             Power       VDD        VSS
+=============  ===================================  ==========  =========  =========
+release 2.0    default                              74.3 mW     0.84%      0.97%
+release 2.0    workload                             42.1 mW     0.41%      0.53%
+release 1.1    default                              70.5 mW     1.11%      1.22%
+release 1.1    workload                             41 mW       0.74%      0.69%
+release 1.1    default, ``scan_en`` toggling        110.9 mW    1.35%      1.51%
+=============  ===================================  ==========  =========  =========
 
-Release 1.0 is run 16 and release 1.1 run 18 of the run records. At the
-default activity the block exceeds its share of 1.5% on ``VSS`` when it is
-fed only at the strap ends, so you must not rely on the edge feeds alone. Run
-your TopMetal2 straps east to west across the block at a pitch of 1000 um or
-less, with a via array at every crossing of a TopMetal1 strap: at 1000 um the
-drop is at most 0.78% on each rail at either activity, and a pitch under
-500 um gains less than 0.1 point. The run records quote 2.58% and 2.36% for
-run 7 and 2.59% and 2.27% for run 9. Those were placed databases with
-estimated wires, before the clock tree, where the clock drives its register
-pins directly with slews of tens of nanoseconds and the registers' internal
-power is about 3.5 times its routed value, so they overstate the drop. The
-1.44% and 1.47% quoted before for run 7 rested on the routed layout with
-wires estimated from the placement. Sign-off of release 1.1, with ideal
-supplies on all 40 TopMetal1 pins of each rail and the workload's activity,
-found 0.07% (0.84 mV) on ``VDD`` and 0.06% (0.71 mV) on ``VSS`` in run 18. These figures are estimates, because they rest on the
-power of the SRAMs as their Liberty gives it and on their abstract supply
-pins, not on their layout. The router's power analysis also reads about a
-quarter less sequential power than OpenROAD's on the same inputs (50 mW
-against 72 mW at the typical corner), while the drops of the two differ by
-less than 0.05 point. Agree any other division with the block's owners before
-you plan the chip's grid.
+Release 1.1's figures are from its routed layout of runs 18 and 19. Fed at the
+strap ends alone, release 2.0 stays within the block's share of 1.5% on both
+rails, so you need not rely on your TopMetal2 pitch for the block's share. The
+TopMetal2 straps remain the way the chip feeds the block, and a closer pitch
+only lowers the drop. On release 1.1, for example, straps every 1000 um took
+the drop at the old default activity from 1.35% and 1.51% to 0.78% and 0.77%.
+
+Sign-off of release 2.0, with ideal supplies on all 40 TopMetal1 pins of each
+rail and the workload's activity, found 0.07% (0.83 mV) on ``VDD`` and 0.08%
+(0.92 mV) on ``VSS`` in run 43.
+
+These figures are estimates, because they rest on the power of the SRAMs as
+their Liberty gives it and on their abstract supply pins, not on their
+layout. On release 1.x the router's power analysis also read about a quarter
+less sequential power than OpenROAD's on the same inputs (50 mW against 72 mW
+at the typical corner), while the drops of the two differed by less than
+0.05 point. Any other division of the limit must be agreed before you plan
+the chip's grid.
 
 Clocks
 ------
@@ -270,18 +312,19 @@ runs at 20 MHz (50 ns) and enters on the south edge in the gap between the
 south SRAM banks. The two are asynchronous. In scan shift both run at 40 ns.
 
 The west neighbour's budget assumes a clock insertion delay of at most 3.0 ns
-inside the block and a skew of at most 0.6 ns. Run 16 measured, on sign-off's
+inside the block and a skew of at most 0.6 ns. Run 41 measured, on sign-off's
 slow-corner wires, aged:
 
-============  ================  ==============  ==========  =====================
-Clock         Sinks             Insertion       Skew        Limit
-============  ================  ==============  ==========  =====================
-``clk``       10,120, SRAM      1.723 to        0.429 ns    3.0 ns, skew 0.6 ns
-              clock pins        2.152 ns
-              included
-``ring_clk``  494               1.120 to        0.049 ns    3.0 ns, skew 0.6 ns
-                                1.169 ns
-============  ================  ==============  ==========  =====================
+============  ==================  ==============  ==========  =====================
+Clock         Sinks               Insertion       Skew        Limit
+============  ==================  ==============  ==========  =====================
+``clk``       10,332, with 10     1.718 to        0.520 ns    3.0 ns, skew 0.6 ns
+              SRAM clock pins     2.238 ns
+              and 210 spare
+              flip-flops
+``ring_clk``  508, with 14        1.579 to        0.059 ns    3.0 ns, skew 0.6 ns
+              spare flip-flops    1.638 ns
+============  ==================  ==============  ==========  =====================
 
 The models give each tree's latency from the clock pin, without a port
 driver, as their clock tree paths. ``min_clock_tree_path`` is the earliest
@@ -292,13 +335,15 @@ read:
 =================================  ===================  ===================
 Model                              ``clk`` (ns)         ``ring_clk`` (ns)
 =================================  ===================  ===================
-``sea_spike_slow_func.lib``        1.375 to 2.070       0.876 to 1.083
-``sea_spike_slow_func_fresh.lib``  1.375 to 1.992       0.876 to 1.044
-``sea_spike_fast_func.lib``        0.580 to 0.891       0.415 to 0.508
-``sea_spike_fast_func_fresh.lib``  0.580 to 0.862       0.415 to 0.492
+``sea_spike_slow_func.lib``        1.317 to 2.131       1.143 to 1.469
+``sea_spike_slow_func_fresh.lib``  1.317 to 2.052       1.143 to 1.414
+``sea_spike_fast_func.lib``        0.587 to 0.943       0.504 to 0.647
+``sea_spike_fast_func_fresh.lib``  0.587 to 0.912       0.504 to 0.625
 =================================  ===================  ===================
 
-Balance the neighbours' clocks against these latencies.
+Balance the neighbours' clocks against these latencies. The ``ring_clk``
+tree reaches its sinks 0.3 to 0.4 ns later at the slow corner than in release
+1.x, and about 0.1 ns later at the fast corner.
 
 Port budgets
 ------------
@@ -322,22 +367,31 @@ scan shift      every port                                 either, at 40 ns  10 
 ==============  =========================================  ================  ===============
 
 The budgets left inside the block are derived in the specification (section
-*Timing budgets*). Read from the models against the edge at the ``clk`` pin
+"Timing budgets"). Read from the models against the edge at the ``clk`` pin
 instead, with 0.1 ns slews at the pins and 20 fF on the outputs, the block
-needs the following at its worst port:
+needs the following at its worst port of the west and east interfaces:
 
-=================================  ===========================  =========================  ============================
-Model                              Setup (``out_ready``)        Hold (``in_valid``)        Clock to output, late, early
-=================================  ===========================  =========================  ============================
-``sea_spike_slow_func.lib``        1.761 ns                     1.053 ns                   3.482 ns, 2.783 ns
-``sea_spike_slow_func_fresh.lib``  1.638 ns                     0.980 ns                   3.354 ns, 2.783 ns
-``sea_spike_fast_func.lib``        0.678 ns                     0.482 ns                   1.503 ns, 1.165 ns
-``sea_spike_fast_func_fresh.lib``  0.629 ns                     0.453 ns                   1.453 ns, 1.165 ns
-=================================  ===========================  =========================  ============================
+=================================  ===========================  ==============================  ============================
+Model                              Setup (``out_ready``)        Hold                            Clock to output, late, early
+=================================  ===========================  ==============================  ============================
+``sea_spike_slow_func.lib``        0.886 ns                     1.321 ns (``out_ready``)        3.268 ns, 2.637 ns
+``sea_spike_slow_func_fresh.lib``  0.798 ns                     1.248 ns (``out_ready``)        3.143 ns, 2.637 ns
+``sea_spike_fast_func.lib``        0.305 ns                     0.599 ns (``in_data[31]``)      1.394 ns, 1.123 ns
+``sea_spike_fast_func_fresh.lib``  0.269 ns                     0.570 ns (``in_data[5]``)       1.344 ns, 1.123 ns
+=================================  ===========================  ==============================  ============================
 
 The models match the block's own timing within the differences given above,
-each on the safe side. The latest output at both corners is ``in_ready``, and
-the earliest is ``out_data[16]``.
+each on the safe side. The latest output at both corners is ``out_data[3]``,
+and the earliest is ``out_data[31]`` at the slow corner and ``out_data[1]`` at
+the fast corner. At the fast corner ``in_valid`` needs 0.597 ns of hold aged
+and 0.568 ns fresh, within 3 ps of the worst port.
+
+Recheck the neighbours' hold if you come from release 1.1. In its models
+``out_ready`` needed 0.856 ns of hold at the slow corner, aged, against
+1.321 ns now, and the earliest output came at 2.783 ns, against 2.637 ns now
+(1.165 ns against 1.123 ns at the fast corner). The setup that ``out_ready``
+needs fell from 1.761 ns to 0.886 ns at the slow corner, aged, and the latest
+output from 3.482 ns to 3.268 ns.
 
 Reset and test pins
 -------------------
@@ -345,7 +399,7 @@ Reset and test pins
 ``rst_n`` and ``ring_rst_n`` may be asserted at any time and are released
 inside the block through reset synchronizers. Their paths are bounded to one
 ``clk`` period (8.333 ns) from the pin and have no hold check. What a reset of
-each domain does is given in the interface (section *Resets*).
+each domain does is given in the interface (section "Resets").
 
 The south port is one node of the chip's daisy-chained register ring: bytes
 arrive on ``ring_in`` from the node before it and leave on ``ring_out`` to the
@@ -371,16 +425,15 @@ models hold them at 0 and carry no timing for them. In scan shift both are
 high, and ``test_mode`` bypasses the reset synchronizers. Each chain runs
 from ``scan_in`` to the ``scan_out`` pin of the same index:
 
-=======  ==============  =========
-Chain    Clock           Registers
-=======  ==============  =========
-0 to 2   ``clk``         1,444 each
-3        ``clk``         1,445
-4 and 5  ``clk``         1,444 each
-6        ``clk``         1,445
-7        ``ring_clk``    494
-=======  ==============  =========
+==============  ==============  =========
+Chain           Clock           Registers
+==============  ==============  =========
+0, 2 and 4      ``clk``         1,444 each
+1, 3, 5 and 6   ``clk``         1,445 each
+7               ``ring_clk``    494
+==============  ==============  =========
 
-No chain crosses a clock or ends on a synchronizer's first stage. The shift
-constraints are in ``sea_spike_shift.sdc`` and ``sea_spike_shift_fresh.sdc``,
-and no timing model is made for shift.
+No chain crosses a clock or ends on a synchronizer's first stage, and the
+spare flip-flops are on no chain. The shift constraints are in
+``sea_spike_shift.sdc`` and ``sea_spike_shift_fresh.sdc``, and no timing model
+is made for shift.

@@ -971,7 +971,7 @@ release 1.1, default with scan_en      110.9 mW    1.35%      1.51%
 release 1.1, default, scan_en low      70.5 mW     1.11%      1.22%
 =====================================  ==========  =========  =========
 
-The figures of release 2.0 are in the run records (run 41) and the
+The figures of release 2.0 are in the run records (run 43) and the
 integration notes. Sign-off's drop with every TopMetal1 pin fed must stay
 within 2.5%.
 
@@ -1010,6 +1010,9 @@ pairs 40 um in (run 29)                895             field
 pairs 80 um in (run 28)                157             round the statistics memory
 and the statistics memory turned to    49              AR interpolator at the die's centre
 face north, 120 um higher (run 35)
+and the spare cell groups (run 38)     13              AR interpolator at the die's centre
+and global routing without timing      11              AR interpolator at the die's centre
+weights (runs 40 to 43)
 =====================================  ==============  ==========================================
 
 With no inset the nets of each channel that come from the west part of the
@@ -1356,4 +1359,11 @@ percentile +0.032 ns). The move of banks 6 and 7 lengthens the route to
 ``A_DIN[23]`` of bank 6 from about 1,300 to 1,860 um, and a difference that
 grows with the wire would then reach about 0.086 ns, plus 0.011 ns for the
 quick pricing, 0.097 ns of the 0.10 ns margin. The guard is therefore thin,
-and the comparison is made again on release 2.0's own layout (run 41).
+and the comparison was made again on release 2.0's own layout (run 40, which
+runs 41 and 43 rebuilt unchanged). There
+the flow read the fast corner's hold up to 0.085 ns above sign-off (99th
+percentile 0.047 ns) for endpoints under 0.5 ns, at data inputs of banks 0
+and 6, within the 0.088 ns that the margin allows, and near the threshold
+(flow slack under 0.15 ns) by 0.010 ns at most. Sign-off kept 0.115 ns of hold
+at the fast corner, aged, and 0.368 ns at the slow corner, where the worst
+endpoint is a data input of the coefficient memory.

@@ -1,19 +1,19 @@
 name,figure,value
 sea_spike,bench_cycles_per_cell,160
 sea_spike,bench_latency_cycles,400
-sea_spike,cell_area_um2,2.03352e+06
+sea_spike,cell_area_um2,1.88844e+06
 sea_spike,core_area_um2,6.04852e+06
 sea_spike,die_area_um2,6.15778e+06
 sea_spike,excepted_endpoints,2056
 sea_spike,exceptions,10
-sea_spike,hold_slack_ns,0.246622
+sea_spike,hold_slack_ns,0.114865
 sea_spike,max_delays_ns,48.333
 sea_spike,period_ns,8.333
-sea_spike,power_mw,68.0316
-sea_spike,setup_slack_ns,0.540245
-sea_spike,synth_cells,117368
-sea_spike,timed_endpoints,94500
-sea_spike,wire_length_um,8.92303e+06
+sea_spike,power_mw,70.0383
+sea_spike,setup_slack_ns,0.741358
+sea_spike,synth_cells,117704
+sea_spike,timed_endpoints,94524
+sea_spike,wire_length_um,8.22146e+06
 sea_spike_eco,bench_cycles_per_cell,160
 sea_spike_eco,bench_latency_cycles,400
 sea_spike_eco,cell_area_um2,2.03379e+06
