@@ -1012,8 +1012,14 @@ and the statistics memory turned to    49              AR interpolator at the di
 face north, 120 um higher (run 35)
 and the spare cell groups (run 38)     13              AR interpolator at the die's centre
 and global routing without timing      11              AR interpolator at the die's centre
-weights (runs 40 to 43)
+weights (runs 40 to 45)
 =====================================  ==============  ==========================================
+
+The overflow in the table is that of the first global routing. The
+incremental routing after the timing and power repairs of the same stage
+raises the last one to 19 tracks on 19 edges (run 45), one track each with
+free tracks left, 13 of them at the die's centre, and detailed routing starts
+from those guides and ends with no violation.
 
 With no inset the nets of each channel that come from the west part of the
 field entered it round the bank's west end, through the die's 10 um margin,
