@@ -189,7 +189,7 @@ bytes of a status word always belong together.
 =======  ==================  ====  ============  ================================================
 Address  Name                Type  Reset         Fields
 =======  ==================  ====  ============  ================================================
-0x00     ID                  RO    0x53534B32    block identifier of release 1.1
+0x00     ID                  RO    0x53534B33    block identifier of release 2.1
 0x01     CONTROL             RW    0x00000001    bit 0 EXCISE_ENABLE
 0x02     WINDOW              RW    0x01FF0000    bits 15:0 WINDOW_START (S), bits 24:16
                                                  WINDOW_LENGTH_M1 (N - 1)
@@ -209,10 +209,17 @@ Address  Name                Type  Reset         Fields
 =======  ==================  ====  ============  ================================================
 
 Reads of a write-only or unused address return 0, and writes to a read-only or
-unused address are ignored. Unused bits read 0. Counters wrap. The ``clk``
-domain counters (SWEEPS, FILL, SHORT_SWEEPS, OVERRUNS, SPIKED) are cleared by
-``rst_n``; COEFFICIENTS_DROPPED and the configuration are reset by
-``ring_rst_n``.
+unused address are ignored. Unused bits read 0. The ``clk`` domain counters
+(SWEEPS, FILL, SHORT_SWEEPS, OVERRUNS, SPIKED) are cleared by ``rst_n``;
+COEFFICIENTS_DROPPED and the configuration are reset by ``ring_rst_n``.
+
+The three error counters saturate. SHORT_SWEEPS and OVERRUNS stop at 0xFFFF
+and COEFFICIENTS_DROPPED at 0xFF, and each then holds that value, whatever
+events follow, until the reset that clears it. A count that you read as all
+ones therefore means that many events or more, never a wrapped count. SWEEPS
+and SPIKED wrap to 0 after all ones, and FILL never passes 17. A counter
+counts an event one ``clk`` cycle (``ring_clk`` for COEFFICIENTS_DROPPED)
+after it happens, and the first event after a reset counts one.
 
 SPIKED adds one for each cell and sweep of full operation (F = 17) whose test
 pulse the test finds spiked, that is whose full window fails while its reduced
@@ -223,10 +230,14 @@ is set nothing else does, so SPIKED equals the number of excised pulses when
 every sweep since ``rst_n`` ran with excision on. With EXCISE_ENABLE clear
 nothing is excised or written back, and SPIKED tells you how many pulses would
 have been, so you can set WIDTH_SCALE, BAND_OFFSET and BAND_LIMIT before you
-let the block excise. Release 1.0 reads ID 0x53534B31 and has EXCISED at 0x12
-instead, which counts excised pulses only and does not move while
-EXCISE_ENABLE is clear. Apart from these two registers the releases behave
-alike at every port.
+let the block excise.
+
+Earlier releases differ only in these registers. Releases 1.1 and 2.0 read
+ID 0x53534B32, and their SHORT_SWEEPS, OVERRUNS and COEFFICIENTS_DROPPED wrap
+to 0 after all ones. Release 1.0 reads ID 0x53534B31, lets the counters wrap,
+and has EXCISED at 0x12 instead of SPIKED, which counts excised pulses only
+and does not move while EXCISE_ENABLE is clear. Apart from these registers the
+releases behave alike at every port.
 
 The ``clk`` domain keeps a copy of the active set that it refreshes
 continuously, and each sweep takes its own copy at its sweep start. A sweep
