@@ -44,7 +44,7 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	CTS_ARGS='$(CTS_TOOL_ARGS)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: wiring-check wiring-check-fails grid-ir grid-ir-fails synth floorplan place cts route gds layout-picture check-layout placed-def check-floorplan check-floorplan-fails place-checks-fails flow-clean flow-stamps-force
+.PHONY: wiring-check wiring-check-fails grid-ir grid-ir-fails shift-activity grid-ir-shift grid-ir-shift-fails synth floorplan place cts route gds layout-picture check-layout placed-def check-floorplan check-floorplan-fails place-checks-fails flow-clean flow-stamps-force
 
 # Rewrite a stamp only when the hash of its inputs changes
 # Make then reruns a stage on new content, never on a newer date alone.
@@ -175,11 +175,13 @@ layout-picture: $(FLOW_BUILD)/gds.done flow/layout_picture.py
 
 # Static drop with the supply fed only at the ends of the TopMetal1 straps
 # GRID_IR_ACTIVITY names the sign-off command's activity file of the workload, and an empty one keeps
-# the timer's default. GRID_IR_SPEF takes extracted wires in place of estimates. GRID_IR_FEED_PITCH adds
-# a feed on every strap at that pitch in um.
+# the timer's default. GRID_IR_MODE names the constraints' mode that the activity belongs to.
+# GRID_IR_SPEF takes extracted wires in place of estimates. GRID_IR_FEED_PITCH adds a feed on every
+# strap at that pitch in um.
 GRID_IR_ODB ?= $(FLOW_RESULTS)/6_final.odb
 GRID_IR_SPEF ?=
 GRID_IR_ACTIVITY ?=
+GRID_IR_MODE ?= func
 GRID_IR_FEED_PITCH ?=
 GRID_IR_WORK ?= $(FLOW_BUILD)/grid_ir
 GRID_IR_TIMEOUT ?= 1500
@@ -193,7 +195,7 @@ grid-ir: flow/grid_ir.tcl
 	@mkdir -p $(GRID_IR_WORK)
 	PLATFORM_DIR=$(FLOW_PLATFORM) GRID_IR_ODB=$(GRID_IR_ODB) GRID_IR_SDC=$(SYNTH_SDC) GRID_IR_LAYER_RC=flow/layer_rc.tcl \
 	GRID_IR_LIBS="$(GRID_IR_LIBS)" GRID_IR_SPEF="$(GRID_IR_SPEF)" GRID_IR_ACTIVITY="$(GRID_IR_ACTIVITY)" GRID_IR_FEED_PITCH="$(GRID_IR_FEED_PITCH)" \
-	GRID_IR_VOLTS=1.08 GRID_IR_WORK=$(abspath $(GRID_IR_WORK)) \
+	GRID_IR_MODE=$(GRID_IR_MODE) GRID_IR_VOLTS=1.08 GRID_IR_WORK=$(abspath $(GRID_IR_WORK)) \
 	timeout $(GRID_IR_TIMEOUT) laypnr -threads 4 -exit flow/grid_ir.tcl > $(GRID_IR_WORK)/grid_ir.log 2>&1 \
 		|| { status=$$?; tail -20 $(GRID_IR_WORK)/grid_ir.log; echo "grid-ir: failed, exit code $$status (124 past $(GRID_IR_TIMEOUT) s)"; exit 1; }
 	@grep -E '^grid_ir:|^Net |^Total power|^Worstcase IR drop|^Percentage drop' $(GRID_IR_WORK)/grid_ir.log
@@ -207,10 +209,11 @@ grid-ir: flow/grid_ir.tcl
 GRID_IR_FAULTS := missing folder renamed truncated
 GRID_IR_FAULT_FINDINGS := missing='cannot read the activity file' folder='cannot read the activity file' \
 	renamed='pins have no activity' truncated='pins have no activity'
+GRID_IR_FAULT_WORK ?= $(FLOW_BUILD)/grid_ir_faults
 
 grid-ir-fails: flow/grid_ir.tcl tests/faults/activity_bad.py
 	@test -r "$(GRID_IR_ACTIVITY)" || { echo "grid-ir: FAIL, give GRID_IR_ACTIVITY an activity file to damage"; exit 1; }
-	@directory=$(abspath $(FLOW_BUILD))/grid_ir_faults; rm -rf $$directory; mkdir -p $$directory/folder; \
+	@directory=$(abspath $(GRID_IR_FAULT_WORK)); rm -rf $$directory; mkdir -p $$directory/folder; \
 	python3 tests/faults/activity_bad.py $(GRID_IR_ACTIVITY) $$directory || exit 1; \
 	for fault in $(GRID_IR_FAULTS); do \
 		echo "grid-ir: planting fault $$fault"; \
@@ -223,6 +226,58 @@ grid-ir-fails: flow/grid_ir.tcl tests/faults/activity_bad.py
 		grep -q "grid_ir: .*$$finding" $$directory/$$fault.log || { echo "grid-ir: FAIL, $$fault did not report '$$finding'"; exit 1; }; \
 	done; \
 	echo "grid-ir: PASS, the analysis stopped on all $(words $(GRID_IR_FAULTS)) damaged activity files"
+
+# Activity of the scan shift simulation, on the routed layout's pins
+# Every chain shifts random data at once on both clocks, with scan_en high, at the shift period of
+# the constraints (40 ns on clk and ring_clk).
+SHIFT_SAIF ?= build/scan/activity/shift.saif
+SHIFT_ACTIVITY ?= build/grid_ir/shift/activity.tcl
+SHIFT_PERIOD := 40
+SHIFT_ACTIVITY_RUN = ACTIVITY_LIBS="$(GRID_IR_LIBS)" ACTIVITY_ODB=$(GRID_IR_ODB) ACTIVITY_SCOPE=scan_shift_tb/dut \
+	ACTIVITY_PERIOD=$(SHIFT_PERIOD) ACTIVITY_CLOCKS="clk ring_clk" laypnr -threads 4 -exit flow/shift_activity.tcl
+
+shift-activity: flow/shift_activity.tcl
+	@test -r $(GRID_IR_ODB) || { echo "shift-activity: missing $(GRID_IR_ODB)"; exit 1; }
+	$(MAKE) --no-print-directory scan-shift-activity SCAN_ACTIVITY=$(SHIFT_SAIF)
+	@mkdir -p $(dir $(SHIFT_ACTIVITY))
+	ACTIVITY_SAIF=$(SHIFT_SAIF) ACTIVITY_FILE=$(abspath $(SHIFT_ACTIVITY)) $(SHIFT_ACTIVITY_RUN) > $(dir $(SHIFT_ACTIVITY))shift_activity.log 2>&1 \
+		|| { tail -5 $(dir $(SHIFT_ACTIVITY))shift_activity.log; echo "shift-activity: FAIL"; exit 1; }
+	@grep '^shift_activity:' $(dir $(SHIFT_ACTIVITY))shift_activity.log
+
+# Static drop in scan shift on sign-off's slow-corner wires, against the same 1.5% a rail
+GRID_IR_SHIFT_SPEF ?= build/signoff_parasitics/parasitics/slow_1p08V_125C.spef
+
+grid-ir-shift: shift-activity
+	@test -s $(GRID_IR_SHIFT_SPEF) || { echo "grid-ir: FAIL, missing $(GRID_IR_SHIFT_SPEF), run the sign-off extraction first"; exit 1; }
+	$(MAKE) --no-print-directory grid-ir GRID_IR_MODE=shift GRID_IR_ACTIVITY=$(SHIFT_ACTIVITY) \
+		GRID_IR_SPEF=$(GRID_IR_SHIFT_SPEF) GRID_IR_WORK=$(dir $(SHIFT_ACTIVITY))
+
+# Damage copies of the shift SAIF and of the shift activity, and see the conversion and the drop
+# analysis stop on each
+# tests/faults/saif_bad.py drops half of the nets of one copy and stretches the other's duration,
+# which the clock check must find.
+SHIFT_FAULTS := truncated stretched
+SHIFT_FAULT_FINDINGS := truncated='lie on nets that' stretched='clock clk toggles at'
+SHIFT_FAULT_WORK ?= build/grid_ir/shift_faults
+
+grid-ir-shift-fails: flow/shift_activity.tcl tests/faults/saif_bad.py
+	@test -r $(SHIFT_SAIF) && test -r $(SHIFT_ACTIVITY) || { echo "grid-ir: FAIL, run make grid-ir-shift first"; exit 1; }
+	@directory=$(abspath $(SHIFT_FAULT_WORK)); rm -rf $$directory; mkdir -p $$directory; \
+	python3 tests/faults/saif_bad.py $(SHIFT_SAIF) $$directory || exit 1; \
+	for fault in $(SHIFT_FAULTS); do \
+		echo "shift-activity: planting fault $$fault"; \
+		finding=$$(for pair in $(SHIFT_FAULT_FINDINGS); do case $$pair in $$fault=*) echo "$${pair#*=}";; esac; done); \
+		if ACTIVITY_SAIF=$$directory/$$fault.saif ACTIVITY_FILE=$$directory/$$fault.activity.tcl $(SHIFT_ACTIVITY_RUN) \
+			> $$directory/$$fault.log 2>&1; then \
+			echo "shift-activity: FAIL, the conversion ran on the $$fault SAIF"; exit 1; \
+		fi; \
+		grep -h '^Error: .*shift_activity:' $$directory/$$fault.log | sed 's/^/shift-activity:   /'; \
+		grep -q "shift_activity: .*$$finding" $$directory/$$fault.log || { echo "shift-activity: FAIL, $$fault did not report '$$finding'"; exit 1; }; \
+		test ! -e $$directory/$$fault.activity.tcl || { echo "shift-activity: FAIL, $$fault left an activity file"; exit 1; }; \
+	done; \
+	echo "shift-activity: PASS, the conversion stopped on both damaged SAIF files"
+	$(MAKE) --no-print-directory grid-ir-fails GRID_IR_MODE=shift GRID_IR_ACTIVITY=$(SHIFT_ACTIVITY) \
+		GRID_IR_SPEF=$(GRID_IR_SHIFT_SPEF) GRID_IR_FAULT_WORK=$(SHIFT_FAULT_WORK)/activity
 
 # Layout targets that sign-off does not measure
 # Time the tree on the sign-off run's slow-corner wires, which are 12% heavier than the flow's own.

@@ -7,12 +7,19 @@ SCAN_FAULTS := $(SCAN_BUILD)/faults
 SCAN_FAULT_CHAIN ?= 3
 SCAN_FAULT_MODE ?= swap
 
-.PHONY: scan-shift scan-shift-fails
+.PHONY: scan-shift scan-shift-fails scan-shift-activity
 
 # Shift every chain of the netlist
 scan-shift:
 	SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAIN_REPORT=$(SCAN_CHAIN_REPORT) SCAN_BUILD=$(SCAN_BUILD) \
 	tools/scan_shift.sh
+
+# Shift every chain at once and write the activity as SAIF
+SCAN_ACTIVITY ?= $(SCAN_BUILD)/activity/shift.saif
+
+scan-shift-activity:
+	SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAIN_REPORT=$(SCAN_CHAIN_REPORT) SCAN_BUILD=$(dir $(SCAN_ACTIVITY)) \
+	SCAN_ACTIVITY=$(SCAN_ACTIVITY) tools/scan_shift.sh
 
 # Cut one chain in a copy and require the check to fail on that chain alone
 scan-shift-fails:

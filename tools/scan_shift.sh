@@ -10,6 +10,7 @@ netlist=${SCAN_NETLIST:+$(realpath -m "$SCAN_NETLIST")}
 report=${SCAN_CHAIN_REPORT:+$(realpath -m "$SCAN_CHAIN_REPORT")}
 build=$(realpath -m "${SCAN_BUILD:-$root/build/scan}")
 chain_count=${SCAN_CHAINS:-8}
+activity=${SCAN_ACTIVITY:+$(realpath -m "$SCAN_ACTIVITY")}
 # The whole run took under 10 s, so a run past this limit is a hang.
 limit=${SCAN_TIMEOUT:-300}
 
@@ -115,8 +116,24 @@ done
     echo "$sram_models/$macro.v"
   done
   echo "$netlist"
+  echo tb/memory_fill.sv
   echo tb/scan_shift_tb.sv
 } > "$build/sources.f"
+
+# Record the activity while all chains shift at once
+# The window opens a quarter period after the longest chain is full of random data, away from
+# any clock edge, and runs to the end of the run.
+activity_options=()
+if [ -n "$activity" ]; then
+  longest=$(sed -n 's/^+chain_length_[0-9]*=//p' "$build/chains.f" | sort -n | tail -n 1)
+  [ -n "$longest" ] || fail "no chain length in $build/chains.f"
+  period_ps=40000
+  start_ps=$(( (longest + 1) * period_ps + period_ps / 4 ))
+  mkdir -p "$(dirname "$activity")"
+  rm -f "$activity"
+  activity_options=(+together --activity "$activity" --activity-scope scan_shift_tb.dut --activity-from "$start_ps")
+  echo "scan shift: every chain at once, activity from $start_ps ps into $activity"
+fi
 
 # Run the testbench
 log=$build/scan_shift.log
@@ -124,7 +141,7 @@ echo "scan shift: simulating, log in $log"
 start=$EPOCHREALTIME
 status=0
 timeout --kill-after=10 "$limit" poppy sim -f "$build/sources.f" -f "$build/chains.f" --top scan_shift_tb \
-  -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4 > "$log" 2>&1 || status=$?
+  -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4 "${activity_options[@]}" > "$log" 2>&1 || status=$?
 seconds=$(awk -v a="$start" -v b="$EPOCHREALTIME" 'BEGIN { printf "%.1f", b - a }')
 if [ $status -eq 124 ] || [ $status -eq 137 ]; then
   tail -n 5 "$log"
@@ -138,5 +155,9 @@ echo "scan shift: exit status $status, last line '$last', $seconds s"
 if [ $status -ne 0 ] || [ "$last" != "SCAN PASS" ]; then
   echo "scan shift: FAIL"
   exit 1
+fi
+if [ -n "$activity" ]; then
+  [ -s "$activity" ] || fail "the simulator wrote no activity to $activity"
+  echo "scan shift: activity of $(grep -c '(T0 ' "$activity") nets in $activity"
 fi
 echo "scan shift: PASS"
