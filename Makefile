@@ -17,7 +17,7 @@ help:
 	@echo "early            sign-off constraint checks on the placed design"
 	@echo "signoff          release 2.0: the layout from synthesis to GDS, its sign-off, own checks and hand-off views"
 	@echo "eco-sources, eco-layout, eco-equivalence, eco-CHECK   the ECO's sources, layout, proof and own checks"
-	@echo "handoff, check-timing-model, grid-ir, mutant-proofs"
+	@echo "handoff, check-timing-model, grid-ir, grid-ir-shift, mutant-proofs"
 	@echo "ci               what continuous integration runs"
 
 # Reference model and cases

@@ -273,13 +273,17 @@ timer's default duty of one half, which the power analysis applies in spite of
 the constraints' case analysis, so every scan flip-flop took its chain
 neighbour's value half the time and the power depended on the chain order that
 placement sets (last row below). The workload's activity comes from sign-off's
-simulation of the sustained workload.
+simulation of the sustained workload. The scan shift activity comes from a
+simulation of the final netlist that shifts random data through all eight
+chains at once at 25 MHz on both clocks, in which the flip-flops toggle at
+0.50 of the shifts (``make grid-ir-shift``).
 
 =============  ===================================  ==========  =========  =========
 Layout         Activity                             Power       VDD        VSS
 =============  ===================================  ==========  =========  =========
 release 2.0    default                              74.3 mW     0.84%      0.97%
 release 2.0    workload                             42.1 mW     0.41%      0.53%
+release 2.0    scan shift, 25 MHz                   41.6 mW     0.14%      0.15%
 release 1.1    default                              70.5 mW     1.11%      1.22%
 release 1.1    workload                             41 mW       0.74%      0.69%
 release 1.1    default, ``scan_en`` toggling        110.9 mW    1.35%      1.51%

@@ -960,9 +960,18 @@ follows the order of the chains, which placement sets: 111 mW for release
 1.1, but 404 mW (run 28) and 356 mW (run 36) for two layouts of the same
 netlist in this plan. ``make grid-ir`` therefore holds ``scan_en`` and
 ``test_mode`` low at the default activity, as every functional mode does,
-and the workload's activity comes from sign-off's simulation. The drop is
-judged against the block's share of 1.5% on each rail at both activities,
-with sign-off's slow-corner wires:
+and the workload's activity comes from sign-off's simulation.
+
+Scan shift has an activity of its own. The simulator shifts random data
+through every chain of the final netlist at once, on both clocks at the 40 ns
+shift period, with ``scan_en`` and ``test_mode`` high and the SRAMs started
+from random contents. Each flip-flop then toggles at half of the shifts, which
+is the usual worst case of shift power. ``make grid-ir-shift`` gives every pin
+of the routed layout the transitions a second and the duty of its net in that
+run and analyses the grid in the ``shift`` mode of the constraints.
+
+The drop is judged against the block's share of 1.5% on each rail at all three
+activities, with sign-off's slow-corner wires:
 
 =====================================  ==========  =========  =========
 Layout and activity                    Power       VDD        VSS

@@ -1,16 +1,21 @@
 # Static IR drop with the chip's TopMetal2 absent
 
-# Read the routed layout at the slow corner
+# Read the routed layout at the slow corner in the activity's mode
 define_corners slow
 foreach lib $::env(GRID_IR_LIBS) {
     read_liberty -corner slow $lib
 }
 read_db $::env(GRID_IR_ODB)
-set ::env(SIGNOFF_MODE) func
+set mode func
+if {[info exists ::env(GRID_IR_MODE)] && $::env(GRID_IR_MODE) ne ""} {
+    set mode $::env(GRID_IR_MODE)
+}
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $::env(GRID_IR_SDC)
 set_propagated_clock [all_clocks]
 set_cmd_units -time ns
+puts "grid_ir: mode $mode, clock periods [lmap clock [all_clocks] {format %s=%g [get_full_name $clock] [get_property $clock period]}] ns"
 source $::env(GRID_IR_LAYER_RC)
 
 # Take the extracted wires, or estimate them from the placement
@@ -28,6 +33,9 @@ if {[info exists ::env(GRID_IR_SPEF)] && $::env(GRID_IR_SPEF) ne ""} {
 set activity_file ""
 if {[info exists ::env(GRID_IR_ACTIVITY)]} {
     set activity_file $::env(GRID_IR_ACTIVITY)
+}
+if {$activity_file eq "" && [string match shift* $mode]} {
+    error "grid_ir: the $mode mode needs an activity file, because the default activity holds scan_en low"
 }
 if {$activity_file eq ""} {
     # Hold the test controls at their functional value

@@ -96,6 +96,11 @@ step check-transitions make --no-print-directory CHECK_TRANSITION_SPEF=$spef_slo
 # Measure the end-fed drop at the default activity on sign-off's slow-corner wires
 step grid-ir-default make --no-print-directory GRID_IR_SPEF=$spef_slow GRID_IR_WORK=build/grid_ir/default grid-ir
 
+# Measure the end-fed drop in scan shift at the activity of the shift simulation, and see the
+# conversion and the analysis stop on damaged copies of that activity
+step grid-ir-shift make --no-print-directory GRID_IR_SHIFT_SPEF=$spef_slow grid-ir-shift
+step grid-ir-shift-fails make --no-print-directory GRID_IR_SHIFT_SPEF=$spef_slow grid-ir-shift-fails
+
 # See each own check fail on a damaged input
 step check-layout-fails make --no-print-directory check-layout-fails
 step check-utilization-fails make --no-print-directory check-utilization-fails

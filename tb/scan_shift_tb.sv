@@ -60,6 +60,9 @@ module scan_shift_tb;
     .scan_out   (scan_out)
   );
 
+  // Start the SRAMs from random contents, as after power-up
+  bind SRAM_1P_behavioral_bm_bist memory_fill #(.WIDTH(P_DATA_WIDTH), .DEPTH(2 ** P_ADDR_WIDTH)) u_fill ();
+
   // Read the length and clock of each chain
   task automatic read_chains();
     string clock;
@@ -119,28 +122,35 @@ module scan_shift_tb;
     end
   endtask
 
-  // Shift every chain of one clock
-  // Only that clock runs, so a chain that reaches a register of the other clock breaks here.
-  task automatic shift_domain(int domain);
+  // Shift every chain of the clocks given
+  // With one clock alone, a chain that reaches a register of the other clock breaks here. Both
+  // clocks together shift every chain at once, as a tester does, for the activity in shift.
+  task automatic shift_clocks(bit [DOMAINS-1:0] clocks);
     int longest = 0;
     int cycles;
+    string names = "";
+    for (int domain = 0; domain < DOMAINS; domain++) begin
+      if (clocks[domain]) begin
+        names = (names == "") ? domain_name[domain] : {names, " and ", domain_name[domain]};
+      end
+    end
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (chain_domain[chain] == domain) begin
+      if (clocks[chain_domain[chain]]) begin
         longest = (chain_length[chain] > longest) ? chain_length[chain] : longest;
-        $display("chain %0d: %0d registers on %s", chain, chain_length[chain], domain_name[domain]);
+        $display("chain %0d: %0d registers on %s", chain, chain_length[chain], domain_name[chain_domain[chain]]);
       end
     end
     if (longest == 0) begin
-      $display("%s: no chain", domain_name[domain]);
+      $display("%s: no chain", names);
       return;
     end
 
     // Fill and flush the longest chain twice
     cycles = 4 * longest;
-    $display("%s: %0d shifts at %0t per shift", domain_name[domain], cycles, PERIOD);
+    $display("%s: %0d shifts at %0t per shift", names, cycles, PERIOD);
     for (int cycle = 0; cycle <= cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
-        if (chain_domain[chain] != domain) begin
+        if (!clocks[chain_domain[chain]]) begin
           continue;
         end
         compare(chain, cycle);
@@ -153,15 +163,15 @@ module scan_shift_tb;
         end
       end
       if (cycle > 0 && cycle % longest == 0) begin
-        $display("%s: %0d of %0d shifts", domain_name[domain], cycle, cycles);
+        $display("%s: %0d of %0d shifts", names, cycle, cycles);
       end
       if (cycle == cycles) begin
         break;
       end
       #(PERIOD / 2);
-      shift_clock[domain] = 1'b1;
+      shift_clock = shift_clock | clocks;
       #(PERIOD / 2);
-      shift_clock[domain] = 1'b0;
+      shift_clock = shift_clock & ~clocks;
     end
     scan_in = '0;
   endtask
@@ -176,10 +186,14 @@ module scan_shift_tb;
       mismatches[chain] = 0;
     end
 
-    // Shift the chains of each clock in turn
+    // Shift the chains of each clock in turn, or of both at once
     #(PERIOD);
-    for (int domain = 0; domain < DOMAINS; domain++) begin
-      shift_domain(domain);
+    if ($test$plusargs("together")) begin
+      shift_clocks('1);
+    end else begin
+      for (int domain = 0; domain < DOMAINS; domain++) begin
+        shift_clocks(DOMAINS'(1) << domain);
+      end
     end
 
     // Judge each chain
