@@ -1,9 +1,10 @@
-# Release 1.1 change on the routed layout of release 1.0
+# Release 2.1 change on the routed layout of release 2.0
 
 ECO_FLOW := $(ECO_BUILD)/flow
 ECO_RTL = $(filter %_pkg.sv,$(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv)))
 ECO_SYNTH_NETLIST := $(ECO_FLOW)/synth/sea_spike.v
-ECO_NETLIST := $(ECO_FLOW)/eco_netlist.v
+ECO_PLAN := eco/release_2_1_spares.tcl
+ECO_CHANGE := eco/release_2_1_change.tcl
 ECO_CHAIN_REPORT := $(ECO_FLOW)/scan_chains.rpt
 ECO_RESULTS := $(abspath $(FLOW_BUILD)/orfs)/results/ihp-sg13g2/sea_spike/eco
 ECO_REPORTS := $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/sea_spike/eco
@@ -12,54 +13,40 @@ ECO_FINAL := $(ECO_BUILD)/results
 ECO_FINAL_DEF := $(ECO_FINAL)/sea_spike.def
 ECO_FINAL_GDS := $(ECO_FINAL)/final.gds
 ECO_FINAL_NETLIST := $(ECO_FINAL)/sea_spike.v
+ECO_BASE_REPORTS := $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/sea_spike/base
 
-# The two registers that the change adds, each shifted right after the register that it follows
-ECO_SCAN_INSERTS := 'u_spike_test.spiked_decision$$_DFFE_PP0P_=u_spike_test.decision$$_DFFE_PP0P_' \
-	'u_spike_test.spiked$$_DFFE_PP0P_=u_spike_test.excise$$_DFFE_PP0P_'
+.PHONY: eco-synth eco-plan-check eco-layout eco-gds eco-equivalence eco-equivalence-fails eco-equivalence-run eco-equivalence-fails-run
 
-# The registers that the change adds, the kit's fanout limit, which binds the clock leaves too, and the
-# delay cell that pads hold where the change shortened a path
-ECO_NEW_REGISTERS := u_spike_test.spiked_decision u_spike_test.spiked
-ECO_CLOCK_FANOUT := 8
-ECO_HOLD_CELL := sg13g2_dlygate4sd1_1
-
-.PHONY: eco-synth eco-netlist eco-layout eco-gds eco-equivalence eco-equivalence-fails eco-equivalence-run eco-equivalence-fails-run
-
-# Synthesis of the patched copy, with the settings of release 1.0
+# Synthesis of the patched copy, with the settings of release 2.0
+# Its netlist is the reference of the equivalence proof alone, since the layout takes no new cell.
 eco-synth: $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) SYNTH_RTL="$(ECO_RTL)" synth
 
-# Scan flip-flops and chains of release 1.0, with the new registers stitched in
-$(ECO_FLOW)/netlist.sha: eco-synth $(FLOW_BUILD)/gds.done flow-stamps-force
-	$(call hash_stamp,$(ECO_SYNTH_NETLIST) $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/sea_spike/base/scan_chains.rpt eco/scan_netlist.py,$(ECO_SCAN_INSERTS))
-
-$(ECO_NETLIST): $(ECO_FLOW)/netlist.sha
-	python3 eco/scan_netlist.py --netlist $(ECO_SYNTH_NETLIST) \
-		--chains $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/sea_spike/base/scan_chains.rpt \
-		$(foreach insert,$(ECO_SCAN_INSERTS),--insert $(insert)) \
-		--output $@.new --report $(ECO_CHAIN_REPORT)
-	@mv $@.new $@
-
-eco-netlist: $(ECO_NETLIST)
+# Regenerate the spare plan from release 2.0's layout and require the committed one
+eco-plan-check: $(FLOW_BUILD)/gds.done
+	@mkdir -p $(ECO_FLOW)
+	python3 eco/plan_spares.py --def $(FINAL_DEF) --spares $(ECO_BASE_REPORTS)/spare_cells.rpt --output $(ECO_FLOW)/plan.tcl
+	@cmp -s $(ECO_FLOW)/plan.tcl $(ECO_PLAN) || { diff $(ECO_PLAN) $(ECO_FLOW)/plan.tcl | head -20; echo "eco: the committed plan differs from the one that release 2.0's layout gives"; exit 1; }
+	@echo "eco: the committed plan equals the regenerated one"
 
 # Change the routed layout
-# The flow's own steps finish the database and write the GDS. The routed database of release 1.0
-# is copied first, so that make keeps it as it is.
-$(ECO_FLOW)/layout.sha: $(ECO_NETLIST) flow-stamps-force
-	$(call hash_stamp,$(ECO_NETLIST) $(FLOW_BUILD)/gds.sha $(FLOW_CONFIG) tools/eco_layout.tcl flow/trunk_tapers.tcl,$(ECO_NEW_REGISTERS) $(ECO_CLOCK_FANOUT) $(ECO_HOLD_CELL))
+# The flow's own steps finish the database and write the GDS. The routed database of release 2.0
+# is copied first, so that make keeps it as it is. The scan chains are release 2.0's.
+$(ECO_FLOW)/layout.sha: $(FLOW_BUILD)/gds.done flow-stamps-force
+	$(call hash_stamp,$(FLOW_BUILD)/gds.sha $(FLOW_CONFIG) $(ECO_PLAN) $(ECO_CHANGE) tools/eco_layout.tcl flow/trunk_tapers.tcl,)
 
 $(ECO_FLOW)/layout.done: $(ECO_FLOW)/layout.sha
-	@echo "eco: changing the routed layout of release 1.0"
+	@echo "eco: changing the routed layout of release 2.0"
 	@rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $@
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	$(LAYOUT_MAKE) FLOW_VARIANT=eco ECO_NETLIST=$(abspath $(ECO_NETLIST)) ECO_NEW_REGISTERS="$(ECO_NEW_REGISTERS)" \
-		ECO_CLOCK_FANOUT=$(ECO_CLOCK_FANOUT) ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
+	cp $(ECO_BASE_REPORTS)/scan_chains.rpt $(ECO_CHAIN_REPORT)
+	$(LAYOUT_MAKE) FLOW_VARIANT=eco ECO_PLAN=$(abspath $(ECO_PLAN)) ECO_CHANGE_TCL=$(abspath $(ECO_CHANGE)) \
 		RUN_SCRIPT=$(abspath tools/eco_layout.tcl) RUN_LOG_NAME_STEM=5_eco run > /dev/null
 	@grep -q '^eco: wrote ' $(ECO_LOGS)/5_eco.log || { tail -30 $(ECO_LOGS)/5_eco.log; echo "eco: the change did not finish"; exit 1; }
 	$(call unmatched_constraints,$(ECO_LOGS)/5_eco.log)
-	@grep -h '^\[INFO ECO-\|^eco:\|Number of violations' $(ECO_LOGS)/5_eco.log | sed 's/^/flow: /'
+	@grep -h '^eco: [a-z]\|^eco: [0-9]\|Number of violations' $(ECO_LOGS)/5_eco.log | grep -v '^eco:   ' | sed 's/^/flow: /'
 	$(LAYOUT_MAKE) FLOW_VARIANT=eco -o $(ECO_RESULTS)/5_route.odb -o $(ECO_RESULTS)/5_route.sdc do-finish
 	$(LAYOUT_MAKE) FLOW_VARIANT=eco do-gds
 	@mkdir -p $(ECO_FINAL)
