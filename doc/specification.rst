@@ -1382,3 +1382,167 @@ and 6, within the 0.088 ns that the margin allows, and near the threshold
 (flow slack under 0.15 ns) by 0.010 ns at most. Sign-off kept 0.115 ns of hold
 at the fast corner, aged, and 0.368 ns at the slow corner, where the worst
 endpoint is a data input of the coefficient memory.
+
+Release 2.1
+-----------
+
+Release 2.1 makes the three error counters saturate and reads ID 0x53534B33
+(interface document, section "East port"). SHORT_SWEEPS and OVERRUNS stop at
+0xFFFF and COEFFICIENTS_DROPPED at 0xFF until the reset that clears them, so a
+host that polls them never reads a wrapped count as a few events. SWEEPS, FILL
+and SPIKED are unchanged, and so is every other port and mode. Release 2.0 is
+signed off on its routed layout, so release 2.1 is a change of the metal and
+via layers alone, built from the spare cells of that layout: no cell is added,
+removed, moved or resized, filler cells included, and the base layers stay
+those of release 2.0.
+
+Patch
+~~~~~
+
+``rtl/`` stays release 2.0's, and ``make eco-sources`` applies the patches in
+``eco/`` to a copy in ``build/eco/src``. The RTL patch changes two modules:
+
+* ``ingress`` counts a short sweep only while ``short_sweeps`` is not
+  0xFFFF, and an overrun only while ``overruns`` is not 0xFFFF. The enable
+  registers ``count_short`` and ``count_overrun`` and the one-cycle delay
+  behind the events are kept.
+* ``ring_node`` counts a dropped write only while ``dropped`` is not 0xFF,
+  and ``BLOCK_ID`` becomes 0x53534B33.
+
+The test patch points the copy's testbench at the cases of release 2.1. Both
+releases can be built from the head: ``make signoff-2.0`` signs off release
+2.0 as the sources hold it, and ``make signoff`` builds release 2.0's layout,
+changes it into release 2.1 and signs that off.
+
+Logic of the change
+~~~~~~~~~~~~~~~~~~~
+
+Each counter of release 2.0 is an incrementer whose enable register feeds its
+first stage: the carry chain starts from a NAND gate of the enable and the two
+lowest bits, and the lowest bit's XOR gate takes the enable too. Replacing the
+enable at those inputs by the enable ANDed with "not every bit is one" gives
+the patched RTL's ``if (enable && count != all ones) count <= count + 1`` for
+every bit at once, since every bit's next value passes through that enable.
+The incrementer's own carries hold the enable already, so none of them can
+serve as the all-ones term: gating the chain's input with its own output
+would close a loop. The term is therefore built from the counter's bits:
+
+* The bits are taken four at a time, in the order that halving the counter's
+  area across its longer side gives, so that each four lie close together.
+  Two NAND gates and a NOR gate give the AND of each four.
+* For a 16-bit counter two multiplexers, each with its unused data input tied
+  low, AND the four terms in pairs.
+* An AND-OR-invert gate takes the last two terms and the inverted enable and
+  gives ``~((a & b) | ~enable)``, the gated enable, which drives the loads that
+  the enable drove in the incrementer.
+* The scan data pin of the next flip-flop on the chain stays on the enable
+  register's own output, so the chains are unchanged.
+
+Bit 0 of ID needs no new decode. The register read on the address byte is
+decoded from ``ring_in`` directly, and release 2.0's netlist has a net that is
+low exactly while ``ring_in`` is 0x00, the ID's address (the output of
+``_120787_``), and a net that carries bit 0 of the value read (the output of
+``_149179_``, whose one load is the input of ``data_word[0]``'s multiplexer). A
+multiplexer with the decode on its select, the value bit on the input that the
+select passes while the decode is high, and its other input tied high ORs the
+ID's bit 0 into the value. The equivalence proof of the changed netlist
+against the patched RTL is what holds each of these taps to its function.
+
+The change needs no register, so no spare flip-flop is used, the chains and
+their lengths stay as they are, and the scan shift simulation runs on the
+same chains as in release 2.0.
+
+Spares and nets
+~~~~~~~~~~~~~~~
+
+``eco/plan_spares.py`` builds the 41 gates above, assigns each to a free
+spare of its function within 350 um of its counter and keeps the assignment
+that costs least wire, by simulated annealing from a fixed seed. A NAND gate
+may take an AND-OR-invert spare with B1 left tied low. Its output,
+``eco/release_2_1_spares.tcl``, is the plan that the change applies, generated
+from release 2.0's routed DEF and committed with its generator;
+``make eco-plan-check`` regenerates it and requires the committed one. The
+plan follows the rules of section "Spare cells":
+
+* Reach: every wire of the change spans at most 250 um, and no spare is more
+  than 350 um from its counter. The longest tap is 214 um, from an
+  OVERRUNS bit to its NAND gate in ``spare_register_ring_1``.
+* Drive: an output of a NOR, AND-OR or multiplexer spare whose farthest load
+  lies beyond 150 um takes its group's ``sg13g2_buf_2`` in front of the wire.
+  Three outputs do (one OVERRUNS term of four bits, one OVERRUNS pair term and
+  the gated enable of COEFFICIENTS_DROPPED). The inverters and
+  NAND gates drive up to 219 um.
+* Fanout: no tapped net passes the library's fanout of eight. A counter bit
+  gains one load (5 at most), the enables lose the incrementer's loads and
+  gain the inverter, and the ID decode goes from five loads to six.
+* Antennas: no diode is added. A spare input is the gate of the smallest
+  cells, so a route longer than about 240 um on one layer must change layer
+  near the pin; the router's and sign-off's antenna checks judge the routed
+  result.
+* Ties: a used cell's unused inputs stay on their tie nets, and the ID
+  multiplexer's spare data input moves from its group's tie-low net to the
+  tie-high net, which then drives four pins.
+
+============================  =====  ===================================================
+Group                         Cells  Use
+============================  =====  ===================================================
+``spare_register_ring_0``     4      an OVERRUNS term of four bits, a NAND gate of a
+                                     COEFFICIENTS_DROPPED term
+``spare_register_ring_1``     5      an OVERRUNS term, an OVERRUNS pair multiplexer and
+                                     its buffer
+``spare_register_ring_2``     4      two NAND gates of a SHORT_SWEEPS term, a NAND and
+                                     the NOR gate of a COEFFICIENTS_DROPPED term
+``spare_register_ring_3``     8      the NOR gate of a SHORT_SWEEPS term, a
+                                     COEFFICIENTS_DROPPED term, that counter's enable
+                                     inverter, AND-OR gate and buffer, the ID multiplexer
+``spare_register_ring_4``     5      the SHORT_SWEEPS enable AND-OR gate, an OVERRUNS
+                                     term and its buffer
+``spare_register_ring_5``     6      a SHORT_SWEEPS term, a NAND and the NOR gate of a
+                                     second one, a pair multiplexer
+``spare_spectrum_14``         5      a SHORT_SWEEPS term, a NAND gate of a second one, a
+                                     pair multiplexer
+``spare_ingress_history_10``  7      an OVERRUNS term, a pair multiplexer, the OVERRUNS
+                                     enable inverter and AND-OR gate, the SHORT_SWEEPS
+                                     enable inverter
+============================  =====  ===================================================
+
+The change uses 44 of the 1,344 spare gates and flip-flops (41 gates and
+three buffers) in 8 of the 112 groups. It touches 116 nets: the 44 new
+outputs, 45 existing nets that it taps or takes loads from (40 counter bits,
+the three enable registers' outputs and the two ID nets) and 27 tie nets.
+
+Change of the layout
+~~~~~~~~~~~~~~~~~~~~
+
+``make eco-layout`` copies release 2.0's final database and runs the change
+as a stage of its own. It opens an incremental global route, rewires the
+spares by the plan with database commands (lifting the don't-touch marks of
+the used cells and tie nets and setting them again), removes the wires of the
+72 touched nets that had any, closes the global route and runs the detailed
+router, which routes the touched nets and keeps every other wire it can. The
+clock trunk widening then runs again on pieces that the router narrowed. The
+stage stops if any cell was added, removed, moved or resized, if the router
+leaves a violation, or if the wiring check finds a fault. Nothing is placed,
+so the fill stays as it is.
+
+Its sign-off configuration, ``signoff/sea_spike_eco.toml``, keeps the ports,
+pins, pin orders, outline, placement, clock tree and base layers of release
+2.0 in ``[frozen]``, with TopVia1, TopMetal1, TopVia2 and TopMetal2 among the
+kept layers, since only Metal1 to Metal5 and Via1 to Via4 may change. No kept
+item needs an exception. Its goals bound the change before the run:
+
+===============  =====  ==================================================
+Figure           Bound  Derivation
+===============  =====  ==================================================
+cells_added      0      every gate of the change is a spare
+cells_removed    0      no cell serves less than before
+cells_resized    0      no cell changes its master
+cells_moved      0      nothing is placed
+nets_rerouted    174    the 116 touched nets and half as many again for
+                        neighbours that the router moves to fit them in
+===============  =====  ==================================================
+
+The new paths run within one clock domain each and are timed like every other
+path. They are long in wire but short in logic, so setup has several
+nanoseconds to spare, and each is longer than the path that it adds to, so
+hold cannot get worse than release 2.0's.

@@ -29,6 +29,7 @@ eco-sources: $(ECO_DESIGN)
 # Each runs the rule of its name on the changed layout, in build folders of its own.
 ECO_RESULTS_ODB = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/sea_spike/eco/6_final.odb
 ECO_PARASITICS := $(ECO_BUILD)/signoff_parasitics/parasitics
+ECO_GRID_IR_WORK ?= $(ECO_BUILD)/grid_ir/default
 ECO_SETTINGS = FINAL_DEF=$(ECO_BUILD)/results/sea_spike.def FINAL_GDS=$(ECO_BUILD)/results/final.gds \
 	FINAL_NETLIST=$(ECO_BUILD)/results/sea_spike.v FINAL_SPEF=$(ECO_BUILD)/results/sea_spike.spef \
 	FINAL_ODB=$(ECO_RESULTS_ODB) CHECK_NETLIST=$(ECO_BUILD)/flow/synth/sea_spike.v \
@@ -38,10 +39,17 @@ ECO_SETTINGS = FINAL_DEF=$(ECO_BUILD)/results/sea_spike.def FINAL_GDS=$(ECO_BUIL
 	SCAN_NETLIST=$(ECO_BUILD)/results/sea_spike.v SCAN_CHAIN_REPORT=$(ECO_BUILD)/flow/scan_chains.rpt SCAN_BUILD=$(ECO_BUILD)/scan \
 	RESET_STATE_BUILD=$(ECO_BUILD)/reset_state RESET_STATE_NETLIST=$(ECO_BUILD)/results/sea_spike.v \
 	RESET_STATE_SOURCE=$(ECO_SOURCES) RESET_STATE_DESIGN=$(ECO_SOURCES)/design.json \
-	RESET_STATE_BENCH=$(ECO_SOURCES)/tb/reset_state_tb.sv
+	RESET_STATE_BENCH=$(ECO_SOURCES)/tb/reset_state_tb.sv \
+	WIRING_BUILD=$(ECO_BUILD)/wiring CHECK_PINS_LEF=$(ECO_BUILD)/handoff/sea_spike.lef \
+	GRID_IR_ODB=$(ECO_RESULTS_ODB) GRID_IR_SPEF=$(ECO_PARASITICS)/slow_1p08V_125C.spef \
+	GRID_IR_WORK=$(ECO_GRID_IR_WORK) GRID_IR_FAULT_WORK=$(ECO_BUILD)/grid_ir/faults \
+	GRID_IR_SHIFT_SPEF=$(ECO_PARASITICS)/slow_1p08V_125C.spef SHIFT_SAIF=$(ECO_BUILD)/scan/activity/shift.saif \
+	SHIFT_ACTIVITY=$(ECO_BUILD)/grid_ir/shift/activity.tcl SHIFT_FAULT_WORK=$(ECO_BUILD)/grid_ir/shift_faults
 ECO_CHECKS := handoff handoff-fails check-timing-model-fails check-utilization check-constraints scan-shift \
 	reset-state reset-state-netlist check-layout check-transitions check-layout-fails check-utilization-fails \
-	check-constraints-fails check-transitions-fails scan-shift-fails reset-state-fails reset-state-netlist-fails
+	check-constraints-fails check-transitions-fails scan-shift-fails reset-state-fails reset-state-netlist-fails \
+	wiring-check wiring-check-fails check-density check-density-fails check-pins check-pins-fails \
+	grid-ir grid-ir-fails grid-ir-shift grid-ir-shift-fails
 
 .PHONY: $(addprefix eco-,$(ECO_CHECKS))
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of sea_spike release 1.1
+# Sign-off of sea_spike release 2.1
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -39,7 +39,7 @@ step() {
   judge "$name" $? $((SECONDS - start))
 }
 
-# Build release 1.0's layout to GDS and the placed DEF, then change it into release 1.1
+# Build release 2.0's layout to GDS and the placed DEF, then change it into release 2.1
 # Nothing below runs on a half-built or half-changed layout.
 for target in "gds placed-def" eco-layout; do
   echo "=== $target: make $target"
@@ -51,9 +51,17 @@ for target in "gds placed-def" eco-layout; do
   grep '^flow:' "$log_dir/${target%% *}.log"
 done
 
+# Hold the committed spare plan to the one that release 2.0's layout gives
+step eco-plan-check make --no-print-directory eco-plan-check
+
 # Prove the changed routed netlist equal to the patched RTL, and see the proof fail on a damaged copy
 step eco-equivalence make --no-print-directory eco-equivalence
 step eco-equivalence-fails make --no-print-directory eco-equivalence-fails
+
+# Check the changed database's wiring and the GDS's TopMetal1 density, and see both checks fail
+for check in wiring-check wiring-check-fails check-density check-density-fails; do
+  step "$check" make --no-print-directory "eco-$check"
+done
 
 # Extract the changed layout as the sign-off command does
 rc_dir=build/eco/signoff_parasitics
@@ -64,10 +72,10 @@ if [ ! -s "$spef_slow" ]; then
   exit 1
 fi
 
-# Build the hand-off views of release 1.1 and check the timing models
-step handoff make --no-print-directory eco-handoff
-step handoff-fails make --no-print-directory eco-handoff-fails
-step check-timing-model-fails make --no-print-directory eco-check-timing-model-fails
+# Build the hand-off views of release 2.1, check the timing models and hold the abstract's pins
+for check in handoff handoff-fails check-timing-model-fails check-pins check-pins-fails; do
+  step "$check" make --no-print-directory "eco-$check"
+done
 
 # Start the sign-off command on the changed layout
 # It takes about an hour, so the own checks run beside it.
@@ -76,16 +84,23 @@ signoff_start=$SECONDS
 signoff run signoff/sea_spike_eco.toml -j "$jobs" --record > "$log_dir/signoff.log" 2>&1 &
 signoff_pid=$!
 
-# Run the project's own checks of what the command does not measure, on release 1.1
+# Run the project's own checks of what the command does not measure, on release 2.1
+# The end-fed drop runs at the default activity and in scan shift here, and at the workload's below.
 for check in check-utilization check-constraints scan-shift reset-state reset-state-netlist check-layout check-transitions \
-    check-layout-fails check-utilization-fails check-constraints-fails check-transitions-fails scan-shift-fails \
-    reset-state-fails reset-state-netlist-fails; do
+    grid-ir grid-ir-shift check-layout-fails check-utilization-fails check-constraints-fails check-transitions-fails \
+    scan-shift-fails reset-state-fails reset-state-netlist-fails grid-ir-shift-fails; do
   step "$check" make --no-print-directory "eco-$check"
 done
 
 # Wait for the sign-off command
 wait $signoff_pid
 judge signoff $? $((SECONDS - signoff_start))
+
+# Measure the end-fed drop at the workload's activity, which the command writes, and see the analysis
+# stop on damaged copies of that activity
+activity=build/signoff/sea_spike_eco/activity/activity.tcl
+step grid-ir-workload make --no-print-directory GRID_IR_ACTIVITY=$activity ECO_GRID_IR_WORK=build/eco/grid_ir/workload eco-grid-ir
+step grid-ir-fails make --no-print-directory GRID_IR_ACTIVITY=$activity eco-grid-ir-fails
 
 echo "$passed passed, $open open, ${#failed[@]} failed"
 if [ ${#failed[@]} -gt 0 ]; then

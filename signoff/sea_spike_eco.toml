@@ -1,4 +1,4 @@
-# Next ECO on the routed layout of release 2.0
+# Release 2.1, a metal-only change on the routed layout of release 2.0
 include = "signoff/sea_spike_eco.limits.toml"
 # The design and its bench are the patched copy that make eco-sources writes.
 design = "build/eco/design.json"
@@ -11,11 +11,13 @@ def = "build/eco/results/sea_spike.def"
 gds = "build/eco/results/final.gds"
 
 # What the change keeps of release 2.0's routed layout
+# Only Metal1 to Metal5 and Via1 to Via4 change. The grid's layers above them are kept with the base layers.
 [frozen]
 start = "build/flow/results/sea_spike.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = []
-reason = "an ECO on the routed layout of release 2.0 keeps its outline, pins, placed cells and clock tree. Each ECO lists under except the cells that it removes and the registers that it adds to the clock tree."
+reason = "release 2.1 rewires 44 spare cells of release 2.0 in Metal1 to Metal5 and Via1 to Via4 alone, so every cell, the fill, the clock tree, the pins and the grid's layers stay as they are; no kept item needs an exception, because the spares are neither moved nor resized and their connections are not among the kept items"
 
 # The extra rules run on one core for over an hour on this die, and a release of this size leaves them out.
 [decks]
@@ -103,8 +105,10 @@ from = ["u_register_ring.u_coefficient_crossing.entries"]
 to = ["u_register_ring.u_coefficient_crossing.coefficient_data", "u_register_ring.u_coefficient_crossing.coefficient_tap"]
 reason = "coefficient FIFO word held until the synchronized request toggle takes it"
 
-# Bounds of an empty change
-# The next ECO replaces them with bounds of its own, derived from its patch.
+# Bounds of the change, from its plan (specification, section Release 2.1)
+# The plan adds, removes, moves and resizes no cell. It touches 116 nets: 44 new outputs, the 45
+# nets that it taps or takes loads from and 27 tie nets, and the router may reroute neighbours of
+# the new wires, for which half as many again are allowed.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -123,7 +127,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 174
 
 # Hand-off views of the ECO, built by make handoff from the changed layout
 # The LEF and the pin orders must equal those of release 2.0.
