@@ -55,3 +55,13 @@ ECO_CHECKS := handoff handoff-fails check-timing-model-fails check-utilization c
 
 $(addprefix eco-,$(ECO_CHECKS)): eco-%: $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory $(ECO_SETTINGS) $*
+
+# List the layers whose drawing differs between the GDS files of releases 2.0 and 2.1
+ECO_COMPARE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: eco-compare-layers
+
+eco-compare-layers: $(ECO_BUILD)/flow/layout.done scripts/compare_layers.py
+	@mkdir -p $(ECO_BUILD)/compare
+	$(ECO_COMPARE_PYTHON) scripts/compare_layers.py $(FINAL_GDS) $(ECO_BUILD)/results/final.gds \
+		--map $(FLOW_PLATFORM)/sg13g2.map --report $(ECO_BUILD)/compare/layers.rpt

@@ -93,13 +93,14 @@ from = ["u_register_ring.u_coefficient_crossing.entries"]
 to = ["u_register_ring.u_coefficient_crossing.coefficient_data", "u_register_ring.u_coefficient_crossing.coefficient_tap"]
 reason = "coefficient FIFO word held until the synchronized request toggle takes it"
 
-# Hand-off views that chip integration takes, built by make handoff from the routed layout
+# Hand-off views of release 2.0, built by make handoff from its routed layout
+# Release 2.1 keeps the LEF and pin orders, and its Liberty views replace these at the top of views/.
 [[rebuilt]]
 committed = "views/sea_spike.lef"
 built = "build/handoff/sea_spike.lef"
 
 [[rebuilt]]
-committed = "views/sea_spike_*.lib"
+committed = "views/release_2_0/sea_spike_*.lib"
 built = "build/handoff/sea_spike_*.lib"
 
 # The pin orders that both neighbours build on
