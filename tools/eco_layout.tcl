@@ -67,7 +67,7 @@ check_placement
 
 # Report the timing of the change's paths
 # Every path through a new net is timed on the router's extraction at the flow's corners.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -for_timing -exact -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max
 report_worst_slack -min
 set new_nets [lmap net $::eco_touched_nets {$net getName}]
