@@ -6,8 +6,8 @@ made before the design work, and came with a failing case worked through by
 hand. The plan now carries its fix. A second round of cases follows in the
 second table. Findings 15 and 16 were found later, in runs of the reference
 model after the change of finding 12, and the findings from the closure of the
-layout follow in the third table. The fourth table holds the review of the
-release 1.1 change. The last column names the testbench run (``+case=NAME``) or
+layout follow in the third table. The later tables hold the reviews of the
+release 1.1 change and of the release 2.0 and 2.1 plans. The last column names the testbench run (``+case=NAME``) or
 flow run that covers the finding; "open" marks one that is not covered yet.
 
 Findings on the plan
@@ -384,7 +384,8 @@ hold into the SRAM inputs held. These faults were shown:
      - moderate
      - The specification gives each gate's figure and says which routes and
        tapped nets need the group's buffer.
-     - none by run: no change has been made from the spares
+     - release 2.1 (runs 49 and 50): three weak outputs beyond 150 um take
+       their group's buffer, and sign-off's slew check passes
    * - 30
      - Every spare flip-flop was clocked from ``clk``, but 494 of the register
        ring's 688 registers run on ``ring_clk``.
@@ -429,7 +430,8 @@ hold into the SRAM inputs held. These faults were shown:
        breaks the antenna rule, and a diode is a base-layer change.
      - minor
      - Longer routes change layer near the pin, which is a metal change.
-     - the specification
+       Finding 42 corrects the rule, which sums every layer.
+     - sign-off's antenna check of release 2.1 (runs 49 and 50)
    * - 36
      - The reason given for the west port region overstated the wire cost
        (about 0.5 ns, not the whole 2.68 ns).
@@ -442,3 +444,112 @@ hold into the SRAM inputs held. These faults were shown:
      - minor
      - The specification says how a change stitches it in with metal alone.
      - none by run
+
+Review of the release 2.1 plan
+------------------------------
+
+The plan of release 2.1 (specification, section "Release 2.1") was given to a
+reviewer who had no part in it, with the requirements, the interface
+document's register map, the rules of section "Spare cells" and the plan file
+of the spares. The reviewer applied the plan to release 2.0's netlist and
+evaluated it with the cells' functions: the next state of SHORT_SWEEPS and
+OVERRUNS was right in all 2^17 states of the bits and the enable, and that of
+COEFFICIENTS_DROPPED in all 2^9, and bit 0 of the register read changes only
+at the ID's address. These cases held: each counter at its maximum with an
+event in the same cycle as a read (the host reads 0xFFFE or 0xFFFF, never a
+wrapped count), the first event after each reset alone and a saturated counter
+through the other domain's reset, setup on the new paths (about 2.8 ns to
+spare at the slow corner, aged), hold on the new paths (their shortest delays
+are 0.38 to 0.46 ns against 0.24 to 0.28 ns on the existing paths into the
+same flip-flops), the spare outputs' transitions (0.50 ns at worst on a
+tapped flip-flop output, 0.15 ns behind the buffers), the antenna ratio of the
+longest route, the scan connections, and every tie and count of the plan.
+These faults were shown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 38
+     - The interface document's example of an ID read still showed the bytes
+       53 53 4B 32, against 0x53534B33 in the register map.
+     - moderate
+     - The example shows 53 53 4B 33.
+     - the ID read of the release 2.1 cases
+   * - 39
+     - The plan said that hold could not get worse than release 2.0's. The
+       enable registers lose their far loads, so their scan paths speed up:
+       ``band_offset[12]/SCD`` from 0.232 to 0.207 ns and
+       ``width_scale[2]/SCD`` from 0.233 to 0.212 ns at the fast corner, and
+       the router rerouted four clock nets.
+     - minor
+     - The claim is gone. Hold rests on sign-off's hold check on extracted
+       wires, and the run record compares those endpoints with release 2.0.
+     - sign-off's slack check in all four modes (runs 49 and 50)
+   * - 40
+     - The change stage reported the new paths' timing before any wire was
+       extracted (4.08 ns of setup where the extracted wires give 2.77 ns).
+     - minor
+     - The stage extracts its wires for the timer before the path report.
+     - the path report of run 49
+   * - 41
+     - The longest tap was given as 214 um. It lies 227 um from the nearest
+       point of its net's wire and took 235 um as routed.
+     - minor
+     - The specification gives both figures.
+     - the specification, sign-off's antenna check
+   * - 42
+     - The antenna rule was stated as about 240 um on one layer. The kit sums
+       the metal of every layer against 200 times the gate's area, so 150 um
+       of Metal2 and 100 um of Metal3 on a NAND input fail (ratio 207), and
+       the buffer's input allows only 213 um.
+     - minor
+     - The specification states the rule as a sum, with the length for each
+       input. The longest route, 235 um, has a ratio of 194.
+     - sign-off's antenna check (runs 49 and 50)
+   * - 43
+     - The bound of 174 rerouted nets was derived from the touched nets and an
+       allowance for the router's neighbours alone. Of the 162 that sign-off
+       counted in the trial, 24 came from the trunk widening's second pass.
+     - minor
+     - The bound is derived from its three parts, each from the trial.
+     - sign-off's goals check (runs 49 and 50)
+   * - 44
+     - The plan said the ID multiplexer's tie-high net then drives four pins.
+       The buffer's input leaves that net, so it drives three.
+     - minor
+     - Corrected.
+     - the change log of run 49
+   * - 45
+     - The plan said a counter bit gains one load, 5 at most, but
+       ``short_sweeps[0]`` goes from 5 loads to 6.
+     - minor
+     - Corrected. Six is still under the fanout of eight.
+     - the change stage's fanout check
+   * - 46
+     - The plan said a used cell's unused inputs stay on their tie nets, but
+       the change script moved nine of them (B1 of five AND-OR gates and A0
+       of four multiplexers) from one tie-low net to another, and three
+       tie-low nets ended at exactly eight pins.
+     - minor
+     - The script leaves a tie where it sits when its net has the planned
+       level.
+     - the change log of run 49 (only the ID multiplexer's input moves)
+   * - 47
+     - The plan described the incrementer's first stage as a NAND gate of the
+       enable and the two lowest bits, which holds for SHORT_SWEEPS alone.
+     - minor
+     - Reworded.
+     - the equivalence proof of run 49
+   * - 48
+     - The rules of section "Spare cells" said that a change lists
+       ``spare_*`` under ``except``, but no kept item covers connections, and
+       the frozen check passes with an empty list.
+     - minor
+     - Corrected.
+     - sign-off's frozen check (runs 49 and 50)

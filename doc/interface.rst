@@ -154,7 +154,7 @@ bytes that arrive, which the sender fills with any value, here 0x00::
 
     ring_clk cycle   0    1    2    3    4    5    6    7    8
     ring_in          00   80   00   00   00   00   00   5A   00
-    ring_out         00   00   A0   00   53   53   4B   32   5A
+    ring_out         00   00   A0   00   53   53   4B   33   5A
 
 A frame for a node further on (hop count 2) passes with the count decremented
 and is otherwise unchanged::

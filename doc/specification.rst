@@ -1160,8 +1160,11 @@ group's ``sg13g2_buf_2`` in front of the wire (0.23 ns at 70 fF), and a group
 has one. A net that a change taps gains about 45 fF and one pin, and its
 driver cannot be resized in metal, so a tapped net whose driver is already at
 the library's fanout of eight needs the buffer too. A spare input also takes
-at most about 240 um of wire on one layer before it breaks the antenna rule,
-so a longer route must change layer near the pin, which stays a metal change.
+at most about 240 um of wire (213 um into the buffer's input) before it
+breaks the kit's antenna rule, which sums the metal of every layer that is
+joined to the gate before the route reaches a driver, against 200 times the
+gate's area. A longer route must reach a driver's side, or an upper layer
+that is drawn later, within that length, which stays a metal change.
 
 In run 38 the farthest register lay 199.4 um from a group as placed. The
 groups are left movable, so detailed placement may shift them by a few um
@@ -1276,8 +1279,9 @@ tying ``SCE`` to ``scan_en`` and cutting one chain to pass through ``SCD`` and
 ``Q``, at the cost of one more register in that chain and new scan patterns.
 The change's sign-off
 configuration keeps the placement and the base layers in its ``[frozen]``
-table and lists ``spare_*`` under ``except``, since these cells and their tie
-nets change connections.
+table. It needs no exception for the spares: the kept items are the cells,
+their places, the fill and the clock tree's cells and sinks, and a change of
+connections is none of them, so release 2.1's ``except`` list is empty.
 
 Router database
 ~~~~~~~~~~~~~~~
@@ -1418,8 +1422,10 @@ Logic of the change
 ~~~~~~~~~~~~~~~~~~~
 
 Each counter of release 2.0 is an incrementer whose enable register feeds its
-first stage: the carry chain starts from a NAND gate of the enable and the two
-lowest bits, and the lowest bit's XOR gate takes the enable too. Replacing the
+first stage: the carry chain starts from a NAND gate of the enable and the
+lowest bit (and bit 1 too, for SHORT_SWEEPS, whose bit 1 has an AND-OR gate
+of its own on the enable), and the lowest bit's XOR gate takes the enable
+too. Replacing the
 enable at those inputs by the enable ANDed with "not every bit is one" gives
 the patched RTL's ``if (enable && count != all ones) count <= count + 1`` for
 every bit at once, since every bit's next value passes through that enable.
@@ -1465,23 +1471,28 @@ from release 2.0's routed DEF and committed with its generator;
 plan follows the rules of section "Spare cells":
 
 * Reach: every wire of the change spans at most 250 um, and no spare is more
-  than 350 um from its counter. The longest tap is 214 um, from an
-  OVERRUNS bit to its NAND gate in ``spare_register_ring_1``.
+  than 350 um from its counter. The longest tap, from an
+  OVERRUNS bit to its NAND gate in ``spare_register_ring_1``, lies 214 um
+  from the nearest cell of its net by the plan's measure and took 235 um of
+  new wire as routed.
 * Drive: an output of a NOR, AND-OR or multiplexer spare whose farthest load
   lies beyond 150 um takes its group's ``sg13g2_buf_2`` in front of the wire.
   Three outputs do (one OVERRUNS term of four bits, one OVERRUNS pair term and
   the gated enable of COEFFICIENTS_DROPPED). The inverters and
   NAND gates drive up to 219 um.
 * Fanout: no tapped net passes the library's fanout of eight. A counter bit
-  gains one load (5 at most), the enables lose the incrementer's loads and
+  gains one load (6 at most), the enables lose the incrementer's loads and
   gain the inverter, and the ID decode goes from five loads to six.
-* Antennas: no diode is added. A spare input is the gate of the smallest
-  cells, so a route longer than about 240 um on one layer must change layer
-  near the pin; the router's and sign-off's antenna checks judge the routed
+* Antennas: no diode is added. The kit's rule sums the metal joined to a
+  gate over every layer, against 200 times its area, which allows about
+  242 um into an input of the NAND, NOR, AND-OR and inverter spares, 226 um
+  into a multiplexer's data input and 213 um into the buffer's. The longest
+  route into a spare input is that tap, 235 um as routed, a ratio of 194. Sign-off's antenna check judges the routed
   result.
-* Ties: a used cell's unused inputs stay on their tie nets, and the ID
-  multiplexer's spare data input moves from its group's tie-low net to the
-  tie-high net, which then drives four pins.
+* Ties: a used cell's unused inputs stay on the tie nets where they sit, and
+  the ID multiplexer's spare data input moves from its group's tie-low net to
+  the tie-high net, which then drives three pins, since the group's buffer
+  leaves it.
 
 ============================  =====  ===================================================
 Group                         Cells  Use
@@ -1538,11 +1549,17 @@ cells_added      0      every gate of the change is a spare
 cells_removed    0      no cell serves less than before
 cells_resized    0      no cell changes its master
 cells_moved      0      nothing is placed
-nets_rerouted    174    the 116 touched nets and half as many again for
-                        neighbours that the router moves to fit them in
+nets_rerouted    174    the 116 touched nets, the 21 neighbours that the
+                        router moved to fit them in and the 25 clock nets
+                        whose trunk pieces the widening gave the rule again
+                        in the trial of run 49, 162 in all, and 12 more
 ===============  =====  ==================================================
 
 The new paths run within one clock domain each and are timed like every other
-path. They are long in wire but short in logic, so setup has several
-nanoseconds to spare, and each is longer than the path that it adds to, so
-hold cannot get worse than release 2.0's.
+path. They are long in wire but short in logic: on the change stage's own
+extraction, at the flow's corners, the worst new path into a counter has
+2.86 ns of setup to spare and the shortest 0.36 ns of hold. Hold is not
+argued from the structure, because the enable registers lose their far loads,
+so their scan paths to the next flip-flop get faster. It rests on sign-off's
+hold check on extracted wires, and the run record compares those endpoints
+with release 2.0.

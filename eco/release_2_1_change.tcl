@@ -74,7 +74,8 @@ foreach gate $eco_gates {
 }
 
 # Connect the inputs
-# Planned ties must already sit on a tie of their level, or move to the group's tie-high net.
+# A planned tie stays on the tie net where it sits if that net has its level, and moves to the
+# group's tie-high net otherwise.
 foreach gate $eco_gates {
     lassign $gate name function cell connections output
     set inst [dict get $cells $name]
@@ -92,6 +93,9 @@ foreach gate $eco_gates {
             error "eco: no net for $name/$pin from $kind $source"
         }
         if {$old eq $new} {
+            continue
+        }
+        if {$kind eq "tie" && [string match [expr {$source eq "low" ? "spare_*_tie0_*" : "spare_*_tie1_*"}] [$old getName]]} {
             continue
         }
         foreach net [list $old $new] {

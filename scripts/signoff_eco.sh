@@ -26,7 +26,7 @@ judge() {
     failed+=("$name")
     echo "=== $name: FAIL ($seconds s)"
   fi
-  grep -E '^(PASS|FAIL|OPEN|ERROR|N/A|SIGNOFF)|(PASS|FAIL)$|found$|as due$|^flow: (eco|Verdict)' "$log" | tail -n 60
+  grep -E '^(PASS|FAIL|OPEN|ERROR|N/A|SIGNOFF)|(PASS|FAIL)$|found$|as due$|^flow: (eco|Verdict)|^compare: [0-9]|^eco: the' "$log" | tail -n 60
 }
 
 # Run one step into its log
@@ -51,8 +51,10 @@ for target in "gds placed-def" eco-layout; do
   grep '^flow:' "$log_dir/${target%% *}.log"
 done
 
-# Hold the committed spare plan to the one that release 2.0's layout gives
+# Hold the committed spare plan to the one that release 2.0's layout gives, and list the layers
+# whose drawing the change alters
 step eco-plan-check make --no-print-directory eco-plan-check
+step eco-compare-layers make --no-print-directory eco-compare-layers
 
 # Prove the changed routed netlist equal to the patched RTL, and see the proof fail on a damaged copy
 step eco-equivalence make --no-print-directory eco-equivalence

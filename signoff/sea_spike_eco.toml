@@ -107,8 +107,9 @@ reason = "coefficient FIFO word held until the synchronized request toggle takes
 
 # Bounds of the change, from its plan (specification, section Release 2.1)
 # The plan adds, removes, moves and resizes no cell. It touches 116 nets: 44 new outputs, the 45
-# nets that it taps or takes loads from and 27 tie nets, and the router may reroute neighbours of
-# the new wires, for which half as many again are allowed.
+# nets that it taps or takes loads from and 27 tie nets. The trial of run 49 rerouted 21 neighbours
+# of the new wires and gave the trunk rule again to pieces of 25 clock nets, 162 nets in all, and the
+# bound keeps 12 more.
 [[goal]]
 figure = "cells_added"
 max = 0
