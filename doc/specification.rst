@@ -1391,7 +1391,7 @@ Release 2.1
 -----------
 
 Release 2.1 makes the three error counters saturate and reads ID 0x53534B33
-(interface document, section "East port"). SHORT_SWEEPS and OVERRUNS stop at
+(interface document, section "Register map"). SHORT_SWEEPS and OVERRUNS stop at
 0xFFFF and COEFFICIENTS_DROPPED at 0xFF until the reset that clears them, so a
 host that polls them never reads a wrapped count as a few events. SWEEPS, FILL
 and SPIKED are unchanged, and so is every other port and mode. Release 2.0 is

@@ -64,4 +64,4 @@ ECO_COMPARE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 eco-compare-layers: $(ECO_BUILD)/flow/layout.done scripts/compare_layers.py
 	@mkdir -p $(ECO_BUILD)/compare
 	$(ECO_COMPARE_PYTHON) scripts/compare_layers.py $(FINAL_GDS) $(ECO_BUILD)/results/final.gds \
-		--map $(FLOW_PLATFORM)/sg13g2.map --report $(ECO_BUILD)/compare/layers.rpt
+		--map $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --report $(ECO_BUILD)/compare/layers.rpt

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import re
 import sys
 
 import klayout.db as db
@@ -23,17 +24,20 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("before")
     parser.add_argument("after")
-    parser.add_argument("--map", required=True, help="the kit's layer map, for the layer names")
+    parser.add_argument("--map", required=True, help="the kit's layer properties (.lyp) or map, for the layer names")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
     # Name the layers from the kit's map
     names = {}
     with open(arguments.map) as lines:
-        for line in lines:
-            fields = line.split()
-            if len(fields) >= 4 and not line.startswith("#") and fields[2].isdigit() and fields[3].isdigit():
-                names.setdefault((int(fields[2]), int(fields[3])), fields[0])
+        text = lines.read()
+    for name, layer, datatype in re.findall(r"<name>([^<]+)</name>\s*<source>(\d+)/(\d+)", text):
+        names.setdefault((int(layer), int(datatype)), name)
+    for line in text.splitlines():
+        fields = line.split()
+        if len(fields) >= 4 and not line.startswith("#") and fields[2].isdigit() and fields[3].isdigit():
+            names.setdefault((int(fields[2]), int(fields[3])), fields[0])
 
     layouts = []
     for path in (arguments.before, arguments.after):
