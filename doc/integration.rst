@@ -8,31 +8,32 @@ floorplan are given in the specification (*Sea-spike blanker and excision
 filter: specification*), and the ports and registers in the interface
 (*Sea-spike blanker: interface*).
 
-The block has three releases. Release 1.0 (commit 6cec3da) is the first
+The block has four releases. Release 1.0 (commit 6cec3da) is the first
 signed-off layout. Release 1.1 (commit 86e8cdd) changes that layout in place:
 register 0x12 counts every pulse that the test finds spiked, with excision on
 or off, and ID reads 0x53534B32 (interface, section "Register map"). Release
 2.0 lays release 1.1's function out again from synthesis to GDS, from the same
 RTL, so it behaves as release 1.1 and its ID also reads 0x53534B32. It is
-built from commit 67ec943 (the same layout as run 41 of commit ea8710b), and
-its plan is in the specification, section "Release 2.0". The run records of its build were committed after it.
+built from commit 67ec943, and its plan is in the specification, section
+"Release 2.0". Release 2.1 changes release 2.0's routed layout in its metal
+and via layers alone: SHORT_SWEEPS, OVERRUNS and COEFFICIENTS_DROPPED
+saturate at all ones, and ID reads 0x53534B33 (specification, section
+"Release 2.1"). Section "Release 2.1" below says what the chip gets from it.
 
 The die, the place, layer and shape of every signal pin, and the pin order on
-each edge are the same in all three releases. A chip floorplan made for
+each edge are the same in all four releases. A chip floorplan made for
 release 1.1 takes release 2.0 with two changes, both on TopMetal1: the supply
 straps are 10.0 um wide instead of 2.2 um, at the same centres, and the
 TopMetal1 obstructions of the abstract widen with them (sections "Outline and
-pins" and "Supply" below). Replace the abstract and the timing models with
-release 2.0's in any case, because the antenna data of the signal pins and the
-timing are new.
+pins" and "Supply" below). Release 2.1 keeps release 2.0's abstract as it is.
 
 The figures below come from run 43 of the run records (*Runs*), which is
 ``make signoff`` on a clean checkout of commit 67ec943, unless a figure names
-another release. The abstract, the timing models and the pin orders in
-``views/`` are release 2.0's and are identical to the ones that run 43's
-``make handoff`` wrote. Run 45 rebuilt the same layout and views on a new
-clean checkout, and run 46 is the sign-off command's release run on that
-build. Release 1.1's timing models and abstract are kept in
+another release. The abstract and the pin orders in ``views/`` are release
+2.0's and 2.1's, identical to the ones that run 43's ``make handoff`` and
+run 50's ``make eco-handoff`` wrote, and the timing models at the top of
+``views/`` are release 2.1's. Release 2.0's timing models are kept in
+``views/release_2_0/`` and release 1.1's timing models and abstract in
 ``views/release_1_1/``, and release 1.0's views are in commit 6cec3da. Take
 the figures from the hand-off that you receive rather than from this guide.
 
@@ -45,8 +46,10 @@ stops if an input is missing, a session fails or times out, a view comes out
 empty, or the timing models disagree with the block's own timing
 (``make check-timing-model``). ``make handoff-fails`` and
 ``make check-timing-model-fails`` show each check failing on a damaged copy.
-In a checkout of commit 86e8cdd, ``make eco-handoff`` writes release 1.1's
-hand-off to ``build/eco/handoff/`` with the same files and checks.
+``make eco-handoff`` writes release 2.1's hand-off to ``build/eco/handoff/``
+from the changed layout with the same files and checks, and ``make signoff``
+builds it. In a checkout of commit 86e8cdd the same target writes release
+1.1's.
 
 ==================================  ==================================  ================  ==========================================
 File                                Content                             Corner and mode   How it is made
@@ -202,6 +205,45 @@ Inside the block, banks 6 and 7 and the statistics memory stand elsewhere
 than in release 1.x (specification, section "Release 2.0"). The chip sees this
 only in the timing models, because the abstract blocks Metal1 to Metal5 over
 the whole die in every release.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 is a metal-only change. It adds, removes, moves and resizes no
+cell, filler cells included, and reuses 44 of the spare cells already placed
+in release 2.0 (specification, section "Release 2.1"). A layer-by-layer
+comparison of the two GDS files (``make eco-compare-layers``, run 50) finds
+these drawing layers changed, and only these:
+
+=========================  ======  ================================================
+Layer                      Number  Change
+=========================  ======  ================================================
+Metal1                     8/0     via pads of new vias, no top-level wire
+Via1                       19/0    new and removed vias
+Metal2                     10/0    295 wire shapes removed, 382 added
+Via2                       29/0    new and removed vias
+Metal3                     30/0    171 wire shapes removed, 327 added
+Via3                       49/0    new and removed vias
+Metal4                     50/0    174 wire shapes removed, 238 added
+Via4                       66/0    new and removed vias
+Metal5                     67/0    8 wire shapes removed, 65 added
+=========================  ======  ================================================
+
+Every other layer of the file is unchanged: Activ, GatPoly, Cont, pSD,
+NWell and every other layer drawn inside the cells, the pin and text layers
+of Metal1 to Metal4 and TopMetal1, TopVia1 and TopMetal1 (the grid), and the
+boundary. The nine masks of Metal1 to Metal5 and Via1 to Via4 change, and the
+base masks and the upper metal masks stay release 2.0's.
+
+The chip keeps release 2.0's abstract: ``sea_spike.lef`` and both pin orders
+are byte for byte the same, and sign-off's ``rebuilt`` check holds release
+2.1's built views to them. Replace the four timing models with release 2.1's,
+because the change extends the paths from ``ring_in`` to the register read and
+reroutes a few nets: the ``ring_in`` setup arcs move by up to 0.127 ns
+(``ring_in[7]``, slow corner, aged), ``ring_out[1]`` by 0.107 ns at the fast
+corner, aged, and every other figure by 15 ps at most, against the ring ports'
+budget of 20 ns. A chip that has already timed release 2.0 sees no other port
+change.
 
 Pin orders
 ~~~~~~~~~~
