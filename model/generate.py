@@ -25,8 +25,10 @@ from sea_spike_model import (
     OPCODE_EAST,
     OPCODE_END,
     OPCODE_FIGURES,
+    OPCODE_HOLD_CLK,
     OPCODE_HOLD_RING,
     OPCODE_MARK,
+    OPCODE_RELEASE_CLK,
     OPCODE_RELEASE_RING,
     OPCODE_RESET_CLK,
     OPCODE_RESET_CLK_WRITE,
@@ -37,11 +39,17 @@ from sea_spike_model import (
     OPCODE_RING_READ_MASKED,
     OPCODE_RING_WRITE,
     OPCODE_SAMPLE,
+    OPCODE_SWEEPS,
     OPCODE_WAIT,
+    OPCODE_WATCHDOG,
+    DROPPED_ALL_ONES,
     FILL_SEEDED,
     HOLD_PHASES,
+    OVERRUNS_ALL_ONES,
     RELEASE_1_0,
     RELEASE_1_1,
+    RELEASE_2_1,
+    SHORT_SWEEPS_ALL_ONES,
     SPIKE_MARGIN,
     TEST_POSITION,
     SeaSpike,
@@ -62,7 +70,7 @@ RESET_BOUNDARY = 0xF00000000000
 END_OF_RESULTS = 0xFFFFFFFFFFFF
 
 CASE_ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-RELEASE_FOLDERS = {RELEASE_1_0: "release_1_0", RELEASE_1_1: ""}
+RELEASE_FOLDERS = {RELEASE_1_0: "release_1_0", RELEASE_1_1: "", RELEASE_2_1: "release_2_1"}
 
 
 def minimum_interval(length, margin=INTERVAL_MARGIN):
@@ -253,9 +261,36 @@ class Script:
         self.model.reset_clk_write(address, value, cycles)
         self.last_sweep_start = None
 
-    def reset_ring(self, cycles, mid_frame):
-        self.emit(OPCODE_RESET_RING, (int(mid_frame) << 16) | cycles)
+    def reset_ring(self, cycles, mid_frame, first_frame=False):
+        # With first_frame the bench sends the next ring command on the first ring cycle that can take a frame
+        assert not (mid_frame and first_frame)
+        self.emit(OPCODE_RESET_RING, (int(first_frame) << 17) | (int(mid_frame) << 16) | cycles)
         self.model.reset_ring(cycles, mid_frame)
+
+    def hold_clk(self):
+        self.emit(OPCODE_HOLD_CLK)
+        self.model.apply(self.words[-1])
+        self.last_sweep_start = None
+
+    def release_clk(self):
+        self.emit(OPCODE_RELEASE_CLK)
+        self.model.apply(self.words[-1])
+
+    def sweeps(self, count, samples, value=(0, 0)):
+        # Sweeps of the given number of samples, all offered back to back
+        assert 0 < count < (1 << 16) and 0 < samples <= 256
+        self.emit(OPCODE_SWEEPS, (count << 8) | (samples - 1), pack_sample(value))
+        self.model.apply(self.words[-1])
+        self.last_sweep_start = None
+
+    def watchdog(self):
+        # Reserve the word that raises the bench's watchdog; set_watchdog fills it in once the length is known
+        self.emit(OPCODE_WATCHDOG)
+        return len(self.words) - 1
+
+    def set_watchdog(self, index, cycles):
+        assert cycles < (1 << 32)
+        self.words[index] = (OPCODE_WATCHDOG << 56) | cycles
 
     def hold_ring(self, phase):
         assert 0 <= phase < HOLD_PHASES
@@ -492,7 +527,7 @@ def case_spikes(release=RELEASE_1_1):
             script.notes.append("cell %d: spikes on pulses %s, excised pulses %s" % (cell, spiked, hits))
         if cell in (0, 1, 2, 3, 4):
             assert hits == spiked, "spikes: cell %d excises %s, not %s" % (cell, hits, spiked)
-    if release == RELEASE_1_1:
+    if release != RELEASE_1_0:
         switch_excision(script, clutter, start, length, interval, size)
     return script
 
@@ -663,7 +698,7 @@ def case_clk_reset(release=RELEASE_1_1):
     script.access_after_reset(False)
     script.wait(APPLY_WAIT)
     script.status()
-    if release == RELEASE_1_1:
+    if release != RELEASE_1_0:
         count_through_resets(script, clutter, start, length, interval)
     return script
 
@@ -793,6 +828,9 @@ def case_ring_reset(release=RELEASE_1_1):
     script.read(ADDRESS_SWEEP_STATUS)
     script.read_masked(ADDRESS_EVENT_STATUS)
     script.read(ADDRESS_EXCISED)
+    if release == RELEASE_2_1:
+        script.drain()
+        dropped_through_resets(script)
     return script
 
 
@@ -1089,6 +1127,221 @@ def case_statistics_follow(release=RELEASE_1_1):
     return script
 
 
+# Release 2.1: the error counters held at all ones
+# Stage A takes one cell a slot, and a write to a cell waits until stage C has read that cell of the
+# sweep before. A sweep start is taken only once the sweep two before is read, so a sweep of at most
+# three cells takes three slots and a longer one a slot a cell. The cheapest short sweep is therefore
+# one cell, cut before its window, at three slots, and the cheapest overrun a window sample that waits
+# in a backlog of sweeps of three cells or more, at one slot.
+DRAIN_WAIT = 2000
+QUEUE_WAIT = 4000
+SHORT_GROUP = 9
+OVERRUN_GROUP = 15
+OVERRUN_LENGTH = 128
+OVERRUN_LENGTH_LIMIT = 200
+
+
+def drop_writes(script, count):
+    # Send coefficient writes while rst_n is held, each of which the clk domain drops and counts
+    assert script.model.clk_reset_held
+    for index in range(count):
+        script.write(ADDRESS_COEFFICIENT + index % 128, (0x00010001 * (index + 1)) & 0xFFFFFFFF)
+
+
+def saturate_dropped(script, read_past=True):
+    # Take COEFFICIENTS_DROPPED to three below all ones, to all ones, and four writes past it.
+    # Without read_past the last read is left to the caller.
+    model = script.model
+    script.hold_clk()
+    drop_writes(script, DROPPED_ALL_ONES - 3 - model.coefficients_dropped)
+    counted = [script.read(ADDRESS_COEFFICIENT_STATUS)]
+    drop_writes(script, 3)
+    counted.append(script.read(ADDRESS_COEFFICIENT_STATUS))
+    drop_writes(script, 4)
+    if read_past:
+        counted.append(script.read(ADDRESS_COEFFICIENT_STATUS))
+    script.release_clk()
+    script.notes.append("COEFFICIENTS_DROPPED reads %s" % ", ".join("0x%02X" % value for value in counted))
+    assert counted == [DROPPED_ALL_ONES - 3, DROPPED_ALL_ONES, DROPPED_ALL_ONES][:len(counted)], counted
+    assert model.coefficients_dropped == DROPPED_ALL_ONES
+
+
+def dropped_through_resets(script):
+    model = script.model
+    saturate_dropped(script)
+
+    # rst_n alone keeps the held count, which only ring_rst_n clears
+    script.reset_clk(12)
+    script.access_after_reset(False)
+    script.wait(APPLY_WAIT)
+    counted = [script.read(ADDRESS_COEFFICIENT_STATUS)]
+    script.status()
+    script.reset_ring(4, False)
+    counted.append(script.read(ADDRESS_COEFFICIENT_STATUS))
+
+    # Drop a write in the first ring cycle that can take a frame after a ring reset, with rst_n held
+    script.hold_clk()
+    script.reset_ring(4, False, first_frame=True)
+    script.write(ADDRESS_COEFFICIENT + 5, 0x12345678)
+    counted.append(script.read(ADDRESS_COEFFICIENT_STATUS))
+    script.release_clk()
+    script.access_after_reset(False)
+    script.wait(APPLY_WAIT)
+    script.status()
+    script.notes.append("COEFFICIENTS_DROPPED reads 0x%02X after rst_n alone, %d after ring_rst_n alone, "
+                        "%d after the first write past a ring reset" % tuple(counted))
+    assert counted == [DROPPED_ALL_ONES, 0, 1], counted
+    assert model.coefficients_dropped == 1
+
+
+def apply_window(script, start, length):
+    script.write(ADDRESS_WINDOW, window_word(start, length))
+    script.write(ADDRESS_APPLY, 1)
+    script.wait(APPLY_WAIT)
+
+
+def event_read(script, upper=True, lower=True):
+    value = script.read_masked(ADDRESS_EVENT_STATUS, upper, lower)
+    return (value >> 16, value & 0xFFFF)
+
+
+def overrun_group(script, length, sweeps):
+    # Start from an empty pipeline with a new window, which clears the fill. The first sweep finds the
+    # pipeline idle, and every window sample of the later sweeps waits a slot for stage C.
+    model = script.model
+    before = model.overruns
+    apply_window(script, 0, length)
+    script.sweeps(sweeps, length)
+
+    # Wait for the last sweep, whose cells stage A takes a slot apart after the writes
+    script.wait((length + 3) * SLOT_CYCLES + DRAIN_WAIT)
+    assert model.overruns == min(OVERRUNS_ALL_ONES, before + length * (sweeps - 1)), (
+        "saturate_overruns: %d sweeps of %d cells count %d overruns" % (sweeps, length, model.overruns - before))
+    assert not model.overrun_uncertain, "saturate_overruns: an overrun depends on timing"
+    assert model.fill <= 15
+    return length
+
+
+def overrun_plan(total, previous):
+    # Split a number of overruns into groups of at most 15 sweeps of 3 to 200 cells, with no two
+    # neighbouring groups of the same length
+    plan = []
+    while total > 0:
+        length = OVERRUN_LENGTH if previous != OVERRUN_LENGTH else OVERRUN_LENGTH - 1
+        if total <= OVERRUN_LENGTH_LIMIT:
+            length = total
+            if length == previous:
+                length = total // 2 + 1 if total >= 8 else None
+            if length is None:
+                raise RuntimeError("saturate_overruns: no plan for the last %d overruns" % total)
+            if length < total:
+                plan.append((length, 2))
+                total -= length
+                previous = length
+                continue
+            plan.append((length, 2))
+            break
+        sweeps = min(OVERRUN_GROUP, 1 + (total - 3) // length)
+        rest = total - length * (sweeps - 1)
+        if 0 < rest < 3:
+            sweeps -= 1
+        plan.append((length, sweeps))
+        total -= length * (sweeps - 1)
+        previous = length
+    return plan
+
+
+def case_saturate_overruns(release=RELEASE_2_1):
+    script = Script("saturate_overruns", 113, release)
+    model = script.model
+    watchdog = script.watchdog()
+
+    # Hold COEFFICIENTS_DROPPED at all ones first, and read it again only once OVERRUNS has gone past all
+    # ones, so that on a release that wraps the case stops at OVERRUNS
+    saturate_dropped(script, read_past=False)
+
+    # Count overruns to three below all ones, then three more to all ones, then four past it
+    previous = None
+    counted = []
+    plans = [overrun_plan(OVERRUNS_ALL_ONES - 3, previous)]
+    for plan in plans + [[(3, 2)], [(4, 2)]]:
+        for length, sweeps in plan:
+            if length == previous:
+                raise RuntimeError("saturate_overruns: two groups of %d cells in a row" % length)
+            previous = overrun_group(script, length, sweeps)
+        counted.append(event_read(script)[1])
+        script.read(ADDRESS_SWEEP_STATUS)
+    script.read(ADDRESS_COEFFICIENT_STATUS)
+    script.notes.append("OVERRUNS reads %s in %d sweeps" % (", ".join("0x%04X" % value for value in counted),
+                                                           model.sweeps))
+    assert counted == [OVERRUNS_ALL_ONES - 3, OVERRUNS_ALL_ONES, OVERRUNS_ALL_ONES], counted
+    assert model.overruns_certain == OVERRUNS_ALL_ONES
+    held_counters_through_resets(script, (0, 5), 4, 5, True)
+    script.set_watchdog(watchdog, 2 * model.time + 1000000)
+    return script
+
+
+def held_counters_through_resets(script, window, sweeps, samples, fill_known):
+    model = script.model
+
+    # ring_rst_n alone clears COEFFICIENTS_DROPPED and leaves the clk domain's held counters alone
+    script.reset_ring(4, False)
+    script.wait(APPLY_WAIT)
+    held = script.read_masked(ADDRESS_EVENT_STATUS)
+    dropped = script.read(ADDRESS_COEFFICIENT_STATUS)
+    script.read_masked(ADDRESS_SWEEP_STATUS, lower=fill_known)
+    apply_window(script, *window)
+
+    # rst_n alone clears them, and the first sweeps offered from the first cycle after it count again
+    script.reset_clk(12)
+    script.access_after_reset(False)
+    script.sweeps(sweeps, samples)
+    script.wait(QUEUE_WAIT)
+    after = script.read(ADDRESS_EVENT_STATUS)
+    script.status()
+    script.notes.append("EVENT_STATUS 0x%08X and COEFFICIENTS_DROPPED %d after ring_rst_n alone, "
+                        "EVENT_STATUS 0x%08X after rst_n alone and %d sweeps" % (held, dropped, after, sweeps))
+    assert dropped == 0 and after == (model.short_sweeps << 16) | model.overruns
+    return held, after
+
+
+def short_group(script, window, sweeps):
+    # Sweeps of one sample, cut before a window of one cell. Both windows of the case close every such
+    # sweep with one zero cell, so a sweep that takes either set gives the same counts.
+    model = script.model
+    apply_window(script, *window)
+    script.sweeps(sweeps, 1)
+    assert model.fill <= SHORT_GROUP
+
+
+def case_saturate_short_sweeps(release=RELEASE_2_1):
+    script = Script("saturate_short_sweeps", 114, release)
+    model = script.model
+    watchdog = script.watchdog()
+    saturate_dropped(script, read_past=False)
+
+    # Count short sweeps to three below all ones, to all ones, and four past it.
+    # A sweep start closes the sweep before it, so the count is one below the sweep starts.
+    windows = [(1, 1), (2, 1)]
+    counted = []
+    for target in (SHORT_SWEEPS_ALL_ONES - 3, SHORT_SWEEPS_ALL_ONES, SHORT_SWEEPS_ALL_ONES + 4):
+        while model.sweeps_since_power_up - 1 < target:
+            sweeps = min(SHORT_GROUP, target + 1 - model.sweeps_since_power_up)
+            short_group(script, windows[0], sweeps)
+            windows.reverse()
+        script.wait(QUEUE_WAIT)
+        counted.append(event_read(script, lower=False))
+        script.read_masked(ADDRESS_SWEEP_STATUS, lower=False)
+    script.read(ADDRESS_COEFFICIENT_STATUS)
+    script.notes.append("SHORT_SWEEPS reads %s in %d sweeps, SWEEPS %d" % (
+        ", ".join("0x%04X" % upper for upper, _ in counted), model.sweeps_since_power_up, model.sweeps))
+    assert [upper for upper, _ in counted] == [SHORT_SWEEPS_ALL_ONES - 3, SHORT_SWEEPS_ALL_ONES,
+                                               SHORT_SWEEPS_ALL_ONES]
+    held_counters_through_resets(script, (1, 1), 2, 1, False)
+    script.set_watchdog(watchdog, 2 * model.time + 1000000)
+    return script
+
+
 CASES = [
     ("workload", case_workload),
     ("spikes", case_spikes),
@@ -1103,6 +1356,14 @@ CASES = [
     ("power_range", case_power_range),
     ("statistics_follow", case_statistics_follow),
 ]
+
+# Cases of one release only, which its bench runs on the RTL alone
+RELEASE_CASES = {
+    RELEASE_2_1: [
+        ("saturate_overruns", case_saturate_overruns),
+        ("saturate_short_sweeps", case_saturate_short_sweeps),
+    ],
+}
 
 
 def write_case(root, script):
@@ -1125,7 +1386,7 @@ def main():
     parser.add_argument("cases", nargs="*", help="cases to write (all when none is named)")
     arguments = parser.parse_args()
 
-    names = [name for name, _ in CASES]
+    names = [name for name, _ in CASES] + [name for cases in RELEASE_CASES.values() for name, _ in cases]
     for name in arguments.cases:
         if name not in names:
             parser.error("unknown case %s" % name)
@@ -1138,7 +1399,7 @@ def main():
         print("release %s" % release)
         print("%-20s %7s %7s %8s %8s %9s  %s" % ("case", "sweeps", "results", "excised", "spiked", "cycles",
                                                  "reads without compare"))
-        for name, build in CASES:
+        for name, build in CASES + RELEASE_CASES.get(release, []):
             if arguments.cases and name not in arguments.cases:
                 continue
             script = build(release)
@@ -1146,9 +1407,9 @@ def main():
             write_case(arguments.output, script)
             total_cycles += script.model.time
             loose = ", ".join("0x%02X" % address for address in script.loose_reads) or "none"
-            print("%-20s %7d %7d %8d %8d %9d  %s" % (name, len(script.sweep_pulses), len(script.model.results()),
-                                                   len(script.model.excision_log), len(script.model.spike_log),
-                                                   script.model.time, loose))
+            model = script.model
+            print("%-20s %7d %7d %8d %8d %9d  %s" % (name, model.sweeps_since_power_up, len(model.results()),
+                                                   len(model.excision_log), len(model.spike_log), model.time, loose))
             for note in script.notes:
                 print("    " + note)
             sys.stdout.flush()

@@ -28,11 +28,18 @@ ADDRESS_SPIKED = 0x12
 ADDRESS_COEFFICIENT_STATUS = 0x13
 ADDRESS_COEFFICIENT = 0x80
 
-# Release 1.1 counts spiked pulses at 0x12 where release 1.0 counted excised ones
+# Release 1.1 counts spiked pulses at 0x12 where release 1.0 counted excised ones.
+# Release 2.0 behaves as release 1.1 at every port and is modelled by its setting.
+# Release 2.1 holds SHORT_SWEEPS, OVERRUNS and COEFFICIENTS_DROPPED at all ones and reads ID 0x53534B33.
 RELEASE_1_0 = "1.0"
 RELEASE_1_1 = "1.1"
-RELEASES = (RELEASE_1_0, RELEASE_1_1)
-BLOCK_IDS = {RELEASE_1_0: 0x53534B31, RELEASE_1_1: 0x53534B32}
+RELEASE_2_1 = "2.1"
+RELEASES = (RELEASE_1_0, RELEASE_1_1, RELEASE_2_1)
+BLOCK_IDS = {RELEASE_1_0: 0x53534B31, RELEASE_1_1: 0x53534B32, RELEASE_2_1: 0x53534B33}
+SATURATING_RELEASES = (RELEASE_2_1,)
+SHORT_SWEEPS_ALL_ONES = 0xFFFF
+OVERRUNS_ALL_ONES = 0xFFFF
+DROPPED_ALL_ONES = 0xFF
 
 CONFIGURATION_RESET = {
     ADDRESS_CONTROL: 0x00000001,
@@ -65,6 +72,10 @@ OPCODE_RING_READ_MASKED = 0x0E
 OPCODE_RESET_CLK_WRITE = 0x0F
 OPCODE_HOLD_RING = 0x10
 OPCODE_RELEASE_RING = 0x11
+OPCODE_SWEEPS = 0x12
+OPCODE_HOLD_CLK = 0x13
+OPCODE_RELEASE_CLK = 0x14
+OPCODE_WATCHDOG = 0x15
 OPCODE_END = 0xFF
 
 
@@ -440,6 +451,7 @@ class SeaSpike:
         self.sweeps = 0
         self.short_sweeps = 0
         self.overruns = 0
+        self.overruns_certain = 0
         self.excised = 0
         self.spiked = 0
         self.next_slot = 0
@@ -461,6 +473,18 @@ class SeaSpike:
 
     def results(self):
         return [result for segment in self.segments for result in segment]
+
+    # Count one event of an error counter, which wraps to 0 after all ones or, from release 2.1, stays there
+    def count_event(self, value, all_ones):
+        if self.release in SATURATING_RELEASES:
+            return min(value + 1, all_ones)
+        return (value + 1) & all_ones
+
+    def overruns_exact(self):
+        # Every timing-dependent overrun is known to be counted once the certain ones alone reach a held all ones
+        if not self.overrun_uncertain:
+            return True
+        return self.release in SATURATING_RELEASES and self.overruns_certain == OVERRUNS_ALL_ONES
 
     # Schedule stage A of a written cell
     def schedule_cell(self, write_time, warm):
@@ -494,7 +518,9 @@ class SeaSpike:
                 self.overrun_uncertain = True
             if slack <= 0:
                 if not zero_fill:
-                    self.overruns = (self.overruns + 1) & 0xFFFF
+                    self.overruns = self.count_event(self.overruns, OVERRUNS_ALL_ONES)
+                    if slack <= -self.OVERRUN_MARGIN:
+                        self.overruns_certain = self.count_event(self.overruns_certain, OVERRUNS_ALL_ONES)
                 write_time = previous_read + 1
                 self.time = max(self.time, write_time)
                 self.event_changed = self.time
@@ -543,7 +569,7 @@ class SeaSpike:
     def start_sweep(self):
         # Close an open window with zeros
         if self.sweep is not None and self.sweep.window_open():
-            self.short_sweeps = (self.short_sweeps + 1) & 0xFFFF
+            self.short_sweeps = self.count_event(self.short_sweeps, SHORT_SWEEPS_ALL_ONES)
             while self.sweep.window_open():
                 self.write_cell(self.sweep.cells_written, (0, 0), self.time, zero_fill=True)
                 self.time += 1
@@ -565,6 +591,7 @@ class SeaSpike:
 
     # Present one west sample
     def sample(self, sample, in_sweep, idle=0):
+        assert not self.clk_reset_held, "west sample while rst_n is held"
         self.time += idle
         if in_sweep:
             self.start_sweep()
@@ -580,6 +607,13 @@ class SeaSpike:
             self.write_cell(offset, sample, self.time)
         self.time += 1
 
+    # Offer sweeps whose samples follow each other with no idle cycle, all with the same value
+    def sweeps_back_to_back(self, count, samples, value):
+        assert count > 0 and samples > 0
+        for _ in range(count):
+            for r in range(samples):
+                self.sample(value, r == 0)
+
     def ring_write(self, address, value, good_trailer=True):
         assert not self.ring_reset_held, "ring frame while ring_rst_n is held"
         self.time += self.FRAME_CYCLES
@@ -592,7 +626,7 @@ class SeaSpike:
         elif address == ADDRESS_APPLY:
             self.active = dict(self.staging)
         elif address >= ADDRESS_COEFFICIENT and self.clk_reset_held:
-            self.coefficients_dropped = (self.coefficients_dropped + 1) & 0xFF
+            self.coefficients_dropped = self.count_event(self.coefficients_dropped, DROPPED_ALL_ONES)
         elif address >= ADDRESS_COEFFICIENT:
             # Load a tap while no cell is being filtered, unless it keeps its value
             tap = address - ADDRESS_COEFFICIENT
@@ -621,9 +655,9 @@ class SeaSpike:
             return (((self.sweeps & 0xFFFF) << 16) | self.fill, sweep_settled, sweep_settled)
         if address == ADDRESS_EVENT_STATUS:
             value = ((self.short_sweeps & 0xFFFF) << 16) | (self.overruns & 0xFFFF)
-            return (value, event_settled, event_settled and not self.overrun_uncertain)
+            return (value, event_settled, event_settled and self.overruns_exact())
         if address == ADDRESS_SPIKED:
-            count = self.spiked if self.release == RELEASE_1_1 else self.excised
+            count = self.excised if self.release == RELEASE_1_0 else self.spiked
             return (count, processing_settled, processing_settled)
         if address == ADDRESS_COEFFICIENT_STATUS:
             return (self.coefficients_dropped & 0xFF, True, True)
@@ -735,9 +769,17 @@ class SeaSpike:
             self.hold_ring()
         elif opcode == OPCODE_RELEASE_RING:
             self.release_ring()
+        elif opcode == OPCODE_SWEEPS:
+            self.sweeps_back_to_back(argument >> 8, (argument & 0xFF) + 1, unpack_sample(data))
+        elif opcode == OPCODE_HOLD_CLK:
+            assert not self.clk_reset_held, "rst_n is already held"
+            self.hold_clk_reset()
+        elif opcode == OPCODE_RELEASE_CLK:
+            assert self.clk_reset_held, "release without a hold of rst_n"
+            self.release_clk_reset()
         elif opcode == OPCODE_EAST:
             self.east(argument & 3, data)
         elif opcode == OPCODE_ACCESS_AFTER_RESET:
             self.access_after_reset(argument & 1)
-        elif opcode not in (OPCODE_MARK, OPCODE_FIGURES):
+        elif opcode not in (OPCODE_MARK, OPCODE_FIGURES, OPCODE_WATCHDOG):
             raise ValueError("unknown opcode 0x%02X" % opcode)

@@ -11,12 +11,18 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import sea_spike_model  # noqa: E402
 from sea_spike_model import (  # noqa: E402
+    DROPPED_ALL_ONES,
     HOLD_PHASES,
+    OPCODE_HOLD_CLK,
     OPCODE_HOLD_RING,
     OPCODE_RING_READ,
     OPCODE_RING_READ_MASKED,
+    OPCODE_SWEEPS,
+    OVERRUNS_ALL_ONES,
     RELEASE_1_0,
     RELEASE_1_1,
+    RELEASE_2_1,
+    SHORT_SWEEPS_ALL_ONES,
     SPIKE_MARGIN,
     SeaSpike,
     burg_refill,
@@ -33,7 +39,18 @@ from sea_spike_model import (  # noqa: E402
 )
 
 CASE_ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-RELEASE_ROOTS = {RELEASE_1_0: os.path.join(CASE_ROOT, "release_1_0"), RELEASE_1_1: CASE_ROOT}
+RELEASE_ROOTS = {RELEASE_1_0: os.path.join(CASE_ROOT, "release_1_0"), RELEASE_1_1: CASE_ROOT,
+                 RELEASE_2_1: os.path.join(CASE_ROOT, "release_2_1")}
+
+# Cases that only release 2.1 has, too long for the gate-level runs, and the read at which each of the
+# release 2.1 cases that differ from release 2.0's stops on the release 2.0 model
+RELEASE_2_1_ONLY = ["saturate_overruns", "saturate_short_sweeps"]
+RELEASE_2_1_STOPS = {
+    "ring_access": "read of 0x00 gives 0x53534B32, script expects 0x53534B33",
+    "ring_reset": "read of 0x13 gives 0x00000003, script expects 0x000000FF",
+    "saturate_overruns": "read of 0x11 gives 0x00000003, script expects 0x0000FFFF",
+    "saturate_short_sweeps": "read of 0x11 gives 0x00030000, script expects 0xFFFF0000",
+}
 
 
 def tone(amplitude, frequency_bin, phase=0.0):
@@ -498,6 +515,7 @@ def test_block_id():
     assert SeaSpike().ring_read(0x00) == (0x53534B31, True)
     assert SeaSpike(release=RELEASE_1_0).ring_read(0x00) == (0x53534B31, True)
     assert SeaSpike(release=RELEASE_1_1).ring_read(0x00) == (0x53534B32, True)
+    assert SeaSpike(release=RELEASE_2_1).ring_read(0x00) == (0x53534B33, True)
     try:
         SeaSpike(release="1.2")
         refused = False
@@ -584,6 +602,113 @@ def test_spiked_count():
         model.wait(1000)
     model.drain()
     assert model.ring_read(0x12) == (0, True)
+
+
+def short_sweeps(model, count):
+    # Sweep starts of one sample each, cut before a window of one cell at range sample 1
+    for _ in range(count):
+        model.sample((1, 1), True, 3)
+        model.wait(1000)
+
+
+def test_held_counters():
+    # Release 2.1 holds the three error counters at all ones, where release 2.0 (the 1.1 setting) wraps them
+    finals = {}
+    for release in (RELEASE_1_1, RELEASE_2_1):
+        model = SeaSpike(release=release)
+        model.ring_write(0x02, 1)
+        model.ring_write(0x0F, 1)
+        model.wait(300)
+
+        # SHORT_SWEEPS three below all ones, then one past each step
+        short_sweeps(model, 1)
+        model.short_sweeps = SHORT_SWEEPS_ALL_ONES - 3
+        counts = []
+        for _ in range(7):
+            short_sweeps(model, 1)
+            counts.append(model.ring_read(0x11)[0] >> 16)
+        finals[release, "short"] = counts
+
+        # OVERRUNS: the window samples of a second sweep of three cells offered at once all wait
+        model.ring_write(0x02, 2 << 16)
+        model.ring_write(0x0F, 1)
+        model.wait(300)
+        # The first of them also waits for the zero cell that its start writes into the sweep before
+        model.apply((OPCODE_SWEEPS << 56) | ((2 << 8 | 2) << 32))
+        model.wait(2000)
+        assert model.overruns == 4 and not model.overrun_uncertain
+        model.overruns = OVERRUNS_ALL_ONES - 4
+        model.overruns_certain = model.overruns
+        model.apply((OPCODE_SWEEPS << 56) | ((2 << 8 | 2) << 32))
+        model.wait(2000)
+        value, exact = model.ring_read(0x11)
+        assert exact and value & 0xFFFF == model.overruns
+        counts = [value & 0xFFFF]
+        model.apply((OPCODE_SWEEPS << 56) | ((2 << 8 | 2) << 32))
+        model.wait(2000)
+        counts.append(model.ring_read(0x11)[0] & 0xFFFF)
+        finals[release, "overruns"] = counts
+
+        # COEFFICIENTS_DROPPED, counted while rst_n is held
+        model.apply(OPCODE_HOLD_CLK << 56)
+        model.coefficients_dropped = DROPPED_ALL_ONES - 2
+        counts = []
+        for tap in range(4):
+            model.ring_write(0x80 + tap, 0x12345678)
+            counts.append(model.ring_read(0x13)[0])
+        model.release_clk_reset()
+        finals[release, "dropped"] = counts
+
+        # SWEEPS goes on wrapping
+        model.sweeps = 0xFFFF
+        short_sweeps(model, 2)
+        assert model.ring_read(0x10)[0] >> 16 == 1
+    assert finals[RELEASE_1_1, "short"] == [0xFFFD, 0xFFFE, 0xFFFF, 0, 1, 2, 3], finals
+    assert finals[RELEASE_2_1, "short"] == [0xFFFD, 0xFFFE, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF], finals
+    assert finals[RELEASE_1_1, "overruns"] == [0xFFFE, 1], finals
+    assert finals[RELEASE_2_1, "overruns"] == [0xFFFE, 0xFFFF], finals
+    assert finals[RELEASE_1_1, "dropped"] == [0xFE, 0xFF, 0, 1], finals
+    assert finals[RELEASE_2_1, "dropped"] == [0xFE, 0xFF, 0xFF, 0xFF], finals
+
+
+def test_held_counter_resets():
+    # Each reset clears only its own domain's held counters, and the next event counts one
+    model = SeaSpike(release=RELEASE_2_1)
+    model.ring_write(0x02, 1)
+    model.ring_write(0x0F, 1)
+    model.wait(300)
+    model.short_sweeps = SHORT_SWEEPS_ALL_ONES
+    model.overruns = model.overruns_certain = OVERRUNS_ALL_ONES
+    model.coefficients_dropped = DROPPED_ALL_ONES
+    model.reset_ring(4)
+    assert model.ring_read(0x11) == (0xFFFFFFFF, True) and model.ring_read(0x13) == (0, True)
+    model.coefficients_dropped = DROPPED_ALL_ONES
+    model.reset_clk(12)
+    model.wait(300)
+    assert model.ring_read(0x11) == (0, True) and model.ring_read(0x13) == (DROPPED_ALL_ONES, True)
+    model.ring_write(0x02, 1)
+    model.ring_write(0x0F, 1)
+    model.wait(300)
+    short_sweeps(model, 2)
+    assert model.ring_read(0x11) == (1 << 16, True)
+    model.reset_ring(4)
+    model.hold_clk_reset()
+    model.ring_write(0x85, 0x12345678)
+    model.release_clk_reset()
+    assert model.ring_read(0x13) == (1, True)
+
+
+def test_held_overruns_exact():
+    # A count of overruns that depends on timing is known once the certain ones alone hold all ones
+    for release, exact in ((RELEASE_1_1, False), (RELEASE_2_1, True)):
+        model = SeaSpike(release=release)
+        model.overruns = OVERRUNS_ALL_ONES
+        model.overruns_certain = OVERRUNS_ALL_ONES
+        model.overrun_uncertain = True
+        model.wait(1000)
+        assert model.ring_read_halves(0x11)[2] == exact, release
+        model.overruns_certain = OVERRUNS_ALL_ONES - 1
+        assert not model.ring_read_halves(0x11)[2]
 
 
 def test_refilter():
@@ -751,6 +876,30 @@ def test_release_1_1_cases():
         assert "read of 0x12" in stopped.get(name, ""), "%s does not see release 1.0's EXCISED" % name
 
 
+def test_release_2_1_cases():
+    # Replay the release 2.1 cases on the release 2.0 model, where the ID and the held counters must differ
+    names = case_names(RELEASE_2_1)
+    assert names == sorted(case_names(RELEASE_1_1) + RELEASE_2_1_ONLY), "release 2.1 has other cases"
+    for name in names:
+        try:
+            replay(name, RELEASE_2_1, RELEASE_1_1)
+            error = None
+        except AssertionError as stop:
+            error = str(stop)
+        if name in RELEASE_2_1_STOPS:
+            assert error is not None and RELEASE_2_1_STOPS[name] in error, "%s on release 2.0: %s" % (name, error)
+            print("    %s stops on the release 2.0 model: %s" % (name, error))
+            continue
+        assert error is None, "%s stops on the release 2.0 model: %s" % (name, error)
+
+        # The cases that see no held counter are release 2.0's, word for word
+        for file_name in ("stimulus.hex", "expected.hex"):
+            ours = open(os.path.join(RELEASE_ROOTS[RELEASE_2_1], name, file_name)).read()
+            theirs = open(os.path.join(RELEASE_ROOTS[RELEASE_1_1], name, file_name)).read()
+            assert ours == theirs, "release 2.1 %s/%s differs from release 2.0's" % (name, file_name)
+    print("    %d cases equal release 2.0's" % (len(names) - len(RELEASE_2_1_STOPS)))
+
+
 def test_spike_threshold_case():
     # Move the flag threshold by one code either way, which the spikes case must see
     expected = read_hex(os.path.join(CASE_ROOT, "spikes", "expected.hex"))
@@ -811,11 +960,15 @@ TESTS = [
     test_block_id,
     test_spiked_decision,
     test_spiked_count,
+    test_held_counters,
+    test_held_counter_resets,
+    test_held_overruns_exact,
     test_refilter,
     test_stream_warm_up,
     test_ring_hold,
     test_case_files,
     test_release_1_1_cases,
+    test_release_2_1_cases,
     test_spike_threshold_case,
     test_ring_hold_case,
 ]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Release 1.1 faults in a model copy
+# Release faults in a model copy
 
 import argparse
 import os
@@ -14,7 +14,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 # from the damaged copy, and what must fail: self-test names, or a finding of the generator
 FAULTS = {
     "excised_only": (
-        "            count = self.spiked if self.release == RELEASE_1_1 else self.excised",
+        "            count = self.excised if self.release == RELEASE_1_0 else self.spiked",
         "            count = self.excised",
         False,
         ["test_spiked_count", "test_case_files"],
@@ -26,10 +26,28 @@ FAULTS = {
         ["test_spiked_decision", "test_spiked_count", "test_case_files"],
     ),
     "old_id": (
-        "BLOCK_IDS = {RELEASE_1_0: 0x53534B31, RELEASE_1_1: 0x53534B32}",
-        "BLOCK_IDS = {RELEASE_1_0: 0x53534B31, RELEASE_1_1: 0x53534B31}",
+        "BLOCK_IDS = {RELEASE_1_0: 0x53534B31, RELEASE_1_1: 0x53534B32, RELEASE_2_1: 0x53534B33}",
+        "BLOCK_IDS = {RELEASE_1_0: 0x53534B31, RELEASE_1_1: 0x53534B31, RELEASE_2_1: 0x53534B33}",
         True,
         ["test_block_id", "test_release_1_1_cases"],
+    ),
+    "old_id_2_1": (
+        "BLOCK_IDS = {RELEASE_1_0: 0x53534B31, RELEASE_1_1: 0x53534B32, RELEASE_2_1: 0x53534B33}",
+        "BLOCK_IDS = {RELEASE_1_0: 0x53534B31, RELEASE_1_1: 0x53534B32, RELEASE_2_1: 0x53534B32}",
+        True,
+        ["test_block_id", "test_release_2_1_cases"],
+    ),
+    "wrapping": (
+        "        if self.release in SATURATING_RELEASES:\n            return min(value + 1, all_ones)",
+        "        if False:\n            return min(value + 1, all_ones)",
+        False,
+        ["test_held_counters", "test_case_files"],
+    ),
+    "dropped_by_clk_reset": (
+        "        self.short_sweeps = 0\n",
+        "        self.short_sweeps = 0\n        self.coefficients_dropped = 0\n",
+        True,
+        r"AssertionError: \[0, 0, 1\]",
     ),
     "written_back": (
         "        if excise:\n            refill = burg_refill",
