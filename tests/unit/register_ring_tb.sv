@@ -395,7 +395,7 @@ module register_ring_tb;
     idle(5);
     frame_silenced(1'b1, 0, ADDRESS_WIDTH_TEST, 32'h0);
     idle(6);
-    expect_register(ADDRESS_ID, 32'h53534B31);
+    expect_register(ADDRESS_ID, 32'h53534B32);
     expect_register(ADDRESS_CONTROL, 32'h00000001);
     expect_copy(CONFIG_RESET, 30, "first copy after reset");
 
@@ -431,7 +431,7 @@ module register_ring_tb;
     write_register(ADDRESS_ID, 32'h0);
     write_register(ADDRESS_SWEEP_STATUS, 32'h0);
     write_register(8'h07, 32'hFFFFFFFF);
-    expect_register(ADDRESS_ID, 32'h53534B31);
+    expect_register(ADDRESS_ID, 32'h53534B32);
     expect_staging(settings);
 
     // APPLY copies staging to active and clk takes it whole
@@ -466,7 +466,7 @@ module register_ring_tb;
       frame(1'b0, 1'b0, 1 + i, ADDRESS_WIDTH_TEST, $urandom, TRAILER, value);
       expect_register(ADDRESS_WIDTH_TEST, {24'd0, next.width_scale});
       frame(1'b1, 1'b1, 0, ADDRESS_WIDTH_TEST, 32'h0, TRAILER, value);
-      expect_register(ADDRESS_ID, 32'h53534B31);
+      expect_register(ADDRESS_ID, 32'h53534B32);
       settings.width_scale = next.width_scale;
     end
     idle(2);
@@ -627,7 +627,7 @@ module register_ring_tb;
     ring_byte_reset(8'h00, 8'h00, 1'b1);
     idle(8);
     expect_writes("write across a ring reset");
-    expect_register(ADDRESS_ID, 32'h53534B31);
+    expect_register(ADDRESS_ID, 32'h53534B32);
     idle(1);
 
     $display("ring cycles run: %0d", ring_cycle);
