@@ -62,10 +62,10 @@ eco-layout: $(ECO_FLOW)/layout.done
 
 # Equivalence of the changed routed netlist with the patched RTL
 # The reference, the hints and the job come from the release 1.0 rules, run on the copy's build folder.
-eco-equivalence: $(ECO_FLOW)/layout.done
+eco-equivalence: $(ECO_FLOW)/layout.done $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) SYNTH_RTL="$(ECO_RTL)" ECO_LAYOUT_ODB=$(ECO_RESULTS)/6_final.odb eco-equivalence-run
 
-eco-equivalence-fails: $(ECO_FLOW)/layout.done
+eco-equivalence-fails: $(ECO_FLOW)/layout.done $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) SYNTH_RTL="$(ECO_RTL)" ECO_LAYOUT_ODB=$(ECO_RESULTS)/6_final.odb eco-equivalence-fails-run
 
 $(EQUIVALENCE_INPUTS)/routed.v: $(ECO_LAYOUT_ODB) tools/placed_netlist.tcl
