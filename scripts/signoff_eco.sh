@@ -39,9 +39,11 @@ step() {
   judge "$name" $? $((SECONDS - start))
 }
 
-# Build release 2.0's layout to GDS and the placed DEF, then change it into release 2.1
-# Nothing below runs on a half-built or half-changed layout.
-for target in "gds placed-def" eco-layout; do
+# Build release 2.0's layout to GDS and the placed DEF, change it into release 2.1, and write the
+# patched copy of the sources
+# Nothing below runs on a half-built or half-changed layout. The copy comes first in a make run of its
+# own, because the later targets find its files when they start.
+for target in "gds placed-def" eco-layout eco-sources; do
   echo "=== $target: make $target"
   if ! make --no-print-directory $target > "$log_dir/${target%% *}.log" 2>&1; then
     tail -n 30 "$log_dir/${target%% *}.log"
