@@ -50,7 +50,9 @@ def is_register(cell):
     return re.match(r"sg13g2_s?df", cell) is not None
 
 
-# Walk back from the port through its buffers to the register
+# Walk back from the port through its buffers and inverters to the register
+# The routed repair can leave an inverter pair in front of a port, and the damage goes into the
+# register's own data cone, so the polarity on the way does not matter.
 net = arguments.port
 while True:
     if net not in driver:
@@ -60,7 +62,7 @@ while True:
     if is_register(cell):
         break
     inputs = [net for pin, net in pins if pin not in OUTPUT_PINS]
-    if not cell.startswith("sg13g2_buf_") or len(inputs) != 1:
+    if not cell.startswith(("sg13g2_buf_", "sg13g2_inv_")) or len(inputs) != 1:
         sys.exit(f"fault: {arguments.port} is driven through {cell}, not a register")
     net = inputs[0]
 print(f"fault: {arguments.port} comes from register {register}")
