@@ -65,3 +65,29 @@ eco-compare-layers: $(ECO_BUILD)/flow/layout.done scripts/compare_layers.py
 	@mkdir -p $(ECO_BUILD)/compare
 	$(ECO_COMPARE_PYTHON) scripts/compare_layers.py $(FINAL_GDS) $(ECO_BUILD)/results/final.gds \
 		--map $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --report $(ECO_BUILD)/compare/layers.rpt
+
+# Time the change's own paths and the enable registers' scan paths, on a layout and its sign-off wires
+# CHANGE_PATHS_LAYOUT names the layout's results folder and CHANGE_PATHS_WIRES its parasitics folder,
+# so that release 2.0's layout can be timed at the same endpoints.
+CHANGE_PATHS_LAYOUT ?= $(ECO_BUILD)/results
+CHANGE_PATHS_WIRES ?= $(ECO_PARASITICS)
+CHANGE_PATHS_BUILD ?= $(ECO_BUILD)/change_paths
+CHANGE_PATHS_ENDPOINTS := {u_ingress_history.u_ingress.band_offset\[12\]$$_DFFE_PP0P_/SCD} \
+	{u_ingress_history.u_ingress.width_scale\[2\]$$_DFFE_PP0P_/SCD} {u_register_ring.u_ring_node.data_word\[24\]$$_DFFE_PP_/SCD}
+
+.PHONY: eco-change-paths
+
+eco-change-paths: scripts/change_paths.tcl
+	@mkdir -p $(CHANGE_PATHS_BUILD)
+	@for run in "slow func" "slow func_fresh" "fast func" "fast func_fresh"; do \
+		set -- $$run; corner=$$1; mode=$$2; \
+		if [ $$corner = slow ]; then kit=slow_1p08V_125C; sram=slow_1p08V_125C; spef=slow_1p08V_125C; \
+		else kit=fast_1p32V_m40C; sram=fast_1p32V_m55C; spef=fast_1p32V_m40C; fi; \
+		FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_SRAM_LEFS="$(foreach macro,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lef/$(macro).lef)" \
+		PATH_LIBS="$(FLOW_PLATFORM)/lib/sg13g2_stdcell_$$kit.lib $(foreach macro,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lib/$(macro)_$$sram.lib)" \
+		PATH_DEF=$(CHANGE_PATHS_LAYOUT)/sea_spike.def PATH_SPEF=$(CHANGE_PATHS_WIRES)/$$spef.spef PATH_MODE=$$mode \
+		PATH_SDC=$(SYNTH_SDC) PATH_ENDPOINTS='$(CHANGE_PATHS_ENDPOINTS)' \
+		timeout 900 openroad -no_init -no_splash -threads 2 -exit scripts/change_paths.tcl > $(CHANGE_PATHS_BUILD)/$$corner-$$mode.log 2>&1 \
+			|| { tail -5 $(CHANGE_PATHS_BUILD)/$$corner-$$mode.log; echo "change_paths: FAIL at $$corner $$mode"; exit 1; }; \
+		echo "change_paths: $$corner corner"; grep '^change_paths:' $(CHANGE_PATHS_BUILD)/$$corner-$$mode.log; \
+	done
