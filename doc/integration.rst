@@ -31,7 +31,7 @@ The figures below come from run 43 of the run records (*Runs*), which is
 ``make signoff`` on a clean checkout of commit 67ec943, unless a figure names
 another release. The abstract and the pin orders in ``views/`` are release
 2.0's and 2.1's, identical to the ones that run 43's ``make handoff`` and
-run 52's ``make eco-handoff`` wrote, and the timing models at the top of
+run 53's ``make eco-handoff`` wrote, and the timing models at the top of
 ``views/`` are release 2.1's. Release 2.0's timing models are kept in
 ``views/release_2_0/`` and release 1.1's timing models and abstract in
 ``views/release_1_1/``, and release 1.0's views are in commit 6cec3da. Take
@@ -212,7 +212,7 @@ Release 2.1
 Release 2.1 is a metal-only change. It adds, removes, moves and resizes no
 cell, filler cells included, and reuses 44 of the spare cells already placed
 in release 2.0 (specification, section "Release 2.1"). A layer-by-layer
-comparison of the two GDS files (``make eco-compare-layers``, run 52) finds
+comparison of the two GDS files (``make eco-compare-layers``, run 53) finds
 these drawing layers changed, and only these:
 
 =========================  ======  ================================================

@@ -1563,3 +1563,25 @@ argued from the structure, because the enable registers lose their far loads,
 so their scan paths to the next flip-flop get faster. It rests on sign-off's
 hold check on extracted wires, and the run record compares those endpoints
 with release 2.0.
+
+Measurements of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change stage of run 53 routed the touched nets in 3 s with no violation.
+Sign-off's frozen check finds every kept item unchanged, the base layers and
+the fill among them, and the layer comparison of the two GDS files finds only
+Metal1 to Metal5 and Via1 to Via4 changed. Setup and hold are those of release
+2.0 in every mode and corner to within 1 ps, because the worst paths lie
+elsewhere. The change's own paths have 2.760 ns of setup to spare at the slow
+corner, aged (into ``short_sweeps[15]``), and 0.271 ns of hold at the fast
+corner, aged (the ID multiplexer into ``data_word[0]``). The scan paths of the
+enable registers lose up to 25 ps of hold, as finding 39 of the design review
+foresaw: ``band_offset[12]/SCD`` goes from 0.232 to 0.207 ns at the fast
+corner, aged, and ``width_scale[2]/SCD`` from 0.233 to 0.212 ns.
+
+The end-fed drop in scan shift, with the activity of a shift through every
+chain at 25 MHz (``make grid-ir-shift``), is 0.14% on VDD and 0.15% on VSS on
+release 2.1's layout, as on release 2.0's, against the block's share of 1.5%.
+
+Sign-off's DRC ran once with the kit's extra rules on release 2.1's GDS, with
+a configuration of its own (``signoff/sea_spike_eco_drc.toml``, run 55).
