@@ -384,7 +384,7 @@ hold into the SRAM inputs held. These faults were shown:
      - moderate
      - The specification gives each gate's figure and says which routes and
        tapped nets need the group's buffer.
-     - release 2.1 (runs 49 and 53): three weak outputs beyond 150 um take
+     - release 2.1 (runs 49 and 54): three weak outputs beyond 150 um take
        their group's buffer, and sign-off's slew check passes
    * - 30
      - Every spare flip-flop was clocked from ``clk``, but 494 of the register
@@ -431,7 +431,7 @@ hold into the SRAM inputs held. These faults were shown:
      - minor
      - Longer routes change layer near the pin, which is a metal change.
        Finding 42 corrects the rule, which sums every layer.
-     - sign-off's antenna check of release 2.1 (runs 49 and 53)
+     - sign-off's antenna check of release 2.1 (runs 49 and 54)
    * - 36
      - The reason given for the west port region overstated the wire cost
        (about 0.5 ns, not the whole 2.68 ns).
@@ -490,7 +490,7 @@ These faults were shown:
      - minor
      - The claim is gone. Hold rests on sign-off's hold check on extracted
        wires, and the run record compares those endpoints with release 2.0.
-     - sign-off's slack check in all four modes (runs 49 and 53)
+     - sign-off's slack check in all four modes (runs 49 and 54)
    * - 40
      - The change stage reported the new paths' timing before any wire was
        extracted (4.08 ns of setup where the extracted wires give 2.77 ns).
@@ -511,14 +511,14 @@ These faults were shown:
      - minor
      - The specification states the rule as a sum, with the length for each
        input. The longest route, 235 um, has a ratio of 194.
-     - sign-off's antenna check (runs 49 and 53)
+     - sign-off's antenna check (runs 49 and 54)
    * - 43
      - The bound of 174 rerouted nets was derived from the touched nets and an
        allowance for the router's neighbours alone. Of the 162 that sign-off
        counted in the trial, 24 came from the trunk widening's second pass.
      - minor
      - The bound is derived from its three parts, each from the trial.
-     - sign-off's goals check (runs 49 and 53)
+     - sign-off's goals check (runs 49 and 54)
    * - 44
      - The plan said the ID multiplexer's tie-high net then drives four pins.
        The buffer's input leaves that net, so it drives three.
@@ -552,4 +552,4 @@ These faults were shown:
        the frozen check passes with an empty list.
      - minor
      - Corrected.
-     - sign-off's frozen check (runs 49 and 53)
+     - sign-off's frozen check (runs 49 and 54)

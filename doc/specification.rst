@@ -1583,5 +1583,12 @@ The end-fed drop in scan shift, with the activity of a shift through every
 chain at 25 MHz (``make grid-ir-shift``), is 0.14% on VDD and 0.15% on VSS on
 release 2.1's layout, as on release 2.0's, against the block's share of 1.5%.
 
-Sign-off's DRC ran once with the kit's extra rules on release 2.1's GDS, with
-a configuration of its own (``signoff/sea_spike_eco_drc.toml``, run 55).
+Sign-off's DRC was run once with the kit's extra rules on release 2.1's GDS,
+with a configuration of its own (``signoff/sea_spike_eco_drc.toml``, run 56),
+on the GDS of run 49, whose drawing equals run 53's on every layer. The kit's
+main rules, run beside them, found no marker (front end, back end and wells).
+The extra rules run flat on one core, and after 3 h 9 min they had not
+finished. They were stopped then, because the run held 10 GB while the
+sign-off of run 53 was running, and that sign-off was stopped by the machine
+for lack of memory. The extra rules therefore have no result for release 2.1,
+and are listed as not done.
