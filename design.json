@@ -60,7 +60,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/release_2_1"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

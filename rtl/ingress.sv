@@ -272,6 +272,7 @@ module ingress
   end
 
   // Status counters, a cycle behind their events
+  // OVERRUNS and SHORT_SWEEPS stop at all ones, and SWEEPS wraps.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       count_short <= 1'b0;
@@ -285,10 +286,10 @@ module ingress
       if (sweep_push) begin
         sweeps <= sweeps + 16'd1;
       end
-      if (count_short) begin
+      if (count_short && (short_sweeps != 16'hFFFF)) begin
         short_sweeps <= short_sweeps + 16'd1;
       end
-      if (count_overrun) begin
+      if (count_overrun && (overruns != 16'hFFFF)) begin
         overruns <= overruns + 16'd1;
       end
     end

@@ -57,7 +57,7 @@ module reset_state_tb;
   localparam logic [7:0] ADDRESS_UNUSED = 8'h20;
   localparam logic [7:0] ADDRESS_COEFFICIENT = 8'h80;
 
-  localparam logic [31:0] RESET_ID = 32'h53534B32;
+  localparam logic [31:0] RESET_ID = 32'h53534B33;
   localparam logic [31:0] RESET_CONTROL = 32'h00000001;
   localparam logic [31:0] RESET_WINDOW = 32'h01FF0000;
   localparam logic [31:0] RESET_WIDTH_TEST = 32'h00000030;

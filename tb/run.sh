@@ -9,13 +9,13 @@ cd "$root"
 # Take the cases named, or every case
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
-  for stimulus in tests/cases/*/stimulus.hex; do
+  for stimulus in tests/cases/release_2_1/*/stimulus.hex; do
     [ -e "$stimulus" ] || continue
     cases+=("$(basename "$(dirname "$stimulus")")")
   done
 fi
 if [ ${#cases[@]} -eq 0 ]; then
-  echo "no cases under tests/cases" >&2
+  echo "no cases under tests/cases/release_2_1" >&2
   exit 1
 fi
 

@@ -22,6 +22,10 @@ module sea_spike_tb;
   localparam logic [7:0] OP_RESET_CLK_WRITE    = 8'h0F;
   localparam logic [7:0] OP_HOLD_RING          = 8'h10;
   localparam logic [7:0] OP_RELEASE_RING       = 8'h11;
+  localparam logic [7:0] OP_SWEEPS             = 8'h12;
+  localparam logic [7:0] OP_HOLD_CLK           = 8'h13;
+  localparam logic [7:0] OP_RELEASE_CLK        = 8'h14;
+  localparam logic [7:0] OP_WATCHDOG           = 8'h15;
   localparam logic [7:0] OP_END                = 8'hFF;
 
   // Expected stream marks
@@ -35,6 +39,9 @@ module sea_spike_tb;
   localparam int DRAIN_TAIL     = 400;
   localparam int RING_LIMIT     = 64;
   localparam int RESYNC_IDLE    = 8;
+  // The node's reset synchronizer releases on the second ring_clk edge, and the node then needs
+  // six idle bytes, so the header on the eighth edge after the release is the first it can take.
+  localparam int RESYNC_FIRST   = 7;
   localparam int POWER_UP_RESET = 4;
   localparam int HOLD_PHASES    = 6;
   localparam int HOLD_TRIES     = 400;
@@ -139,6 +146,7 @@ module sea_spike_tb;
   int     frames_checked = 0;
   longint samples_refused = 0;
   bit     ring_held = 0;
+  bit     clk_held = 0;
   longint ring_release_cycle = 0;
 
   // Clocks
@@ -578,7 +586,7 @@ module sea_spike_tb;
   endfunction
 
   // Follow sweeps, window samples and the fill count of a taken sample
-  task automatic note_sample(input bit sweep);
+  task automatic note_sample(input bit sweep, input bit quiet = 1'b0);
     if (sweep) begin
       if (sweep_open && sweep_warm) begin
         closed_results = closed_results + FILTERS * window_length(sweep_window);
@@ -597,8 +605,10 @@ module sea_spike_tb;
       range_sample = 0;
       sweeps_started = sweeps_started + 1;
       latency_pending = 1'b0;
-      $display("sweep %0d started at clk cycle %0d, fill %0d, %0d results checked", sweeps_started, cycle,
-               fill, results_checked);
+      if (!quiet) begin
+        $display("sweep %0d started at clk cycle %0d, fill %0d, %0d results checked", sweeps_started, cycle,
+                 fill, results_checked);
+      end
     end else if (range_sample >= 0) begin
       range_sample = range_sample + 1;
     end
@@ -650,6 +660,47 @@ module sea_spike_tb;
     in_valid = 1'b0;
     in_sweep = 1'bx;
     in_data = 'x;
+  endtask
+
+  // Offer sweeps whose samples follow each other with no idle cycle, each held until it is taken
+  task automatic send_sweeps(input int line);
+    int count;
+    int samples;
+    int waited;
+    longint start_cycle;
+    count = int'(stimulus[line][55:40]);
+    samples = int'(stimulus[line][39:32]) + 1;
+    if (count == 0) begin
+      fail($sformatf("SWEEPS on stimulus line %0d has no sweep", line + 1));
+    end
+    start_cycle = cycle;
+    for (int k = 0; k < count; k++) begin
+      for (int r = 0; r < samples; r++) begin
+        in_valid = 1'b1;
+        in_sweep = (r == 0);
+        in_data = stimulus[line][31:0];
+        waited = 0;
+        forever begin
+          @(posedge clk);
+          if (in_ready === 1'b1) begin
+            break;
+          end
+          waited = waited + 1;
+          if (waited > WAIT_LIMIT) begin
+            fail($sformatf("SWEEPS on stimulus line %0d: sample %0d of sweep %0d not taken in %0d cycles", line + 1,
+                           r, k + 1, WAIT_LIMIT));
+          end
+        end
+        samples_refused = samples_refused + longint'(waited);
+        note_sample(r == 0, 1'b1);
+        @(negedge clk);
+      end
+    end
+    in_valid = 1'b0;
+    in_sweep = 1'bx;
+    in_data = 'x;
+    $display("%0d sweeps of %0d samples sent back to back in %0d clk cycles, up to sweep %0d, fill %0d", count,
+             samples, cycle - start_cycle, sweeps_started, fill);
   endtask
 
   // Wait for the results owed so far, then for the tail
@@ -736,7 +787,8 @@ module sea_spike_tb;
     resets = 0;
     last = -1;
     for (int i = 0; i < STIMULUS_DEPTH && last < 0; i++) begin
-      if (stimulus[i][63:56] === OP_RESET_CLK || stimulus[i][63:56] === OP_RESET_CLK_WRITE) begin
+      if (stimulus[i][63:56] === OP_RESET_CLK || stimulus[i][63:56] === OP_RESET_CLK_WRITE
+          || stimulus[i][63:56] === OP_HOLD_CLK) begin
         resets = resets + 1;
       end
       if (stimulus[i][63:56] === OP_END) begin
@@ -807,8 +859,40 @@ module sea_spike_tb;
     in_data = 'x;
   endtask
 
+  // Pull rst_n low and go on with the script, offering a sweep start throughout
+  // Ring commands go on while it is held, and the clk domain drops the coefficient writes among them.
+  task automatic hold_clk(input int line);
+    if (clk_held) begin
+      fail($sformatf("HOLD_CLK on stimulus line %0d while rst_n is already held", line + 1));
+    end
+    $display("clk held in reset at clk cycle %0d", cycle);
+    rst_n = 1'b0;
+    clk_held = 1'b1;
+    in_valid = 1'b1;
+    in_sweep = 1'b1;
+    in_data = 32'h7FFF_8000;
+    skip_segment(line);
+    latency_pending = 1'b0;
+    first_seen = 1'b0;
+    @(negedge clk);
+  endtask
+
+  task automatic release_clk(input int line);
+    if (!clk_held) begin
+      fail($sformatf("RELEASE_CLK on stimulus line %0d without HOLD_CLK", line + 1));
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    clk_held = 1'b0;
+    in_valid = 1'b0;
+    in_sweep = 1'bx;
+    in_data = 'x;
+    $display("clk released at clk cycle %0d", cycle);
+  endtask
+
   // Pull ring_rst_n low, after the third byte of a frame to a node further on when asked
-  task automatic reset_ring(input int line, input int cycles, input bit mid_frame, input bit early_access);
+  task automatic reset_ring(input int line, input int cycles, input bit mid_frame, input bit early_access,
+                            input bit first_frame);
     logic [55:0] cut_bytes;
     frame_t      cut;
     int          sent;
@@ -851,8 +935,16 @@ module sea_spike_tb;
     ring_in = (sent < 7) ? cut_bytes[55 - 8 * sent -: 8] : 8'h00;
     sent = sent + 1;
 
-    // Leave the first ring cycle to an early access, else resynchronize
-    if (early_access) begin
+    // Leave the first ring cycle to an early access, or the first cycle that takes a frame to the next
+    // command, else resynchronize
+    if (first_frame) begin
+      if (mid_frame || early_access || !is_ring_command(stimulus[line + 1][63:56])) begin
+        fail($sformatf("RESET_RING on stimulus line %0d asks for the first frame, but is cut or not followed by one",
+                       line + 1));
+      end
+      repeat (RESYNC_FIRST) send_byte(8'h00);
+      $display("ring released, the next frame goes out on the first ring cycle that can take it");
+    end else if (early_access) begin
       if (sent <= 7) begin
         fail("ACCESS_AFTER_RESET 1 follows a ring reset that ends inside the cut frame");
       end
@@ -983,14 +1075,14 @@ module sea_spike_tb;
     if (!$value$plusargs("case=%s", case_name)) begin
       fail("no +case=NAME given");
     end
-    path = {"tests/cases/", case_name, "/stimulus.hex"};
+    path = {"tests/cases/release_2_1/", case_name, "/stimulus.hex"};
     file = $fopen(path, "r");
     if (file == 0) begin
       fail({"cannot read ", path});
     end
     $fclose(file);
     $readmemh(path, stimulus);
-    path = {"tests/cases/", case_name, "/expected.hex"};
+    path = {"tests/cases/release_2_1/", case_name, "/expected.hex"};
     file = $fopen(path, "r");
     if (file == 0) begin
       fail({"cannot read ", path});
@@ -1026,7 +1118,32 @@ module sea_spike_tb;
       data = stimulus[line][31:0];
       case (opcode)
         OP_SAMPLE: begin
+          if (clk_held) begin
+            fail($sformatf("sample on stimulus line %0d while rst_n is held", line + 1));
+          end
           send_sample(line);
+        end
+
+        OP_SWEEPS: begin
+          if (clk_held) begin
+            fail($sformatf("SWEEPS on stimulus line %0d while rst_n is held", line + 1));
+          end
+          send_sweeps(line);
+        end
+
+        OP_HOLD_CLK: begin
+          hold_clk(line);
+        end
+
+        OP_RELEASE_CLK: begin
+          release_clk(line);
+        end
+
+        OP_WATCHDOG: begin
+          if (longint'(data) > watchdog_cycles) begin
+            watchdog_cycles = longint'(data);
+          end
+          $display("watchdog at %0d clk cycles", watchdog_cycles);
         end
 
         OP_RING_WRITE, OP_RING_READ, OP_RING_READ_ANY, OP_RING_PASS, OP_RING_READ_MASKED: begin
@@ -1054,10 +1171,16 @@ module sea_spike_tb;
         end
 
         OP_RESET_CLK: begin
+          if (clk_held) begin
+            fail($sformatf("RESET_CLK on stimulus line %0d while rst_n is held", line + 1));
+          end
           reset_clk(line, int'(argument[15:0]), 1'b0);
         end
 
         OP_RESET_CLK_WRITE: begin
+          if (clk_held) begin
+            fail($sformatf("RESET_CLK_WRITE on stimulus line %0d while rst_n is held", line + 1));
+          end
           reset_clk(line, int'(argument[23:8]), 1'b1);
         end
 
@@ -1066,7 +1189,7 @@ module sea_spike_tb;
             fail($sformatf("RESET_RING on stimulus line %0d while ring_rst_n is held", line + 1));
           end
           reset_ring(line, int'(argument[15:0]), argument[16],
-                     stimulus[line + 1][63:56] == OP_ACCESS_AFTER_RESET && stimulus[line + 1][32]);
+                     stimulus[line + 1][63:56] == OP_ACCESS_AFTER_RESET && stimulus[line + 1][32], argument[17]);
         end
 
         OP_HOLD_RING: begin
@@ -1116,7 +1239,8 @@ module sea_spike_tb;
         end
 
         OP_ACCESS_AFTER_RESET: begin
-          if (!argument[0] && previous_opcode != OP_RESET_CLK && previous_opcode != OP_RESET_CLK_WRITE) begin
+          if (!argument[0] && previous_opcode != OP_RESET_CLK && previous_opcode != OP_RESET_CLK_WRITE
+              && previous_opcode != OP_RELEASE_CLK) begin
             fail($sformatf("ACCESS_AFTER_RESET 0 on stimulus line %0d does not follow RESET_CLK", line + 1));
           end
           if (argument[0] && previous_opcode != OP_RESET_RING) begin
@@ -1132,6 +1256,9 @@ module sea_spike_tb;
         OP_END: begin
           if (ring_held) begin
             fail("END while ring_rst_n is held");
+          end
+          if (clk_held) begin
+            fail("END while rst_n is held");
           end
           finish_run();
         end

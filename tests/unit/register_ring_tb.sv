@@ -18,6 +18,8 @@ module register_ring_tb;
   localparam logic [7:0] ADDRESS_COEFFICIENT_STATUS = 8'h13;
   localparam logic [7:0] ADDRESS_COEFFICIENT = 8'h80;
   localparam int APPLY_RING_CYCLES = 20;
+  localparam logic [31:0] BLOCK_ID = 32'h53534B33;
+  localparam int DROPPED_ALL_ONES = 255;
   localparam int LOG_LENGTH = 1 << 16;
 
   localparam config_t CONFIG_RESET = '{
@@ -395,7 +397,7 @@ module register_ring_tb;
     idle(5);
     frame_silenced(1'b1, 0, ADDRESS_WIDTH_TEST, 32'h0);
     idle(6);
-    expect_register(ADDRESS_ID, 32'h53534B32);
+    expect_register(ADDRESS_ID, BLOCK_ID);
     expect_register(ADDRESS_CONTROL, 32'h00000001);
     expect_copy(CONFIG_RESET, 30, "first copy after reset");
 
@@ -431,7 +433,7 @@ module register_ring_tb;
     write_register(ADDRESS_ID, 32'h0);
     write_register(ADDRESS_SWEEP_STATUS, 32'h0);
     write_register(8'h07, 32'hFFFFFFFF);
-    expect_register(ADDRESS_ID, 32'h53534B32);
+    expect_register(ADDRESS_ID, BLOCK_ID);
     expect_staging(settings);
 
     // APPLY copies staging to active and clk takes it whole
@@ -466,7 +468,7 @@ module register_ring_tb;
       frame(1'b0, 1'b0, 1 + i, ADDRESS_WIDTH_TEST, $urandom, TRAILER, value);
       expect_register(ADDRESS_WIDTH_TEST, {24'd0, next.width_scale});
       frame(1'b1, 1'b1, 0, ADDRESS_WIDTH_TEST, 32'h0, TRAILER, value);
-      expect_register(ADDRESS_ID, 32'h53534B32);
+      expect_register(ADDRESS_ID, BLOCK_ID);
       settings.width_scale = next.width_scale;
     end
     idle(2);
@@ -627,8 +629,50 @@ module register_ring_tb;
     ring_byte_reset(8'h00, 8'h00, 1'b1);
     idle(8);
     expect_writes("write across a ring reset");
-    expect_register(ADDRESS_ID, 32'h53534B32);
+    expect_register(ADDRESS_ID, BLOCK_ID);
     idle(1);
+
+    // Dropped writes stop at all ones and hold there through rst_n, until ring_rst_n
+    $display("MARK dropped writes held at all ones");
+    @(negedge clk);
+    rst_n = 1'b0;
+    for (int tap = dropped_expected; tap < DROPPED_ALL_ONES - 3; tap++) begin
+      coefficient_write(tap % 128, $urandom, 1'b0);
+    end
+    expect_register(ADDRESS_COEFFICIENT_STATUS, 32'(DROPPED_ALL_ONES - 3));
+    for (int tap = 0; tap < 3; tap++) begin
+      coefficient_write(tap, $urandom, 1'b0);
+    end
+    expect_register(ADDRESS_COEFFICIENT_STATUS, 32'(DROPPED_ALL_ONES));
+    for (int tap = 0; tap < 4; tap++) begin
+      coefficient_write(tap, $urandom, 1'b0);
+    end
+    expect_register(ADDRESS_COEFFICIENT_STATUS, 32'(DROPPED_ALL_ONES));
+    @(negedge clk);
+    rst_n = 1'b1;
+    expect_copy(CONFIG_RESET, 12, "clk copy after a clk reset with the count held");
+    coefficient_write(12, 32'h0BADF00D, 1'b1);
+    expect_register(ADDRESS_COEFFICIENT_STATUS, 32'(DROPPED_ALL_ONES));
+    expect_writes("write after a clk reset with the count held");
+
+    // ring_rst_n clears the held count, and the first frame the node takes after it counts one
+    $display("MARK held count cleared by ring_rst_n");
+    @(negedge clk);
+    rst_n = 1'b0;
+    ring_byte_reset(8'h00, 8'h00, 1'b0);
+    idle(4);
+    ring_byte_reset(8'h00, 8'h00, 1'b1);
+    idle(5);
+    frame_silenced(1'b1, 0, ADDRESS_COEFFICIENT + 8'd3, 32'h0);
+    idle(6);
+    expect_register(ADDRESS_COEFFICIENT_STATUS, 32'h0);
+    coefficient_write(3, $urandom, 1'b0);
+    expect_register(ADDRESS_COEFFICIENT_STATUS, 32'h1);
+    @(negedge clk);
+    rst_n = 1'b1;
+    expect_copy(CONFIG_RESET, 12, "clk copy after both resets");
+    expect_register(ADDRESS_COEFFICIENT_STATUS, 32'h1);
+    dropped_expected = 1;
 
     $display("ring cycles run: %0d", ring_cycle);
     if (errors == 0) begin
