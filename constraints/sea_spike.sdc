@@ -10,8 +10,8 @@ if {!$in_flow} {
 
 # Mode table
 switch -- $mode {
-    func        { set clk_period 8.333; set ring_clk_period 50.0; set late_cell_derate 1.092; set shift 0 }
-    func_fresh  { set clk_period 8.333; set ring_clk_period 50.0; set late_cell_derate 1.05;  set shift 0 }
+    func        { set clk_period 7.5; set ring_clk_period 50.0; set late_cell_derate 1.092; set shift 0 }
+    func_fresh  { set clk_period 7.5; set ring_clk_period 50.0; set late_cell_derate 1.05;  set shift 0 }
     shift       { set clk_period 40.0;  set ring_clk_period 40.0; set late_cell_derate 1.092; set shift 1 }
     shift_fresh { set clk_period 40.0;  set ring_clk_period 40.0; set late_cell_derate 1.05;  set shift 1 }
     default     { error "sea_spike.sdc: unknown mode $mode" }

@@ -31,15 +31,16 @@ module history (
   output logic         write_grant
 );
 
-  logic         phase_b;
-  logic         phase_c;
+  logic [5:1]   phase;
+  logic         reserved;
   logic         read_a;
   logic         read_b;
   logic         read_any;
   logic [8:0]   read_cell;
-  logic [1:0]   landing_a;
-  logic [1:0]   landing_b;
-  logic [1:0]   landing_c;
+  logic [2:0]   landing_a;
+  logic [2:0]   landing_b;
+  logic [2:0]   landing_c;
+  logic         capture;
 
   logic         write_any;
   logic [8:0]   store_cell;
@@ -48,30 +49,30 @@ module history (
   logic [8:0]   address;
   logic [63:0]  bank_data;
   logic [63:0]  bank_mask;
-  logic [511:0] read_data;
 
-  // Read cycles of stages A, B and C
+  // Count the first six cycles of the slot
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      phase_b <= 1'b0;
-      phase_c <= 1'b0;
+      phase <= '0;
     end else begin
-      phase_b <= slot_start;
-      phase_c <= phase_b;
+      phase <= {phase[4:1], slot_start};
     end
   end
 
+  // Read for stage A in cycle 0, B in cycle 2 and C in cycle 4
+  // Each read takes two cycles, so the banks stay idle in cycles 1, 3 and 5.
   assign read_a = slot_start & a_valid;
-  assign read_b = phase_b & b_valid;
-  assign c_read = phase_c & c_valid;
+  assign read_b = phase[2] & b_valid;
+  assign c_read = phase[4] & c_valid;
   assign read_any = read_a | read_b | c_read;
+  assign reserved = slot_start | (|phase);
   assign read_cell = read_a ? a_cell
                    : read_b ? b_cell
                    : c_cell;
 
-  // Reads first, then stage B's write-back, then the ingress
-  assign writeback_grant = writeback_request & ~read_any;
-  assign write_grant = write_request & ~read_any & ~writeback_request;
+  // Reads first, then stage B's write-back, then the ingress, after cycle 5
+  assign writeback_grant = writeback_request & ~reserved;
+  assign write_grant = write_request & ~reserved & ~writeback_request;
   assign write_any = writeback_grant | write_grant;
 
   assign store_cell = writeback_request ? writeback_cell : write_cell;
@@ -90,35 +91,34 @@ module history (
 
     sram_512x64 u_bank (
       .clk          (clk),
+      .reset_n      (reset_n),
       .enable       (enable),
       .write_enable (~read_any),
       .address      (address),
       .write_data   (bank_data),
       .write_mask   (bank_mask),
-      .read_data    (read_data[64*b +: 64])
+      .capture      (capture),
+      .read_data    (window_data[64*b +: 64])
     );
   end
 
-  // Capture every bank output on every edge, with no logic in front
-  always_ff @(posedge clk) begin
-    window_data <= read_data;
-  end
-
-  // Mark the cycle in which each stage's read has landed
+  // Mark the capture edge and the cycle in which each stage's read has landed
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       landing_a <= '0;
       landing_b <= '0;
       landing_c <= '0;
+      capture <= 1'b0;
     end else begin
-      landing_a <= {landing_a[0], read_a};
-      landing_b <= {landing_b[0], read_b};
-      landing_c <= {landing_c[0], c_read};
+      landing_a <= {landing_a[1:0], read_a};
+      landing_b <= {landing_b[1:0], read_b};
+      landing_c <= {landing_c[1:0], c_read};
+      capture <= landing_a[0] | landing_b[0] | landing_c[0];
     end
   end
 
-  assign a_window_valid = landing_a[1];
-  assign b_window_valid = landing_b[1];
-  assign c_window_valid = landing_c[1];
+  assign a_window_valid = landing_a[2];
+  assign b_window_valid = landing_b[2];
+  assign c_window_valid = landing_c[2];
 
 endmodule

@@ -25,7 +25,7 @@ module spike_test
   logic        statistics_enable;
   logic        statistics_write;
   logic [31:0] statistics_word;
-  logic [31:0] statistics_data;
+  logic [1:0]  statistics_landing;
   logic [31:0] statistics_read;
   logic [31:0] statistics_stored;
   logic [15:0] stored_level;
@@ -88,32 +88,30 @@ module spike_test
 
   // Statistics memory
   // Read the cell's word only in a seeded sweep, since a cell is first written at fill 16.
+  // The read is captured on the second edge after it, and the word then stays for the rest of the slot.
   always_ff @(posedge unit_clk or negedge reset_n) begin
     if (!reset_n) begin
       statistics_enable <= 1'b0;
       statistics_write <= 1'b0;
+      statistics_landing <= '0;
     end else begin
       statistics_enable <= (slot_start & stage_valid & seeded) | source_valid;
       statistics_write <= source_valid;
+      statistics_landing <= {statistics_landing[0], statistics_enable & ~statistics_write};
     end
   end
 
   sram_512x32 u_statistics (
     .clk          (unit_clk),
+    .reset_n      (reset_n),
     .enable       (statistics_enable),
     .write_enable (statistics_write),
     .address      (stage_cell),
     .write_data   (statistics_word),
     .write_mask   ('1),
-    .read_data    (statistics_data)
+    .capture      (statistics_landing[1]),
+    .read_data    (statistics_read)
   );
-
-  // Capture the read word straight from the macro pins
-  // The macro holds its output until the next read, so the word stays
-  // captured for the rest of the slot.
-  always_ff @(posedge unit_clk) begin
-    statistics_read <= statistics_data;
-  end
 
   // Copy the word for the logic
   // The capture register drives this copy alone, which lets it stay at the macro pins.

@@ -32,8 +32,8 @@ proc input_file {path} {
 # Expected values of the mode
 set mode [setting CHECK_MODE]
 switch -- $mode {
-    func        { set periods {clk 8.333 ring_clk 50.0}; set late_cell 1.092 }
-    func_fresh  { set periods {clk 8.333 ring_clk 50.0}; set late_cell 1.05 }
+    func        { set periods {clk 7.5 ring_clk 50.0}; set late_cell 1.092 }
+    func_fresh  { set periods {clk 7.5 ring_clk 50.0}; set late_cell 1.05 }
     shift       { set periods {clk 40.0 ring_clk 40.0};  set late_cell 1.092 }
     shift_fresh { set periods {clk 40.0 ring_clk 40.0};  set late_cell 1.05 }
     default     { stop "unknown mode $mode" }

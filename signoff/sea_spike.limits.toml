@@ -11,7 +11,7 @@ max_slew_ns = 0.8
 [[timing.clock]]
 name = "clk"
 modes = ["func", "func_fresh"]
-period_ns = 8.333
+period_ns = 7.5
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]

@@ -46,14 +46,14 @@ reason = "scan chains are stitched after the floorplan; the RTL has the ports on
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "func_fresh"]
-input_ns = [0.0, 2.083]
+input_ns = [0.0, 1.875]
 driver = "sg13g2_buf_1"
 load_ff = 20
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "func_fresh"]
-output_ns = [0.0, 2.083]
+output_ns = [0.0, 1.875]
 driver = "sg13g2_buf_1"
 load_ff = 20
 
@@ -107,3 +107,17 @@ built = "build/handoff/sea_spike_*.lib"
 [[rebuilt]]
 committed = "views/sea_spike_*_pins.csv"
 built = "build/handoff/sea_spike_*_pins.csv"
+
+# The two-cycle reads of the history banks and the statistics memory
+# The read paths are timed as two-cycle paths, which the memory wrappers' assertions guard in every bench run.
+[[fault]]
+patch = "tests/faults/read_in_idle_cycle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/late_capture.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/early_statistics_capture.patch"
+fails = "bench"

@@ -54,7 +54,7 @@ for name in "${cases[@]}"; do
   echo "running $name"
   start=$EPOCHREALTIME
   status=0
-  "$build/obj/Vsea_spike_tb" "+case=$name" +period_ns=8.333 > "$log" 2>&1 || status=$?
+  "$build/obj/Vsea_spike_tb" "+case=$name" +period_ns=7.5 > "$log" 2>&1 || status=$?
   seconds=$(awk -v a="$start" -v b="$EPOCHREALTIME" 'BEGIN { printf "%.1f", b - a }')
   last=$(awk '/^- .*Verilog \$finish/ || /^- S i m u l a t i o n/ { exit } { line = $0 } END { print line }' "$log")
   result=PASS
