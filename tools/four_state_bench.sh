@@ -46,7 +46,7 @@ for name in "${cases[@]}"; do
   status=0
   poppy sim -f "$build/sources.f" --top sea_spike_tb --timescale 1ns/1ps +define+FUNCTIONAL \
     --threads 1 --build-threads 4 --cache "$build/cache" \
-    "+case=$name" +period_ns=8.333 > "$log" 2>&1 || status=$?
+    "+case=$name" +period_ns=7.5 > "$log" 2>&1 || status=$?
   seconds=$(awk -v a="$start" -v b="$EPOCHREALTIME" 'BEGIN { printf "%.1f", b - a }')
   last=$(grep -v '^$' "$log" | tail -n 1)
   result=PASS
