@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/sea_spike.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all model-test cases cases-check bench bench-four-state signoff-ci signoff-ci-eco early signoff signoff-2.0 ci help
+.PHONY: all model-test cases cases-check bench bench-four-state signoff-ci early signoff ci help
 
 all: place
 
@@ -14,11 +14,8 @@ help:
 	@echo "bench            every testbench run in the simulator"
 	@echo "synth, floorplan, place, placed-def, check-floorplan, equivalence"
 	@echo "signoff-ci       sign-off checks that need only the sources"
-	@echo "signoff-ci-eco   the same on release 2.1's patched copy of the sources"
 	@echo "early            sign-off constraint checks on the placed design"
-	@echo "signoff          release 2.1: release 2.0 from synthesis to GDS, the metal-only change, its sign-off, own checks and views"
-	@echo "signoff-2.0      release 2.0 alone: the layout from synthesis to GDS, its sign-off, own checks and hand-off views"
-	@echo "eco-sources, eco-plan-check, eco-layout, eco-equivalence, eco-CHECK   the change's sources, plan, layout, proof and own checks"
+	@echo "signoff          the layout from synthesis to GDS, its sign-off, own checks and hand-off views"
 	@echo "handoff, check-timing-model, grid-ir, grid-ir-shift, mutant-proofs"
 	@echo "ci               what continuous integration runs"
 
@@ -40,20 +37,12 @@ bench:
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 
-# Sign-off checks of release 2.1's patched sources
-signoff-ci-eco: build/eco/design.json
-	signoff run signoff/sea_spike_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff_eco_sources -j $(SIGNOFF_JOBS)
-
 # Sign-off constraint checks on the placed design
 early: placed-def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS)
 
-# Sign-off of release 2.1: release 2.0's layout from synthesis to GDS, changed in its metal layers
+# Sign-off of the layout from synthesis to GDS
 signoff:
-	SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff_eco.sh
-
-# Sign-off of release 2.0 alone, as the sources hold it
-signoff-2.0:
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff.sh
 
 ci:
@@ -66,5 +55,3 @@ include tools/scan.mk
 include tools/four_state.mk
 include tools/handoff.mk
 include tools/mutant_proofs.mk
-include eco/eco.mk
-include tools/eco.mk

@@ -10,7 +10,6 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-PATCHES = [os.path.join(ROOT, "eco", name) for name in ("release_2_1_rtl.patch", "release_2_1_tests.patch")]
 SHORT_HOLD = "count_short && (short_sweeps != 16'hFFFF)"
 OVERRUN_HOLD = "count_overrun && (overruns != 16'hFFFF)"
 DROPPED_HOLD = "drop && (dropped != 8'hFF)"
@@ -50,7 +49,7 @@ for name in arguments.faults:
 def try_fault(name):
     path, old, new, case, finding_wanted = FAULTS[name]
 
-    # Copy the sources with the release 2.1 cases and apply both patches
+    # Copy the sources with the release 2.1 cases
     copy = os.path.join(arguments.scratch, "held_" + name)
     if os.path.realpath(copy).startswith(os.path.realpath(os.path.join(ROOT, "rtl"))):
         return False, "the copy would overwrite the RTL"
@@ -60,12 +59,6 @@ def try_fault(name):
         shutil.copytree(os.path.join(ROOT, folder), os.path.join(copy, folder),
                         ignore=shutil.ignore_patterns("build", "__pycache__"))
     shutil.copy(os.path.join(ROOT, "design.json"), copy)
-    for patch_path in PATCHES:
-        with open(patch_path) as patch:
-            result = subprocess.run(["patch", "-p1", "--forward", "--batch", "--no-backup-if-mismatch"], cwd=copy,
-                                    stdin=patch, capture_output=True, text=True)
-        if result.returncode != 0:
-            return False, "%s does not apply: %s" % (os.path.basename(patch_path), result.stdout.strip())
 
     # Damage the copy
     target = os.path.join(copy, path)

@@ -1,1 +1,0 @@
-include = "signoff/sea_spike.limits.toml"
