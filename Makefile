@@ -17,6 +17,8 @@ help:
 	@echo "early            sign-off constraint checks on the placed design"
 	@echo "signoff          the layout from synthesis to GDS, its sign-off, own checks and hand-off views"
 	@echo "handoff, check-timing-model, grid-ir, grid-ir-shift, mutant-proofs"
+	@echo "release-build    RELEASE=1.0, 1.1, 2.0 or 2.1: that release's make signoff in build/release/RELEASE"
+	@echo "release-clean    RELEASE=...: remove that checkout and its build folder"
 	@echo "ci               what continuous integration runs"
 
 # Reference model and cases
@@ -55,3 +57,4 @@ include tools/scan.mk
 include tools/four_state.mk
 include tools/handoff.mk
 include tools/mutant_proofs.mk
+include scripts/releases.mk

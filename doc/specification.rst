@@ -880,9 +880,9 @@ Releases 1.0 and 1.1 stay buildable from their release commits: in a
 checkout of commit 6cec3da, ``make signoff`` rebuilds and signs off release
 1.0, and in a checkout of commit 86e8cdd, ``make signoff`` rebuilds release
 1.0's layout, applies the change and signs off release 1.1 (``make
-signoff-1.0`` there signs off release 1.0 alone). The ECO stage and
-``signoff/sea_spike_eco.toml`` stay at the head for the block's next change on
-release 2.0's routed layout.
+signoff-1.0`` there signs off release 1.0 alone). ``make release-build
+RELEASE=1.0`` or ``RELEASE=1.1`` at the head checks the release commit out into
+a folder of its own and runs that command there.
 
 Release 2.0
 -----------
@@ -1400,11 +1400,19 @@ via layers alone, built from the spare cells of that layout: no cell is added,
 removed, moved or resized, filler cells included, and the base layers stay
 those of release 2.0.
 
+The change is built from its release commit 3e06c46, where the patches, the
+spare plan, the change script and the sign-off configurations named in this
+section stand. The sources have since taken in both patches, and the head
+holds none of the change's build steps. ``make release-build RELEASE=2.1``
+checks that commit out into a folder of its own and runs its ``make
+signoff`` there.
+
 Patch
 ~~~~~
 
-``rtl/`` stays release 2.0's, and ``make eco-sources`` applies the patches in
-``eco/`` to a copy in ``build/eco/src``. The RTL patch changes two modules:
+In commit 3e06c46, ``rtl/`` stays release 2.0's, and ``make eco-sources``
+applies the patches in ``eco/`` to a copy in ``build/eco/src``. The RTL patch
+changes two modules:
 
 * ``ingress`` counts a short sweep only while ``short_sweeps`` is not
   0xFFFF, and an overrun only while ``overruns`` is not 0xFFFF. The enable
@@ -1414,8 +1422,8 @@ Patch
   and ``BLOCK_ID`` becomes 0x53534B33.
 
 The test patch points the copy's testbench at the cases of release 2.1. Both
-releases can be built from the head: ``make signoff-2.0`` signs off release
-2.0 as the sources hold it, and ``make signoff`` builds release 2.0's layout,
+releases can be built from that commit: ``make signoff-2.0`` signs off release
+2.0 as its sources hold it, and ``make signoff`` builds release 2.0's layout,
 changes it into release 2.1 and signs that off.
 
 Logic of the change
