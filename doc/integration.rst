@@ -29,10 +29,10 @@ pins" and "Supply" below). Release 2.1 keeps release 2.0's abstract as it is.
 
 The figures below come from run 43 of the run records (*Runs*), which is
 ``make signoff`` on a clean checkout of commit 67ec943, unless a figure names
-another release. The abstract and the pin orders in ``views/`` are release
-2.0's and 2.1's, identical to the ones that run 43's ``make handoff`` and
-run 53's ``make eco-handoff`` wrote, and the timing models at the top of
-``views/`` are release 2.1's. Release 2.0's timing models are kept in
+another release. The abstract and the pin orders in ``views/release_2_1/``
+are release 2.0's and 2.1's, identical to the ones that run 43's ``make
+handoff`` and run 53's ``make eco-handoff`` wrote, and the timing models
+there are release 2.1's. Release 2.0's timing models are kept in
 ``views/release_2_0/`` and release 1.1's timing models and abstract in
 ``views/release_1_1/``, and release 1.0's views are in commit 6cec3da. Take
 the figures from the hand-off that you receive rather than from this guide.
@@ -46,10 +46,11 @@ stops if an input is missing, a session fails or times out, a view comes out
 empty, or the timing models disagree with the block's own timing
 (``make check-timing-model``). ``make handoff-fails`` and
 ``make check-timing-model-fails`` show each check failing on a damaged copy.
-``make eco-handoff`` writes release 2.1's hand-off to ``build/eco/handoff/``
-from the changed layout with the same files and checks, and ``make signoff``
-builds it. In a checkout of commit 86e8cdd the same target writes release
-1.1's.
+In a checkout of commit 3e06c46, ``make eco-handoff`` writes release 2.1's
+hand-off to ``build/eco/handoff/`` from the changed layout with the same files
+and checks, and ``make signoff`` builds it (``make release-build RELEASE=2.1``
+runs it from the head). In a checkout of commit 86e8cdd the same target writes
+release 1.1's.
 
 ==================================  ==================================  ================  ==========================================
 File                                Content                             Corner and mode   How it is made
@@ -198,7 +199,7 @@ is new on every signal pin, because the wires behind the pins are new, so run
 the chip's antenna check with release 2.0's abstract. The outline, the
 rectangles and layers of the signal pins and the Metal1 to Metal5
 obstructions are unchanged, and
-``python3 scripts/check_pins.py views/release_1_1/sea_spike.lef views/sea_spike.lef``
+``python3 scripts/check_pins.py views/release_1_1/sea_spike.lef views/release_2_1/sea_spike.lef``
 reports the signal pins equal.
 
 Inside the block, banks 6 and 7 and the statistics memory stand elsewhere
@@ -212,7 +213,8 @@ Release 2.1
 Release 2.1 is a metal-only change. It adds, removes, moves and resizes no
 cell, filler cells included, and reuses 44 of the spare cells already placed
 in release 2.0 (specification, section "Release 2.1"). A layer-by-layer
-comparison of the two GDS files (``make eco-compare-layers``, run 53) finds
+comparison of the two GDS files (``make eco-compare-layers`` at commit
+3e06c46, run 53) finds
 these drawing layers changed, and only these:
 
 =========================  ======  ================================================

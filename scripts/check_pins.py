@@ -2,6 +2,7 @@
 # Signal pins of an abstract against a reference
 
 import argparse
+import csv
 import sys
 from decimal import Decimal, InvalidOperation
 from pathlib import Path
@@ -249,6 +250,17 @@ def summary_of_obstructions(macro):
     return f"{len(found)} shapes on {len(layers)} layers ({', '.join(layers)})"
 
 
+def read_order(path):
+    """Return the rows of a pin order, without its comment lines."""
+    if not Path(path).is_file():
+        raise ParseError("no such file")
+    with open(path, newline="") as handle:
+        rows = [row for row in csv.reader(line for line in handle if not line.startswith("#")) if row]
+    if not rows or rows[0][:2] != ["order", "name"]:
+        raise ParseError("no header row 'order,name,...'")
+    return rows
+
+
 def compare(reference, new):
     """Return one line for each difference in the macro and its signal pins."""
     differences = []
@@ -292,6 +304,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reference", help="LEF abstract whose signal pins are kept")
     parser.add_argument("new", help="LEF abstract of the new layout")
+    parser.add_argument("--order", nargs=2, action="append", default=[], metavar=("REFERENCE", "NEW"),
+                        help="pin order of the new layout, held row by row to the reference's")
     arguments = parser.parse_args()
 
     # Read both abstracts
@@ -337,6 +351,31 @@ def main():
     elif before:
         print(f"check-pins: pins on no edge in both: {', '.join(before)}")
 
+    # Hold each pin order to its reference, row by row
+    for reference_path, new_path in arguments.order:
+        orders = {}
+        for role, path in (("reference", reference_path), ("new", new_path)):
+            try:
+                orders[role] = read_order(path)
+            except (ParseError, OSError, UnicodeDecodeError, csv.Error) as error:
+                print(f"check-pins: FAIL, cannot read the {role} pin order {path}: {error}")
+                return 2
+        before, after = orders["reference"], orders["new"]
+        name = Path(new_path).name
+        found = 0
+        for number, (row_before, row_after) in enumerate(zip(before, after)):
+            if row_before != row_after:
+                found += 1
+                differences.append(f"check-pins: DIFF {name} row {number}: reference {','.join(row_before)}, "
+                                   f"new {','.join(row_after)}")
+                print(differences[-1])
+        if len(before) != len(after):
+            found += 1
+            differences.append(f"check-pins: DIFF {name} rows: reference {len(before) - 1} pins, new {len(after) - 1}")
+            print(differences[-1])
+        if not found:
+            print(f"check-pins: {name}: {len(after) - 1} pins, equal to {reference_path}")
+
     # Report the supply pins and obstructions without judging them
     supplies = sorted({name for macro in (reference, new) for name, pin in macro["pins"].items() if not is_signal(pin)})
     for name in supplies:
@@ -349,7 +388,9 @@ def main():
     if differences:
         print(f"check-pins: FAIL, {len(differences)} differences between {arguments.new} and {arguments.reference}")
         return 1
-    print(f"check-pins: PASS, the macro and its {len(names)} signal pins in {arguments.new} match {arguments.reference}")
+    orders = f" and {len(arguments.order)} pin orders" if arguments.order else ""
+    print(f"check-pins: PASS, the macro and its {len(names)} signal pins in {arguments.new}{orders} match "
+          f"{arguments.reference}{' and theirs' if orders else ''}")
     return 0
 
 

@@ -140,17 +140,22 @@ check-transitions-fails:
 	@rm -f $(CHECKS_BUILD)/faults/heavy_nets.spef
 	@echo "checks: the transition check failed both limits on the damaged parasitics"
 
-# Signal pins of the new abstract against release 1.1's
+# Signal pins of the new abstract and both pin orders against release 2.1's, which are release 2.0's
 # Only the supply pins and the obstructions may differ, and they are reported without a verdict.
-CHECK_PINS_REFERENCE := views/release_1_1/sea_spike.lef
+CHECK_PINS_REFERENCE := views/release_2_1/sea_spike.lef
 CHECK_PINS_LEF ?= build/handoff/sea_spike.lef
+CHECK_PINS_ORDER_DIR ?= $(dir $(CHECK_PINS_LEF))
+CHECK_PINS_ORDERS = $(foreach edge,west east,--order views/release_2_1/sea_spike_$(edge)_pins.csv \
+	$(CHECK_PINS_ORDER_DIR)sea_spike_$(edge)_pins.csv)
 
 check-pins:
-	python3 scripts/check_pins.py $(CHECK_PINS_REFERENCE) $(CHECK_PINS_LEF)
+	python3 scripts/check_pins.py $(CHECK_PINS_REFERENCE) $(CHECK_PINS_LEF) $(CHECK_PINS_ORDERS)
 
-# Move one west pin, delete another and write a shape that the check does not read, each in its own copy
+# Move one west pin, delete another, write a shape that the check does not read and swap two pins of the
+# west order, each in its own copy
 check-pins-fails:
-	FAULT_SCRATCH=$(CHECKS_BUILD)/faults python3 tests/faults/moved_pin.py $(CHECK_PINS_REFERENCE) $(CHECK_PINS_LEF)
+	FAULT_SCRATCH=$(CHECKS_BUILD)/faults python3 tests/faults/moved_pin.py $(CHECK_PINS_REFERENCE) $(CHECK_PINS_LEF) \
+		$(CHECK_PINS_ORDERS)
 
 # TopMetal1 density of the final GDS against the kit's global limits
 # The sign-off DRC leaves out the density rules, which need the chip's fill, so the block's own straps are

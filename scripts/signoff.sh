@@ -71,7 +71,7 @@ step handoff make --no-print-directory SIGNOFF_PARASITICS=$rc_dir/parasitics han
 step handoff-fails make --no-print-directory SIGNOFF_PARASITICS=$rc_dir/parasitics handoff-fails
 step check-timing-model-fails make --no-print-directory SIGNOFF_PARASITICS=$rc_dir/parasitics check-timing-model-fails
 
-# Hold the new abstract's signal pins to release 1.1's
+# Hold the new abstract's signal pins and the pin orders to release 2.1's
 step check-pins make --no-print-directory check-pins
 step check-pins-fails make --no-print-directory check-pins-fails
 

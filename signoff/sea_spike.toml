@@ -93,14 +93,16 @@ from = ["u_register_ring.u_coefficient_crossing.entries"]
 to = ["u_register_ring.u_coefficient_crossing.coefficient_data", "u_register_ring.u_coefficient_crossing.coefficient_tap"]
 reason = "coefficient FIFO word held until the synchronized request toggle takes it"
 
-# Hand-off views of release 2.0, built by make handoff from its routed layout
-# Release 2.1 keeps the LEF and pin orders, and its Liberty views replace these at the top of views/.
+# Hand-off views of the head's layout, built by make handoff
+# These name the top of views/, which holds no view until the new layout's first sign-off build is
+# committed there, so the check fails until then. Release 2.1's views stand in views/release_2_1/, and
+# make check-pins holds the new abstract and pin orders to them.
 [[rebuilt]]
 committed = "views/sea_spike.lef"
 built = "build/handoff/sea_spike.lef"
 
 [[rebuilt]]
-committed = "views/release_2_0/sea_spike_*.lib"
+committed = "views/sea_spike_*.lib"
 built = "build/handoff/sea_spike_*.lib"
 
 # The pin orders that both neighbours build on

@@ -19,6 +19,8 @@ parser.add_argument("reference", help="LEF abstract whose signal pins are kept")
 parser.add_argument("new", help="LEF abstract to damage")
 parser.add_argument("--move", default="in_data[5]", help="signal pin to move by one pin pitch along its edge")
 parser.add_argument("--delete", default="out_ready", help="signal pin to delete")
+parser.add_argument("--order", nargs=2, action="append", default=[], metavar=("REFERENCE", "NEW"),
+                    help="pin order held to its reference; the first one is damaged in a copy")
 parser.add_argument("--scratch", default=os.environ.get("FAULT_SCRATCH", os.path.join(ROOT, "build", "faults")))
 arguments = parser.parse_args()
 
@@ -40,8 +42,11 @@ def pin_lines(lines, name):
     return first, last
 
 
-def run_check(path, log):
-    result = subprocess.run([sys.executable, CHECK, arguments.reference, path], capture_output=True, text=True)
+def run_check(path, log, orders=None):
+    command = [sys.executable, CHECK, arguments.reference, path]
+    for pair in arguments.order if orders is None else orders:
+        command += ["--order", *pair]
+    result = subprocess.run(command, capture_output=True, text=True)
     with open(log, "w") as handle:
         handle.write(result.stdout + result.stderr)
     return result.returncode, result.stdout.splitlines()
@@ -114,6 +119,26 @@ with open(os.path.join(folder, "unread.lef"), "w") as handle:
     handle.writelines(unread)
 print(f"moved_pin: wrote the shape of {arguments.move} as a polygon")
 
+# Swap the names of the first two pins of a pin order
+swapped_pins = []
+if arguments.order:
+    order_reference, order_new = arguments.order[0]
+    if not os.path.isfile(order_new):
+        fail(f"{order_new} does not exist")
+    with open(order_new) as handle:
+        order_lines = handle.readlines()
+    rows = [index for index, line in enumerate(order_lines) if line[:1].isdigit()]
+    if len(rows) < 2:
+        fail(f"{order_new} has fewer than two pins")
+    first, second = (order_lines[index].split(",") for index in rows[:2])
+    first[1], second[1] = second[1], first[1]
+    order_lines[rows[0]], order_lines[rows[1]] = ",".join(first), ",".join(second)
+    swapped_pins = [first[1], second[1]]
+    swapped = os.path.join(folder, "swapped_" + os.path.basename(order_new))
+    with open(swapped, "w") as handle:
+        handle.writelines(order_lines)
+    print(f"moved_pin: swapped {swapped_pins[0]} and {swapped_pins[1]} in a copy of {order_new}")
+
 # Check the undamaged copy for findings that the faults could hide behind
 status, output = run_check(clean, os.path.join(folder, "clean.log"))
 print(f"moved_pin: undamaged copy, exit {status}: {output[-1] if output else 'no output'}")
@@ -122,6 +147,8 @@ if status not in (0, 1):
 for name in (arguments.move, arguments.delete):
     if any(line.startswith(f"check-pins: DIFF {name} ") for line in output):
         fail(f"the undamaged copy already differs at {name}")
+if swapped_pins and any(line.startswith(f"check-pins: DIFF {os.path.basename(order_new)} ") for line in output):
+    fail(f"{order_new} already differs from {order_reference}")
 
 # Run the check on each damaged copy
 FAULTS = [
@@ -145,6 +172,23 @@ for fault, wanted, name in FAULTS:
     else:
         print(f"moved_pin: FAIL {fault}, exit {status} where {wanted} is expected, "
               f"{len(findings)} findings naming {name}, last line: {last_line or 'none'}")
+        missed += 1
+
+# Run the check with the swapped pin order in place of the first one
+if swapped_pins:
+    FAULTS.append(("swapped", 1, swapped_pins[0]))
+    orders = [(order_reference, swapped)] + arguments.order[1:]
+    status, output = run_check(clean, os.path.join(folder, "swapped.log"), orders)
+    findings = [line for line in output
+                if line.startswith(f"check-pins: DIFF {os.path.basename(swapped)} ") and swapped_pins[0] in line]
+    for line in findings:
+        print(f"moved_pin:   {line}")
+    last_line = output[-1] if output else ""
+    if status == 1 and len(findings) == 2 and last_line.startswith("check-pins: FAIL"):
+        print(f"moved_pin: PASS swapped, rows of {' and '.join(swapped_pins)} found, exit {status}")
+    else:
+        print(f"moved_pin: FAIL swapped, exit {status} where 1 is expected, {len(findings)} findings naming "
+              f"{swapped_pins[0]} where 2 are expected, last line: {last_line or 'none'}")
         missed += 1
 
 if missed:
