@@ -20,9 +20,11 @@ release_known = $(if $(release_valid),,$(error RELEASE must name one of $(RELEAS
 .PHONY: release-build release-clean
 
 # Check the release commit out as a detached worktree of its own
+# --force takes the path back when its folder was deleted by hand and git still lists the worktree. A
+# folder that exists is still refused.
 $(RELEASE_BUILD)/%/.git:
 	@mkdir -p $(RELEASE_BUILD)
-	git worktree add --detach $(RELEASE_BUILD)/$* $(RELEASE_COMMIT_$*)
+	git worktree add --force --detach $(RELEASE_BUILD)/$* $(RELEASE_COMMIT_$*)
 
 # Run the release's own make in its checkout
 # This command line's variables and flags are kept out of the release's make, which has settings of its
