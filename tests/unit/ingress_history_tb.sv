@@ -10,6 +10,7 @@ module ingress_history_tb
 );
 
   localparam int unsigned MAX_SWEEPS = 4096;
+  localparam int FIRST_WRITE_CYCLE = 6;
 
   logic         clk = 1'b0;
   logic         reset_n = 1'b0;
@@ -86,7 +87,22 @@ module ingress_history_tb
     .output_room       (output_room)
   );
 
-  always #5 clk = ~clk;
+  always #3.75 clk = ~clk;
+
+  // Bank pins and capture enables inside the unit
+  logic [7:0]  bank_enable;
+  logic [7:0]  bank_write;
+  logic [7:0]  bank_capture;
+  logic [8:0]  bank_address [8];
+  logic [63:0] bank_output [8];
+
+  for (genvar b = 0; b < 8; b++) begin : g_probe
+    assign bank_enable[b] = dut.u_history.g_bank[b].u_bank.u_macro.A_MEN;
+    assign bank_write[b] = dut.u_history.g_bank[b].u_bank.u_macro.A_WEN;
+    assign bank_address[b] = dut.u_history.g_bank[b].u_bank.u_macro.A_ADDR;
+    assign bank_output[b] = dut.u_history.g_bank[b].u_bank.u_macro.A_DOUT;
+    assign bank_capture[b] = dut.u_history.g_bank[b].u_bank.capture;
+  end
 
   // Bench state
   typedef struct {
@@ -110,6 +126,9 @@ module ingress_history_tb
   int          checked_slots = 0;
   int          spiked_slots = 0;
   int          kept_slots = 0;
+  string       case_name = "setup";
+  int          case_errors [string];
+  string       case_order [$];
 
   logic [31:0] memory [512][16];
   bit          known [512][16];
@@ -139,29 +158,74 @@ module ingress_history_tb
   stage_t      stage_a;
   stage_t      stage_b;
   stage_t      stage_c;
-  int          slot_cycle = 0;
+  int          slot_counter = -1;
+  int          slot_cycle;
   int          last_slot_start = -1000;
   bit          room_before = 1'b1;
   logic [511:0] expected_a;
   logic [511:0] known_a;
 
   int          excise_cycle = 0;
+  bit          decisions_enabled = 1'b0;
   bit          spiked_choice = 1'b0;
   bit          excise_choice = 1'b0;
   logic [3:0]  replace_choice = '0;
   int          replace_checked = 0;
   int          writeback_cycle = 0;
-  int          request_cycles = 0;
   bit          writeback_pending = 1'b0;
   int          room_mode = 0;
 
+  int          directed_cycle = -1;
+  logic [8:0]  directed_cell = '0;
+  logic [3:0]  directed_slot = '0;
+
+  logic [2:0]   slot_stages = '0;
+  logic [8:0]   slot_cells [3];
+  logic [511:0] window_image [3];
+  logic [511:0] window_mask [3];
+  logic [511:0] window_before;
+  int           sampled_cycle = -1;
+  event         sampled;
+
+  // Slot cycle of the current cycle, -1 from a reset to the next slot
+  assign slot_cycle = slot_start ? 0 : slot_counter;
+
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      slot_counter <= -1;
+    end else if (slot_start) begin
+      slot_counter <= 1;
+    end else if (slot_counter >= 0) begin
+      slot_counter <= slot_counter + 1;
+    end
+  end
+
   task automatic fail(input string message);
     errors++;
-    $display("ERROR cycle %0d: %s", cycle, message);
-    if (errors > 20) begin
+    if (!case_errors.exists(case_name)) begin
+      case_errors[case_name] = 0;
+    end
+    case_errors[case_name]++;
+    if (case_errors[case_name] <= 10) begin
+      $display("ERROR cycle %0d [%s]: %s", cycle, case_name, message);
+    end
+    if (errors > 40) begin
+      report_cases();
       $display("FAIL");
       $finish;
     end
+  endtask
+
+  task automatic report_cases();
+    foreach (case_order[i]) begin
+      $display("case %s: %0d errors", case_order[i], case_errors.exists(case_order[i]) ? case_errors[case_order[i]] : 0);
+    end
+  endtask
+
+  task automatic begin_case(input string name);
+    case_name = name;
+    case_order.push_back(name);
+    $display("case: %s", name);
   endtask
 
   // Forget everything in flight at a reset
@@ -186,6 +250,7 @@ module ingress_history_tb
     stage_b = '{default: 0};
     stage_c = '{default: 0};
     last_slot_start = -1000;
+    directed_cycle = -1;
   endtask
 
   // Queue a cell write of the model sweep
@@ -282,12 +347,160 @@ module ingress_history_tb
     return mask;
   endfunction
 
+  function automatic string stage_name(input int stage);
+    return (stage == 0) ? "A" : (stage == 1) ? "B" : "C";
+  endfunction
+
+  function automatic logic [511:0] bank_outputs();
+    logic [511:0] value;
+    for (int b = 0; b < 8; b++) begin
+      value[64*b +: 64] = bank_output[b];
+    end
+    return value;
+  endfunction
+
+  // Check the memory schedule in one cycle
+  // Sample in the middle of the cycle, so that a fault is reported before a wrapper assertion stops the run.
+  task automatic check_cycle();
+    int         t;
+    logic [2:0] stages;
+    logic [2:0] flags;
+    bit         capture_expected;
+    bit         window_cycle;
+
+    t = reset_n ? slot_cycle : -1;
+    stages = slot_stages;
+    if (t == 0) begin
+      stages = {c_valid, b_valid, a_valid};
+      slot_stages = stages;
+      slot_cells[0] = a_cell;
+      slot_cells[1] = b_cell;
+      slot_cells[2] = c_cell;
+    end else if (t < 0) begin
+      stages = '0;
+      slot_stages = '0;
+    end else if (t < 8 && {c_valid, b_valid, a_valid} !== stages) begin
+      fail($sformatf("stage valid bits %b changed to %b in slot cycle %0d", stages, {c_valid, b_valid, a_valid}, t));
+    end
+
+    // Load the capture registers only on the second edge after each read
+    capture_expected = (t == 2 && stages[0]) || (t == 4 && stages[1]) || (t == 6 && stages[2]);
+    window_cycle = (t == 3 && stages[0]) || (t == 5 && stages[1]) || (t == 7 && stages[2]);
+    if (bank_capture !== {8{capture_expected}}) begin
+      fail($sformatf("capture enables %b in slot cycle %0d, expected %0b on every bank", bank_capture, t,
+                     capture_expected));
+    end
+    if (window_data !== window_before && !window_cycle) begin
+      fail($sformatf("window_data changed in slot cycle %0d, with no capture on the edge before", t));
+    end
+    window_before = window_data;
+    if (!reset_n) begin
+      return;
+    end
+
+    // Read all eight banks at the stage's cell in cycles 0, 2 and 4 only
+    for (int stage = 0; stage < 3; stage++) begin
+      if (t == 2 * stage) begin
+        if (stages[stage]) begin
+          if (bank_enable !== 8'hff || bank_write !== 8'h00) begin
+            fail($sformatf("stage %s read in slot cycle %0d: A_MEN %b A_WEN %b, expected a read of all eight banks",
+                           stage_name(stage), t, bank_enable, bank_write));
+          end
+          for (int b = 0; b < 8; b++) begin
+            if (bank_address[b] !== slot_cells[stage]) begin
+              fail($sformatf("stage %s read of bank %0d at %0d, expected cell %0d", stage_name(stage), b, bank_address[b],
+                             slot_cells[stage]));
+            end
+          end
+          if (stage == 1) begin
+            window_image[1] = image_of(stage_b.cell_index);
+            window_mask[1] = mask_of(stage_b.cell_index);
+          end else if (stage == 2) begin
+            window_image[2] = image_of(stage_c.cell_index);
+            window_mask[2] = mask_of(stage_c.cell_index);
+          end
+        end else if (bank_enable !== 8'h00) begin
+          fail($sformatf("bank access %b in slot cycle %0d, whose stage %s holds no cell", bank_enable, t, stage_name(stage)));
+        end
+      end
+    end
+    if ((t == 1 || t == 3 || t == 5) && bank_enable !== 8'h00) begin
+      fail($sformatf("bank access %b in idle slot cycle %0d", bank_enable, t));
+    end
+    if ((t < 0 || t >= FIRST_WRITE_CYCLE) && (bank_enable & ~bank_write) !== 8'h00) begin
+      fail($sformatf("bank read %b in slot cycle %0d", bank_enable & ~bank_write, t));
+    end
+    if (dut.c_read !== (t == 4 && stages[2])) begin
+      fail($sformatf("c_read %b in slot cycle %0d", dut.c_read, t));
+    end
+
+    // Present each window from the third cycle after its read
+    flags = {c_window_valid, b_window_valid, a_window_valid};
+    if (flags !== {t == 7 && stages[2], t == 5 && stages[1], t == 3 && stages[0]}) begin
+      for (int stage = 0; stage < 3; stage++) begin
+        if (flags[stage] !== (t == 3 + 2 * stage && stages[stage])) begin
+          fail($sformatf("stage %s window pulse out of place: %b in slot cycle %0d", stage_name(stage), flags[stage], t));
+        end
+      end
+    end
+    if (t == 3 && stages[0]) begin
+      compare_window("A", stage_a.cell_index, expected_a, known_a);
+    end
+    if (t == 5 && stages[1]) begin
+      compare_window("B", stage_b.cell_index, window_image[1], window_mask[1]);
+    end
+    if (t == 7 && stages[2]) begin
+      compare_window("C", stage_c.cell_index, window_image[2], window_mask[2]);
+    end
+
+    // Hold every write until cycle 6, and then take the write-back first
+    if (writeback_grant === 1'b1 && writeback_request !== 1'b1) begin
+      fail("write-back grant without a request");
+    end
+    if (t >= 0 && t < FIRST_WRITE_CYCLE) begin
+      if (writeback_grant !== 1'b0) begin
+        fail($sformatf("write-back granted in slot cycle %0d", t));
+      end
+      if (dut.write_grant !== 1'b0) begin
+        fail($sformatf("ingress write granted in slot cycle %0d", t));
+      end
+    end else begin
+      if (writeback_request && !writeback_grant) begin
+        fail($sformatf("write-back held in slot cycle %0d, where the banks are free", t));
+      end
+      if (dut.write_grant && writeback_request) begin
+        fail($sformatf("ingress write granted ahead of a pending write-back in slot cycle %0d", t));
+      end
+      if (dut.write_request && !dut.write_grant && !writeback_request) begin
+        fail($sformatf("ingress write held in slot cycle %0d, where the banks are free", t));
+      end
+      if (writeback_grant || dut.write_grant) begin
+        logic [8:0] write_address;
+        logic [3:0] pulse_slot;
+        write_address = writeback_grant ? writeback_cell : dut.write_cell;
+        pulse_slot = writeback_grant ? writeback_slot : dut.write_slot;
+        if (bank_enable !== 8'(1 << pulse_slot[3:1]) || bank_write !== bank_enable) begin
+          fail($sformatf("write of pulse slot %0d: A_MEN %b A_WEN %b in slot cycle %0d", pulse_slot, bank_enable, bank_write, t));
+        end else if (bank_address[pulse_slot[3:1]] !== write_address) begin
+          fail($sformatf("write of cell %0d at address %0d", write_address, bank_address[pulse_slot[3:1]]));
+        end
+      end else if (bank_enable !== 8'h00) begin
+        fail($sformatf("bank access %b with no read and no grant in slot cycle %0d", bank_enable, t));
+      end
+    end
+  endtask
+
+  always @(negedge clk) begin
+    #1;
+    check_cycle();
+    sampled_cycle = cycle;
+    -> sampled;
+  end
+
   // Check the slot sequence and the stages at every edge
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (!reset_n) begin
-      slot_cycle <= 0;
-    end else begin
+    if (reset_n) begin
       // Record stage A's decision while it is held
       if (stage_a.valid && a_excise === 1'b1) begin
         stage_a.excise = 1'b1;
@@ -308,7 +521,6 @@ module ingress_history_tb
           fail($sformatf("slot started %0d cycles after the previous one", cycle - last_slot_start));
         end
         last_slot_start = cycle;
-        slot_cycle <= 1;
 
         // Stage A takes the next expected cell
         next_a = '{default: 0};
@@ -374,8 +586,6 @@ module ingress_history_tb
         stage_c = stage_b;
         stage_b = stage_a;
         stage_a = next_a;
-      end else if (slot_cycle > 0) begin
-        slot_cycle <= slot_cycle + 1;
       end
 
       // Hold the replaced positions through stage B's slot
@@ -384,31 +594,8 @@ module ingress_history_tb
                        stage_b.replace));
       end
 
-      // Window pulses two cycles after each read
-      if (a_window_valid !== (slot_cycle == 2 && a_valid)) begin
-        fail("stage A window pulse out of place");
-      end
-      if (b_window_valid !== (slot_cycle == 3 && b_valid)) begin
-        fail("stage B window pulse out of place");
-      end
-      if (c_window_valid !== (slot_cycle == 4 && c_valid)) begin
-        fail("stage C window pulse out of place");
-      end
-      if (a_window_valid) begin
-        compare_window("A", stage_a.cell_index, expected_a, known_a);
-      end
-      if (b_window_valid) begin
-        compare_window("B", stage_b.cell_index, image_of(stage_b.cell_index), mask_of(stage_b.cell_index));
-      end
-      if (c_window_valid) begin
-        compare_window("C", stage_c.cell_index, image_of(stage_c.cell_index), mask_of(stage_c.cell_index));
-      end
-
       // Stage B's write-back lands in the cycle of its grant
       if (writeback_grant) begin
-        if (!writeback_request) begin
-          fail("write-back grant without a request");
-        end
         memory[writeback_cell][writeback_slot] = writeback_data;
         known[writeback_cell][writeback_slot] = 1'b1;
       end
@@ -437,7 +624,7 @@ module ingress_history_tb
         a_excise <= 1'b0;
         a_spiked <= 1'b0;
         a_replace <= '0;
-        excise_cycle <= 3 + int'($urandom_range(107));
+        excise_cycle <= decisions_enabled ? 3 + int'($urandom_range(107)) : -10;
         spiked_choice <= ($urandom_range(99) < 50);
         excise_choice <= ($urandom_range(99) < 70);
         replace_choice <= ($urandom_range(99) < 50) ? 4'($urandom_range(15)) : 4'b0;
@@ -449,19 +636,16 @@ module ingress_history_tb
     end
   end
 
-  // Stage B stand-in: one write-back of random data when stage A excised
+  // Stage B stand-in: one write-back of random data when stage A excised,
+  // or a directed one that stands from a given cycle
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       writeback_request <= 1'b0;
       writeback_pending <= 1'b0;
-      request_cycles <= 0;
     end else begin
       if (slot_start) begin
         writeback_pending <= b_valid && b_excise;
         writeback_cycle <= 5 + int'($urandom_range(SLOT_CYCLES - 8));
-        if (writeback_request) begin
-          fail("write-back request still open at the next slot");
-        end
       end else if (writeback_pending && slot_cycle + 1 == writeback_cycle) begin
         writeback_pending <= 1'b0;
         writeback_request <= 1'b1;
@@ -469,16 +653,14 @@ module ingress_history_tb
         writeback_slot <= b_context.newest_slot + 4'd12;
         writeback_data <= $urandom;
       end
-      if (writeback_request) begin
-        if (writeback_grant) begin
-          writeback_request <= 1'b0;
-          request_cycles <= 0;
-        end else begin
-          request_cycles <= request_cycles + 1;
-          if (request_cycles >= 1) begin
-            fail("write-back waited more than one cycle for its grant");
-          end
-        end
+      if (directed_cycle >= 0 && cycle + 1 == directed_cycle) begin
+        writeback_request <= 1'b1;
+        writeback_cell <= directed_cell;
+        writeback_slot <= directed_slot;
+        writeback_data <= $urandom;
+      end
+      if (writeback_request && writeback_grant) begin
+        writeback_request <= 1'b0;
       end
     end
   end
@@ -513,6 +695,12 @@ module ingress_history_tb
     model_transfer(value, sweep);
     @(negedge clk);
     in_valid = 1'b0;
+  endtask
+
+  task automatic send_burst(input int samples);
+    for (int i = 0; i < samples; i++) begin
+      send($urandom, 1'b0, 0);
+    end
   endtask
 
   task automatic wait_taken();
@@ -550,6 +738,15 @@ module ingress_history_tb
     sent_sweeps++;
   endtask
 
+  // Start a sweep of `length` cells at range 0 with its first `samples` samples back to back
+  task automatic begin_sweep(input int length, input int samples);
+    wait_taken();
+    configure(0, length);
+    send($urandom, 1'b1, 0);
+    send_burst(samples - 1);
+    sent_sweeps++;
+  endtask
+
   task automatic drain();
     int waited;
     waited = 0;
@@ -582,15 +779,18 @@ module ingress_history_tb
              status.fill, status.short_sweeps, status.overruns, status.excised);
   endtask
 
-  task automatic start_after_reset();
+  // Hold reset for a number of rising edges from now, and release it just after an edge as the synchronizer does
+  task automatic apply_reset(input int edges);
     config_valid = 1'b0;
     reset_n = 1'b0;
-    @(negedge clk);
     model_reset();
-    repeat (3) @(negedge clk);
-
-    // Offer a sample in the first cycle after reset
+    repeat (edges) @(posedge clk);
+    #1;
     reset_n = 1'b1;
+  endtask
+
+  // Offer a sample in the first cycle after reset, then give the configuration copy
+  task automatic offer_after_reset();
     in_valid = 1'b1;
     in_sweep = 1'b1;
     in_data = 32'hdead_beef;
@@ -604,16 +804,245 @@ module ingress_history_tb
     config_valid = 1'b1;
   endtask
 
-  initial begin
+  task automatic start_after_reset();
+    apply_reset(3);
+    offer_after_reset();
+  endtask
+
+  // Wait until the schedule monitor has sampled a cycle
+  task automatic wait_cycle(input int target);
+    if (sampled_cycle > target) begin
+      fail($sformatf("cycle %0d passed before the case could watch it", target));
+    end
+    while (sampled_cycle < target) begin
+      @(sampled);
+    end
+  endtask
+
+  task automatic wait_slot_start(output int start);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      if (waited > 4 * int'(SLOT_CYCLES)) begin
+        fail("no slot started");
+        $display("FAIL");
+        $finish;
+      end
+    end while (slot_start !== 1'b1);
+    start = cycle;
+  endtask
+
+  // Raise a write-back for stage B's cell of the next slot, standing from its cycle `request_cycle`
+  task automatic arm_writeback(input int start, input int request_cycle);
+    directed_cell = a_cell;
+    directed_slot = a_context.newest_slot + 4'd12;
+    directed_cycle = start + request_cycle;
+  endtask
+
+  task automatic expect_stages(input int start, input logic [2:0] stages, input string label);
+    wait_cycle(start);
+    if (slot_start !== 1'b1 || {c_valid, b_valid, a_valid} !== stages) begin
+      fail($sformatf("%s: slot_start %b with stages CBA %b in cycle %0d, expected a slot with %b", label, slot_start,
+                     {c_valid, b_valid, a_valid}, start, stages));
+    end
+  endtask
+
+  // Case: a read at each stage with an ingress write and a write-back pending
+  // Both requests stand from the read. The write-back must go in cycle 6, and the ingress write in cycle 7.
+  task automatic watch_pending_writes(input int start, input int read_cycle);
+    string label;
+    label = $sformatf("stage %s read", stage_name(read_cycle / 2));
+    expect_stages(start, 3'b111, label);
+    for (int n = read_cycle; n <= FIRST_WRITE_CYCLE + 1; n++) begin
+      wait_cycle(start + n);
+      if (n == read_cycle && (writeback_request !== 1'b1 || dut.write_request !== 1'b1)) begin
+        fail($sformatf("%s: write-back request %b and ingress request %b in cycle %0d, both expected pending", label,
+                       writeback_request, dut.write_request, n));
+      end
+      if (n == FIRST_WRITE_CYCLE && (writeback_grant !== 1'b1 || dut.write_grant !== 1'b0)) begin
+        fail($sformatf("%s: write-back grant %b and ingress grant %b in cycle 6, expected the write-back alone", label,
+                       writeback_grant, dut.write_grant));
+      end
+      if (n == FIRST_WRITE_CYCLE + 1 && dut.write_grant !== 1'b1) begin
+        fail($sformatf("%s: ingress write not granted in cycle 7, after the write-back", label));
+      end
+    end
+    directed_cycle = -1;
+    $display("  %s with both writes pending from cycle %0d checked", label, read_cycle);
+  endtask
+
+  task automatic case_pending_writes();
+    int start;
+    begin_case("pending_writes");
+    start_after_reset();
+    fork
+      begin_sweep(48, 4);
+      wait_slot_start(start);
+    join
+    for (int k = 0; k < 3; k++) begin
+      int target;
+      target = start + (k + 2) * int'(SLOT_CYCLES);
+      wait_cycle(target - 12);
+      arm_writeback(target, 2 * k);
+      fork
+        send_burst(14);
+        watch_pending_writes(target, 2 * k);
+      join
+    end
+    send_burst(2);
+    drain();
+  endtask
+
+  // Case: the first slot after a reset, asserted at a given cycle of a full slot
+  // Stage A alone holds a cell, and the ingress writes that queue behind its read go from cycle 6.
+  task automatic watch_first_slot();
+    int start;
+    wait_slot_start(start);
+    expect_stages(start, 3'b001, "first slot");
+    if (a_cell !== 9'd0) begin
+      fail($sformatf("first slot: stage A cell %0d, expected 0", a_cell));
+    end
+    wait_cycle(start + 5);
+    if (dut.write_request !== 1'b1) begin
+      fail("first slot: no ingress write pending in cycle 5");
+    end
+    wait_cycle(start + FIRST_WRITE_CYCLE);
+    if (dut.write_grant !== 1'b1) begin
+      fail("first slot: ingress write not granted in cycle 6");
+    end
+    expect_stages(start + int'(SLOT_CYCLES), 3'b011, "second slot");
+  endtask
+
+  task automatic case_first_slot_after_reset();
+    int reset_cycles [3] = '{0, 7, 90};
+    begin_case("first_slot_after_reset");
+    foreach (reset_cycles[i]) begin
+      int start;
+      int target;
+      start_after_reset();
+      fork
+        begin_sweep(24, 6);
+        wait_slot_start(start);
+      join
+      target = start + 2 * int'(SLOT_CYCLES);
+      wait_cycle(target - 12);
+      arm_writeback(target, 0);
+      send_burst(8);
+      wait_cycle(target + reset_cycles[i]);
+      apply_reset(2);
+      offer_after_reset();
+
+      fork
+        begin_sweep(24, 12);
+        watch_first_slot();
+      join
+      $display("  reset in slot cycle %0d, then the first two slots checked", reset_cycles[i]);
+      send_burst(6);
+      drain();
+    end
+  endtask
+
+  // Case: a reset between a stage's read and its capture
+  // The capture register must keep the word it held before the read, through the reset and up to the next capture.
+  task automatic case_reset_before_capture();
+    begin_case("reset_before_capture");
+    for (int stage = 0; stage < 3; stage++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        int start;
+        int target;
+        int read;
+        int reset_cycle;
+        logic [511:0] held;
+        start_after_reset();
+        fork
+          begin_sweep(16, 16);
+          wait_slot_start(start);
+        join
+        target = start + 2 * int'(SLOT_CYCLES);
+        expect_stages(target, 3'b111, "reset before capture");
+        read = target + 2 * stage;
+
+        // Make sure a stale load would show
+        wait_cycle(read + 1);
+        held = window_data;
+        if (bank_outputs() === held) begin
+          fail($sformatf("stage %s: the banks show the held word, so a stale capture would not show", stage_name(stage)));
+        end
+
+        // Reset in the cycle after the read for one edge, or in the capture cycle for three
+        reset_cycle = (variant == 0) ? 1 : 2;
+        wait_cycle(read + reset_cycle);
+        apply_reset(variant == 0 ? 1 : 3);
+        offer_after_reset();
+        if (window_data !== held) begin
+          fail($sformatf("stage %s: capture register changed after a reset in cycle %0d", stage_name(stage), 2 * stage + reset_cycle));
+        end
+
+        fork
+          begin_sweep(4, 4);
+          wait_slot_start(start);
+        join
+        expect_stages(start, 3'b001, "first slot");
+        wait_cycle(start + 2);
+        if (window_data !== held) begin
+          fail($sformatf("stage %s: capture register changed before the first capture after reset", stage_name(stage)));
+        end
+        $display("  stage %s read, reset in slot cycle %0d for %0d edges, checked", stage_name(stage),
+                 2 * stage + reset_cycle, variant == 0 ? 1 : 3);
+        drain();
+      end
+    end
+  endtask
+
+  // Case: slots in which only stage B or only stage C holds a cell
+  // The B-only slot has a write-back pending from cycle 0, and the C-only slot the next sweep's first ingress
+  // write, which waits for stage C's read of that cell. Both must wait for cycle 6 and go then.
+  task automatic case_single_stage_slots();
+    int start;
+    begin_case("single_stage_slots");
+    start_after_reset();
+    fork
+      begin_sweep(1, 1);
+      wait_slot_start(start);
+    join
+    expect_stages(start, 3'b001, "A-only slot");
+    arm_writeback(start + int'(SLOT_CYCLES), 0);
+
+    start = start + int'(SLOT_CYCLES);
+    expect_stages(start, 3'b010, "B-only slot");
+    if (writeback_request !== 1'b1) begin
+      fail("B-only slot: no write-back pending in cycle 0");
+    end
+    wait_cycle(start + FIRST_WRITE_CYCLE);
+    if (writeback_grant !== 1'b1) begin
+      fail("B-only slot: write-back not granted in cycle 6");
+    end
+    directed_cycle = -1;
+    wait_cycle(start + 20);
+    begin_sweep(1, 1);
+
+    start = start + int'(SLOT_CYCLES);
+    expect_stages(start, 3'b100, "C-only slot");
+    wait_cycle(start + FIRST_WRITE_CYCLE);
+    if (dut.write_grant !== 1'b1) begin
+      fail("C-only slot: the next sweep's first write, held for stage C's read, not granted in cycle 6");
+    end
+    expect_stages(start + int'(SLOT_CYCLES), 3'b001, "next A-only slot");
+    $display("  A-only, B-only and C-only slots checked");
+    drain();
+  endtask
+
+  // Random traffic
+  task automatic traffic();
     int start;
     int length;
     int samples;
     int overruns_before;
 
-    void'($urandom(SEED));
-    config_copy = '0;
-    model_reset();
-    $display("ingress_history unit test, SLOT_CYCLES %0d, seed %0d", SLOT_CYCLES, SEED);
+    begin_case("traffic");
+    decisions_enabled = 1'b1;
 
     // Reset and the configuration copy
     $display("phase: reset and first configuration");
@@ -729,6 +1158,42 @@ module ingress_history_tb
     if (replace_checked == 0) begin
       fail("no replaced positions handed to stage B");
     end
+    decisions_enabled = 1'b0;
+    room_mode = 0;
+  endtask
+
+  initial begin
+    string chosen;
+
+    void'($urandom(SEED));
+    config_copy = '0;
+    model_reset();
+    if (!$value$plusargs("case=%s", chosen)) begin
+      chosen = "all";
+    end
+    $display("ingress_history unit test, SLOT_CYCLES %0d, seed %0d, case %s", SLOT_CYCLES, SEED, chosen);
+
+    // Run the directed cases first, so that a schedule fault is found by one of them
+    if (chosen == "all" || chosen == "pending_writes") begin
+      case_pending_writes();
+    end
+    if (chosen == "all" || chosen == "first_slot_after_reset") begin
+      case_first_slot_after_reset();
+    end
+    if (chosen == "all" || chosen == "reset_before_capture") begin
+      case_reset_before_capture();
+    end
+    if (chosen == "all" || chosen == "single_stage_slots") begin
+      case_single_stage_slots();
+    end
+    if (chosen == "all" || chosen == "traffic") begin
+      traffic();
+    end
+    if (case_order.size() == 0) begin
+      fail($sformatf("no case named %s", chosen));
+    end
+
+    report_cases();
     if (errors == 0) begin
       $display("PASS");
     end else begin

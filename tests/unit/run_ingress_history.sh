@@ -6,6 +6,7 @@ cd "$(dirname "$0")/../.."
 
 sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 build=build/unit/ingress_history
+chosen=${1:-all}
 result=PASS
 
 for slot_cycles in 160 120 192; do
@@ -25,8 +26,8 @@ for slot_cycles in 160 120 192; do
         exit 1
     fi
 
-    echo "running SLOT_CYCLES=$slot_cycles"
-    "$build/slot_$slot_cycles/ingress_history_tb" | tee "$build/slot_$slot_cycles/run.log"
+    echo "running SLOT_CYCLES=$slot_cycles, case $chosen"
+    "$build/slot_$slot_cycles/ingress_history_tb" +case="$chosen" | tee "$build/slot_$slot_cycles/run.log"
     if ! grep -qx PASS "$build/slot_$slot_cycles/run.log" || grep -q "^ERROR" "$build/slot_$slot_cycles/run.log"; then
         result=FAIL
     fi
