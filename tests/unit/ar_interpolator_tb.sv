@@ -11,6 +11,8 @@ module ar_interpolator_tb;
   localparam int unsigned SLOT_CYCLES = slot_cycles(AR_LANES);
   localparam int unsigned MAX_SLOTS = 4096;
   localparam int unsigned RECORD_BITS = 572;
+  localparam int WINDOW_CYCLE = 5;
+  localparam int FIRST_WRITE_CYCLE = 6;
 
   logic         clk = 1'b0;
   logic         reset_n = 1'b0;
@@ -58,9 +60,9 @@ module ar_interpolator_tb;
     .writeback_grant   (writeback_grant)
   );
 
-  always #4 clk = ~clk;
+  always #3.75 clk = ~clk;
 
-  // Fill the window bus with other data outside cycle 3
+  // Fill the window bus with other data outside the window cycle
   function automatic logic [511:0] noise();
     logic [511:0] value;
     for (int i = 0; i < 16; i++) begin
@@ -113,8 +115,8 @@ module ar_interpolator_tb;
       stage_context.fill = 5'd17;
       stage_excise = valid & excise;
       stage_replace = valid ? replace : 4'($urandom());
-      window_valid = (t == 3);
-      if (t == 3) begin
+      window_valid = (t == WINDOW_CYCLE);
+      if (t == WINDOW_CYCLE) begin
         window_data = unknown_window ? 'x : window;
       end else begin
         window_data = noise();
@@ -133,7 +135,7 @@ module ar_interpolator_tb;
       if (writeback_request && !granted) begin
         if (request_cycle < 0) begin
           request_cycle = t;
-          if (t < 5 || t > int'(SLOT_CYCLES) - 3) begin
+          if (t <= WINDOW_CYCLE || t > int'(SLOT_CYCLES) - 3) begin
             fail($sformatf("slot %0d: request in cycle %0d", index, t));
           end
           if (t > latest_request) begin
@@ -156,7 +158,8 @@ module ar_interpolator_tb;
           end
           checked++;
         end
-        if (t - request_cycle >= grant_delay) begin
+        // Grant as the history does, never before cycle 6
+        if (t - request_cycle >= grant_delay && t >= FIRST_WRITE_CYCLE) begin
           writeback_grant = 1'b1;
           granted = 1'b1;
           writebacks++;

@@ -11,6 +11,7 @@ module refilter_tb;
   localparam int TAP_SETS = 5;
   localparam int LAST_RESULT_CYCLE = 102;
   localparam int RESET_CASE = 270;
+  localparam int WINDOW_CYCLE = 7;
 
   typedef struct {
     logic [31:0] data;
@@ -89,7 +90,7 @@ module refilter_tb;
     .out_ready         (out_ready)
   );
 
-  always #4.1665 clk = !clk;
+  always #3.75 clk = !clk;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -244,8 +245,8 @@ module refilter_tb;
           end
         end
       end
-      window_valid = (t == 4) && control[31];
-      window_data = (t == 4) ? window : {16{$urandom}};
+      window_valid = (t == WINDOW_CYCLE) && control[31];
+      window_data = (t == WINDOW_CYCLE) ? window : {16{$urandom}};
       if (case_index == RESET_CASE && t == 40) begin
         reset_in_slot();
         return_to_idle();

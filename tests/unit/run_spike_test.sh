@@ -16,7 +16,7 @@ if ! python3 tests/unit/spike_test_vectors.py --seed 1 --slots "$slots" --out "$
 fi
 
 echo "building"
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
     --top-module spike_test_tb --Mdir "$build/obj" -o spike_test_tb \
     +define+FUNCTIONAL \
     rtl/sea_spike_pkg.sv rtl/clock_gate.sv rtl/sram_512x32.sv \

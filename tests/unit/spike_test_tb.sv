@@ -33,6 +33,7 @@ module spike_test_tb;
   int slots = 0;
   int bins_checked = 0;
   int writes_checked = 0;
+  int captures_checked = 0;
   int excised = 0;
   int spiked_enabled = 0;
   int spiked_disabled = 0;
@@ -57,7 +58,7 @@ module spike_test_tb;
     .replace       (replace)
   );
 
-  always #4.1665 clk = ~clk;
+  always #3.75 clk = ~clk;
 
   // Report a mismatch
   task automatic fail(input string what, input int slot, input longint expected, input longint got);
@@ -106,6 +107,9 @@ module spike_test_tb;
     logic        held;
     logic        spiked_reported;
     int          decision_due;
+    logic        read_taken;
+    logic        capture_due;
+    logic [31:0] captured;
 
     flags = control[slot * CONTROL_WORDS];
     valid = flags[0];
@@ -132,6 +136,7 @@ module spike_test_tb;
     held = 1'b0;
     spiked_reported = 1'b0;
     decision_due = DECISION_CYCLE;
+    read_taken = 1'b0;
 
     // Idle between slots
     for (int t = 0; t < gap; t++) begin
@@ -171,8 +176,8 @@ module spike_test_tb;
         stage_context.width_scale = control[slot * CONTROL_WORDS + 1][7:0];
         stage_context.band_offset = control[slot * CONTROL_WORDS + 1][23:8];
       end
-      window_valid = (t == 2);
-      window_data = (t == 2 && valid && fill >= 5'(FILL_WARM)) ? window : random_window();
+      window_valid = (t == 3);
+      window_data = (t == 3 && valid && fill >= 5'(FILL_WARM)) ? window : random_window();
 
       // Reset the unit in mid-slot for three cycles; its cell is dropped
       if (reset_cycle != 0 && t >= reset_cycle) begin
@@ -188,6 +193,7 @@ module spike_test_tb;
           write_count++;
           if (!expect_write) fail("unexpected statistics write", slot, 0, 1);
           if (t >= WRITE_DEADLINE) fail("statistics write cycle", slot, WRITE_DEADLINE - 1, t);
+          if (t <= 3) fail("statistics write before the read's capture, cycle", slot, 4, t);
           if (dut.u_statistics.address !== address) fail("statistics address", slot, address, dut.u_statistics.address);
           if (dut.u_statistics.write_data !== control[slot * CONTROL_WORDS + 4]) begin
             fail("statistics word", slot, control[slot * CONTROL_WORDS + 4], dut.u_statistics.write_data);
@@ -197,7 +203,30 @@ module spike_test_tb;
         end else begin
           read_count++;
           if (!seeded) fail("statistics read outside a seeded sweep", slot, 0, 1);
+          if (t != 1) fail("statistics read cycle", slot, 1, t);
+          read_taken = (t == 1);
         end
+        if (t == 2) fail("statistics access in cycle 2, after the read", slot, 0, 1);
+      end
+
+      // Statistics capture on the second edge after the read, held to the end of the slot
+      // A reset in cycles 1 to 3 drops the capture.
+      capture_due = (t == 3) && read_taken && (reset_cycle == 0 || reset_cycle > 3);
+      if (dut.u_statistics.capture !== capture_due) begin
+        fail($sformatf("statistics capture enable in cycle %0d", t), slot, capture_due, dut.u_statistics.capture);
+      end
+      if (t == 4 && read_taken && (reset_cycle == 0 || reset_cycle > 3)) begin
+        captured = dut.u_statistics.read_data;
+        if (flags[25]) begin
+          captures_checked++;
+          if (captured !== control[slot * CONTROL_WORDS + 3]) begin
+            fail("statistics word captured", slot, control[slot * CONTROL_WORDS + 3], captured);
+          end
+        end
+      end
+      if (t > 4 && read_taken && (reset_cycle == 0 || t < reset_cycle) && dut.u_statistics.read_data !== captured) begin
+        fail($sformatf("statistics capture register changed in cycle %0d", t), slot, captured,
+             dut.u_statistics.read_data);
       end
       if ($isunknown(dut.u_statistics.enable) || $isunknown(dut.u_statistics.write_enable)) begin
         fail("statistics strobe unknown", slot, 0, 1);
@@ -339,6 +368,11 @@ module spike_test_tb;
     $display("checked %0d slots, %0d bins, %0d statistics writes, %0d excisions, %0d resets in a slot", slots,
              bins_checked, writes_checked, excised, resets);
     $display("checked %0d excisions that replace a newer position", replacing);
+    $display("checked %0d preset statistics words in the capture register from cycle 4", captures_checked);
+    if (captures_checked == 0) begin
+      errors++;
+      $display("FAIL: no preset statistics word was read, so the capture was not checked");
+    end
     $display("checked %0d spiked slots with EXCISE_ENABLE set and %0d with it clear", spiked_enabled, spiked_disabled);
     if (spiked_enabled == 0 || spiked_disabled == 0) begin
       errors++;
