@@ -123,6 +123,21 @@ if {!$shift} {
     set_output_delay {*}$ring_outside -min 0.0 $ring_side_outputs
 }
 
+# Two-cycle memory reads
+set two_cycle_memories {}
+foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+    lappend two_cycle_memories {*}[get_cells -hierarchical -filter "ref_name == $master"]
+}
+set memory_clock_pins [get_pins -of_objects $two_cycle_memories -filter "lib_pin_name == A_CLK"]
+set memory_outputs [get_pins -of_objects $two_cycle_memories -filter "direction == output"]
+# Find the capture registers behind the outputs, past the gates of each wrapper's capture enable.
+set memory_captures [get_fanout -from $memory_outputs -endpoints_only -flat]
+
+# Give the history banks and the statistics memory two cycles from read to capture, and keep their hold at the launch edge.
+# Each capture register loads only on the second edge after its read and the macro is idle between, which the memory wrappers assert in every bench run.
+set_multicycle_path -setup 2 -from $memory_clock_pins -to $memory_captures
+set_multicycle_path -hold 1 -from $memory_clock_pins -to $memory_captures
+
 # Clock domain crossings
 # Bound clk to ring_clk paths to one clk period and drop their hold checks: each is a synchronizer or held handshake data.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $clk_period

@@ -54,3 +54,8 @@ foreach inst [$block getInsts] {
     incr gates
 }
 puts "Scan swap: $swapped flip-flops, $gates clock gates on scan_en"
+
+# Read the constraints again on the scan flip-flops
+# The swap deletes the old flip-flops, and with their pins the timer drops the two-cycle read paths,
+# which end at the capture registers.
+source $::env(FLOW_SDC_FILE)

@@ -62,6 +62,10 @@ check-constraints:
 	$(call check_all_passed,$(CHECKS_BUILD)/constraints,$(CHECK_MODES),constraints)
 
 # Give the aged modes the fresh derate and see only those fail, on that item alone
+# Then damage the two-cycle read paths of three more copies, each read in an aged functional mode and in shift.
+MULTICYCLE_FAULTS := coefficients statistics hold
+MULTICYCLE_FAULT_MODES := func shift
+
 check-constraints-fails:
 	$(call check_inputs,$(CHECK_NETLIST) $(SYNTH_SDC))
 	@mkdir -p $(CHECKS_BUILD)/faults/constraints
@@ -78,6 +82,24 @@ check-constraints-fails:
 	done
 	$(call check_all_passed,$(CHECKS_BUILD)/faults/constraints,func_fresh shift_fresh,fresh modes of the damaged constraints)
 	@echo "checks: the constraint check failed the aged modes on the fresh derate"
+	@for fault in $(MULTICYCLE_FAULTS); do \
+		python3 tests/faults/multicycle_bad.py --fault $$fault --expect $(CHECKS_BUILD)/faults/$$fault.expect \
+			$(SYNTH_SDC) $(CHECKS_BUILD)/faults/$$fault.sdc || exit 1; \
+		for mode in $(MULTICYCLE_FAULT_MODES); do \
+			echo "checks: constraints with fault $$fault in mode $$mode"; \
+			log=$(CHECKS_BUILD)/faults/constraints/$$fault.$$mode; \
+			$(call check_run,scripts/check_constraints.tcl,$$log.log,CHECK_MODE=$$mode \
+				CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SDC=$(CHECKS_BUILD)/faults/$$fault.sdc \
+				CHECK_WRITTEN_SDC=$$log.sdc $(CHECK_KIT)); \
+			test "$$(cat $$log.status)" = 1 || { echo "checks: $$log.log did not fail"; exit 1; }; \
+			while read -r finding; do \
+				grep -qF "FAIL  $$mode $$finding" $$log.log || { echo "checks: $$log.log misses FAIL $$mode $$finding"; exit 1; }; \
+			done < $(CHECKS_BUILD)/faults/$$fault.expect; \
+			test $$(grep -c '^FAIL' $$log.log) = $$(grep -c . $(CHECKS_BUILD)/faults/$$fault.expect) || \
+				{ echo "checks: fault $$fault failed more than its findings in mode $$mode"; exit 1; }; \
+		done; \
+	done
+	@echo "checks: the constraint check failed every damaged copy of the two-cycle read paths"
 
 # Utilization of the placed design, and its growth by the routed one
 check-utilization:
