@@ -66,7 +66,8 @@ puts "Pins: [dict size $pins] signal pins placed at their shapes in [file tail $
 
 # Keep the west port at its pins
 # The port writes every bank, so without a region its registers drift to the centre of the banks,
-# about 1.5 mm from the pins.
+# about 1.5 mm from the pins. The registers right behind the pins are taken out of the region and
+# fixed at their pins before repair.
 set dbu [$block getDbUnitsPerMicron]
 set core_x0 [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 set region_half [expr {$::env(WEST_PORT_REGION) / 2.0}]

@@ -210,6 +210,59 @@ proc ancestors {iterm} {
     return $found
 }
 
+# Follow a net to the flip-flop that captures it
+# Each net on the way must have one load, a gate of one output or the D pin of a flip-flop. Returns the
+# driver and load of each net in turn, ending at the D pin, and an empty reason, or no pins and the
+# reason where the net takes another shape.
+proc capture_pins {net} {
+    set pins {}
+    for {set cells 0} {$cells <= 8} {incr cells} {
+        set driver [lindex [$net getBTerms] 0]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            return [list {} "[$net getName] has [llength $loads] loads"]
+        }
+        if {$cells > 0 && [llength [$net getBTerms]]} {
+            return [list {} "[$net getName] also reaches a port"]
+        }
+        set load [lindex $loads 0]
+        lappend pins $driver $load
+        set inst [$load getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+            if {[[$load getMTerm] getName] ne "D"} {
+                return [list {} "[$inst getName] is reached at [[$load getMTerm] getName]"]
+            }
+            return [list $pins ""]
+        }
+        set outputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend outputs $iterm
+            }
+        }
+        if {[[$inst getMaster] isBlock] || [llength $outputs] != 1} {
+            return [list {} "[$inst getName] is no flip-flop and no gate of one output"]
+        }
+        set net [[lindex $outputs 0] getNet]
+    }
+    return [list {} "more than eight cells before a flip-flop"]
+}
+
+# Measure the distance between two pins
+proc pin_distance {from to} {
+    global dbu
+    set a [$from getBBox]
+    set b [$to getBBox]
+    return [expr {double(abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])) / $dbu}]
+}
+
 # Memory clocks against their capture registers
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
@@ -225,10 +278,9 @@ foreach macro [$block getInsts] {
             set clock_pin $iterm
         }
         if {[$iterm isOutputSignal]} {
-            foreach load [[$iterm getNet] getITerms] {
-                if {$load ne $iterm && [[$load getInst] findITerm CLK] ne "NULL"} {
-                    lappend captures [[$load getInst] findITerm CLK]
-                }
+            set pins [lindex [capture_pins [$iterm getNet]] 0]
+            if {[llength $pins]} {
+                lappend captures [[[lindex $pins end] getInst] findITerm CLK]
             }
         }
     }
@@ -255,36 +307,114 @@ foreach macro [$block getInsts] {
 }
 
 puts "Capture registers"
-# Each memory output straight into one register at the pin
-# The limit spans the 10 um halo, two rows and the width of a scan flip-flop.
-set reach_limit 35.0
+# Each memory output through its capture gates into one register at the pin
+# A register straight at its pin lies across the 10 um halo, within two rows, and within the width of a
+# scan flip-flop along the row: 10 + 2 x 3.78 + 16.8 = 34.4 um, so 35 um. That was the whole limit while
+# every output drove its register's D pin alone, and it still holds the coefficient memory. The two-cycle
+# memories reach their registers through the gates of the capture enable, so a chain is now measured
+# along its nets, from the pin through each gate to the D pin. Each gate sits beside the D pin and the
+# chain runs out over it and back, which adds twice the widest gate in use (sg13g2_a21o_1, 3.36 um):
+# 7 um a gate, 49 um for the usual two.
+set straight_limit 35.0
+set gate_allowance 7.0
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
         continue
     }
     set outputs 0
-    set indirect 0
-    set farthest 0.0
+    set broken {}
+    set worst {}
     foreach iterm [$macro getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
             continue
         }
         incr outputs
-        set loads [lsearch -all -inline -not -exact [[$iterm getNet] getITerms] $iterm]
-        set load [lindex $loads 0]
-        if {[llength $loads] != 1 || [[$load getMTerm] getName] ne "D"} {
-            incr indirect
+        lassign [capture_pins [$iterm getNet]] pins reason
+        if {![llength $pins]} {
+            lappend broken "[$iterm getName /]: $reason"
             continue
         }
-        set pin [$iterm getBBox]
-        set data [$load getBBox]
-        set distance [expr {double(abs([$pin xMin] - [$data xMin]) + abs([$pin yMin] - [$data yMin])) / $dbu}]
-        set farthest [expr {max($farthest, $distance)}]
+        set length 0.0
+        foreach {driver load} $pins {
+            set length [expr {$length + [pin_distance $driver $load]}]
+        }
+        set gates [expr {[llength $pins] / 2 - 1}]
+        set limit [expr {$straight_limit + $gates * $gate_allowance}]
+        if {$worst eq "" || $length - $limit > [lindex $worst 0] - [lindex $worst 1]} {
+            set worst [list $length $limit $gates]
+        }
     }
-    report [expr {$outputs > 0 && $indirect == 0 && $farthest <= $reach_limit}] "capture of [$macro getName]" \
-        [format "%d outputs, %d not straight into one register, farthest register input %.1f um away, limit %.0f um" \
-        $outputs $indirect $farthest $reach_limit]
+    lassign [expr {$worst eq "" ? [list 0.0 $straight_limit 0] : $worst}] length limit gates
+    report [expr {$outputs > 0 && [llength $broken] == 0 && $length <= $limit}] "capture of [$macro getName]" \
+        [format "%d outputs, %d not through gates of one load into one register%s, nearest the limit %.1f um through %d gates, limit %.0f um" \
+        $outputs [llength $broken] [expr {[llength $broken] ? " ([lindex $broken 0])" : ""}] $length $gates $limit]
 }
+
+puts "West port registers"
+# Find the register that drives an output port through buffers and inverters
+proc port_register_pin {bterm} {
+    set net [$bterm getNet]
+    for {set cells 0} {$cells <= 8} {incr cells} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+            return $driver
+        }
+        set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+            return ""
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+
+# Each west pin's register at the pin
+# The 35 registers take the free sites nearest their pins, each with 18.7 um of row for its flip-flop
+# and buffer, 2,470 um2 in all. Filled nearest first in front of the 28.8 um of pins, that area reaches
+# r = 37 um into the core (r^2 + 28.8 r = 2,470). The limit adds the 10 um margin to the core, one
+# flip-flop width for the register pin at its far end, and one more because rows fill by whole cells:
+# 10 + 37 + 2 x 16.8 = 80.6 um, so 81 um.
+set west_limit 81.0
+set west_pins 0
+set missing {}
+set far {}
+set farthest {0.0 none}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^in_(data\[\d+\]|valid|sweep|ready)$} $name]} {
+        continue
+    }
+    incr west_pins
+    if {$name eq "in_ready"} {
+        set register [port_register_pin $bterm]
+    } else {
+        set register [lindex [capture_pins [$bterm getNet]] 0 end]
+    }
+    if {$register eq "" || ![string match u_ingress_history.u_ingress.u_west_port.* [[$register getInst] getName]]} {
+        lappend missing $name
+        continue
+    }
+    set distance [pin_distance $bterm $register]
+    if {$distance > [lindex $farthest 0]} {
+        set farthest [list $distance $name]
+    }
+    if {$distance > $west_limit} {
+        lappend far $name
+    }
+}
+report [expr {$west_pins == 35 && [llength $missing] == 0 && [llength $far] == 0}] "west port registers" [format \
+    "%d of 35 pins, %d without a west port register behind them%s, farthest register %.1f um from %s, %d beyond the limit of %.0f um%s" \
+    $west_pins [llength $missing] [expr {[llength $missing] ? " ([join [lrange $missing 0 2] {, }])" : ""}] \
+    {*}$farthest [llength $far] $west_limit [expr {[llength $far] ? " ([join [lrange $far 0 2] {, }])" : ""}]]
 
 puts "Clock trunks"
 # Sort the clock nets into trunks and leaves from the clock ports

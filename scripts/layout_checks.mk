@@ -1,7 +1,7 @@
 # Layout targets check on damaged layouts
 
 LAYOUT_CHECKS_BUILD := build/layout_checks
-LAYOUT_FAULTS := insertion memory capture trunk hold_area hold_names
+LAYOUT_FAULTS := insertion memory capture chain west trunk hold_area hold_names
 LAYOUT_CHECK_TIMEOUT := 1800
 LAYOUT_CHECK_KIT = FLOW_PLATFORM=$(FLOW_PLATFORM) \
 	FLOW_SRAM_LEFS="$(foreach macro,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lef/$(macro).lef)" \

@@ -59,18 +59,52 @@ proc tree_nets {port} {
     return $found
 }
 
-# Tell whether a register captures a memory output
-proc is_capture {inst} {
-    set data [$inst findITerm D]
-    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
-        return 0
+# Follow a memory output through gates of one load each to its capture register
+# Returns the register and the nets on the way, or nothing where the net takes another shape.
+proc capture_chain {net} {
+    set nets {}
+    while {[llength $nets] <= 8} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1} {
+            return ""
+        }
+        lappend nets $net
+        set inst [[lindex $loads 0] getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+            return [list $inst $nets]
+        }
+        set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        if {[llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"} {
+            return ""
+        }
+        set net [[lindex $outputs 0] getNet]
     }
-    foreach iterm [[$data getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-            return 1
+    return ""
+}
+
+# List the chains of a memory's outputs, one {register nets} for each output that has one
+proc memory_chains {macro} {
+    set chains {}
+    foreach iterm [$macro getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [set chain [capture_chain [$iterm getNet]]] ne ""} {
+            lappend chains $chain
         }
     }
-    return 0
+    return $chains
+}
+
+# Tell whether a register captures a memory output
+set capture_registers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach chain [memory_chains $inst] {
+            dict set capture_registers [lindex $chain 0] 1
+        }
+    }
+}
+proc is_capture {inst} {
+    global capture_registers
+    return [dict exists $capture_registers $inst]
 }
 
 # Find the first register on a clock that captures no memory
@@ -169,19 +203,11 @@ switch -- $fault {
     capture {
         # Move a capture register of the first memory 100 um away
         set macro [lindex $memories 0]
-        set moved ""
-        foreach iterm [$macro getITerms] {
-            if {$moved eq "" && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                foreach load [[$iterm getNet] getITerms] {
-                    if {[[$load getMTerm] getName] eq "D"} {
-                        set moved [$load getInst]
-                    }
-                }
-            }
-        }
-        if {$moved eq ""} {
+        set chains [memory_chains $macro]
+        if {[llength $chains] == 0} {
             error "layout_targets_bad: [$macro getName] drives no register"
         }
+        set moved [lindex $chains 0 0]
         set box [$moved getBBox]
         set core [$block getCoreArea]
         set step [expr {100 * $dbu}]
@@ -192,6 +218,42 @@ switch -- $fault {
         $moved setPlacementStatus $status
         puts "Moved [$moved getName] 100 um along x"
         expect "capture of [$macro getName]" ""
+    }
+    chain {
+        # Hang a second load on a net between the gates of one of the first memory's chains
+        set macro [lindex $memories 0]
+        set net ""
+        foreach chain [memory_chains $macro] {
+            if {$net eq "" && [llength [lindex $chain 1]] >= 3} {
+                set net [lindex $chain 1 1]
+            }
+        }
+        if {$net eq ""} {
+            error "layout_targets_bad: no output of [$macro getName] passes two gates"
+        }
+        set load [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] fault_chain_load]
+        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        set box [[$driver getInst] getBBox]
+        $load setLocation [$box xMin] [$box yMin]
+        $load setPlacementStatus PLACED
+        [$load findITerm A] connect $net
+        puts "Gave [$net getName] a second load, [$load getName]"
+        expect "capture of [$macro getName]" "[$net getName] has 2 loads"
+    }
+    west {
+        # Move the register behind in_data[0] 100 um into the core
+        set chain [capture_chain [[$block findBTerm {in_data[0]}] getNet]]
+        if {$chain eq ""} {
+            error "layout_targets_bad: in_data\[0\] reaches no single register"
+        }
+        set moved [lindex $chain 0]
+        set box [$moved getBBox]
+        set status [$moved getPlacementStatus]
+        $moved setPlacementStatus PLACED
+        $moved setLocation [expr {[$box xMin] + 100 * $dbu}] [$box yMin]
+        $moved setPlacementStatus $status
+        puts "Moved [$moved getName] 100 um east of its place behind in_data\[0\]"
+        expect "west port registers" "in_data\[0\]"
     }
     trunk {
         # Take the wire off one trunk, route the next on Metal3 and a third on Metal4, both at the layers' own width
