@@ -98,14 +98,14 @@ floorplan: $(FLOW_BUILD)/floorplan.done
 
 # Global placement, scan stitch, pins, repair and detailed placement
 $(FLOW_BUILD)/place.sha: $(FLOW_BUILD)/floorplan.done flow-stamps-force
-	$(call hash_stamp,$(FLOW_BUILD)/floorplan.sha $(FLOW_CONFIG) flow/pin_place.tcl views/release_1_1/sea_spike.lef flow/scan_stitch.tcl flow/place_checks.tcl flow/spare_cells.tcl flow/post_global_place.tcl flow/capture_place.tcl,)
+	$(call hash_stamp,$(FLOW_BUILD)/floorplan.sha $(FLOW_CONFIG) flow/pin_place.tcl views/release_1_1/sea_spike.lef flow/scan_stitch.tcl flow/place_checks.tcl flow/spare_cells.tcl flow/post_global_place.tcl flow/capture_place.tcl flow/memory_pins.tcl,)
 
 $(FLOW_BUILD)/place.done: $(FLOW_BUILD)/place.sha
 	@echo "flow: placement"
 	@rm -f $(FLOW_RESULTS)/[3-6]_* $@
 	$(LAYOUT_MAKE) place
 	$(call unmatched_constraints,$(FLOW_LOGS)/3_*.log)
-	@grep -h '^Pins:\|^Region \|^Spare cells:' $(FLOW_LOGS)/3_*.log | sed 's/^/flow: /'
+	@grep -h '^Pins:\|^Region \|^Spare cells:\|^Capture placement:\|^West port placement:' $(FLOW_LOGS)/3_*.log | sed 's/^/flow: /'
 	@touch $@
 
 place: $(FLOW_BUILD)/place.done
