@@ -137,6 +137,36 @@ estimate_parasitics -placement
 
 # Repair timing against the new budgets
 repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+
+# Trim the hold cells of the west inputs
+# Hold repair takes whole delay cells, and a delay costs about 2.5 times at the slow corner what it gives at
+# the fast one, while the west inputs have under 2 ns of setup budget. Give each delay cell between a west
+# pin and its register the master that leaves the most setup slack with the hold margin kept.
+set hold_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match {in_data*} [$bterm getName]] && [$bterm getName] ni {in_valid in_sweep}} {
+        continue
+    }
+    lassign [capture_chain [$bterm getNet]] flop cells
+    set data [get_pins [$flop getName]/D]
+    foreach cell $cells {
+        set kept [[$cell getMaster] getName]
+        if {$kept ni $hold_masters} {
+            continue
+        }
+        set best_setup [get_property $data slack_max]
+        foreach master $hold_masters {
+            replace_cell [$cell getName] $master
+            if {[get_property $data slack_min] >= $::env(HOLD_SLACK_MARGIN) && [get_property $data slack_max] > $best_setup} {
+                set kept $master
+                set best_setup [get_property $data slack_max]
+            }
+        }
+        replace_cell [$cell getName] $kept
+    }
+    puts [format "West port: %s into %s, %s, setup %.3f ns, hold %.3f ns" [$bterm getName] [$flop getName] \
+        [join [lmap cell $cells {[$cell getMaster] getName}] " "] [get_property $data slack_max] [get_property $data slack_min]]
+}
 detailed_placement
 check_placement -verbose
 
