@@ -98,13 +98,14 @@ proc describe {figures} {
 }
 
 puts "Placed design"
-set target 52.0
-set tolerance 1.0
+# Take the figure of release 3.0's netlist in the fixed die, which the specification derives
+set target 53.2
+set tolerance 0.5
 set placed [measure [setting CHECK_DEF]]
 describe $placed
-# Hold the design's cells to the target of the RTL freeze, and count the spare cells in the block's figure
+# Hold the design's cells to the target, and count the spare cells in the block's figure
 report [expr {abs([dict get $placed design_utilization] - $target) <= $tolerance}] "placed utilization" \
-    [format "%.2f%% of the core without the spare cells, target %.0f%% +- %.0f" [dict get $placed design_utilization] $target $tolerance]
+    [format "%.2f%% of the core without the spare cells, target %.1f%% +- %.1f" [dict get $placed design_utilization] $target $tolerance]
 puts [format "INFO  %-24s %.2f%% of the core, %.2f points of spare cells" "with the spare cells" \
     [dict get $placed utilization] [expr {[dict get $placed utilization] - [dict get $placed design_utilization]}]]
 
