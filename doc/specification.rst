@@ -4,7 +4,8 @@ Sea-spike blanker and excision filter: specification
 The block removes sea spikes from the slow-time history of up to 512 range
 cells and passes the cleaned history through a bank of Doppler filters. It is
 one flat level, ``sea_spike``, on IHP SG13G2. The processing clock ``clk`` runs
-at 120 MHz, four times the 30 MHz complex sample rate, and the register ring
+at 133.33 MHz (7.5 ns) from release 3.0, and at 120 MHz, four times the 30 MHz
+complex sample rate, in the releases before it. The register ring
 runs on its own 20 MHz clock ``ring_clk``. This document is the plan of the
 block: it fixes the function bit for bit, the pipeline and its schedule, the
 memories, the clocking and the floorplan. What is seen at the ports and in the
@@ -328,10 +329,12 @@ C      re-filter              c - 2         eight filters, results to the output
 =====  =====================  ============  =========================================
 
 In cycle t of a slot (t = 0 to L - 1) the banks are read in cycle 0 for stage
-A, cycle 1 for B and cycle 2 for C, and each read lands in the capture
-registers two cycles later (cycles 2, 3 and 4). Stage B's write-back takes a
-cycle of its choice between 5 and L - 2. Ingress writes take every cycle that
-no read and no write-back uses.
+A, cycle 2 for B and cycle 4 for C, and stay idle in cycles 1, 3 and 5. Each
+read is captured on the second clock edge after the one that takes it, so the
+windows stand in the capture registers from cycles 3, 5 and 7 (section
+"Release 3.0" gives the reason and the schedule). Stage B's write-back takes a
+cycle of its choice between 6 and L - 2. Ingress writes take every cycle from
+6 on that the write-back does not use.
 Stage A reads and writes the statistics memory, and stage C reads the
 coefficient memory, on their own ports.
 
@@ -359,49 +362,50 @@ schedules do not depend on the lane count:
 =====  =====================================================  ============
 Stage  Step                                                   Slot cycles
 =====  =====================================================  ============
-A      statistics read, window load                           1, 2
+A      statistics read, window load                           1, 3
 A      positions 11 to 15 tested against the spike flag       3 to 11
 A      transform, first pass over the bins (power, Ptot,      7 to 49
        peak, counts)
 A      second pass over the bins (second moment)              50 to 81
 A      two serial dividers (spread), figures                  82 to 101
-A      decision held, statistics written                      103, 104
-C      64 coefficient reads, two complex products a cycle     5 to 68
-C      eighth result pushed, last result at the east port     73, 75
+A      decision held, statistics written                      103, 105
+C      64 coefficient reads, two complex products a cycle     8 to 71
+C      eighth result pushed, last result at the east port     76, 78
 =====  =====================================================  ============
 
 Stage B scales with the lanes. Its sums and error updates go through the lanes,
 so their cycles fall as the lanes grow, while its four divides, the Levinson
 steps and the predictions take a fixed 64 cycles or so. At six lanes the
-operands are read in these cycles:
+operands are read in these cycles, two cycles later than in release 2.1,
+whose window was loaded in cycle 3:
 
 ====================================  ===============
 Step                                  Slot cycles
 ====================================  ===============
-window loaded                         3
-stage 1: sums, updates                5-13, 27-32
-stage 2: sums, updates, Levinson      33-41, 55-60, 61
-stage 3: sums, updates, Levinson      62-70, 84-87, 88
-stage 4: sums, Levinson               89-94, 108
-forward and backward predictions      112, 113
-write-back request                    118
+window loaded                         5
+stage 1: sums, updates                7-15, 29-34
+stage 2: sums, updates, Levinson      35-43, 57-62, 63
+stage 3: sums, updates, Levinson      64-72, 86-89, 90
+stage 4: sums, Levinson               91-96, 110
+forward and backward predictions      114, 115
+write-back request                    120
 ====================================  ===============
 
 Each reflection coefficient is ready 14 cycles after its last sum: two cycles
 to accumulate, one to resolve the carry-save sums, one to load the divider, 8
-radix-4 iterations and a last cycle. The request rises in cycle 136, 118, 118
-and 106 at five, six, seven and eight lanes, against limits of L - 3 = 189,
+radix-4 iterations and a last cycle. The request rises in cycle 138, 120, 120
+and 108 at five, six, seven and eight lanes, against limits of L - 3 = 189,
 157, 134 and 117.
 
 
 =======  ====  =============  =================  ===================
-Lanes    L     Stage B work   Latency A to out   Pulse rate at N=512
+Lanes    L     Stage B work   Latency A to out   Pulse rate, 7.5 ns
 =======  ====  =============  =================  ===================
 4        240   ruled out      more than 520      ruled out
-5        192   fits           at most 486        1.21 kHz
-6        160   fits           at most 422        1.46 kHz
-7        137   fits           at most 376        1.70 kHz
-8        120   fits           at most 342        1.94 kHz
+5        192   fits           at most 489        1.35 kHz
+6        160   fits           at most 425        1.62 kHz
+7        137   fits           at most 379        1.89 kHz
+8        120   fits           at most 345        2.16 kHz
 =======  ====  =============  =================  ===================
 
 Lane count
@@ -431,7 +435,7 @@ cells; that miss is listed as open.
 
 The latency from a cell's stage A read to its last filter output is 2 L plus
 stage C's time to its eighth result plus the output register, at most
-2 L + 102 cycles without back-pressure. Four lanes give 582 cycles and are not
+2 L + 105 cycles without back-pressure. Four lanes give 585 cycles and are not
 allowed. A sweep of N cells needs N slots from its first window sample,
 plus two slots to drain, and the ingress is always ahead because it writes a
 cell every four cycles: (N + 2) L + 40 cycles at any window offset, 82,280
@@ -476,11 +480,14 @@ pulse is in slot s lies in slot (s + 1 + n) mod 16. The BIST inputs are tied
 off and ``A_DLY`` is tied to 1.
 
 The banks' read access at the slow corner is about 6.5 ns, 7.13 ns with the
-aged derate, and the capture register's setup is about 0.28 ns, of an 8.08 ns
-budget. That leaves 0.67 ns for wire, skew and clock OCV, so every read output
-goes straight into a capture register placed at the macro's pins, with no
-logic in between, and each SRAM's clock pin is fed from the branch of its
-capture registers, arriving no later than the earliest of them. The early
+aged derate, and the capture register's setup is about 0.28 ns. Up to release
+2.1 that left 0.67 ns of the 8.08 ns budget for wire, skew and clock OCV. From
+release 3.0 the banks and the statistics memory are read over two cycles and
+the coefficient memory over one (section "Release 3.0"). Every read output
+goes into a capture register placed at the macro's pins, through nothing but
+the capture register's own load multiplexer, and each SRAM's clock pin is fed
+from the branch of its capture registers, arriving no later than the earliest
+of them. The early
 clock also helps hold on the SRAM inputs, whose hold time at the slow corner is
 about 1.0 ns on data and mask.
 
@@ -527,7 +534,7 @@ Clocks, resets and modes
 =============  ==========  ==========
 Clock          Functional  Scan shift
 =============  ==========  ==========
-``clk``        8.333 ns    40 ns
+``clk``        7.5 ns      40 ns
 ``ring_clk``   50 ns       40 ns
 =============  ==========  ==========
 
@@ -568,12 +575,14 @@ Timing budgets
 ==========================================  ======================================
 Path                                        Budget at slow, aged
 ==========================================  ======================================
-register to register                        8.333 - 0.25 = 8.08 ns
-SRAM read to capture register               7.13 ns access, 0.28 ns setup, 0.67 ns
-                                            for wire, skew and OCV
-west input to register, register to         8.333 - 5.4 - 0.25 = 2.68 ns, hold
+register to register                        7.5 - 0.25 = 7.25 ns
+bank or statistics read to capture          two cycles: 15.0 - 0.25 = 14.75 ns
+register                                    against 7.13 ns access, 0.28 ns setup
+coefficient read to capture register        one cycle: 7.25 ns against about
+                                            5.73 ns access and 0.30 ns setup
+west input to register, register to         7.5 - 5.4 - 0.25 = 1.85 ns, hold
 ``in_ready``                                against a minimum input delay of 0
-east output, ``out_ready`` to register      8.333 - 3.75 - 0.25 = 4.33 ns
+east output, ``out_ready`` to register      7.5 - 3.75 - 0.25 = 3.5 ns
 ring ports                                  50 - 20 - 0.25 = 29.75 ns
 ==========================================  ======================================
 
@@ -1600,3 +1609,190 @@ finished. They were stopped then, because the run held 10 GB while the
 sign-off of run 53 was running, and that sign-off was stopped by the machine
 for lack of memory. The extra rules therefore have no result for release 2.1,
 and are listed as not done.
+
+Release 3.0
+-----------
+
+Release 3.0 runs ``clk`` at 133.33 MHz (7.5 ns) for the radar's short-range
+modes. A sweep of 512 cells takes (512 + 2) x 160 + 40 = 82,280 cycles, which
+serves 512 cells at pulse rates up to 1.62 kHz, against 1.46 kHz at 120 MHz.
+The function is release 2.1's exactly: the same registers and reset values, ID
+0x53534B33, the same behaviour at every port, at most 160 cycles a cell and at
+most 520 cycles from a cell's stage A read to its last filter output. Samples
+still arrive at most one every four cycles. ``ring_clk`` stays at 20 MHz and
+scan shift at 25 MHz. The layout is new, in the same die (3033.60 x 2029.86 um)
+with the same 119 signal pins and pin orders, and keeps the grid, the spare
+cell groups, the double-width trunks and every target of the 120 MHz grade.
+
+Release 2.1's RTL and test patches are part of ``rtl/`` and ``tb/`` from this
+release on, and the files of its metal-only change stay at its commit.
+``make release-build RELEASE=2.1`` (or 2.0, 1.1, 1.0) builds an earlier release
+from its own commit in a folder of its own.
+
+Budgets
+~~~~~~~
+
+Two limits set the grade. The 512-word macros read in 7.13 ns at the slow
+corner, aged, which bound the block at 120 MHz, so their reads now take two
+cycles. After that the west neighbour binds. Its last adder takes 5.4 ns at any
+clock, with a minimum delay of 0 because its real minimum is not known, so the
+west inputs have 7.5 - 5.4 - 0.25 = 1.85 ns inside the block, and hold against
+the minimum of 0 needs a delay on the input path that costs about 2.5 times as
+much at the slow corner, aged, as it gives at the fast one.
+
+=================================================  ======================  ==========================
+Path                                               Budget at slow, aged    Measured, slow, aged
+=================================================  ======================  ==========================
+register to register                               7.5 - 0.25 = 7.25 ns    +0.451 ns worst slack
+bank or statistics read to capture register        two cycles, 14.75 ns    more than 6 ns of slack
+                                                   against 7.13 ns access
+                                                   and 0.28 ns setup
+coefficient read to capture register               one cycle, about 5.73   about 1.3 ns of slack
+                                                   ns access and 0.30 ns
+                                                   setup
+west input to register, register to ``in_ready``   7.5 - 5.4 - 0.25 =      +0.49 ns (``in_valid``),
+                                                   1.85 ns, hold against   +0.66 ns (``in_ready``)
+                                                   a minimum delay of 0
+east output, ``out_ready`` to register             7.5 - 3.75 - 0.25 =     met, within the worst
+                                                   3.5 ns                  slack above
+ring ports                                         29.75 ns                met
+=================================================  ======================  ==========================
+
+The budgets are the plan's, and the measurements confirm them. The memory and
+port figures come from the flow's timer on the clock tree of run 58, with
+estimated wires, and the worst register-to-register slack from the sign-off
+command in run 60.
+
+Two-cycle reads
+~~~~~~~~~~~~~~~
+
+The macros are specified for one-cycle access, and their timing model gives the
+read output an arc from every clock edge, so a read may take two cycles only
+while nothing else happens at the macro. Each read of a history bank or of the
+statistics memory is therefore captured on the second clock edge after the one
+that takes it, and the macro has no access at all (``A_MEN`` low) in the cycle
+between:
+
+======  ==========================================  ===========================
+Cycle   Banks                                       Capture registers
+======  ==========================================  ===========================
+0       read for stage A                            hold
+1       idle                                        hold
+2       read for stage B                            load stage A's window
+3       idle                                        hold, A's window valid
+4       read for stage C (``c_read``)               load stage B's window
+5       idle                                        hold, B's window valid
+6       write-back, else an ingress write           load stage C's window
+7 on    write-back, else an ingress write           hold, C's window valid
+======  ==========================================  ===========================
+
+A read is made only for a stage that holds a cell, but cycles 0 to 5 carry no
+write in any slot. The statistics memory is read in cycle 1 of a slot whose
+stage A cell belongs to a seeded sweep, idles in cycle 2 and is captured on the
+edge that ends cycle 3, one cycle after release 2.1 took it, together with the
+window, which also lands a cycle later. Its write comes late in the slot.
+
+Each wrapper (``sram_512x64``, ``sram_512x32``) holds its capture register,
+which loads only when its ``capture`` input is high, and asserts in every
+simulation that a load comes exactly two edges after a read and that no access
+follows a read directly. A reset may drop a capture, so a missing load is no
+error. The constraints time the read paths of these nine macros as two-cycle
+paths, with a setup multicycle of 2 and a hold multicycle of 1 from their clock
+pins to their capture registers only, found from the macros' outputs. The
+assertions are the reason that the exception is safe: three patches under
+``tests/faults`` (a read in the idle cycle, a late capture of the banks and an
+early capture of the statistics) are sign-off faults that the bench must catch.
+The constraint check fails unless exactly the 544 two-cycle read paths carry
+both multicycles and none of the coefficient memory's 64 does. The coefficient
+memory stays a one-cycle read, with about 1.3 ns to spare after the tree.
+
+Stage timing
+~~~~~~~~~~~~
+
+Stage A's window lands in cycle 3 instead of 2, stage B's in cycle 5 instead of
+3 and stage C's in cycle 7 instead of 4. Every stage starts from its window's
+flag, so its work shifts with it:
+
+==========================================  =============  =============  ======
+Step                                        Release 2.1    Release 3.0    Limit
+==========================================  =============  =============  ======
+stage A decision held, statistics written   103, 104       103, 105       159
+stage B write-back request                  118            120            157
+stage C eighth result pushed                73             76             --
+latency from stage A read to last output    at most 422    403 measured,  520
+                                                           at most 425
+==========================================  =============  =============  ======
+
+Stage B's request rises in cycle 120 of the 157 allowed, so it keeps 37 cycles
+for any later pipelining. The latency bound is 2 L plus stage C's time to its
+eighth result plus the output register, 2 x 160 + 105 = 425 cycles; the
+workload case measures 403.
+
+No register-to-register path of the RTL was pipelined for this release. The
+placement of run 58 (before any repair, ideal clocks, slow corner, aged) has
+its worst setup at -0.66 ns on two kinds of path that pipelining in the units
+does not reach: the flow-only constraint on ``scan_en`` (a quarter of the
+period as input delay, so that the flow builds a timed tree; sign-off holds
+``scan_en`` by case analysis in the functional modes), and the write-back
+request into the banks' mask pins through two hold cells that the
+floorplan-stage repair inserts against ideal clocks. Inside the units the worst
+is -0.229 ns (re-filter products), within 5% of the period (-0.375 ns). An
+earlier placement of the same logic (run 57) had a lane's product into its
+accumulator at -0.466 ns, so the figure moves with placement by about 0.4 ns.
+The design closes at 7.5 ns without pipelining: +0.525 ns of setup after
+routing in the flow and +0.451 ns at sign-off. This is a departure from the
+plan, which asked for pipelining until the placed figure is within 5%, and is
+listed as open.
+
+West port
+~~~~~~~~~
+
+Every west input register and the ``in_ready`` register stand at their pins
+(at most 68 um away, ``in_ready``), fixed before placement. Hold against the
+minimum input delay of 0 needs a delay on each input, and the repair after the
+tree took a ``dlygate4sd2`` for most of them: 0.23 ns of hold at the fast corner
+for 0.59 ns of setup at the slow one, which left 0.07 ns of setup. The flow
+now gives each such delay cell the master that leaves the most setup with the
+hold margin of 0.1 ns kept, which is a buffer on every input but ``in_data[16]``.
+Term by term for ``in_valid`` on the clock tree of run 58:
+
+=========================================  ===============  ===============
+Term                                       Slow, aged setup  Fast, aged hold
+=========================================  ===============  ===============
+mean clock arrival (reference)             2.045 ns          0.887 ns
+input delay                                +5.400 ns         +0.000 ns
+pin and port buffer                        +0.469 ns         +0.149 ns
+hold buffer and wire                       +0.282 ns         +0.105 ns
+data at the register                       8.196 ns          1.140 ns
+register clock (next edge for setup)       9.279 ns          1.074 ns
+uncertainty                                -0.250 ns         +0.050 ns
+setup or hold time                         -0.338 ns         -0.094 ns
+slack                                      +0.495 ns         +0.111 ns
+=========================================  ===============  ===============
+
+The registers are clocked 0.27 ns before the mean arrival at the slow corner
+and 0.19 ns after it at the fast one. ``in_ready`` leaves its register at 2.054
+ns and reaches the pin at 3.057 ns against a deadline of 3.717 ns (+0.660 ns),
+with 0.265 ns of hold at the fast corner.
+
+Layout and utilization
+~~~~~~~~~~~~~~~~~~~~~~
+
+The die, the pins and their orders, the macro placement, the grid, the spare
+cell groups and the trunks are release 2.0's. The netlist has 119,494 cells in
+the synthesis log (the ten SRAMs included) against 117,714, because of the
+capture multiplexers and the faster repair. Placed, the design's own cells fill
+53.23% of the core, and the spare cells 0.47 points more, so the utilization
+check holds the placed design to 53.2% +- 0.5 from this release on.
+
+Measurements of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 60 is ``make signoff`` on a clean checkout. Its sign-off gives +0.451 ns of
+setup at the slow corner, aged, and +0.114 ns of hold at the fast corner, aged.
+``clk`` reaches its sinks at 1.732 to 2.167 ns with 0.435 ns of skew, SRAM clock
+pins included. Power at the workload's activity is 78.4 mW (70.0 mW in release
+2.1, 1.12 times), the IR drop that sign-off reads is 0.09%, and the end-fed drop
+is 1.00% and 1.09% at the default activity, 0.54% and 0.60% at the workload's
+and 0.18% and 0.19% in scan shift, against the block's share of 1.5%. Global
+routing leaves 210 tracks of overflow, and detailed routing none.
