@@ -115,6 +115,50 @@ stage A within 8 cycles of its transfer, and its last result leaves within
   pipeline idle and the east port ready. This includes the ingress path, so it
   bounds the stage A to last output latency from above.
 
+Port timing
+-----------
+
+From release 3.0 ``clk`` runs at 7.5 ns. Every data port is timed against
+``clk`` (the ring ports against ``ring_clk``) from the mean clock arrival at
+the block's registers, which is 1.86 ns after the ``clk`` pin at the slow
+corner, aged, and 0.81 ns at the fast corner. The budgets outside the block are
+unchanged from the 120 MHz grade:
+
+==================================  ============  ===============  ============
+Ports                               Clock         Outside, max     Outside, min
+==================================  ============  ===============  ============
+west inputs (``in_data``,           ``clk``       5.4 ns input     0 ns
+``in_valid``, ``in_sweep``)
+``in_ready``                        ``clk``       5.4 ns output    0 ns
+``out_ready``                       ``clk``       3.75 ns input    0 ns
+east outputs (``out_data``,         ``clk``       3.75 ns output   0 ns
+``out_filter``, ``out_cell``,
+``out_valid``)
+``ring_in``, ``ring_out``           ``ring_clk``  20 ns            0 ns
+==================================  ============  ===============  ============
+
+Every west input goes straight into a register at its pin, through a port
+buffer and one buffer or delay cell for hold, and ``in_ready`` and every east
+output come straight from a register. On the clock tree of the release 3.0
+layout the flow's timer gives these slacks against the budgets, with 0.25 ns of
+setup and 0.05 ns of hold uncertainty:
+
+==============================  ===================  ==================
+Path                            Setup, slow, aged    Hold, fast, aged
+==============================  ===================  ==================
+``in_data[0]`` to register      +0.512 ns            +0.105 ns
+``in_valid`` to register        +0.495 ns            +0.111 ns
+register to ``in_ready``        +0.660 ns            +0.265 ns
+``out_ready`` to register       +0.556 ns            +0.256 ns
+register to ``out_valid``       +2.473 ns            +0.230 ns
+register to ``out_data[0]``     +2.593 ns            +0.202 ns
+==============================  ===================  ==================
+
+The timing models in ``views/`` (one for each corner and functional mode, with
+the aging derate in the aged ones) give the pin-level setup, hold and
+clock-to-output figures that the chip's timing needs. The west neighbour's
+minimum delay is taken as 0, so no hold margin is assumed from it.
+
 Register ring
 -------------
 

@@ -1756,9 +1756,9 @@ now gives each such delay cell the master that leaves the most setup with the
 hold margin of 0.1 ns kept, which is a buffer on every input but ``in_data[16]``.
 Term by term for ``in_valid`` on the clock tree of run 58:
 
-=========================================  ===============  ===============
+=========================================  ================  ===============
 Term                                       Slow, aged setup  Fast, aged hold
-=========================================  ===============  ===============
+=========================================  ================  ===============
 mean clock arrival (reference)             2.045 ns          0.887 ns
 input delay                                +5.400 ns         +0.000 ns
 pin and port buffer                        +0.469 ns         +0.149 ns
@@ -1768,7 +1768,7 @@ register clock (next edge for setup)       9.279 ns          1.074 ns
 uncertainty                                -0.250 ns         +0.050 ns
 setup or hold time                         -0.338 ns         -0.094 ns
 slack                                      +0.495 ns         +0.111 ns
-=========================================  ===============  ===============
+=========================================  ================  ===============
 
 The registers are clocked 0.27 ns before the mean arrival at the slow corner
 and 0.19 ns after it at the fast one. ``in_ready`` leaves its register at 2.054
