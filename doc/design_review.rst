@@ -7,7 +7,7 @@ hand. The plan now carries its fix. A second round of cases follows in the
 second table. Findings 15 and 16 were found later, in runs of the reference
 model after the change of finding 12, and the findings from the closure of the
 layout follow in the third table. The later tables hold the reviews of the
-release 1.1 change and of the release 2.0 and 2.1 plans. The last column names the testbench run (``+case=NAME``) or
+release 1.1 change, of the release 2.0, 2.1 and 3.0 plans, and of the release 3.0 specification. The last column names the testbench run (``+case=NAME``) or
 flow run that covers the finding; "open" marks one that is not covered yet.
 
 Findings on the plan
@@ -553,3 +553,150 @@ These faults were shown:
      - minor
      - Corrected.
      - sign-off's frozen check (runs 49 and 54)
+
+Review of the release 3.0 plan
+------------------------------
+
+The plan of the faster grade was reviewed at 150 MHz, worked case by case
+against its budgets, and set at 133.33 MHz from the first finding. The rows
+after it come from reading release 2.1 and are asked for in release 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 49
+     - At 150 MHz the west inputs miss. Release 2.0's slow, aged timing model
+       needs ``in_data`` 0.696 ns after the ``clk`` pin edge, so with 5.4 ns
+       of input delay from the mean clock arrival (about 1.98 ns) the data
+       must arrive by 6.667 - 0.25 + 0.696 = 7.113 ns and arrives at 7.38 ns.
+       A register at the pin does not help, because hold against the minimum
+       of 0 needs a delay that costs about 2.5 times at the slow corner what
+       it gives at the fast one.
+     - high
+     - The grade is 133.33 MHz (7.5 ns). The west registers stand at their
+       pins, and the flow trims their hold cells to the smallest that keeps
+       the hold margin (section "Release 3.0").
+     - the flow's west port report (runs 58 and 60), sign-off's slack check (run 60)
+   * - 50
+     - The plan let an ingress write or the write-back clock a bank in the
+       cycle after a read. The macro is specified for one-cycle access and its
+       timing model gives the read output an arc from every clock edge, so
+       only the simulation model says that the output holds.
+     - moderate
+     - The banks and the statistics memory have no access at all in the cycle
+       between a read and its capture, and the wrappers assert it.
+     - the wrappers' assertions in every bench run, the faults
+       ``read_in_idle_cycle``, ``late_capture`` and
+       ``early_statistics_capture``, and the unit case ``pending_writes``
+   * - 51
+     - At 150 MHz ``out_ready`` misses by about 0.20 ns: release 2.0's model
+       needs it 0.886 ns before the ``clk`` pin edge, against 6.667 - 3.75 -
+       0.25 = 2.667 ns.
+     - moderate
+     - At 7.5 ns the east port keeps about 0.63 ns as built.
+     - sign-off's slack check (run 60): ``out_ready`` +0.556 ns at the flow's timer
+   * - 52
+     - The fallback on ``AR_LANES`` had no usable value. With the reads spaced
+       out, stage B's write-back request rises in cycle 138, 120, 120 and 108
+       at five to eight lanes, against 189, 157, 134 and 117, and pipelining
+       lengthens the divides, Levinson steps and predictions, which do not
+       shrink with lanes. Five or four lanes exceed 160 cycles a cell.
+     - moderate
+     - ``AR_LANES`` stays 6, and stage B may take at most 37 more cycles.
+     - the AR interpolator unit bench (request in cycle 120 at six lanes)
+   * - 53
+     - The limits carry no goal on clock skew.
+     - low
+     - None. The command's skew figure counts one level's registers, while
+       the 0.6 ns skew and 3.0 ns insertion limits cover every sink, SRAM
+       clock pins included, which the own tree check measures.
+     - the own tree check (``make check-layout``)
+   * - 54
+     - Saturation of the 16-bit counters is reached only by two RTL-only
+       cases of 10.5 and 31.5 million cycles, so the sign-off bench, the gate
+       simulations and the mutants never take them to all ones.
+     - low
+     - Not changed. The two cases run in ``make bench`` on the release 3.0
+       RTL at 7.5 ns.
+     - ``saturate_overruns``, ``saturate_short_sweeps`` (RTL only)
+   * - 55
+     - The kit's extra DRC rules have never run to the end on a release GDS.
+     - low
+     - They are to run once on release 3.0's GDS with a configuration of their
+       own, with no sign-off run beside them.
+     - open (not yet run on release 3.0)
+   * - 56
+     - A spare register stitched into a scan chain (row 37) is covered by no
+       run, because no change has used one.
+     - low
+     - Not changed. Release 3.0 makes no metal-only change.
+     - open
+
+Review of the release 3.0 specification
+---------------------------------------
+
+One reviewer, who had no part in the section *Release 3.0*, worked its cases
+through: a read at each stage with writes pending, the first slot after
+``rst_n``, a stall of stage C with the east port held, stage B's longest divide
+and the west input at both corners. These found no fault. The faults below came
+from recomputing the section's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 57
+     - The utilization check moved from 52% +- 1 to 53.2% +- 0.5 after the
+       new layout's 53.23% failed it, and the section did not say why.
+     - moderate
+     - The section states the reason: 52% set the outline at the RTL freeze,
+       the outline is fixed, and the grade's utilization is what its netlist
+       gives in that die.
+     - ``make check-utilization`` and its faults (run 60)
+   * - 58
+     - Stage A's decision was given in cycle 103 with the statistics write in
+       105, two cycles apart where the logic has one register step more than
+       before; the unit bench finds 104 and 105.
+     - low
+     - Corrected to 104 and 105.
+     - the spike test unit bench
+   * - 59
+     - The latency bound did not add up: from the stage A read the last output
+       comes at 2 L + 78 = 398, and the workload's 403 is counted from the
+       sample's transfer.
+     - low
+     - Both figures are given with their start points; the bound keeps the
+       earlier allowance of 2 L + 105.
+     - the bench's ``latency_cycles`` (run 60)
+   * - 60
+     - The AR interpolator's elaboration check still counts from release 2.1's
+       window cycle, so it computes the write-back request two cycles early
+       (118 at six lanes, 106 at eight).
+     - low
+     - Not changed in release 3.0's RTL; the specification gives the true
+       cycles, and the margin at eight lanes is 9 cycles.
+     - the AR interpolator unit bench (120 and 108)
+   * - 61
+     - The west port table's hold column summed to 1.141 ns against 1.140,
+       and the register's 0.27 ns lead was read as placement where most of it
+       is the derate of the capture clock against the launch clock.
+     - minor
+     - Rounding noted, and the lead explained.
+     - the flow's west port report
+   * - 62
+     - The section cited runs 57, 58 and 60, which the run records did not
+       hold.
+     - low
+     - The records hold runs 57 to 61.
+     - the run records

@@ -106,7 +106,7 @@ Without back-pressure, consecutive cells of a sweep leave one slot apart
 (160 cycles at six lanes) once the ingress is ahead of the processing. The
 first window sample of a sweep that starts with the pipeline idle reaches
 stage A within 8 cycles of its transfer, and its last result leaves within
-2 L + 102 cycles of that stage A read. A testbench therefore measures:
+2 L + 105 cycles of that stage A read. A testbench therefore measures:
 
 * cycles_per_cell: the mean distance between the first results of consecutive
   cells over the sustained part of a sweep;

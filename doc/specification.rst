@@ -368,7 +368,7 @@ A      transform, first pass over the bins (power, Ptot,      7 to 49
        peak, counts)
 A      second pass over the bins (second moment)              50 to 81
 A      two serial dividers (spread), figures                  82 to 101
-A      decision held, statistics written                      103, 105
+A      decision held, statistics written                      104, 105
 C      64 coefficient reads, two complex products a cycle     8 to 71
 C      eighth result pushed, last result at the east port     76, 78
 =====  =====================================================  ============
@@ -391,9 +391,9 @@ forward and backward predictions      114, 115
 write-back request                    120
 ====================================  ===============
 
-Each reflection coefficient is ready 14 cycles after its last sum: two cycles
-to accumulate, one to resolve the carry-save sums, one to load the divider, 8
-radix-4 iterations and a last cycle. The request rises in cycle 138, 120, 120
+Each reflection coefficient is ready 14 cycles after its last sum is read: the
+read, two cycles to accumulate, one to resolve the carry-save sums, one to load
+the divider, 8 radix-4 iterations and a last cycle. The request rises in cycle 138, 120, 120
 and 108 at five, six, seven and eight lanes, against limits of L - 3 = 189,
 157, 134 and 117.
 
@@ -1689,8 +1689,9 @@ Cycle   Banks                                       Capture registers
 A read is made only for a stage that holds a cell, but cycles 0 to 5 carry no
 write in any slot. The statistics memory is read in cycle 1 of a slot whose
 stage A cell belongs to a seeded sweep, idles in cycle 2 and is captured on the
-edge that ends cycle 3, one cycle after release 2.1 took it, together with the
-window, which also lands a cycle later. Its write comes late in the slot.
+edge that ends cycle 3, one cycle after release 2.1 took it. Stage A's window
+also lands a cycle later, so the statistics word still arrives one edge after
+the window. Its write comes late in the slot.
 
 Each wrapper (``sram_512x64``, ``sram_512x32``) holds its capture register,
 which loads only when its ``capture`` input is high, and asserts in every
@@ -1716,17 +1717,23 @@ flag, so its work shifts with it:
 ==========================================  =============  =============  ======
 Step                                        Release 2.1    Release 3.0    Limit
 ==========================================  =============  =============  ======
-stage A decision held, statistics written   103, 104       103, 105       159
+stage A decision held, statistics written   103, 104       104, 105       159
 stage B write-back request                  118            120            157
 stage C eighth result pushed                73             76             --
-latency from stage A read to last output    at most 422    403 measured,  520
-                                                           at most 425
+latency from stage A read to last output    at most 422    398, at most   520
+                                                           425
 ==========================================  =============  =============  ======
 
 Stage B's request rises in cycle 120 of the 157 allowed, so it keeps 37 cycles
-for any later pipelining. The latency bound is 2 L plus stage C's time to its
-eighth result plus the output register, 2 x 160 + 105 = 425 cycles; the
-workload case measures 403.
+for any later pipelining. Stage C's last result reaches the east port in cycle
+78 of its slot, so a cell's last output comes 2 x 160 + 78 = 398 cycles after
+its stage A read. The workload case measures 403 cycles from the transfer of
+the first window sample, which adds the five cycles of the ingress path. The
+bound keeps the earlier releases' allowance, 2 L + 105 = 425 cycles. The
+elaboration check of ``ar_interpolator`` still counts from release 2.1's window
+cycle (``FIRST_READ`` of 5), so it computes the request two cycles early (118
+at six lanes, 106 at eight); the unit bench measures 120 and 108, and the
+margin at eight lanes is 9 cycles, not 11.
 
 No register-to-register path of the RTL was pipelined for this release. The
 placement of run 58 (before any repair, ideal clocks, slow corner, aged) has
@@ -1762,7 +1769,7 @@ Term                                       Slow, aged setup  Fast, aged hold
 mean clock arrival (reference)             2.045 ns          0.887 ns
 input delay                                +5.400 ns         +0.000 ns
 pin and port buffer                        +0.469 ns         +0.149 ns
-hold buffer and wire                       +0.282 ns         +0.105 ns
+hold buffer and wire                       +0.282 ns         +0.104 ns
 data at the register                       8.196 ns          1.140 ns
 register clock (next edge for setup)       9.279 ns          1.074 ns
 uncertainty                                -0.250 ns         +0.050 ns
@@ -1770,8 +1777,11 @@ setup or hold time                         -0.338 ns         -0.094 ns
 slack                                      +0.495 ns         +0.111 ns
 =========================================  ================  ===============
 
-The registers are clocked 0.27 ns before the mean arrival at the slow corner
-and 0.19 ns after it at the fast one. ``in_ready`` leaves its register at 2.054
+The registers' clock, with its derates, arrives 0.27 ns before the reference
+register's at the slow corner and 0.19 ns after it at the fast one; at the slow
+corner about 0.09 ns of that is placement and the rest the early derate of the
+capture clock against the late one of the launch. Sums may differ from the
+rows by a picosecond of rounding. ``in_ready`` leaves its register at 2.054
 ns and reaches the pin at 3.057 ns against a deadline of 3.717 ns (+0.660 ns),
 with 0.265 ns of hold at the fast corner.
 
@@ -1782,8 +1792,10 @@ The die, the pins and their orders, the macro placement, the grid, the spare
 cell groups and the trunks are release 2.0's. The netlist has 119,494 cells in
 the synthesis log (the ten SRAMs included) against 117,714, because of the
 capture multiplexers and the faster repair. Placed, the design's own cells fill
-53.23% of the core, and the spare cells 0.47 points more, so the utilization
-check holds the placed design to 53.2% +- 0.5 from this release on.
+53.23% of the core, and the spare cells 0.47 points more. The 52% of the
+requirements set the outline at the RTL freeze, and the outline is fixed, so
+from this release on the utilization is what the grade's netlist gives in that
+die, and the utilization check holds the placed design to 53.2% +- 0.5.
 
 Measurements of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
