@@ -8,7 +8,7 @@ floorplan are given in the specification (*Sea-spike blanker and excision
 filter: specification*), and the ports and registers in the interface
 (*Sea-spike blanker: interface*).
 
-The block has four releases. Release 1.0 (commit 6cec3da) is the first
+The block has five releases. Release 1.0 (commit 6cec3da) is the first
 signed-off layout. Release 1.1 (commit 86e8cdd) changes that layout in place:
 register 0x12 counts every pulse that the test finds spiked, with excision on
 or off, and ID reads 0x53534B32 (interface, section "Register map"). Release
@@ -19,6 +19,9 @@ built from commit 67ec943, and its plan is in the specification, section
 and via layers alone: SHORT_SWEEPS, OVERRUNS and COEFFICIENTS_DROPPED
 saturate at all ones, and ID reads 0x53534B33 (specification, section
 "Release 2.1"). Section "Release 2.1" below says what the chip gets from it.
+Release 3.0 (commit 9d5ee0a) is the 133 MHz grade: release 2.1's function
+with ``clk`` at 7.5 ns, laid out again from synthesis to GDS. Section
+"Release 3.0" below says what the chip gets from it.
 
 The die, the place, layer and shape of every signal pin, and the pin order on
 each edge are the same in all four releases. A chip floorplan made for
@@ -246,6 +249,26 @@ reroutes a few nets: the ``ring_in`` setup arcs move by up to 0.127 ns
 corner, aged, and every other figure by 15 ps at most, against the ring ports'
 budget of 20 ns. A chip that has already timed release 2.0 sees no other port
 change.
+
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 is a new layout, so every mask changes, base layers included.
+Its function and registers are release 2.1's, and its ID reads 0x53534B33.
+The chip must clock ``clk`` at 7.5 ns (133.33 MHz) with the same budgets at
+the ports as before: 5.4 ns for the west neighbour, 3.75 ns for the east one
+and 20 ns for the ring (interface, section "Port timing"). The die, every
+signal pin and both pin orders are release 2.1's: ``make check-pins`` holds the
+new ``views/sea_spike.lef`` to release 2.1's abstract, and the pin order files
+are byte for byte the same. Replace the abstract, the four timing models, the
+GDS, the netlist and the SPEF with release 3.0's from ``views/`` and ``make
+handoff`` (run 60). Release 2.1's views are kept in ``views/release_2_1/``.
+The timing models carry the aging derate in the aged views and are written
+one corner at a time. Inside the block, the reads of the history banks and
+the statistics memory are two-cycle paths with a matching hold multicycle, in
+every mode's SDC. ``clk`` reaches the block's sinks 1.732 to 2.167 ns after its
+pin at the slow corner, with 0.435 ns of skew, and the power at the
+workload's activity is 78.4 mW, 1.12 times release 2.1's.
 
 Pin orders
 ~~~~~~~~~~
