@@ -1,11 +1,8 @@
 // Coefficient write FIFO and crossing to clk
 
 module coefficient_crossing (
-  input  logic        test_mode,
-
   input  logic        ring_clk,
   input  logic        ring_reset_n,
-  input  logic        ring_rst_n,
   input  logic        push,
   input  logic [6:0]  push_tap,
   input  logic [31:0] push_data,
@@ -13,7 +10,6 @@ module coefficient_crossing (
 
   input  logic        clk,
   input  logic        clk_reset_n,
-  input  logic        rst_n,
   output logic        coefficient_valid,
   output logic [6:0]  coefficient_tap,
   output logic [31:0] coefficient_data,
@@ -27,11 +23,6 @@ module coefficient_crossing (
     logic [31:0] data;
   } write_t;
 
-  logic       clk_reset_seen_n;
-  logic       ring_reset_seen_n;
-  logic       ring_side_reset_n;
-  logic       clk_side_reset_n;
-
   write_t     entries [DEPTH];
   logic [2:0] count;
   logic [2:0] count_after_pop;
@@ -39,36 +30,32 @@ module coefficient_crossing (
   logic       sent;
   logic       request;
   logic       acknowledge_sync;
+  logic       idle;
   logic       acknowledged;
   logic       send;
+  logic       clk_running;
 
   logic       request_sync;
   logic       acknowledge;
+  logic       taking;
   logic       take;
+  logic       ring_running;
 
-  // Take the other side's reset
-  reset_synchronizer u_clk_reset_seen (
-    .clk       (ring_clk),
-    .reset_n   (rst_n),
-    .test_mode (test_mode),
-    .synced_n  (clk_reset_seen_n)
+  // See the clk side's reset in step with ring_clk
+  synchronizer u_clk_reset_sync (
+    .clk     (ring_clk),
+    .reset_n (ring_reset_n),
+    .d       (clk_reset_n),
+    .q       (clk_running)
   );
 
-  reset_synchronizer u_ring_reset_seen (
-    .clk       (clk),
-    .reset_n   (ring_rst_n),
-    .test_mode (test_mode),
-    .synced_n  (ring_reset_seen_n)
-  );
-
-  assign ring_side_reset_n = ring_reset_n && clk_reset_seen_n;
-  assign clk_side_reset_n = clk_reset_n && ring_reset_seen_n;
-
-  // Retire and send entries
-  assign acknowledged = sent && (acknowledge_sync == request);
+  // Retire the head and send the next
+  // A new toggle waits until the last one is acknowledged, also after a reset of either side.
+  assign idle = request == acknowledge_sync;
+  assign acknowledged = sent && idle;
   assign count_after_pop = count - 3'(acknowledged);
   assign count_next = count_after_pop + 3'(push);
-  assign send = (!sent || acknowledged) && (count_after_pop != 3'd0);
+  assign send = idle && (count_after_pop != 3'd0);
 
   // Queue writes with the head at entry 0
   // Entry 0 changes only on the edge that toggles the request, so it is stable while clk reads it.
@@ -82,12 +69,18 @@ module coefficient_crossing (
     end
   end
 
-  always_ff @(posedge ring_clk or negedge ring_side_reset_n) begin
-    if (!ring_side_reset_n) begin
+  // Empty the FIFO while clk is in reset
+  // The request keeps its level, so the clk side never sees a toggle that no write made.
+  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+    if (!ring_reset_n) begin
       count <= '0;
       space <= 1'b0;
       sent <= 1'b0;
       request <= 1'b0;
+    end else if (!clk_running) begin
+      count <= '0;
+      space <= 1'b0;
+      sent <= 1'b0;
     end else begin
       count <= count_next;
       space <= count_next != 3'(DEPTH);
@@ -98,28 +91,46 @@ module coefficient_crossing (
     end
   end
 
+  // The toggle synchronizers have no reset, so that a reset of either side never shows the other side a
+  // toggle of its own making.
   synchronizer u_acknowledge_sync (
     .clk     (ring_clk),
-    .reset_n (ring_side_reset_n),
+    .reset_n (1'b1),
     .d       (acknowledge),
     .q       (acknowledge_sync)
   );
 
-  // Take requests in clk
   synchronizer u_request_sync (
     .clk     (clk),
-    .reset_n (clk_side_reset_n),
+    .reset_n (1'b1),
     .d       (request),
     .q       (request_sync)
   );
 
-  assign take = (request_sync != acknowledge) && (!coefficient_valid || coefficient_ready);
+  // See the ring side's reset in step with clk
+  synchronizer u_ring_reset_sync (
+    .clk     (clk),
+    .reset_n (clk_reset_n),
+    .d       (ring_reset_n),
+    .q       (ring_running)
+  );
 
-  always_ff @(posedge clk or negedge clk_side_reset_n) begin
-    if (!clk_side_reset_n) begin
+  // Decide a cycle ahead of the take
+  // A ring reset clears the request just after the reset itself falls, and the two synchronizers may
+  // resolve a cycle apart. A decision therefore takes the write only if the ring side is still running a
+  // cycle on. While the ring side is in reset, and for two cycles after a clk reset, the acknowledge follows
+  // the request, so a write in flight then is dropped and no toggle made by a reset is ever taken.
+  assign take = taking && ring_running && (!coefficient_valid || coefficient_ready);
+
+  always_ff @(posedge clk or negedge clk_reset_n) begin
+    if (!clk_reset_n) begin
+      taking <= 1'b0;
       acknowledge <= 1'b0;
-    end else if (take) begin
+    end else if (!ring_running || take) begin
+      taking <= 1'b0;
       acknowledge <= request_sync;
+    end else if (!taking) begin
+      taking <= request_sync != acknowledge;
     end
   end
 

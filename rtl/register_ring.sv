@@ -5,11 +5,8 @@ module register_ring
 (
   input  logic        ring_clk,
   input  logic        ring_reset_n,
-  input  logic        ring_rst_n,
   input  logic        clk,
   input  logic        clk_reset_n,
-  input  logic        rst_n,
-  input  logic        test_mode,
   input  logic        scan_en,
 
   input  logic [7:0]  ring_in,
@@ -53,14 +50,11 @@ module register_ring
     .WIDTH             ($bits(config_t)),
     .CLEAR_WITH_SOURCE (1'b0)
   ) u_config_crossing (
-    .test_mode               (test_mode),
     .source_clk              (ring_clk),
     .source_reset_n          (ring_reset_n),
-    .source_reset_pin_n      (ring_rst_n),
     .source_data             (active),
     .destination_clk         (clk),
     .destination_reset_n     (clk_reset_n),
-    .destination_reset_pin_n (rst_n),
     .destination_data        (config_copy),
     .destination_update      (config_update)
   );
@@ -80,31 +74,25 @@ module register_ring
     .WIDTH             ($bits(status_t)),
     .CLEAR_WITH_SOURCE (1'b1)
   ) u_status_crossing (
-    .test_mode               (test_mode),
     .source_clk              (clk),
     .source_reset_n          (clk_reset_n),
-    .source_reset_pin_n      (rst_n),
     .source_data             (status),
     .destination_clk         (ring_clk),
     .destination_reset_n     (ring_reset_n),
-    .destination_reset_pin_n (ring_rst_n),
     .destination_data        (status_snapshot),
     .destination_update      ()
   );
 
   // Coefficient writes to clk
   coefficient_crossing u_coefficient_crossing (
-    .test_mode         (test_mode),
     .ring_clk          (ring_clk),
     .ring_reset_n      (ring_reset_n),
-    .ring_rst_n        (ring_rst_n),
     .push              (coefficient_push),
     .push_tap          (push_tap),
     .push_data         (push_data),
     .space             (coefficient_space),
     .clk               (clk),
     .clk_reset_n       (clk_reset_n),
-    .rst_n             (rst_n),
     .coefficient_valid (coefficient_valid),
     .coefficient_tap   (coefficient_tap),
     .coefficient_data  (coefficient_data),

@@ -198,11 +198,8 @@ module sea_spike
   register_ring u_register_ring (
     .ring_clk          (ring_clk),
     .ring_reset_n      (ring_reset_n),
-    .ring_rst_n        (ring_rst_n),
     .clk               (clk),
     .clk_reset_n       (clk_reset_n),
-    .rst_n             (rst_n),
-    .test_mode         (test_mode),
     .scan_en           (scan_en),
     .ring_in           (ring_in),
     .ring_out          (ring_out),

@@ -4,52 +4,27 @@ module snapshot_crossing #(
   parameter int unsigned WIDTH = 1,
   parameter bit CLEAR_WITH_SOURCE = 1'b0
 ) (
-  input  logic             test_mode,
-
   input  logic             source_clk,
   input  logic             source_reset_n,
-  input  logic             source_reset_pin_n,
   input  logic [WIDTH-1:0] source_data,
 
   input  logic             destination_clk,
   input  logic             destination_reset_n,
-  input  logic             destination_reset_pin_n,
   output logic [WIDTH-1:0] destination_data,
   output logic             destination_update
 );
 
-  logic             destination_reset_seen_n;
-  logic             source_reset_seen_n;
-  logic             source_side_reset_n;
-  logic             destination_side_reset_n;
-  logic             data_reset_n;
-
   logic [WIDTH-1:0] held;
   logic             request;
-  logic             request_sync;
-  logic             acknowledge;
   logic             acknowledge_sync;
   logic             idle;
 
-  // Take the other side's reset
-  reset_synchronizer u_destination_reset_seen (
-    .clk       (source_clk),
-    .reset_n   (destination_reset_pin_n),
-    .test_mode (test_mode),
-    .synced_n  (destination_reset_seen_n)
-  );
+  logic             source_running;
+  logic             request_sync;
+  logic             acknowledge;
+  logic             taking;
 
-  reset_synchronizer u_source_reset_seen (
-    .clk       (destination_clk),
-    .reset_n   (source_reset_pin_n),
-    .test_mode (test_mode),
-    .synced_n  (source_reset_seen_n)
-  );
-
-  assign source_side_reset_n = source_reset_n && destination_reset_seen_n;
-  assign destination_side_reset_n = destination_reset_n && source_reset_seen_n;
-
-  // Send a new copy
+  // Send a new copy once the last one is acknowledged
   assign idle = request == acknowledge_sync;
 
   always_ff @(posedge source_clk) begin
@@ -58,44 +33,62 @@ module snapshot_crossing #(
     end
   end
 
-  always_ff @(posedge source_clk or negedge source_side_reset_n) begin
-    if (!source_side_reset_n) begin
+  always_ff @(posedge source_clk or negedge source_reset_n) begin
+    if (!source_reset_n) begin
       request <= 1'b0;
     end else if (idle) begin
       request <= !request;
     end
   end
 
+  // The toggle synchronizers have no reset, so that a reset of either side never shows the other side a
+  // toggle of its own making.
   synchronizer u_acknowledge_sync (
     .clk     (source_clk),
-    .reset_n (source_side_reset_n),
+    .reset_n (1'b1),
     .d       (acknowledge),
     .q       (acknowledge_sync)
   );
 
-  // Capture on each request
   synchronizer u_request_sync (
     .clk     (destination_clk),
-    .reset_n (destination_side_reset_n),
+    .reset_n (1'b1),
     .d       (request),
     .q       (request_sync)
   );
 
-  assign destination_update = request_sync != acknowledge;
+  // See the source's reset in step with this clock
+  synchronizer u_source_reset_sync (
+    .clk     (destination_clk),
+    .reset_n (destination_reset_n),
+    .d       (source_reset_n),
+    .q       (source_running)
+  );
 
-  always_ff @(posedge destination_clk or negedge destination_side_reset_n) begin
-    if (!destination_side_reset_n) begin
+  // Decide a cycle ahead of the load
+  // The source's reset clears the request just after the reset itself falls, and the two synchronizers may
+  // resolve a cycle apart. A decision therefore loads only if the source is still running a cycle on.
+  // While the source is in reset, and for two cycles after this side's own reset, the acknowledge follows
+  // the request, so that no toggle made by a reset is ever taken.
+  always_ff @(posedge destination_clk or negedge destination_reset_n) begin
+    if (!destination_reset_n) begin
+      taking <= 1'b0;
       acknowledge <= 1'b0;
-    end else begin
+    end else if (!source_running || taking) begin
+      taking <= 1'b0;
       acknowledge <= request_sync;
+    end else begin
+      taking <= request_sync != acknowledge;
     end
   end
 
-  // Pick the copy's reset
-  assign data_reset_n = CLEAR_WITH_SOURCE ? destination_side_reset_n : destination_reset_n;
+  assign destination_update = taking && source_running;
 
-  always_ff @(posedge destination_clk or negedge data_reset_n) begin
-    if (!data_reset_n) begin
+  // Load the copy, or clear it while the source is in reset
+  always_ff @(posedge destination_clk or negedge destination_reset_n) begin
+    if (!destination_reset_n) begin
+      destination_data <= '0;
+    end else if (CLEAR_WITH_SOURCE && !source_running) begin
       destination_data <= '0;
     end else if (destination_update) begin
       destination_data <= held;

@@ -70,10 +70,16 @@ from = ["u_register_ring.u_coefficient_crossing.acknowledge", "u_register_ring.u
 reason = "toggles of the two-phase handshakes, each into a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_reset.released", "u_ring_reset.released"]
+reason = "each domain's synchronized reset, which the other domain's handshake side sees only through a two-flop synchronizer"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func", "func_fresh"]
 from = ["ring_rst_n", "rst_n"]
-reason = "asynchronous reset pins, released through a reset synchronizer in each domain that uses them"
+to = ["u_clk_reset.meta", "u_clk_reset.released", "u_ring_reset.meta", "u_ring_reset.released"]
+reason = "asynchronous reset pins, each released only through its own domain's reset synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -94,11 +94,8 @@ module register_ring_tb;
   register_ring dut (
     .ring_clk          (ring_clk),
     .ring_reset_n      (ring_reset_n),
-    .ring_rst_n        (ring_rst_n),
     .clk               (clk),
     .clk_reset_n       (clk_reset_n),
-    .rst_n             (rst_n),
-    .test_mode         (1'b0),
     .scan_en           (1'b0),
     .ring_in           (ring_in),
     .ring_out          (ring_out),
