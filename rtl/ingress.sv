@@ -271,8 +271,9 @@ module ingress
     end
   end
 
-  // Status counters, a cycle behind their events
-  // OVERRUNS and SHORT_SWEEPS stop at all ones, and SWEEPS wraps.
+  // Status counters
+  // SWEEPS counts on the edge that loads the sweep's fill count, so a snapshot always pairs the two. The
+  // error counters follow their events a cycle later, stop at all ones, and SWEEPS wraps.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       count_short <= 1'b0;
@@ -283,7 +284,7 @@ module ingress
     end else begin
       count_short <= fill_step & (next_cell == length_m1);
       count_overrun <= overrun;
-      if (sweep_push) begin
+      if (take) begin
         sweeps <= sweeps + 16'd1;
       end
       if (count_short && (short_sweeps != 16'hFFFF)) begin
