@@ -17,6 +17,7 @@ help:
 	@echo "early            sign-off constraint checks on the placed design"
 	@echo "signoff          the layout from synthesis to GDS, its sign-off, own checks and hand-off views"
 	@echo "handoff, check-timing-model, grid-ir, grid-ir-shift, mutant-proofs"
+	@echo "unit             every unit bench; unit-fails runs two of them on release 3.0's RTL"
 	@echo "release-build    RELEASE=1.0, 1.1, 2.0 or 2.1: that release's make signoff in build/release/RELEASE"
 	@echo "release-clean    RELEASE=...: remove that checkout and its build folder"
 	@echo "ci               what continuous integration runs"
@@ -58,3 +59,4 @@ include tools/four_state.mk
 include tools/handoff.mk
 include tools/mutant_proofs.mk
 include scripts/releases.mk
+include scripts/unit.mk

@@ -88,6 +88,7 @@ step check-constraints make --no-print-directory check-constraints
 step scan-shift make --no-print-directory scan-shift
 step reset-state make --no-print-directory reset-state
 step reset-state-netlist make --no-print-directory reset-state-netlist
+step unit make --no-print-directory unit
 
 # Check the tree and the transitions on sign-off's slow-corner wires
 step check-layout make --no-print-directory LAYOUT_CHECK_SPEF=$spef_slow check-layout
@@ -109,6 +110,7 @@ step check-transitions-fails make --no-print-directory check-transitions-fails
 step scan-shift-fails make --no-print-directory scan-shift-fails
 step reset-state-fails make --no-print-directory reset-state-fails
 step reset-state-netlist-fails make --no-print-directory reset-state-netlist-fails
+step unit-fails make --no-print-directory unit-fails
 
 # Wait for the sign-off command
 wait $signoff_pid
