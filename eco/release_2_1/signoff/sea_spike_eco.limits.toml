@@ -1,0 +1,1 @@
+include = "signoff/sea_spike.limits.toml"
