@@ -5,13 +5,13 @@ MUTANTS_NETLIST ?= $(MUTANTS_FOLDER)/mutated.v
 MUTANTS_TABLE ?= $(MUTANTS_FOLDER)/mutants.csv
 MUTANT_PROOF_BUILD ?= build/mutant_proofs
 MUTANT_PROOF_SRAMS ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
-# The proof of mutant 10 took 3 to 6 minutes on 4 threads, synthesis included.
+# The proof of mutant 9 (10 in earlier draws) took 3 to 6 minutes on 4 threads, synthesis included.
 MUTANT_PROOF_WALL ?= 1200
 
 # Each proof gives the mutant's number in the sign-off table and the place that the table must show,
 # so that a moved draw stops the proof instead of proving another mutant.
-MUTANT_PROOFS ?= 10:rtl/ar_interpolator.sv:592
-MUTANT_PROOF_FAULT ?= 10:rtl/ar_interpolator.sv:592
+MUTANT_PROOFS ?= 9:rtl/ar_interpolator.sv:592
+MUTANT_PROOF_FAULT ?= 9:rtl/ar_interpolator.sv:592
 
 # A reset named for a mutant (NUMBER=PORT=LEVEL,...) starts its claim after that reset.
 MUTANT_PROOF_RESETS ?=
