@@ -7,7 +7,8 @@ hand. The plan now carries its fix. A second round of cases follows in the
 second table. Findings 15 and 16 were found later, in runs of the reference
 model after the change of finding 12, and the findings from the closure of the
 layout follow in the third table. The later tables hold the reviews of the
-release 1.1 change, of the release 2.0, 2.1 and 3.0 plans, and of the release 3.0 specification. The last column names the testbench run (``+case=NAME``) or
+release 1.1 change, of the release 2.0, 2.1 and 3.0 plans and of the release 3.0 specification,
+and the faults found in release 3.0. The last column names the testbench run (``+case=NAME``) or
 flow run that covers the finding; "open" marks one that is not covered yet.
 
 Findings on the plan
@@ -104,9 +105,10 @@ Findings on the plan
      - moderate
      - Resynchronization on six idle bytes, the status latched on the
        address byte, staging registers with an apply, a two-phase handshake
-       behind a FIFO, and handshakes held in reset by the other domain's
-       synchronized reset.
-     - ``ring_reset``, ``ring_access``, ``window_change``, ``clk_reset``
+       behind a FIFO, and the other domain's reset seen only on each side's
+       own clock edges (findings 63 and 64).
+     - ``ring_reset``, ``ring_access``, ``window_change``, ``clk_reset``,
+       the crossing reset unit bench
 
 Cases from the second reading
 -----------------------------
@@ -700,3 +702,35 @@ from recomputing the section's figures.
      - low
      - The records hold runs 57 to 61.
      - the run records
+
+Faults found in release 3.0
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 63
+     - ``ring_rst_n`` falls 0.1 ns before the ``clk`` edge that loads set B
+       into the configuration copy. The other domain's reset cleared the
+       ``clk`` side's handshake flops at once, so the load enable of 55
+       flops fell inside their setup window and the copy could mix sets A
+       and B. The same held for a coefficient write, and for a status read
+       whose address byte met the fall of ``rst_n``.
+     - serious
+     - Each side sees the other domain's reset only through a two-flop
+       synchronizer, registers its decision to take a transfer, and follows
+       the request without taking while the sender is in reset.
+     - the crossing reset unit bench, fails on release 3.0's RTL
+   * - 64
+     - SWEEP_STATUS read at a sweep start returned SWEEPS s with the FILL of
+       sweep s + 1, because SWEEPS counted a cycle after the edge that loads
+       FILL.
+     - moderate
+     - SWEEPS counts on the edge that loads FILL.
+     - the SWEEP_STATUS unit bench, fails on release 3.0's RTL

@@ -469,7 +469,7 @@ Reset and test pins
 
 ``rst_n`` and ``ring_rst_n`` may be asserted at any time and are released
 inside the block through reset synchronizers. Their paths are bounded to one
-``clk`` period (8.333 ns) from the pin and have no hold check. What a reset of
+``clk`` period (7.5 ns) from the pin and have no hold check. What a reset of
 each domain does is given in the interface (section "Resets").
 
 The south port is one node of the chip's daisy-chained register ring: bytes
@@ -480,9 +480,10 @@ so the block's address in the ring is its place in the chain as the chip wires
 it. Release the resets in this order:
 
 1. Assert both resets, with ``clk`` and ``ring_clk`` running.
-2. Release ``ring_rst_n``, and send at least six idle bytes (0x00) through
-   the ring before the first frame, because the node takes no frame until it
-   has received six idle bytes in a row.
+2. Release ``ring_rst_n``, and send at least eight idle bytes (0x00) through
+   the ring before the first frame. The node leaves reset on the second
+   ``ring_clk`` edge after the release and then takes no frame until it has
+   received six idle bytes in a row.
 3. Release ``rst_n``. ``in_ready`` rises once the configuration copy has
    crossed from the ring domain, which needs the ring domain out of reset.
 4. Load the coefficients and the configuration over the ring before the first

@@ -12,7 +12,7 @@ Ports
 =================  ====  =====  ============  ===========================================
 Port               Dir   Width  Clock         Use
 =================  ====  =====  ============  ===========================================
-``clk``            in    1                    processing clock, 120 MHz
+``clk``            in    1                    processing clock, 133.33 MHz
 ``rst_n``          in    1      async         ``clk`` domain reset, active low
 ``ring_clk``       in    1                    register ring clock, 20 MHz
 ``ring_rst_n``     in    1      async         ring domain reset, active low
@@ -58,15 +58,15 @@ transfer)::
     transfer    *               *                       *
 
 ``in_ready`` is low while ``rst_n`` is low and stays low after it rises until
-the ``clk`` domain has taken its first copy of the configuration (about
-5 ``ring_clk`` cycles while the ring domain runs). After that, samples are
-accepted and dropped until the first ``in_sweep``.
+the ``clk`` domain has taken its first copy of the configuration, within
+6 ``ring_clk`` cycles of the release while the ring domain runs. After that,
+samples are accepted and dropped until the first ``in_sweep``.
 
 A sweep starts with the sample marked by ``in_sweep``, which is range sample 0.
 Range samples S to S + N - 1 of the sweep are window samples 0 to N - 1 and are
-written to cells 0 to N - 1. Other samples are accepted and dropped. S and N
-come from the configuration copy taken at the sweep start. A sweep start before
-the window is complete closes it: the cells that were not reached are written
+written to cells 0 to N - 1, also where S + N - 1 passes 65535. Other samples
+are accepted and dropped. S and N come from the configuration copy taken at the
+sweep start. A sweep start before the window is complete closes it: the cells that were not reached are written
 with zero and SHORT_SWEEPS counts one. The sample that starts the new sweep is
 held off (``in_ready`` low) while the zero fill runs, which takes about one
 cycle a cell.
@@ -228,7 +228,8 @@ a window is never half changed. Reads of a configuration address return the
 staging register. Reads never wait on ``clk``: status is read from a snapshot
 that the ``clk`` domain refreshes continuously, and the node latches the whole
 snapshot at the clock edge on which it receives the address byte, so the four
-bytes of a status word always belong together.
+bytes of a status word always belong together. A status read shows every event
+that happened at least 11 ``ring_clk`` cycles before that edge.
 
 =======  ==================  ====  ============  ================================================
 Address  Name                Type  Reset         Fields
@@ -245,8 +246,8 @@ Address  Name                Type  Reset         Fields
                                                  ``rst_n``; bits 4:0 FILL, the fill count of the
                                                  newest sweep (0 to 17)
 0x11     EVENT_STATUS        RO    0             bits 31:16 SHORT_SWEEPS, bits 15:0 OVERRUNS
-0x12     SPIKED              RO    0             pulses found spiked in full operation since
-                                                 ``rst_n``, excised or not
+0x12     SPIKED              RO    0             bits 31:0, pulses found spiked in full operation
+                                                 since ``rst_n``, excised or not
 0x13     COEFFICIENT_STATUS  RO    0             bits 7:0 COEFFICIENTS_DROPPED
 0x80+t   COEFFICIENT         WO    unknown       tap t = 16 f + n: bits 31:16 I, 15:0 Q of tap n
                                                  of filter f
@@ -261,9 +262,12 @@ The three error counters saturate. SHORT_SWEEPS and OVERRUNS stop at 0xFFFF
 and COEFFICIENTS_DROPPED at 0xFF, and each then holds that value, whatever
 events follow, until the reset that clears it. A count that you read as all
 ones therefore means that many events or more, never a wrapped count. SWEEPS
-and SPIKED wrap to 0 after all ones, and FILL never passes 17. A counter
-counts an event one ``clk`` cycle (``ring_clk`` for COEFFICIENTS_DROPPED)
-after it happens, and the first event after a reset counts one.
+and SPIKED wrap to 0 after all ones, and FILL never passes 17. SWEEPS counts
+on the ``clk`` edge that takes the sweep start, the edge that also loads FILL,
+so a SWEEP_STATUS word always holds sweep s with the fill count of sweep s.
+The other counters count an event one ``clk`` cycle (``ring_clk`` for
+COEFFICIENTS_DROPPED) after it happens. The first event after a reset counts
+one.
 
 SPIKED adds one for each cell and sweep of full operation (F = 17) whose test
 pulse the test finds spiked, that is whose full window fails while its reduced
@@ -306,13 +310,19 @@ cells see other data than they would have with excision off.
 
 A coefficient write crosses to ``clk`` through a four-entry FIFO and is written
 into the coefficient memory at the next cycle in which the re-filter does not
-read it. Frames of coefficient writes may come back to back. A write that the
-FIFO cannot take, or that meets a ``clk`` domain in reset, is dropped and
-counted in COEFFICIENTS_DROPPED. Writes still queued in the FIFO when ``rst_n``
-falls are lost without being counted, because the FIFO's ring side is held in
-reset with the ``clk`` side, so reload the taps after a ``clk`` reset. After a
-ring reset alone, a write that the ``clk`` side has already taken completes.
-The coefficient memory holds unknown data at
+read it. A write that finds the FIFO empty lands within 2 ``ring_clk`` cycles
+and 73 ``clk`` cycles of its trailer. The re-filter reads 64 words a slot in a
+row and does not read while back-pressure holds the slots, so writes land then
+too. Frames of coefficient writes may come back to back. A write that the FIFO
+cannot take is dropped and counted in COEFFICIENTS_DROPPED. The ring side sees
+a ``clk`` reset through a synchronizer, at most 5 ``ring_clk`` cycles after
+``rst_n`` falls, and stops seeing it at most 6 ``ring_clk`` cycles after the
+release. In between, the FIFO is empty and every write is dropped and counted.
+Writes still queued when the ring side sees the reset, and a write that is
+crossing then, are lost without being counted, so reload the taps after a
+``clk`` reset. After a ring reset alone, a write that the ``clk`` side has
+already taken completes, and the write that is crossing when the reset falls
+is either taken whole or lost. The coefficient memory holds unknown data at
 power-up; load all 128 taps before the first warm sweep. A write during a sweep
 takes effect at the next word that the re-filter reads, so cells of that sweep
 may be filtered with a mix of old and new taps. Stop the sweeps to change a
@@ -328,8 +338,10 @@ Event                     Effect
                           results in flight are lost, the fill count and the ``clk`` counters
                           clear, and the pulse slot restarts. The history and statistics memories
                           keep their contents, which are not used again before they are rewritten.
-                          Coefficient writes that reach the ``clk`` side are dropped and counted.
-                          Status reads return 0.
+                          The coefficient memory keeps its taps, and only the writes still queued
+                          or crossing are lost. From at most 5 ``ring_clk`` cycles after the fall,
+                          coefficient writes are dropped and counted, SWEEP_STATUS, EVENT_STATUS
+                          and SPIKED read 0, and COEFFICIENT_STATUS keeps its count.
 ``rst_n`` released        ``in_ready`` rises once the configuration copy has been refreshed;
                           samples are dropped until the next sweep start, which is sweep 1 of a
                           new warm-up. Status reads return the new counters once the first
@@ -337,9 +349,11 @@ Event                     Effect
 ``ring_rst_n`` low        ``ring_out`` is 0x00. Staging and active configuration return to their
                           reset values, the coefficient FIFO empties, and COEFFICIENTS_DROPPED
                           clears. The ``clk`` domain keeps its copy and goes on processing.
-``ring_rst_n`` released   The node resynchronizes on six idle bytes. The ``clk`` copy is refreshed
-                          with the reset values, and the ``clk`` domain takes them at its next
-                          sweep start; if that changes the window, the fill count clears.
+``ring_rst_n`` released   The node leaves reset on the second ``ring_clk`` edge after the release
+                          and then resynchronizes on six idle bytes. The ``clk`` copy is refreshed
+                          with the reset values within 20 ``ring_clk`` cycles of the release, as
+                          after an APPLY, and the ``clk`` domain takes them at its next sweep
+                          start; if that changes the window, the fill count clears.
 ========================  ======================================================================
 
 No port takes a transfer while the logic behind it is in reset: ``in_ready``
@@ -352,10 +366,12 @@ Requests that meet
 ===============================================  ==========================================================
 Requests                                         Outcome
 ===============================================  ==========================================================
-ingress write and a stage read on the banks      The stage reads in cycles 0, 1 and 2 of its slot, and
-                                                 the write takes the next free cycle. A write of the
-                                                 next sweep to a cell waits until stage C has read it,
-                                                 so every stage sees the pulses of its own sweep.
+ingress write and a stage read on the banks      Stages A, B and C read in cycles 0, 2 and 4 of the
+                                                 slot, the banks are idle in cycles 1, 3 and 5, and
+                                                 the write takes the next free cycle from cycle 6. A
+                                                 write of the next sweep to a cell waits until stage C
+                                                 has read it, so every stage sees the pulses of its own
+                                                 sweep.
 stage B write-back and a stage read or           The write-back lands in its slot, after the reads;
 ingress write                                    the ingress write waits a cycle. Stage C of the same
                                                  cell reads it in the next slot.

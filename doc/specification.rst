@@ -128,7 +128,12 @@ the sum of \|y[n]\|^2 up to the rounding of the table and the shift, and
 Ptot / 16 is the mean sample power of the window. The log code of 16 v is
 exactly that of v plus 4096, so the offset K between Lmean and the log code of
 the mean sample power of a clean window is 0. The reference model checks
-this on clean clutter windows, where the two differ by a few codes. Then
+this on clean clutter windows, where the two differ by a few codes above a
+mean sample power of about 10^4. Below it, A = X >>> 16 keeps few bits of a
+weak window and Lwin reads high: over 2,000 windows of Gaussian clutter at
+each power (``model/lwin_offset.py``, seed 2026) the difference is 4 codes rms
+at 10^4, 14 at 10^3, 44 at 10^2 and 161 at 10, so the flag lies up to about
+0.5 dB further above the mean at 10^2 and more below it. Then
 
 | SPIKE_MARGIN = K + 1024 log2(10) = 0 + 3401.6, rounded to 3402
 
@@ -216,7 +221,9 @@ F decides what a sweep may use:
 ======  =====================================================================
 F       What the sweep does for each cell
 ======  =====================================================================
-1-15    writes the history only: no test, write-back, statistics or output
+1-15    writes the history only: no test, write-back, statistics or output;
+        each cell still takes its slot, one slot a cell, which sets the
+        warm-up time and lets OVERRUNS count during warm-up
 16      first full window: writes the statistics from the full spectrum
         (Lmean = Lwin, Smean = max(128, spread)) and sends the outputs; no test
 17      full operation, below
@@ -544,11 +551,28 @@ status snapshot use two-phase (toggle) handshakes that repeat continuously,
 and coefficient writes cross through a four-entry FIFO and a two-phase
 handshake. ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring
 domain. Each is asserted asynchronously and released through a two-flop
-reset synchronizer in its own domain, which ``test_mode`` bypasses. Each side of
-a handshake also takes the other domain's reset through a synchronizer of its
-own and holds its handshake state in reset with it, so the two sides never
-disagree about a transfer. The interface document gives what a reset of one
-domain alone does.
+reset synchronizer in its own domain, which ``test_mode`` bypasses. A domain's
+reset clears only that domain's registers at once. The other side of each
+handshake sees it only through a plain two-flop synchronizer of the
+synchronized reset, so it acts there on that side's own clock edges:
+
+- The toggle synchronizers have no reset, and a side's own reset clears only
+  its own toggle.
+- The receiving side registers its decision to take a transfer and loads a
+  cycle later, and only if the sending side is still seen out of reset. A
+  sender's reset clears its request just after the reset itself falls, and
+  this cycle covers the two synchronizers resolving a cycle apart.
+- While the sending side is seen in reset, and for the two cycles after its own
+  reset, the receiving side sets its acknowledge to the synchronized request
+  and takes nothing. A toggle made by a reset is never taken, and a transfer
+  in flight then is dropped.
+- A sender toggles only when the last toggle has been acknowledged, also after
+  a reset.
+- The status snapshot clears while the ``clk`` side is seen in reset, and the
+  coefficient FIFO empties and refuses writes while the ``clk`` side is seen in
+  reset.
+
+The interface document gives what a reset of one domain alone does.
 
 ========================  ================  ==========================================
 Mode                      Clocks            Late cell derate
