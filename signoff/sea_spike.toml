@@ -100,9 +100,8 @@ to = ["u_register_ring.u_coefficient_crossing.coefficient_data", "u_register_rin
 reason = "coefficient FIFO word held until the synchronized request toggle takes it"
 
 # Hand-off views of the head's layout, built by make handoff
-# These name the top of views/, which holds no view until the new layout's first sign-off build is
-# committed there, so the check fails until then. Release 2.1's views stand in views/release_2_1/, and
-# make check-pins holds the new abstract and pin orders to them.
+# These name the top of views/. Earlier releases' views stand in folders of their own, and make
+# check-pins holds the new abstract and pin orders to release 2.1's.
 [[rebuilt]]
 committed = "views/sea_spike.lef"
 built = "build/handoff/sea_spike.lef"
