@@ -111,6 +111,53 @@ foreach macro $macros {
 }
 estimate_parasitics -placement
 
+# Hold back the memory clocks that the move puts too far ahead
+# A memory moved up a stage can lead the latest register of its clock by more than the skew over all
+# sinks allows. Such a memory gets a buffer of its own on the net above it, with the first master, fastest
+# first, that brings it within the lead limit of that register and keeps it ahead of its capture
+# registers. The skew over every sink is limited to 0.6 ns. Against this estimate, sign-off's extraction
+# of the routed layout put the memory clocks up to 0.165 ns and the latest register 0.052 ns earlier in
+# run 63, so a lead grew by up to 0.113 ns, and the limit leaves 0.2 ns.
+set memory_clock [get_clocks clk]
+set latest [tcl::mathfunc::max {*}[lmap pin [all_registers -clock $memory_clock -clock_pins] {get_property $pin arrival_max_rise}]]
+set lead_limit 0.4
+set delay_masters {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set index 0
+foreach macro $macros {
+    set clock_pin [memory_clock_pin $macro]
+    set arrival [clock_arrival $clock_pin]
+    if {$latest - $arrival <= $lead_limit} {
+        continue
+    }
+    set earliest [tcl::mathfunc::min {*}[lmap clock [capture_clock_pins $macro] {clock_arrival $clock}]]
+    set box [$clock_pin getBBox]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_masters 0]] "memory_clock_${index}_delay"]
+    $delay setLocation [$box xMin] [$box yMin]
+    $delay setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block "memory_clock_${index}_delayed"]
+    [$delay findITerm A] connect [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $delayed
+    [$delay findITerm X] connect $delayed
+    estimate_parasitics -placement
+    set kept ""
+    foreach master $delay_masters {
+        replace_cell [$delay getName] $master
+        set held [clock_arrival $clock_pin]
+        if {$latest - $held <= $lead_limit && $held <= $earliest} {
+            set kept $master
+            break
+        }
+    }
+    if {$kept eq ""} {
+        error "memory clocks: no buffer brings [$macro getName] within $lead_limit ns of the latest register"
+    }
+    $delay setDoNotTouch 1
+    puts [format "Memory clock: %s held back from %.3f to %.3f ns by %s, latest register at %.3f ns" \
+        [$macro getName] $arrival $held $kept $latest]
+    incr index
+}
+
 # Check each memory clock against its capture registers
 foreach macro $macros {
     set clock_pin [memory_clock_pin $macro]
