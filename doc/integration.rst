@@ -21,10 +21,13 @@ saturate at all ones, and ID reads 0x53534B33 (specification, section
 "Release 2.1"). Section "Release 2.1" below says what the chip gets from it.
 Release 3.0 (commit 9d5ee0a) is the 133 MHz grade: release 2.1's function
 with ``clk`` at 7.5 ns, laid out again from synthesis to GDS. Section
-"Release 3.0" below says what the chip gets from it.
+"Release 3.0" below says what the chip gets from it. Release 3.1 (commit
+5763706) repairs release 3.0's clock crossings under a reset of one domain
+and the pairing of SWEEPS with FILL, and is laid out again; section "Release
+3.1" says what changes for the chip.
 
 The die, the place, layer and shape of every signal pin, and the pin order on
-each edge are the same in all four releases. A chip floorplan made for
+each edge are the same in every release. A chip floorplan made for
 release 1.1 takes release 2.0 with two changes, both on TopMetal1: the supply
 straps are 10.0 um wide instead of 2.2 um, at the same centres, and the
 TopMetal1 obstructions of the abstract widen with them (sections "Outline and
@@ -269,6 +272,24 @@ the statistics memory are two-cycle paths with a matching hold multicycle, in
 every mode's SDC. ``clk`` reaches the block's sinks 1.732 to 2.167 ns after its
 pin at the slow corner, with 0.435 ns of skew, and the power at the
 workload's activity is 78.4 mW, 1.12 times release 2.1's.
+
+Release 3.1
+~~~~~~~~~~~
+
+Release 3.1 is a new layout, so every mask changes again. Its registers, ID
+(0x53534B33), port timing, die, signal pins and pin orders are release 3.0's.
+What a host sees changes in three places, given in the interface document:
+a SWEEP_STATUS word always holds a sweep count with that sweep's fill count,
+and after a reset of one domain the other domain takes it on its own clock,
+so a status read, the configuration copy and a coefficient write come out
+whole; the ring side drops and counts coefficient writes from at most 5
+``ring_clk`` cycles after ``rst_n`` falls (section "Resets"). Send at least
+eight idle bytes after ``ring_rst_n`` rises, as step 2 below says. Replace
+the abstract, the four timing models, the GDS, the netlist and the SPEF with
+release 3.1's from ``views/`` and ``make handoff`` (run 65). Release 3.0's
+views are kept in ``views/release_3_0/``. ``clk`` reaches the block's sinks
+1.641 to 2.111 ns after its pin at the slow corner, with 0.469 ns of skew,
+and the power at the workload's activity is 77.8 mW.
 
 Pin orders
 ~~~~~~~~~~
