@@ -3,6 +3,7 @@
 module coefficient_crossing (
   input  logic        ring_clk,
   input  logic        ring_reset_n,
+  input  logic        clk_reset_ring_n,
   input  logic        push,
   input  logic [6:0]  push_tap,
   input  logic [31:0] push_data,
@@ -42,10 +43,11 @@ module coefficient_crossing (
   logic       ring_running;
 
   // See the clk side's reset in step with ring_clk
+  // The clk reset released on ring_clk lasts at least two ring_clk edges, so no clk reset goes unseen.
   synchronizer u_clk_reset_sync (
     .clk     (ring_clk),
     .reset_n (ring_reset_n),
-    .d       (clk_reset_n),
+    .d       (clk_reset_ring_n),
     .q       (clk_running)
   );
 
@@ -58,7 +60,7 @@ module coefficient_crossing (
   assign send = idle && (count_after_pop != 3'd0);
 
   // Queue writes with the head at entry 0
-  // Entry 0 changes only on the edge that toggles the request, so it is stable while clk reads it.
+  // Entry 0 is written only while no write is in flight, so it is stable while clk reads it.
   always_ff @(posedge ring_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (push && (count_after_pop == 3'(i))) begin
@@ -70,24 +72,32 @@ module coefficient_crossing (
   end
 
   // Empty the FIFO while clk is in reset
-  // The request keeps its level, so the clk side never sees a toggle that no write made.
+  // After either reset the FIFO takes no write until a write still in flight is taken or dropped, because
+  // a write lands in entry 0 when the FIFO is empty.
   always_ff @(posedge ring_clk or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
       count <= '0;
       space <= 1'b0;
       sent <= 1'b0;
-      request <= 1'b0;
     end else if (!clk_running) begin
       count <= '0;
       space <= 1'b0;
       sent <= 1'b0;
     end else begin
       count <= count_next;
-      space <= count_next != 3'(DEPTH);
+      space <= (count_next != 3'(DEPTH)) && (space || idle);
       sent <= send || (sent && !acknowledged);
-      if (send) begin
-        request <= !request;
-      end
+    end
+  end
+
+  // Toggle the request for each write sent
+  // The request keeps its level through a ring reset, so a write in flight stays whole. Only the clk
+  // side's reset, released on ring_clk, clears it, and the clk side adopts that level.
+  always_ff @(posedge ring_clk or negedge clk_reset_ring_n) begin
+    if (!clk_reset_ring_n) begin
+      request <= 1'b0;
+    end else if (send && clk_running) begin
+      request <= !request;
     end
   end
 

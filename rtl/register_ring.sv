@@ -7,6 +7,8 @@ module register_ring
   input  logic        ring_reset_n,
   input  logic        clk,
   input  logic        clk_reset_n,
+  input  logic        clk_reset_ring_n,
+  input  logic        ring_reset_clk_n,
   input  logic        scan_en,
 
   input  logic [7:0]  ring_in,
@@ -52,6 +54,7 @@ module register_ring
   ) u_config_crossing (
     .source_clk              (ring_clk),
     .source_reset_n          (ring_reset_n),
+    .request_reset_n         (clk_reset_ring_n),
     .source_data             (active),
     .destination_clk         (clk),
     .destination_reset_n     (clk_reset_n),
@@ -75,7 +78,8 @@ module register_ring
     .CLEAR_WITH_SOURCE (1'b1)
   ) u_status_crossing (
     .source_clk              (clk),
-    .source_reset_n          (clk_reset_n),
+    .source_reset_n          (clk_reset_ring_n),
+    .request_reset_n         (ring_reset_clk_n),
     .source_data             (status),
     .destination_clk         (ring_clk),
     .destination_reset_n     (ring_reset_n),
@@ -87,6 +91,7 @@ module register_ring
   coefficient_crossing u_coefficient_crossing (
     .ring_clk          (ring_clk),
     .ring_reset_n      (ring_reset_n),
+    .clk_reset_ring_n  (clk_reset_ring_n),
     .push              (coefficient_push),
     .push_tap          (push_tap),
     .push_data         (push_data),

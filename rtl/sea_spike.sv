@@ -34,6 +34,8 @@ module sea_spike
 
   logic clk_reset_n;
   logic ring_reset_n;
+  logic clk_reset_ring_n;
+  logic ring_reset_clk_n;
 
   config_t  config_copy;
   logic     config_valid;
@@ -89,6 +91,21 @@ module sea_spike
     .reset_n   (ring_rst_n),
     .test_mode (test_mode),
     .synced_n  (ring_reset_n)
+  );
+
+  // Release each reset on the other clock for the crossings' handshakes
+  reset_synchronizer u_clk_reset_ring (
+    .clk       (ring_clk),
+    .reset_n   (rst_n),
+    .test_mode (test_mode),
+    .synced_n  (clk_reset_ring_n)
+  );
+
+  reset_synchronizer u_ring_reset_clk (
+    .clk       (clk),
+    .reset_n   (ring_rst_n),
+    .test_mode (test_mode),
+    .synced_n  (ring_reset_clk_n)
   );
 
   // Ingress, history and slot sequencing
@@ -200,6 +217,8 @@ module sea_spike
     .ring_reset_n      (ring_reset_n),
     .clk               (clk),
     .clk_reset_n       (clk_reset_n),
+    .clk_reset_ring_n  (clk_reset_ring_n),
+    .ring_reset_clk_n  (ring_reset_clk_n),
     .scan_en           (scan_en),
     .ring_in           (ring_in),
     .ring_out          (ring_out),

@@ -6,6 +6,7 @@ module snapshot_crossing #(
 ) (
   input  logic             source_clk,
   input  logic             source_reset_n,
+  input  logic             request_reset_n,
   input  logic [WIDTH-1:0] source_data,
 
   input  logic             destination_clk,
@@ -25,6 +26,9 @@ module snapshot_crossing #(
   logic             taking;
 
   // Send a new copy once the last one is acknowledged
+  // The request and the copy keep their state through the source's own reset, so a copy in flight stays
+  // as it is until the destination has loaded or dropped it. Only the destination's reset, released on
+  // this clock, clears the request, and the destination adopts that level when it comes out of reset.
   assign idle = request == acknowledge_sync;
 
   always_ff @(posedge source_clk) begin
@@ -33,8 +37,8 @@ module snapshot_crossing #(
     end
   end
 
-  always_ff @(posedge source_clk or negedge source_reset_n) begin
-    if (!source_reset_n) begin
+  always_ff @(posedge source_clk or negedge request_reset_n) begin
+    if (!request_reset_n) begin
       request <= 1'b0;
     end else if (idle) begin
       request <= !request;
@@ -58,6 +62,8 @@ module snapshot_crossing #(
   );
 
   // See the source's reset in step with this clock
+  // Where the source's reset can be shorter than a cycle of this clock, source_reset_n is that reset
+  // released on this clock, so that every reset of the source is seen.
   synchronizer u_source_reset_sync (
     .clk     (destination_clk),
     .reset_n (destination_reset_n),
@@ -66,10 +72,9 @@ module snapshot_crossing #(
   );
 
   // Decide a cycle ahead of the load
-  // The source's reset clears the request just after the reset itself falls, and the two synchronizers may
-  // resolve a cycle apart. A decision therefore loads only if the source is still running a cycle on.
-  // While the source is in reset, and for two cycles after this side's own reset, the acknowledge follows
-  // the request, so that no toggle made by a reset is ever taken.
+  // A decision loads only if the source is still running a cycle on. While the source is in reset, and
+  // for two cycles after this side's own reset, the acknowledge follows the request, so that a copy in
+  // flight then is dropped and the request cleared by this side's reset is never taken.
   always_ff @(posedge destination_clk or negedge destination_reset_n) begin
     if (!destination_reset_n) begin
       taking <= 1'b0;

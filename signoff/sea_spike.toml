@@ -71,15 +71,15 @@ reason = "toggles of the two-phase handshakes, each into a two-flop synchronizer
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clk_reset.released", "u_ring_reset.released"]
-reason = "each domain's synchronized reset, which the other domain's handshake side sees only through a two-flop synchronizer"
+from = ["u_ring_reset.released"]
+reason = "the ring domain's synchronized reset, which the clk side of each handshake sees only through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func", "func_fresh"]
 from = ["ring_rst_n", "rst_n"]
-to = ["u_clk_reset.meta", "u_clk_reset.released", "u_ring_reset.meta", "u_ring_reset.released"]
-reason = "asynchronous reset pins, each released only through its own domain's reset synchronizer"
+to = ["u_clk_reset.meta", "u_clk_reset.released", "u_clk_reset_ring.meta", "u_clk_reset_ring.released", "u_ring_reset.meta", "u_ring_reset.released", "u_ring_reset_clk.meta", "u_ring_reset_clk.released"]
+reason = "asynchronous reset pins, each released only through a reset synchronizer on the clock of the flops it resets"
 
 [[crossing]]
 scheme = "qualified"
