@@ -551,26 +551,41 @@ status snapshot use two-phase (toggle) handshakes that repeat continuously,
 and coefficient writes cross through a four-entry FIFO and a two-phase
 handshake. ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring
 domain. Each is asserted asynchronously and released through a two-flop
-reset synchronizer in its own domain, which ``test_mode`` bypasses. A domain's
-reset clears only that domain's registers at once. The other side of each
-handshake sees it only through a plain two-flop synchronizer of the
-synchronized reset, so it acts there on that side's own clock edges:
+reset synchronizer, which ``test_mode`` bypasses. A domain's reset clears only
+that domain's registers at once. The handshakes follow these rules:
 
-- The toggle synchronizers have no reset, and a side's own reset clears only
-  its own toggle.
-- The receiving side registers its decision to take a transfer and loads a
-  cycle later, and only if the sending side is still seen out of reset. A
-  sender's reset clears its request just after the reset itself falls, and
-  this cycle covers the two synchronizers resolving a cycle apart.
-- While the sending side is seen in reset, and for the two cycles after its own
-  reset, the receiving side sets its acknowledge to the synchronized request
-  and takes nothing. A toggle made by a reset is never taken, and a transfer
-  in flight then is dropped.
-- A sender toggles only when the last toggle has been acknowledged, also after
-  a reset.
-- The status snapshot clears while the ``clk`` side is seen in reset, and the
-  coefficient FIFO empties and refuses writes while the ``clk`` side is seen in
-  reset.
+- The sender loads its data (the held copy, or the FIFO's head entry) only on
+  the edge that toggles its request, and toggles only when the last toggle has
+  been acknowledged. Its own reset leaves the request, the held copy and the
+  head entry as they are, so a transfer in flight stays whole until the
+  receiver has loaded it or dropped it.
+- The request is cleared only by the receiver's reset, which a third and a
+  fourth reset synchronizer release on the sender's clock (``rst_n`` on
+  ``ring_clk`` and ``ring_rst_n`` on ``clk``). It falls when the receiver's
+  reset falls, and the receiver takes that level as its acknowledge when it
+  leaves reset.
+- The toggle synchronizers have no reset.
+- The receiver sees the sender's reset through a plain two-flop synchronizer,
+  so it acts on its own clock edges. The ring side sees the ``clk`` reset as
+  released on ``ring_clk``, which lasts at least two ``ring_clk`` edges, so a
+  short pulse on ``rst_n`` is always seen.
+- The receiver registers its decision to take a transfer and loads a cycle
+  later, and only if the sender is still seen out of reset.
+- While the sender is seen in reset, and for the two cycles after its own
+  reset, the receiver sets its acknowledge to the synchronized request and
+  takes nothing. A transfer in flight then is dropped, and a toggle made by a
+  reset is never taken.
+- The status snapshot clears while the ``clk`` side is seen in reset. The
+  coefficient FIFO empties and refuses writes while the ``clk`` side is seen
+  in reset, and after either reset it refuses writes until a write still in
+  flight has been taken or dropped.
+
+A reset that falls just before a sender's clock edge can leave registers that
+sample on that edge with bits from before and after the fall. The held copy
+can take such a word only on an edge that also sends it, and the receiver
+drops that transfer, because it sees the reset before it loads. The FIFO's
+head entry is written only while no write is in flight, so the count that the
+reset clears cannot steer a write into it.
 
 The interface document gives what a reset of one domain alone does.
 

@@ -60,10 +60,11 @@ module coefficient_crossing (
   assign send = idle && (count_after_pop != 3'd0);
 
   // Queue writes with the head at entry 0
-  // Entry 0 is written only while no write is in flight, so it is stable while clk reads it.
+  // Entry 0 is written only while no write is in flight, so it is stable while clk reads it. The idle term
+  // holds it also on the edge at which a ring reset falls, when the count may already read 0.
   always_ff @(posedge ring_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push && (count_after_pop == 3'(i))) begin
+      if (push && (count_after_pop == 3'(i)) && ((i != 0) || idle)) begin
         entries[i] <= '{tap: push_tap, data: push_data};
       end else if (acknowledged && (i < DEPTH - 1)) begin
         entries[i] <= entries[i + 1];
