@@ -44,6 +44,8 @@ module register_ring_tb;
   logic        ring_rst_n = 1'b1;
   logic        clk_reset_n;
   logic        ring_reset_n;
+  logic        clk_reset_ring_n;
+  logic        ring_reset_clk_n;
   logic [7:0]  ring_in = '0;
   logic [7:0]  ring_out;
   config_t     config_copy;
@@ -91,11 +93,27 @@ module register_ring_tb;
     .synced_n  (ring_reset_n)
   );
 
+  reset_synchronizer u_clk_reset_ring (
+    .clk       (ring_clk),
+    .reset_n   (rst_n),
+    .test_mode (1'b0),
+    .synced_n  (clk_reset_ring_n)
+  );
+
+  reset_synchronizer u_ring_reset_clk (
+    .clk       (clk),
+    .reset_n   (ring_rst_n),
+    .test_mode (1'b0),
+    .synced_n  (ring_reset_clk_n)
+  );
+
   register_ring dut (
     .ring_clk          (ring_clk),
     .ring_reset_n      (ring_reset_n),
     .clk               (clk),
     .clk_reset_n       (clk_reset_n),
+    .clk_reset_ring_n  (clk_reset_ring_n),
+    .ring_reset_clk_n  (ring_reset_clk_n),
     .scan_en           (1'b0),
     .ring_in           (ring_in),
     .ring_out          (ring_out),
