@@ -61,6 +61,17 @@ set pair_x [expr {$core_x0 + $::env(MEMORY_PAIR_INSET)}]
 place_memory [dict get $banks 6] $pair_x [expr {$north_y - $channel - $bank_height}] MX
 place_memory [dict get $banks 7] $pair_x [expr {$core_y0 + $bank_height + $channel}] R0
 
+# Keep global placement out of the two channels
+# The channels carry the banks' buses on Metal3 and Metal5, and logic placed in one, or in front of bank 6
+# or 7 past the end of bank 0 or 3, takes their tracks. The blockages are soft, so capture placement still
+# fills the rows at the pins.
+set channel_x1 [expr {$pair_x + $bank_width}]
+foreach channel_y0 [list [expr {$north_y - $channel}] [expr {$core_y0 + $bank_height}]] {
+    create_blockage -region [list $pair_x $channel_y0 $channel_x1 [expr {$channel_y0 + $channel}]] -soft
+    puts [format "Channel %.2f to %.2f um by %.2f to %.2f um kept from global placement" \
+        $pair_x $channel_x1 $channel_y0 [expr {$channel_y0 + $channel}]]
+}
+
 # Statistics memory in the west field, pins facing north to the spike test
 # It stands one bank width and a clearance east of the west edge and above mid-height, with room below
 # it for the nets between the AR interpolator and the north row.

@@ -34,6 +34,29 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Order the capture flip-flops by their memory pins
+# Capture placement moves them to the pins after global placement. Ordered where global placement left
+# them, the chains ran from every memory field across the die and back, about 600 mm of wire.
+source [file join [file dirname [info script]] memory_pins.tcl]
+set ::field_places {}
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] isBlock]} {
+        foreach capture [memory_captures $macro] {
+            lassign $capture iterm flop
+            set box [$iterm getBBox]
+            dict set ::field_places $flop [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+}
+
+# Find where a flip-flop will stand
+proc scan_place {inst} {
+    if {[dict exists $::field_places $inst]} {
+        return [dict get $::field_places $inst]
+    }
+    return [$inst getLocation]
+}
+
 # List the input and output pins of an instance or a net
 proc pins_of {object direction} {
     set pins {}
@@ -85,7 +108,7 @@ proc is_first_stage {inst domain} {
 # The chain runs down the west half of its stripe and back up the east half, in bands of 20 um.
 proc u_order {flops} {
     set band [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-    set placed [lmap inst $flops {list $inst {*}[$inst getLocation]}]
+    set placed [lmap inst $flops {list $inst {*}[scan_place $inst]}]
     set placed [lsort -integer -index 1 $placed]
     set half [expr {[llength $placed] / 2}]
     set order {}
@@ -156,7 +179,7 @@ proc settle_order {order domain} {
 
 # Split the clk flip-flops into stripes from west to east
 set clk_chains [expr {$chain_count - 1}]
-set sorted [lmap item [lsort -integer -index 1 [lmap inst $clk_flops {list $inst {*}[$inst getLocation]}]] {lindex $item 0}]
+set sorted [lmap item [lsort -integer -index 1 [lmap inst $clk_flops {list $inst {*}[scan_place $inst]}]] {lindex $item 0}]
 set chains {}
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
     set first [expr {$chain * [llength $sorted] / $clk_chains}]
