@@ -18,7 +18,7 @@ help:
 	@echo "signoff          the layout from synthesis to GDS, its sign-off, own checks and hand-off views"
 	@echo "handoff, check-timing-model, grid-ir, grid-ir-shift, mutant-proofs"
 	@echo "unit             every unit bench; unit-fails runs two of them on release 3.0's RTL and one on 3.1's and on two planted faults"
-	@echo "release-build    RELEASE=1.0, 1.1, 2.0, 2.1 or 3.0: that release's make signoff in build/release/RELEASE"
+	@echo "release-build    RELEASE=1.0, 1.1, 2.0, 2.1, 3.0 or 3.1: that release's make signoff in build/release/RELEASE"
 	@echo "release-clean    RELEASE=...: remove that checkout and its build folder"
 	@echo "ci               what continuous integration runs"
 
