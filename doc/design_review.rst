@@ -734,3 +734,32 @@ Faults found in release 3.0
      - moderate
      - SWEEPS counts on the edge that loads FILL.
      - the SWEEP_STATUS unit bench, fails on release 3.0's RTL
+
+Faults found in release 3.1
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 65
+     - A status copy is in flight (request at 1, acknowledge not back) and the
+       ring side has decided to load it on its next edge. ``rst_n`` falls
+       2.0 ns before a ``clk`` edge that lies 0.1 ns before that ``ring_clk``
+       edge. The reset cleared the request, the sender saw itself idle and
+       reloaded the held copy with the cleared counters on that ``clk`` edge,
+       so the ring side loaded 85 bits while they changed. A ``rst_n`` pulse
+       shorter than a ``ring_clk`` cycle could also go unseen by the ring
+       side.
+     - serious
+     - A request is cleared only by the receiver's reset, released on the
+       sender's clock. The ring side sees ``rst_n`` released on
+       ``ring_clk``. The coefficient FIFO writes its head entry, and takes
+       writes after a reset, only while no write is in flight.
+     - the crossing reset unit bench at four clock ratios, fails on release
+       3.1's RTL and on two planted faults

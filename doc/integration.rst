@@ -24,7 +24,9 @@ with ``clk`` at 7.5 ns, laid out again from synthesis to GDS. Section
 "Release 3.0" below says what the chip gets from it. Release 3.1 (commit
 5763706) repairs release 3.0's clock crossings under a reset of one domain
 and the pairing of SWEEPS with FILL, and is laid out again; section "Release
-3.1" says what changes for the chip.
+3.1" says what changes for the chip. Release 3.2 (commit e64c08c) repairs
+release 3.1's crossings under a reset of the sending domain and is laid out
+again; section "Release 3.2" says what changes for the chip.
 
 The die, the place, layer and shape of every signal pin, and the pin order on
 each edge are the same in every release. A chip floorplan made for
@@ -281,8 +283,9 @@ Release 3.1 is a new layout, so every mask changes again. Its registers, ID
 What a host sees changes in three places, given in the interface document:
 a SWEEP_STATUS word always holds a sweep count with that sweep's fill count,
 and after a reset of one domain the other domain takes it on its own clock,
-so a status read, the configuration copy and a coefficient write come out
-whole; the ring side drops and counts coefficient writes from at most 5
+so the configuration copy and a coefficient write come out whole (a status
+read could still tear when ``rst_n`` fell during a status transfer, which
+release 3.2 repairs); the ring side drops and counts coefficient writes from at most 5
 ``ring_clk`` cycles after ``rst_n`` falls (section "Resets"). Send at least
 eight idle bytes after ``ring_rst_n`` rises, as step 2 below says. Replace
 the abstract, the four timing models, the GDS, the netlist and the SPEF with
@@ -290,6 +293,24 @@ release 3.1's from ``views/`` and ``make handoff`` (run 65). Release 3.0's
 views are kept in ``views/release_3_0/``. ``clk`` reaches the block's sinks
 1.641 to 2.111 ns after its pin at the slow corner, with 0.469 ns of skew,
 and the power at the workload's activity is 77.8 mW.
+
+Release 3.2
+~~~~~~~~~~~
+
+Release 3.2 is a new layout, so every mask changes again. Its registers, ID
+(0x53534B33), port timing, die, signal pins and pin orders are release 3.1's.
+A transfer across the clock crossings now stays whole also when the sending
+domain's reset falls while it is in flight, so a status read returns either a
+whole snapshot or 0, and the ring side sees every pulse on ``rst_n``, however
+short (interface document, section "Resets"). After either reset the
+coefficient FIFO drops and counts writes until a write that was crossing
+when the reset fell has been taken or dropped, which at the rated clocks ends
+before the node takes its first frame. Replace the abstract, the four timing
+models, the GDS, the netlist and the SPEF with release 3.2's from ``views/``
+and ``make handoff`` (run 69). Release 3.1's views are kept in
+``views/release_3_1/``. ``clk`` reaches the block's sinks 2.028 to 2.441 ns
+after its pin at the slow corner, with 0.414 ns of skew, and the power at the
+workload's activity is 77.0 mW.
 
 Pin orders
 ~~~~~~~~~~
@@ -369,6 +390,9 @@ chains at once at 25 MHz on both clocks, in which the flip-flops toggle at
 =============  ===================================  ==========  =========  =========
 Layout         Activity                             Power       VDD        VSS
 =============  ===================================  ==========  =========  =========
+release 3.2    default                              88.8 mW     1.07%      1.16%
+release 3.2    workload                             46.1 mW     0.42%      0.46%
+release 3.2    scan shift, 25 MHz                   42.4 mW     0.16%      0.16%
 release 2.0    default                              74.3 mW     0.84%      0.97%
 release 2.0    workload                             42.1 mW     0.41%      0.53%
 release 2.0    scan shift, 25 MHz                   41.6 mW     0.14%      0.15%
@@ -377,8 +401,9 @@ release 1.1    workload                             41 mW       0.74%      0.69%
 release 1.1    default, ``scan_en`` toggling        110.9 mW    1.35%      1.51%
 =============  ===================================  ==========  =========  =========
 
-Release 1.1's figures are from its routed layout of runs 18 and 19. Fed at the
-strap ends alone, release 2.0 stays within the block's share of 1.5% on both
+Release 3.2's figures are from run 69 and release 1.1's from its routed
+layout of runs 18 and 19. Fed at the strap ends alone, releases 2.0 and 3.2
+stay within the block's share of 1.5% on both
 rails, so you need not rely on your TopMetal2 pitch for the block's share. The
 TopMetal2 straps remain the way the chip feeds the block, and a closer pitch
 only lowers the drop. On release 1.1, for example, straps every 1000 um took

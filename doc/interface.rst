@@ -317,7 +317,11 @@ too. Frames of coefficient writes may come back to back. A write that the FIFO
 cannot take is dropped and counted in COEFFICIENTS_DROPPED. The ring side sees
 a ``clk`` reset through a synchronizer, at most 5 ``ring_clk`` cycles after
 ``rst_n`` falls, and stops seeing it at most 6 ``ring_clk`` cycles after the
-release. In between, the FIFO is empty and every write is dropped and counted.
+release, also after a pulse shorter than a ``ring_clk`` cycle. In between, the
+FIFO is empty and every write is dropped and counted. After either reset the
+FIFO also drops and counts writes until a write that was crossing when the
+reset fell has been taken or dropped. At the rated clocks that ends before
+the node takes its first frame after a ring reset.
 Writes still queued when the ring side sees the reset, and a write that is
 crossing then, are lost without being counted, so reload the taps after a
 ``clk`` reset. After a ring reset alone, a write that the ``clk`` side has
@@ -340,8 +344,10 @@ Event                     Effect
                           keep their contents, which are not used again before they are rewritten.
                           The coefficient memory keeps its taps, and only the writes still queued
                           or crossing are lost. From at most 5 ``ring_clk`` cycles after the fall,
-                          coefficient writes are dropped and counted, SWEEP_STATUS, EVENT_STATUS
-                          and SPIKED read 0, and COEFFICIENT_STATUS keeps its count.
+                          however short the pulse, coefficient writes are dropped and counted,
+                          SWEEP_STATUS, EVENT_STATUS and SPIKED read 0, and COEFFICIENT_STATUS
+                          keeps its count. Until then a status read returns a whole snapshot
+                          taken before the fall.
 ``rst_n`` released        ``in_ready`` rises once the configuration copy has been refreshed;
                           samples are dropped until the next sweep start, which is sweep 1 of a
                           new warm-up. Status reads return the new counters once the first

@@ -606,7 +606,9 @@ at both.
 Scan is full. Every flip-flop becomes a scan flip-flop after the floorplan, and
 chains are stitched by placement: chains 0 to 6 hold the ``clk`` domain and
 chain 7 the ring domain, so no chain crosses a clock, and no chain ends on a
-synchronizer's first stage.
+synchronizer's first stage. The capture flip-flops of the memories are
+ordered at their memory pins, where capture placement puts them after the
+chains are stitched.
 
 Timing budgets
 --------------
@@ -703,7 +705,12 @@ blocked. Banks 6 and 7 pair with banks 0 and 3 in the west corners, each pair
 facing across a 120 um channel, 80 um in from the west core edge, so that the
 west field is whole between the pairs and the west pins open straight into
 it. The field holds the logic: spectrum and spike test in the north, the AR
-interpolator in the west and centre, the re-filter in the east. Releases 1.0
+interpolator in the west and centre, the re-filter in the east. A soft
+placement blockage covers each channel across the full width of bank 6 or 7,
+because the channel carries the two banks' buses on Metal3 and Metal5 and
+logic placed in it, or in front of bank 6 or 7 past the end of bank 0 or 3,
+takes their tracks. Capture placement still fills the rows at the banks'
+pins. Releases 1.0
 and 1.1 stood banks 6 and 7 at mid-height on the west edge, facing each other
 across an ingress channel that took the west pins, and section "Release 2.0"
 gives the reason for the move and the runs that chose the sizes.
