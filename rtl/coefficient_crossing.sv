@@ -127,8 +127,8 @@ module coefficient_crossing (
   );
 
   // Decide a cycle ahead of the take
-  // A ring reset clears the request just after the reset itself falls, and the two synchronizers may
-  // resolve a cycle apart. A decision therefore takes the write only if the ring side is still running a
+  // A write sent on the edge at which a ring reset falls can hold bits from both sides of the fall, and
+  // the two synchronizers may resolve a cycle apart. A decision therefore takes the write only if the ring side is still running a
   // cycle on. While the ring side is in reset, and for two cycles after a clk reset, the acknowledge follows
   // the request, so a write in flight then is dropped and no toggle made by a reset is ever taken.
   assign take = taking && ring_running && (!coefficient_valid || coefficient_ready);

@@ -222,7 +222,7 @@ module ring_node
   end
 
   // Count dropped writes up to all ones
-  // The decision goes through one register first, because space falls at once when rst_n does.
+  // The decision goes through one register first, because space can settle late just after rst_n falls.
   always_ff @(posedge ring_clk or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
       drop <= 1'b0;
