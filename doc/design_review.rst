@@ -763,3 +763,32 @@ Faults found in release 3.1
        writes after a reset, only while no write is in flight.
      - the crossing reset unit bench at four clock ratios, fails on release
        3.1's RTL and on two planted faults
+   * - 66
+     - ``clk`` at 7.5 ns and ``ring_clk`` at 7.9 ns. ``ring_rst_n`` pulses for
+       0.4 ns while the status request is at 1. On the first edge after its
+       reset the ring side still sees the old request level, one edge late,
+       and copies it into its acknowledge, which returns to 0 an edge later.
+       The ``clk`` side, already out of its request reset, toggles again and
+       takes the stray 1 as the acknowledge, toggles once more and reloads
+       the held copy 0.18 ns after the ring side loads it. The configuration
+       crossing fails alike at 7.9/7.5 ns.
+     - moderate
+     - Open. The receiver should not follow the request on the first edge
+       after its own reset (one register). Not made, because no layout and
+       sign-off of it fitted before this release. At 7.5 and 50 ns the stray
+       acknowledge settles before the sender's request leaves reset.
+     - a stress simulation with metastable first stages, outside the
+       repository; the crossing bench does not show it
+   * - 67
+     - ``clk`` at 50 or 60 ns and ``ring_clk`` at 7.5 ns. ``ring_rst_n``
+       falls 9 ps after the ring edge that loads the configuration copy and
+       toggles, and the ring reset released on ``ring_clk`` stays low about
+       22 ns, between two ``clk`` edges. The ``clk`` side never sees it and
+       loads the torn copy; at 60 ns a coefficient write is taken twice.
+     - low
+     - Open. The configuration and coefficient crossings should see the ring
+       reset as released on ``clk``, as the status crossing sees ``rst_n``
+       released on ``ring_clk``. At 7.5 and 50 ns the ring reset lasts at
+       least 50 ns, over six ``clk`` cycles.
+     - the same stress simulation; the crossing bench does not show it
+

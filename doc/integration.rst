@@ -305,7 +305,11 @@ whole snapshot or 0, and the ring side sees every pulse on ``rst_n``, however
 short (interface document, section "Resets"). After either reset the
 coefficient FIFO drops and counts writes until a write that was crossing
 when the reset fell has been taken or dropped, which at the rated clocks ends
-before the node takes its first frame. Replace the abstract, the four timing
+before the node takes its first frame. These figures and the wholeness of
+every transfer hold at the rated clocks; with the two clocks within about
+five times of each other, or a ``clk`` period longer than about two
+``ring_clk`` periods, two cases remain open (specification, section "Clocks,
+resets and modes"). Replace the abstract, the four timing
 models, the GDS, the netlist and the SPEF with release 3.2's from ``views/``
 and ``make handoff`` (run 69). Release 3.1's views are kept in
 ``views/release_3_1/``. ``clk`` reaches the block's sinks 2.028 to 2.441 ns

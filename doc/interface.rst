@@ -317,8 +317,9 @@ too. Frames of coefficient writes may come back to back. A write that the FIFO
 cannot take is dropped and counted in COEFFICIENTS_DROPPED. The ring side sees
 a ``clk`` reset through a synchronizer, at most 5 ``ring_clk`` cycles after
 ``rst_n`` falls, and stops seeing it at most 6 ``ring_clk`` cycles after the
-release, also after a pulse shorter than a ``ring_clk`` cycle. In between, the
-FIFO is empty and every write is dropped and counted. After either reset the
+release, also after a pulse shorter than a ``ring_clk`` cycle. In between, and
+for one ``ring_clk`` cycle more, the FIFO is empty and every write is dropped
+and counted. After either reset the
 FIFO also drops and counts writes until a write that was crossing when the
 reset fell has been taken or dropped. At the rated clocks that ends before
 the node takes its first frame after a ring reset.
@@ -359,7 +360,10 @@ Event                     Effect
                           and then resynchronizes on six idle bytes. The ``clk`` copy is refreshed
                           with the reset values within 20 ``ring_clk`` cycles of the release, as
                           after an APPLY, and the ``clk`` domain takes them at its next sweep
-                          start; if that changes the window, the fill count clears.
+                          start; if that changes the window, the fill count clears. Status reads
+                          return 0 until the first snapshot after the release has crossed, at most
+                          10 ``ring_clk`` cycles after it, so the first read of the first frame
+                          can still return 0.
 ========================  ======================================================================
 
 No port takes a transfer while the logic behind it is in reset: ``in_ready``

@@ -580,6 +580,19 @@ that domain's registers at once. The handshakes follow these rules:
   in reset, and after either reset it refuses writes until a write still in
   flight has been taken or dropped.
 
+These rules keep every transfer whole at the rated clocks. Two cases remain
+at other clock ratios. On the first edge after its own reset a receiver can
+still see, one edge late, the request level from before that reset, copy it
+and send back a stray acknowledge. Where the two clocks are within about
+five times of each other, that stray acknowledge can reach the sender after
+it has toggled again, and the sender then reloads a copy in flight. Where
+the ``clk`` period is longer than about two ``ring_clk`` periods, a ring reset
+released on ``ring_clk`` can end between two ``clk`` edges, and the ``clk``
+side then never sees it and can load a torn configuration copy or take a
+coefficient write twice. Neither case occurs at 7.5 and 50 ns, where the receiver's
+stray acknowledge settles before the sender's request leaves reset and the
+ring reset lasts at least 50 ns.
+
 A reset that falls just before a sender's clock edge can leave registers that
 sample on that edge with bits from before and after the fall. The held copy
 can take such a word only on an edge that also sends it, and the receiver
