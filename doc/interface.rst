@@ -361,9 +361,8 @@ Event                     Effect
                           with the reset values within 20 ``ring_clk`` cycles of the release, as
                           after an APPLY, and the ``clk`` domain takes them at its next sweep
                           start; if that changes the window, the fill count clears. Status reads
-                          return 0 until the first snapshot after the release has crossed, at most
-                          10 ``ring_clk`` cycles after it, so the first read of the first frame
-                          can still return 0.
+                          return 0 until the first snapshot after the release has crossed, which
+                          it has before the node can take the address byte of its first frame.
 ========================  ======================================================================
 
 No port takes a transfer while the logic behind it is in reset: ``in_ready``
